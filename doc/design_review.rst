@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working concrete cases through it. A second review of the plan later
+added five cases (S1 to S5). Each finding below was fixed in the plan and
+the specification as listed. The last column names the testbench run
+(``+test=NAME``), model or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A two-entry output buffer whose space flag cannot see
+       ``cmd_ready`` admits a pick only when held, in-flight and new
+       commands fit in two entries, so picks come in two cycles of three
+       (0.67 per cycle). A space flag at the east edge also puts about
+       2 ns of wire into the pick loop.
+     - high
+     - Four-entry east buffer and a credit counter beside the pick,
+       taken by a win and returned by a registered departure pulse.
+     - ``saturate`` (issue_per_cycle), ``backpressure``, channel model
+   * - R2
+     - The bank offered its lowest tag whatever its eligibility. A write
+       at 0x100 behind a running write timer hides an eligible read at
+       0x110 in the same bank, and a higher tag of another bank issues.
+     - high
+     - Each bank offers its lowest-tag entry predicted eligible in the
+       next cycle, from registered timers and a registered row-hit bit
+       per entry.
+     - ``review`` (R2 case), lowest-eligible check in every run
+   * - R3
+     - A bypass overtakes a refill in flight: the SRAM count drops to 0
+       when the refill read starts, and the next request of the same
+       source enters the window first. The staging register opens the
+       same gap.
+     - high
+     - Bypass only when the SRAM count, staging and refills in flight
+       are all zero; a refill read reserves its window slot when issued.
+     - ``review`` (R3 case), pipeline model
+   * - R4
+     - A start toggle fires on a reset alone: ``trst_n`` clears it (an
+       edge), or the core clears its edge register while the toggle is
+       high, and a March run starts in mid-traffic.
+     - high
+     - Level start bit cleared by ``trst_n``; the core starts only on a
+       rise seen after sampling the bit low since its own reset.
+     - ``resets``, ``review`` (R4 case)
+   * - R5
+     - Holding a source that runs ahead of *V* + LEAD at the input stalls
+       the shared channel for about 248 cycles, and the accept rate of 16
+       sources at their reserved rates falls to 0.88.
+     - high
+     - No input hold: the finish tag saturates at *V* + LEAD, and the
+       span bound becomes *H* + 2 x LEAD plus two.
+     - ``tagwrap`` (span assertion, accept rate), pipeline model
+   * - R6
+     - Order bits formed a cycle ahead assume every reload is at least
+       two. With a read-to-read reload of 1 the issuing bank is eligible
+       again with order bits of its old entry, and a higher tag wins or
+       the old entry issues twice.
+     - high
+     - A registered issued-last-cycle flag per bank makes it ineligible
+       in the next cycle whatever the reloads.
+     - ``review`` (R6 case, reloads of 0 and 1)
+   * - R7
+     - Channels and spine were short of tracks: 121 wires a bank needed
+       about 263 tracks in a 70 um channel against 214 to 257 free, and
+       the half spine about 1,110 against 840.
+     - high
+     - One 56-bit enqueue bus per field and staging in the tile (about
+       66 wires a bank); routes also on Metal5 over each strip; channel
+       and spine sized from track counts, no layer over 70%, channels at
+       least 80 um.
+     - global route overflow and congestion map of the placed run;
+       floorplan check in CI
+   * - R8
+     - TopMetal1 bus bars for both rails along one edge short, since each
+       strap of the outer rail crosses the inner rail's bar on the same
+       layer.
+     - medium
+     - Edge bars on Metal5, one per rail and at least 20 um wide, joined
+       to their rail's TopMetal1 straps by TopVia1 arrays; tap pins on
+       TopMetal1 at the quarter points.
+     - sign-off grid, routing, lvs and ir; current-density check
+   * - R9
+     - Drop judged on one workload: BIST on all 16 SRAMs draws about
+       twice the functional peak, so a grid sized on the functional run
+       would reach about 3.4% at 1.25 times the BIST power.
+     - medium
+     - Both workloads measured; sign-off's power workload is the larger
+       and the other runs as a second configuration.
+     - sign-off power and ir on both workloads; current-density check
+   * - S1
+     - Bank timers counted from the pick. With ``cmd_ready`` low for 20
+       cycles, a write and a row hit to the same bank are both picked
+       and leave one cycle apart, against a write reload of 8.
+     - high
+     - A bank's timers stop while its command waits in the east buffer,
+       and the bank is ineligible until the command transfers; the
+       departure pulse carries the bank number.
+     - ``review`` (buffered spacing), port spacing check in every run
+   * - S2
+     - A stream of row hits reloads the precharge timer for ever, so a
+       row miss never issues. Once it is 257 behind *V*, *V* stops and
+       every source's tags pile up at *V* + 768.
+     - high
+     - A bank's row hits are ineligible while its window holds a row
+       miss more than *H* behind *V*.
+     - ``review`` (starvation case)
+   * - S3
+     - One staging register per bank overflows when refills take the
+       SRAM port in alternate cycles and the bank receives a request
+       every cycle.
+     - high
+     - When staging is full and another enqueue arrives, the staged
+       write takes the port and the refill waits; staged and in-flight
+       requests count toward the queue limit.
+     - ``review`` (staging case), pipeline model
+   * - S4
+     - A row miss was checked against the precharge timer alone, so an
+       activate could follow an activate to the same bank before the
+       activate-to-activate time.
+     - high
+     - A row miss also needs the ACT timer at 0; the specification
+       gives the table of timer reloads by command.
+     - ``review`` (activate case), port spacing check
+   * - S5
+     - A start synchronizer cleared by the core reset shows 0 and then
+       1 after the reset when the TAP's start bit is still high, which
+       the core takes for a new start.
+     - high
+     - The start synchronizer's stages reset to 1.
+     - ``resets`` (core reset with the start bit high)

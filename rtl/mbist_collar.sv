@@ -1,0 +1,117 @@
+module mbist_collar (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        bist_enable,
+    input  logic        bist_mem_enable,
+    input  logic        bist_write,
+    input  logic        bist_read,
+    input  logic [5:0]  bist_address,
+    input  logic        bist_data,
+    input  logic        bist_compare,
+    input  logic        bist_expect,
+    input  logic        bist_clear,
+    output logic        sram_bist_enable,
+    output logic        sram_bist_mem_enable,
+    output logic        sram_bist_write,
+    output logic        sram_bist_read,
+    output logic [5:0]  sram_bist_address,
+    output logic [63:0] sram_bist_data,
+    output logic [63:0] sram_bist_mask,
+    input  logic [63:0] sram_read_data,
+    output logic        fail
+);
+
+  logic bist_enable_q;
+  logic mem_enable_q;
+  logic write_q;
+  logic read_q;
+  logic [5:0] address_q;
+  logic data_q;
+  logic compare_q;
+  logic expect_q;
+  logic clear_q;
+  logic compare_read_q;
+  logic expect_read_q;
+  logic [7:0] byte_mismatch_q;
+  logic fail_q;
+
+  // broadcast register beside the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_enable_q <= 1'b0;
+      mem_enable_q <= 1'b0;
+      write_q <= 1'b0;
+      read_q <= 1'b0;
+      address_q <= 6'd0;
+      data_q <= 1'b0;
+      compare_q <= 1'b0;
+      expect_q <= 1'b0;
+      clear_q <= 1'b0;
+    end else begin
+      bist_enable_q <= bist_enable;
+      mem_enable_q <= bist_mem_enable;
+      write_q <= bist_write;
+      read_q <= bist_read;
+      address_q <= bist_address;
+      data_q <= bist_data;
+      compare_q <= bist_compare;
+      expect_q <= bist_expect;
+      clear_q <= bist_clear;
+    end
+  end
+
+  assign sram_bist_enable = bist_enable_q;
+  assign sram_bist_mem_enable = mem_enable_q;
+  assign sram_bist_write = write_q;
+  assign sram_bist_read = read_q;
+  assign sram_bist_address = address_q;
+  assign sram_bist_data = {64{data_q}};
+  assign sram_bist_mask = {64{1'b1}};
+
+  // compare
+  // compare and expect are delayed one more cycle to meet the read data,
+  // which the macro gives in the cycle after it samples the read. The
+  // mismatch is registered per byte because the read data arrives late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_read_q <= 1'b0;
+      expect_read_q <= 1'b0;
+      byte_mismatch_q <= 8'h00;
+    end else begin
+      compare_read_q <= compare_q;
+      expect_read_q <= expect_q;
+      for (int i = 0; i < 8; i++) begin
+        byte_mismatch_q[i] <= compare_read_q && sram_read_data[8*i+:8] != {8{expect_read_q}};
+      end
+    end
+  end
+
+  // sticky flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_q <= 1'b0;
+    end else if (clear_q) begin
+      fail_q <= 1'b0;
+    end else if (byte_mismatch_q != 8'h00) begin
+      fail_q <= 1'b1;
+    end
+  end
+
+  assign fail = fail_q;
+
+  // checks
+  // an access needs the test port selected in its own cycle and the next,
+  // and an access may follow only a cycle that already had it selected
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      if (sram_bist_mem_enable) begin
+        assert (sram_bist_enable && bist_enable);
+      end
+      if (bist_mem_enable) begin
+        assert (sram_bist_enable);
+      end
+    end
+  end
+
+endmodule
