@@ -117,10 +117,10 @@ cycle, and ``req_ready`` comes straight from a register. Requests and
 configuration packets take effect in the order of the channel.
 
 A read or write request joins the queue of bank *b*. A bank queue holds at
-most 64 requests, counted from the edge that accepts a request to the edge
-that picks its command. A request for a full bank waits at the head of the
-channel's input register, and the requests behind it wait too. The block
-never drops a request.
+most 64 requests, counted from the edge that moves a request out of the
+input register (edge 1 of the request, see `Pipeline`_) to the edge that
+picks its command. A request for a full bank waits in the input register,
+and the requests behind it wait too. The block never drops a request.
 
 Finish tags and virtual time
 ----------------------------
@@ -151,28 +151,34 @@ Span of live tags
 ~~~~~~~~~~~~~~~~~
 
 A tag is live from the cycle in which it is formed to the edge that picks
-its command. Every two live tags differ by at most H + 2 x LEAD + 2 = 1794,
-below the half space of 2048, so the wrap order above is a true order
-among them. The argument, with *V_c* the value of *V* when a tag is formed:
+its command. Every two live tags differ by at most
+H + 2 x LEAD + G = 1792 + G, where *G* bounds the steps that *V* can take
+while a bank's window is empty but its queue is not. *G* is at most 72
+(64 enqueues that keep a refill off the SRAM port, then the refill
+latency), so the span stays below 1864, under the half space of 2048, and
+the wrap order above is a true order among live tags. The argument, with
+*V_c* the value of *V* when a tag is formed:
 
 1. Every tag satisfies *V_c* <= F <= *V_c* + LEAD, because max(last, V)
    is at least *V* and the result is clipped at *V* + LEAD.
 2. *V* never decreases, so every live tag is at most *V* + LEAD at any
    time.
-3. Let *E* be a live entry and *W* the oldest entry of its bank that is in
-   the window, possibly *E* itself. Bank queues are first in, first out,
-   so *W* was tagged no later than *E*, and *F_W* <= *V_c(E)* + LEAD <=
-   *F_E* + LEAD. *V* holds once it is more than *H* above *F_W*, so
-   *V* <= *F_W* + *H* + 1 while *W* is in the window, and
-   *V* - *F_E* <= LEAD + *H* + 1 = 1025.
-4. Between a window entry issuing and the next one entering, *V* can
-   advance at most one further step before the hold acts on the new
-   entry, which gives the last unit.
+3. Let *E* be a live entry of a bank whose window is not empty. Bank
+   queues are first in, first out, so every window entry *W* of the bank
+   was tagged no later than *E*, and *F_W* <= *V_c(E)* + LEAD <=
+   *F_E* + LEAD. *V* holds while any window entry is more than *H*
+   below it, so *V* <= *F_W* + *H* + 1 for the highest such *W*, and
+   *V* - *F_E* <= LEAD + *H* + 1.
+4. While the bank's window is empty and its queue is not (a refill kept
+   off the port by enqueues, or in flight), nothing holds *V* for *E*, and
+   it can take up to *G* further steps.
 
-From 2 and 3, any two live tags lie within LEAD + (LEAD + H + 2) = 1794.
-The sweep keeps ``last[s]`` within 1024 + 16 of *V* below it, and rule 1
-keeps it within LEAD above, so max(last, V) is always taken within the
-half space too.
+From 2, 3 and 4, any two live tags lie within LEAD + (LEAD + H + 1 + G).
+The clip keeps every finish tag within LEAD above *V* whatever
+``last[s]`` holds. The sweep serves fairness instead: it keeps
+``last[s]`` within 1024 + 16 below *V*, so that max(last, V) is taken
+within the half space and a source idle for a long time is not tagged as
+if it had run far over its rate.
 
 Candidate windows and eligibility
 ---------------------------------
@@ -191,8 +197,8 @@ An entry is eligible in cycle *t* when all of these hold:
 * its bank has no issued command still waiting in the east output buffer;
 * no older entry of the same source is in the bank's window;
 * for a row hit: the bank's RD timer is 0 for a read, its WR timer is 0
-  for a write, and the bank's window holds no row miss whose tag is more
-  than *H* below *V*;
+  for a write, and no older entry in the bank's window is a row miss whose
+  tag is more than *H* below *V*;
 * for a row miss: the bank's ACT timer is 0, and its PRE timer is 0 if a
   row is open.
 
