@@ -1,0 +1,23 @@
+set constraints [file dirname [file normalize [info script]]]
+# the flow reads a copy of this file from its results folder, so fall back
+# to the checkout's folder when the shared files are not beside it
+if {![file exists [file join $constraints clocks.sdc]]} {
+  set constraints [file normalize constraints]
+}
+
+set core_period 7.14
+source [file join $constraints clocks.sdc]
+
+# sign-off holds scan_en and test_mode low in this mode. The flow leaves both
+# free, so that it buffers them and times the scan enable network.
+if {[info exists ::HOLD_TEST_INPUTS]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # test_mode is static, so the flow bounds it like a reset rather than
+  # timing the whole reset network from it at speed
+  set_max_delay 7.14 -ignore_clock_latency -from [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
+}
+
+source [file join $constraints common.sdc]

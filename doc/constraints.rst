@@ -1,0 +1,435 @@
+Timing constraints
+==================
+
+Hailstone-SCHED is timed on two clocks that are asynchronous to each other:
+``core_clk`` for the scheduler and ``tck`` for the TAP. It is signed off in
+four modes. Each mode has an SDC file of its own in ``constraints/``, which
+sets the clock periods and the mode's case analysis and then reads the files
+that every mode shares. The flow synthesizes and places with the functional
+file, so sign-off and the layout read the same constraints.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func (ns)
+     - shift (ns)
+     - capture (ns)
+     - bist (ns)
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.14
+     - 40.0
+     - 7.14
+     - 7.14
+   * - ``tck``
+     - ``tck``
+     - 50.0
+     - 50.0
+     - 50.0
+     - 50.0
+
+Both clocks have a duty cycle of 50%, a setup uncertainty of 0.2 ns and a
+hold uncertainty of 0.05 ns. Every cell and net delay is derated by 5%, early
+and late, for on-chip variation. Sign-off times each mode at the kit's slow
+(1.08 V, 125 C), typical and fast corners with propagated clocks.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - file
+     - ``scan_en``
+     - ``test_mode``
+     - further case analysis
+   * - func
+     - ``func.sdc``
+     - 0
+     - 0
+     - none
+   * - shift
+     - ``shift.sdc``
+     - 1
+     - 1
+     - none
+   * - capture
+     - ``capture.sdc``
+     - 0
+     - 1
+     - none
+   * - bist
+     - ``bist.sdc``
+     - 0
+     - 0
+     - test port selects at 1
+
+In shift every scan flip-flop takes its scan data input and every clock gate
+passes the clock. In capture the functional paths run at speed while
+``test_mode`` routes ``core_rst_n`` past the reset synchronizer to the
+registers. In bist the port select register of the BIST controller and its
+copies in the 16 collars, which drive the macros' ``A_BIST_EN``, are held
+at 1, as they are for a whole March run.
+
+``func.sdc`` holds ``scan_en`` and ``test_mode`` low only when the Tcl
+variable ``HOLD_TEST_INPUTS`` is set, which the sign-off configuration does
+for its functional mode. The flow leaves it unset (see `Use in the flow`_).
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc``
+     - the mode: ``core_clk`` period and case analysis, then ``common.sdc``
+   * - ``clocks.sdc``
+     - both clocks, uncertainty and derates
+   * - ``common.sdc``
+     - reads the files below in order, and takes the reference arrival of
+       each clock for the port budgets
+   * - ``boundary.sdc``
+     - drivers and loads of every port, by edge
+   * - ``channels.sdc``
+     - request, command and status channel budgets on ``core_clk``
+   * - ``tap.sdc``
+     - ``tms``, ``tdi`` and ``tdo`` budgets on ``tck``
+   * - ``test.sdc``
+     - scan ports on the clock of their chain, and the test inputs
+   * - ``crossings.sdc``
+     - bounds between the clocks and on the asynchronous resets
+
+Drivers and loads are set ahead of every port delay, because the reference
+arrival is measured once they are known.
+
+Port budgets
+------------
+
+A port delay is the time that the logic outside the block takes, counted
+from the mean arrival of the clock at the block's registers. The budgets are
+applied through the ``at_mean_arrival`` procedure of the sign-off tools. It
+gives ``-clock`` alone before the clock tree is built, and adds a reference
+pin at the register nearest the mean arrival once the tree exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 12 12 12 7 10 14
+
+   * - ports
+     - clock
+     - input max, min (ns)
+     - output max, min (ns)
+     - driver
+     - load (fF)
+     - modes
+     - source
+   * - ``req_*`` (west)
+     - ``core_clk``
+     - 3.6, 0.1
+     - 3.6, 0.0
+     - ``sg13g2_buf_2``
+     - 20
+     - func, capture, bist
+     - specification
+   * - ``cmd_*`` (east)
+     - ``core_clk``
+     - 2.9, 0.1
+     - 2.9, 0.0
+     - ``sg13g2_buf_2``
+     - 10
+     - func, capture, bist
+     - specification
+   * - ``sts_*`` (north)
+     - ``core_clk``
+     - 3.6, 0.1
+     - 3.6, 0.0
+     - ``sg13g2_buf_2``
+     - 20
+     - func, capture, bist
+     - specification
+   * - ``req_*``, ``cmd_*``, ``sts_*``
+     - ``core_clk``
+     - as above
+     - as above
+     - ``sg13g2_buf_2``
+     - as above
+     - shift
+     - derived
+   * - ``core_clk``, ``tck``
+     - none
+     - none
+     - none
+     - ``sg13g2_buf_4``
+     - none
+     - all
+     - derived
+   * - ``core_rst_n``, ``trst_n``
+     - none
+     - asynchronous
+     - none
+     - ``sg13g2_buf_2``
+     - none
+     - all
+     - derived
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 35.0, 0.1
+     - none
+     - ``sg13g2_buf_2``
+     - none
+     - all
+     - derived
+   * - ``tdo``
+     - ``tck``
+     - none
+     - 10.0, 0.0
+     - none
+     - 20
+     - all
+     - derived
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 3.6, 0.1
+     - 3.6, 0.0
+     - ``sg13g2_buf_2``
+     - 20
+     - all
+     - derived
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``tck``
+     - 3.6, 0.1
+     - 3.6, 0.0
+     - ``sg13g2_buf_2``
+     - 20
+     - all
+     - derived
+   * - ``scan_en``
+     - ``core_clk``
+     - 3.6, 0.1
+     - none
+     - ``sg13g2_buf_2``
+     - none
+     - flow only
+     - derived
+   * - ``test_mode``
+     - none
+     - static
+     - none
+     - ``sg13g2_buf_2``
+     - none
+     - flow only
+     - derived
+
+The budgets marked as the specification's are locked. The others are the
+block's own and stand in the sign-off configuration, where they are held to
+the SDC in every mode.
+
+Derivation of the block's own figures
+-------------------------------------
+
+Channels in shift
+~~~~~~~~~~~~~~~~~
+
+The neighbours' logic and wires take the same time at any clock period, so
+the functional figures of the request, command and status channels also
+hold in shift. At the shift period of 40 ns they leave the block 36.2 ns on
+the request and status ports and 36.9 ns on the command ports, after the
+setup uncertainty. At 7.14 ns the same figures leave 3.34 ns and 4.04 ns.
+
+Clock ports
+~~~~~~~~~~~
+
+Both clock ports are driven by ``sg13g2_buf_4``. A chip's clock tree
+normally ends in a stronger buffer, so the edge assumed at the port is
+slower than the block is likely to see, and the block's own tree is built
+and timed from that edge.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``trst_n`` are asynchronous, so they carry no port delay.
+Each gets a ``set_max_delay`` of one core period (7.14 ns) that ignores the
+clock latency, and its hold and removal checks are removed. In func and bist
+this bounds ``core_rst_n`` into the two stages of ``u_core_reset``. In shift
+and capture, where ``test_mode`` takes it past the synchronizer, the same
+bound covers the whole reset network, so that a reset edge from the tester
+reaches every register within one capture cycle. ``trst_n`` is bounded into
+every TAP register in the same way. Both are driven by ``sg13g2_buf_2``, like
+the channel ports.
+
+TAP
+~~~
+
+The chip's TAP controller, or the device before the block in the chip's
+chain, changes ``tms`` and ``tdi`` on the falling edge of ``tck``, half a
+period (25 ns) before the rising edge at which the block samples them. The
+chip is given 10 ns of that half period for its pads, its routing to the
+south edge and the driving register. At the slow corner the kit's 16 mA
+output pad takes 2.6 to 5.1 ns into 1 to 15 pF, and its input pad up to
+about 1.1 ns for a 0.6 ns edge at the pad. The maximum input delay is
+therefore 25 + 10 = 35 ns after the rising edge that precedes the sample,
+which leaves the block 50 - 35 - 0.2 = 14.8 ns.
+
+``tdo`` leaves the block on the falling edge of ``tck`` and is sampled on
+the next rising edge by the following device. The chip gets the same 10 ns
+as the output delay, and the block keeps 25 - 10 - 0.2 = 14.8 ns from the
+falling edge.
+
+The minimum delays are 0.1 ns on the inputs and 0.0 ns on ``tdo``, as on
+the channel ports, and not the half period that IEEE 1149.1 gives. The
+block's hold margin then does not rest on how the chip launches its TAP
+signals. ``tdo`` has a 20 fF load, like the west and north channels.
+
+Test ports
+~~~~~~~~~~
+
+Chains 0 to 7 are clocked by ``core_clk`` and chain 8 by ``tck``. Their scan
+data ports are timed against the clock of their chain in every mode, because
+the check on the scan data input of the kit's scan flip-flops has no
+condition on the scan enable. A scan input therefore reaches a timed check at
+the functional period even with ``scan_en`` low, and its budget has to fit
+7.14 ns. The ports take the channel ports' 3.6 ns, input and output, with the
+chip's scan logic expected at the south edge like a channel neighbour. In
+shift this leaves the block 36.2 ns of the 40 ns period, and 46.2 ns of the
+50 ns period on chain 8. Drivers and loads are those of the west channel.
+
+``scan_en`` and ``test_mode`` are constant in every sign-off mode, and only
+the flow times them. ``scan_en`` takes the same 3.6 ns against ``core_clk``,
+so that the flow builds its buffer network to switch within a functional
+cycle. ``test_mode`` is set once when the chip enters test and never changes
+during a test. It gets the resets' bound of 7.14 ns and no hold check, which
+keeps it buffered without timing the whole reset network from it at speed.
+
+Crossings and asynchronous inputs
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - structure
+     - sign-off scheme
+   * - start bit (``u_tap.start_q``)
+     - ``tck``
+     - ``core_clk``
+     - ``u_start_sync``, two stages reset to 1
+     - synchroniser
+   * - BIST done (``u_mbist.done_q``)
+     - ``core_clk``
+     - ``tck``
+     - ``u_tap.u_done_sync``, two stages reset to 0
+     - synchroniser
+   * - fail flags (``u_mbist.fail_q``)
+     - ``core_clk``
+     - ``tck``
+     - held from done onwards, captured only when the synchronized done is
+       high
+     - qualified
+   * - ``core_rst_n``
+     - port
+     - ``core_clk``
+     - ``u_core_reset``, asserted asynchronously
+     - reset in func and bist, other in shift and capture
+   * - ``trst_n``
+     - port
+     - ``tck``
+     - every TAP register, released with ``tms`` high
+     - other
+
+Every path from one clock to the other is held to 7.14 ns with
+``set_max_delay -ignore_clock_latency``, and its hold check is removed. The
+bound keeps the wire into each first synchronizer stage, and the fail flags'
+path into the TAP, well inside one core period. The clocks are never put in
+clock groups and no path between them is made fully false, so a crossing
+that the design gains later is still bounded and shows up in the crossing
+check.
+
+``trst_n`` is released while ``tms`` is high, as IEEE 1149.1 requires. Every
+TAP register then takes its reset value again at the first ``tck`` edge,
+whenever the release falls, and ``u_tap.u_done_sync`` resamples done. In
+shift and capture the tester changes ``core_rst_n`` only while ``core_clk``
+is stopped.
+
+Exceptions
+----------
+
+Each exception has its reason in a comment beside it in the SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 16 42
+
+   * - exception
+     - modes
+     - reason
+   * - ``scan_en`` and ``test_mode`` at 0
+     - func (sign-off only), bist
+     - functional operation and memory test
+   * - ``set_max_delay 7.14`` and ``set_false_path -hold`` from
+       ``test_mode``
+     - flow only
+     - static input, held in every sign-off mode
+   * - ``scan_en`` and ``test_mode`` at 1
+     - shift
+     - scan shift through every chain, reset synchronizer bypassed
+   * - ``scan_en`` at 0, ``test_mode`` at 1
+     - capture
+     - functional paths at speed with the reset bypass
+   * - ``u_mbist.bist_enable_q*/Q`` and ``*.u_collar.bist_enable_q*/Q``
+       at 1
+     - bist
+     - held for the whole March run. It changes only with idle cycles
+       around it, and func times those changes.
+   * - ``set_max_delay 7.14`` and ``set_false_path -hold`` between
+       ``core_clk`` and ``tck``, both ways
+     - all
+     - asynchronous clocks, every crossing synchronized or qualified
+   * - ``set_max_delay 7.14`` and ``set_false_path -hold`` from
+       ``core_rst_n``
+     - all
+     - asynchronous reset
+   * - ``set_max_delay 7.14`` and ``set_false_path -hold`` from
+       ``trst_n``
+     - all
+     - asynchronous TAP reset
+
+No multicycle path, disabled arc or clock group is used.
+
+Use in the flow
+---------------
+
+The flow reads ``func.sdc`` without ``HOLD_TEST_INPUTS``, so ``scan_en`` and
+``test_mode`` are left free (see `Test ports`_). The flow then buffers both
+ports, builds the scan enable network to switch within a cycle, and bounds
+the reset bypass. Sign-off holds both inputs in each of its modes. Hold on
+the scan paths is repaired either way, because the scan flip-flops' checks
+on their scan data inputs hold whatever the scan enable is.
+
+The flow reads a copy of ``func.sdc`` from its results folder. When the
+shared files are not beside the copy, it takes them from ``constraints/``
+under the current folder, so the flow must run from the root of the
+checkout.
+
+The SDC sources the sign-off helper ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, so synthesis must be allowed to read that folder. To
+count the port budgets from the built tree, the flow sets
+``::clock_tree_built`` to 1 after clock tree synthesis and reads the SDC
+again before timing repair.
+
+``core_rst_n`` and ``trst_n``, and ``test_mode`` in the flow, have no input
+delay, and the timer's setup check lists them as inputs without one. They are
+bounded by their ``set_max_delay``, which sign-off accepts.
+
+Until the scan chains are stitched the scan inputs drive nothing, and their
+paths and the scan outputs' delays cannot be judged. The early sign-off run
+on the placed design covers them once the chains exist.
