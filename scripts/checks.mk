@@ -1,0 +1,151 @@
+CHECKS_MK_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+CHECKS_ROOT := $(abspath $(CHECKS_MK_DIR)..)
+
+# inputs, which the flow's targets may set
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hailstone_sched/base
+REPORTS ?= $(CHECKS_ROOT)/build/flow/reports/ihp-sg13g2/hailstone_sched/base
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
+FLOORPLAN_DEF ?= $(RESULTS)/2_floorplan.def
+FINAL_DEF ?= $(RESULTS)/6_final.def
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+GDS ?= $(RESULTS)/6_final.gds
+GDS_TOP ?= hailstone_sched
+SIGNOFF_DIR ?= $(CHECKS_ROOT)/build/signoff/hailstone_sched
+SUPPLY_NETS ?= VDD VSS
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SYNTH_NETLIST ?= $(or $(NETLIST),$(CHECKS_ROOT)/build/synth/hailstone_sched.v)
+SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
+TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+LAYOUT_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+# open tools
+CHECK_THREADS ?= 4
+CHECK_OPENROAD ?= openroad
+CHECK_PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# outline targets
+OUTLINE_UTILIZATION ?= 56
+OUTLINE_UTILIZATION_TOLERANCE ?= 0.5
+OUTLINE_ASPECT ?= 1.5
+OUTLINE_ASPECT_TOLERANCE ?= 0.05
+
+# clock slew: every mode at every corner, each with the SPEF that sign-off extracted
+SLEW_MODES ?= func shift capture bist
+SLEW_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SLEW_LIBS_slow_1p08V_125C ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+SLEW_LIBS_typ_1p20V_25C ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+SLEW_LIBS_fast_1p32V_m40C ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+# sign-off holds the test inputs low in func, as its configuration says
+SLEW_VARS_func ?= HOLD_TEST_INPUTS 1
+slew_sdc = $(or $(SLEW_SDC_$(1)),$(CHECKS_ROOT)/constraints/$(1).sdc)
+
+.PHONY: own-checks check-current-density check-tm2 check-clock-slew check-outline
+.PHONY: test-own-checks test-current-density test-tm2 test-clock-slew test-outline test-scan-trace
+
+own-checks: check-current-density check-tm2 check-clock-slew check-outline check-xstate check-scan
+
+# power grid current density, from sign-off's static IR run
+check-current-density:
+	$(CHECK_OPENROAD) -python -exit $(CHECKS_MK_DIR)check_current_density.py --def $(FINAL_DEF) \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) --tech-lef $(TECH_LEF) \
+	  $(foreach net,$(SUPPLY_NETS),--current $(SIGNOFF_DIR)/ir/$(net).current.csv)
+
+check-tm2:
+	$(KLAYOUT_PYTHON) $(CHECKS_MK_DIR)check_tm2_spacing.py $(GDS) --top $(GDS_TOP)
+
+check-outline:
+	$(CHECK_PYTHON) $(CHECKS_MK_DIR)check_outline.py --def $(FLOORPLAN_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --utilization $(OUTLINE_UTILIZATION) --utilization-tolerance $(OUTLINE_UTILIZATION_TOLERANCE) \
+	  --aspect $(OUTLINE_ASPECT) --aspect-tolerance $(OUTLINE_ASPECT_TOLERANCE)
+
+# Each mode and corner runs in a session of its own. All of them run, and
+# the target fails after the last if any failed.
+define slew_run
+SLEW_LAYOUT=$(FINAL_DEF) SLEW_LEFS="$(LAYOUT_LEFS)" SLEW_LIBS="$(SLEW_LIBS_$(2))" SLEW_SDC="$(call slew_sdc,$(1))" \
+  SLEW_VARS="$(SLEW_VARS_$(1))" SLEW_SPEF=$(SIGNOFF_DIR)/parasitics/$(2).spef SLEW_MODE=$(1) SLEW_CORNER=$(2) \
+  $(CHECK_OPENROAD) -threads $(CHECK_THREADS) -exit $(CHECKS_MK_DIR)check_clock_slew.tcl \
+  > $(CHECKS_BUILD)/clock_slew/$(1).$(2).log 2>&1 || failed=1; \
+grep '^clock_slew' $(CHECKS_BUILD)/clock_slew/$(1).$(2).log \
+  || echo "clock_slew FAIL: $(1) $(2): no result in $(CHECKS_BUILD)/clock_slew/$(1).$(2).log";
+endef
+
+check-clock-slew:
+	@mkdir -p $(CHECKS_BUILD)/clock_slew
+	@failed=0; $(foreach corner,$(SLEW_CORNERS),$(foreach mode,$(SLEW_MODES),$(call slew_run,$(mode),$(corner)))) exit $$failed
+
+# scan chain lengths, traced in the netlist
+$(CHECKS_BUILD)/scan/lengths.f: $(SCAN_NETLIST) $(CHECKS_ROOT)/tests/netlist/scan_chains.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/netlist/scan_chains.py $(SCAN_NETLIST) --out $@ \
+	  $(if $(wildcard $(SCAN_REPORT)),--report $(SCAN_REPORT))
+
+# bad inputs
+# Each check must fail on one, and must say so in its own words. The
+# netlist faults are cut into copies at run time.
+$(CHECKS_BUILD)/tests/xstate_cut.v: $(SYNTH_NETLIST) $(CHECKS_ROOT)/tests/cases/cut_netlist.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/cut_netlist.py $< $@ --tie "core_rst_n=1'b1"
+
+$(CHECKS_BUILD)/tests/scan_cut.v: $(SCAN_NETLIST) $(CHECKS_ROOT)/tests/cases/cut_netlist.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/cut_netlist.py $< $@ --open SCD --nth 500
+
+test-own-checks: test-current-density test-tm2 test-clock-slew test-outline test-xstate test-scan test-scan-trace
+
+test-scan-trace: $(CHECKS_BUILD)/tests/scan_cut.v
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/netlist/scan_chains.py $< --out $(CHECKS_BUILD)/tests/scan_cut.f \
+	  > $(CHECKS_BUILD)/tests/scan_trace.log 2>&1; test $$? -eq 1
+	grep 'chain [0-8] is broken after' $(CHECKS_BUILD)/tests/scan_trace.log
+
+test-current-density:
+	@mkdir -p $(CHECKS_BUILD)/tests
+	$(CHECK_OPENROAD) -python -exit $(CHECKS_MK_DIR)check_current_density.py \
+	  --def $(CHECKS_ROOT)/tests/cases/current_density/grid.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --tech-lef $(TECH_LEF) --current $(CHECKS_ROOT)/tests/cases/current_density/VDD.current.csv \
+	  > $(CHECKS_BUILD)/tests/current_density_good.log 2>&1
+	$(CHECK_OPENROAD) -python -exit $(CHECKS_MK_DIR)check_current_density.py \
+	  --def $(CHECKS_ROOT)/tests/cases/current_density/grid.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --tech-lef $(TECH_LEF) --current $(CHECKS_ROOT)/tests/cases/current_density/over/VDD.current.csv \
+	  > $(CHECKS_BUILD)/tests/current_density_over.log 2>&1; test $$? -eq 1
+	grep '^current_density FAIL: 2 items over the limit' $(CHECKS_BUILD)/tests/current_density_over.log
+
+test-tm2:
+	@mkdir -p $(CHECKS_BUILD)/tests/tm2
+	$(KLAYOUT_PYTHON) $(CHECKS_ROOT)/tests/cases/tm2/make_cases.py $(CHECKS_BUILD)/tests/tm2
+	$(KLAYOUT_PYTHON) $(CHECKS_MK_DIR)check_tm2_spacing.py $(CHECKS_BUILD)/tests/tm2/clean.gds \
+	  > $(CHECKS_BUILD)/tests/tm2_clean.log 2>&1
+	$(KLAYOUT_PYTHON) $(CHECKS_MK_DIR)check_tm2_spacing.py $(CHECKS_BUILD)/tests/tm2/spaced.gds \
+	  > $(CHECKS_BUILD)/tests/tm2_spaced.log 2>&1; test $$? -eq 1
+	grep '^tm2_spacing PASS' $(CHECKS_BUILD)/tests/tm2_spaced.log
+	$(KLAYOUT_PYTHON) $(CHECKS_MK_DIR)check_tm2_spacing.py $(CHECKS_BUILD)/tests/tm2/close.gds \
+	  > $(CHECKS_BUILD)/tests/tm2_close.log 2>&1; test $$? -eq 1
+	grep '^tm2_spacing FAIL: 2 places' $(CHECKS_BUILD)/tests/tm2_close.log
+
+define slew_case
+SLEW_LAYOUT=$(CHECKS_ROOT)/tests/cases/clock_slew/tree.def \
+  SLEW_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
+  SLEW_LIBS=$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib SLEW_SDC=$(CHECKS_ROOT)/tests/cases/clock_slew/$(1).sdc \
+  SLEW_SPEF=$(CHECKS_ROOT)/tests/cases/clock_slew/tree.spef SLEW_MODE=$(1) SLEW_CORNER=typ_1p20V_25C \
+  $(CHECK_OPENROAD) -threads 1 -exit $(CHECKS_MK_DIR)check_clock_slew.tcl > $(CHECKS_BUILD)/tests/clock_slew_$(1).log 2>&1
+endef
+
+test-clock-slew:
+	@mkdir -p $(CHECKS_BUILD)/tests
+	$(call slew_case,loose)
+	$(call slew_case,tight); test $$? -eq 1
+	grep '^clock_slew FAIL: tight typ_1p20V_25C: 6 pin edges over the limit' $(CHECKS_BUILD)/tests/clock_slew_tight.log
+	$(call slew_case,unlimited); test $$? -eq 1
+	grep '^clock_slew FAIL: unlimited .* sets no clock-path slew limit' $(CHECKS_BUILD)/tests/clock_slew_unlimited.log
+
+test-outline:
+	@mkdir -p $(CHECKS_BUILD)/tests
+	$(CHECK_PYTHON) $(CHECKS_MK_DIR)check_outline.py --def $(CHECKS_ROOT)/tests/cases/outline/square.def \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) > $(CHECKS_BUILD)/tests/outline.log 2>&1; test $$? -eq 1
+	grep '^outline_utilization FAIL' $(CHECKS_BUILD)/tests/outline.log
+	grep '^outline_aspect FAIL' $(CHECKS_BUILD)/tests/outline.log
