@@ -1,0 +1,15 @@
+TOOLS_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# synthesis
+SYNTH_EXE ?= gatesyn
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= 2
+SYNTH_SCRIPT = $(TOOLS_DIR)synth.tcl
+SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# place and route; it takes OpenROAD's commands and the flow's hooks
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 8
+
+# pictures, from the open tools
+VIEW_EXE ?= openroad
