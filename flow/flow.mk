@@ -1,0 +1,91 @@
+FLOW_MK_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_MK_DIR)..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+SYNTH_DIR = $(BUILD_DIR)/synth
+FLOW_BUILD = $(BUILD_DIR)/flow
+STAMPS = $(FLOW_BUILD)/stamps
+DESIGN = hailstone_sched
+RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/$(DESIGN)/base
+LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
+PLACED_DEF = $(RESULTS)/3_place.def
+
+# inputs
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+FLOW_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+SDC_FILES = $(sort $(wildcard $(dir $(FLOW_SDC))*.sdc))
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# the stock flow, on the place and route tool, from the synthesized netlist
+ORFS = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_MK_DIR)config.mk WORK_HOME=$(FLOW_BUILD) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC)
+
+FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_MK_DIR),config.mk outline.tcl scan_replace.tcl tracks.tcl \
+  fastroute.tcl macro_place.tcl pins.tcl rows.tcl pdn.tcl supply_pins.tcl)
+PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),scan_stitch.tcl save_resized.tcl save_placed.tcl)
+GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),global_route.tcl congestion_map.py images.tcl)
+
+.PHONY: synth floorplan place groute FORCE
+
+synth: $(NETLIST)
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+groute: $(STAMPS)/groute.done
+
+# A stage runs again when the content of its inputs changes: each
+# .inputs file holds their hashes and is replaced only when they differ.
+$(STAMPS)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(strip $(INPUTS_$*))"
+	@sha256sum $(INPUTS_$*) > $@.new
+	@sed -i 's| .*/| |' $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(FLOW_MK_DIR)cell_counts.py $(TOOLS_DIR)tools.mk
+INPUTS_floorplan = $(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(TOOLS_DIR)tools.mk
+INPUTS_place = $(STAMPS)/floorplan.inputs $(PLACE_SCRIPTS)
+INPUTS_groute = $(STAMPS)/place.inputs $(GROUTE_SCRIPTS)
+
+$(STAMPS)/floorplan.inputs: $(NETLIST)
+$(STAMPS)/place.inputs: $(STAMPS)/floorplan.inputs
+$(STAMPS)/groute.inputs: $(STAMPS)/place.inputs
+
+# synthesis, counted without buffers as well
+$(NETLIST): $(STAMPS)/synth.inputs
+	@test -n "$(RTL_FILES)" || { echo "no RTL in $(PROJECT_DIR)/rtl"; exit 1; }
+	@test -f $(FLOW_SDC) || { echo "missing constraints $(FLOW_SDC)"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	  SYNTH_SDC_DIRS="$(dir $(FLOW_SDC)) /opt/signoff" \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 $(FLOW_MK_DIR)cell_counts.py $@ $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef > $(SYNTH_DIR)/counts.txt
+	cat $(SYNTH_DIR)/counts.txt
+	touch $@
+
+# floorplan, scan flops, SRAMs, pins and grid
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	@test -f $(FLOW_SDC) || { echo "missing constraints $(FLOW_SDC)"; exit 1; }
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+# global placement, chains, repair and detailed placement
+$(STAMPS)/place.done: $(STAMPS)/place.inputs $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+# global route, congestion map and picture
+$(STAMPS)/groute.done: $(STAMPS)/groute.inputs $(STAMPS)/place.done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	python3 $(FLOW_MK_DIR)congestion_map.py --guides $(RESULTS)/5_1_grt.guide --def $(RESULTS)/5_1_grt.def \
+	  --fastroute $(FLOW_MK_DIR)fastroute.tcl --png $(REPORTS)/congestion.png --csv $(REPORTS)/congestion.csv
+	$(ORFS) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)images.tcl RUN_LOG_NAME_STEM=images
+	touch $@

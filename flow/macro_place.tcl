@@ -1,0 +1,134 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_llx [ord::dbu_to_microns [$core xMin]]
+set core_lly [ord::dbu_to_microns [$core yMin]]
+set core_urx [ord::dbu_to_microns [$core xMax]]
+set core_ury [ord::dbu_to_microns [$core yMax]]
+set row_height 3.78
+
+# banks by query, index from the instance path (rank, then bank)
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "RM_IHPSG13_1P_64x64_c2_bm_bist" } {
+    continue
+  }
+  set name [$inst getName]
+  if { ![regexp {bank[^0-9/.]*([0-9]+)} $name -> index] } {
+    utl::error FLW 701 "no bank index in SRAM instance $name"
+  }
+  if { [regexp {rank[^0-9/.]*([0-9]+)} $name -> rank] } {
+    set index [expr { 8 * $rank + $index }]
+  }
+  dict set banks $index $inst
+}
+if { [lsort -integer [dict keys $banks]] != [lsort -integer [concat 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15]] } {
+  utl::error FLW 702 "expected SRAMs of banks 0 to 15, found [lsort -integer [dict keys $banks]]"
+}
+set sram_master [[dict get $banks 0] getMaster]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
+# tile cells: the wrapper's own cells sit in the channel at the SRAM's pins
+set tile_area 0.0
+set prefix [regsub {[./][^./]+$} [[dict get $banks 0] getName] ""]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] != "BLOCK" && [string first $prefix [$inst getName]] == 0 } {
+    set tile_area [expr { $tile_area + [ord::dbu_to_microns [$master getWidth]] \
+      * [ord::dbu_to_microns [$master getHeight]] }]
+  }
+}
+
+# track budget
+# Each channel carries the band wires of its two banks east-west, and the
+# field's enqueue bus and BIST broadcast pass every channel of the field.
+# Metal3 in the channel and Metal5 over the two strips carry them; the
+# spine takes a whole field on Metal2 and Metal4.
+set bank_wires 66
+set enqueue_wires 56
+set bist_wires 74
+set track_limit 0.7
+set sram_strap_width 2.0
+source $::env(FASTROUTE_TCL)
+set free [dict create Metal2 1.0 Metal3 1.0 Metal4 1.0 Metal5 1.0]
+foreach {layer share} $::routing_adjustment {
+  dict set free $layer [expr { 1.0 - $share }]
+}
+set channel_wires [expr { 2 * $bank_wires + $enqueue_wires + $bist_wires }]
+set strip_tracks [expr { 2 * ($sram_height - 3 * $sram_strap_width) / 0.42 * [dict get $free Metal5] }]
+set channel_tracks_per_um [expr { [dict get $free Metal3] / 0.42 }]
+set channel_by_tracks [expr { ($channel_wires / $track_limit - $strip_tracks) / $channel_tracks_per_um }]
+set channel_by_cells [expr { 2 * $tile_area / $sram_width / $::env(PLACE_DENSITY) }]
+set channel_rows [expr { int(ceil(max(80.0, $channel_by_tracks, $channel_by_cells) / $row_height)) }]
+set channel_height [expr { $channel_rows * $row_height }]
+
+set spine_wires [expr { 8 * $bank_wires + $enqueue_wires + $bist_wires }]
+set spine_tracks_per_um [expr { ([dict get $free Metal2] + [dict get $free Metal4]) / 0.48 }]
+set spine_needed [expr { $spine_wires / $track_limit / $spine_tracks_per_um }]
+set spine_width [expr { $core_urx - $core_llx - 2 * $sram_width }]
+
+# strips and channels, in rows
+set strip_rows [expr { int(ceil($sram_height / $row_height)) }]
+set field_rows [expr { 4 * $strip_rows + 2 * $channel_rows }]
+set field_height [expr { $field_rows * $row_height }]
+set band_height [expr { $core_ury - $core_lly - 2 * $field_height }]
+
+puts "floorplan: track and area budget"
+puts [format "  %-40s %8s %8s" "item" "needed" "given"]
+puts [format "  %-40s %8d %8s" "wires along a channel" $channel_wires ""]
+puts [format "  %-40s %8.0f %8s" "Metal5 tracks over its two strips" $strip_tracks ""]
+puts [format "  %-40s %8.1f %8s" "channel height by tracks (um)" $channel_by_tracks ""]
+puts [format "  %-40s %8.1f %8s" "channel height by tile cells (um)" $channel_by_cells ""]
+puts [format "  %-40s %8.1f %8.1f" "channel height (um)" 80.0 $channel_height]
+puts [format "  %-40s %8d %8s" "wires down a half spine" $spine_wires ""]
+puts [format "  %-40s %8.1f %8.1f" "spine width (um)" $spine_needed $spine_width]
+puts [format "  %-40s %8s %8.1f" "field height (um)" "" $field_height]
+puts [format "  %-40s %8s %8.1f" "band height (um)" "" $band_height]
+if { $spine_width < $spine_needed } {
+  utl::warn FLW 703 "spine is [format %.1f [expr { $spine_needed - $spine_width }]] um short of its tracks"
+}
+if { $band_height < 0.25 * ($core_ury - $core_lly) } {
+  utl::warn FLW 704 "band is only [format %.1f $band_height] um tall"
+}
+
+# placement
+# Within each field the pair nearer the band holds banks 0 and 1 of its
+# column (4 and 5 east), so bank 0 and bank 4 of each rank face the band.
+# Each strip sits at the channel side of its slot; the back-to-back pairs
+# keep the slack between them.
+proc place_strip { inst x y orient } {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+set columns [list $core_llx [expr { $core_urx - $sram_width }]]
+foreach rank {0 1} {
+  foreach column {0 1} {
+    set x [lindex $columns $column]
+    set first [expr { 8 * $rank + 4 * $column }]
+    if { $rank == 0 } {
+      # south field, from the core edge up: bank 3, channel, 2, 1, channel, 0
+      set base [expr { $core_lly + 0.0 }]
+      set slots [list \
+        [expr { $first + 3 }] 0 MX \
+        [expr { $first + 2 }] [expr { $strip_rows + $channel_rows }] R0 \
+        [expr { $first + 1 }] [expr { 2 * $strip_rows + $channel_rows }] MX \
+        [expr { $first + 0 }] [expr { 3 * $strip_rows + 2 * $channel_rows }] R0]
+    } else {
+      # north field, from the band up: bank 8, channel, 9, 10, channel, 11
+      set base [expr { $core_ury - $field_height }]
+      set slots [list \
+        [expr { $first + 0 }] 0 MX \
+        [expr { $first + 1 }] [expr { $strip_rows + $channel_rows }] R0 \
+        [expr { $first + 2 }] [expr { 2 * $strip_rows + $channel_rows }] MX \
+        [expr { $first + 3 }] [expr { 3 * $strip_rows + 2 * $channel_rows }] R0]
+    }
+    foreach {bank row orient} $slots {
+      set y [expr { $base + $row * $row_height }]
+      if { $orient == "MX" } {
+        set y [expr { $y + $strip_rows * $row_height - $sram_height }]
+      }
+      place_strip [dict get $banks $bank] $x $y $orient
+    }
+  }
+}
