@@ -9,3 +9,7 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+
+# clock-path slew, met by the tree at the slow corner; sharp edges also keep
+# the SRAM's input hold near its table minimum
+set_max_transition 0.3 -clock_path [all_clocks]
