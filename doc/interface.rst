@@ -122,6 +122,13 @@ input register (edge 1 of the request, see `Pipeline`_) to the edge that
 picks its command. A request for a full bank waits in the input register,
 and the requests behind it wait too. The block never drops a request.
 
+``req_ready`` is low while the input register holds a request that cannot
+move on at the next edge, and it also drops for one cycle after any
+request that might not move on: a configuration read (the status register
+may be busy), or a request for a bank that holds 63 or 64 requests. A
+request offered in a cycle with ``req_ready`` high is therefore always
+accepted at the next edge.
+
 Finish tags and virtual time
 ----------------------------
 
@@ -187,7 +194,11 @@ The oldest ``WINDOW_DEPTH`` requests of each bank (2 in this design) are
 held in its candidate window. A request enters the window directly when
 its bank's queue holds nothing older outside the window and a slot is
 free. Otherwise it waits in the bank's SRAM queue and enters in order as
-slots free up. An entry is a row hit when the bank has an open row equal
+slots free up. The SRAM has one port, and an enqueue to the same bank
+takes it before a refill, so a stream of requests to one bank in every
+cycle holds its refills back until the stream pauses (at the latest when
+the bank is full). Without such a stream a refill reaches the window
+within four cycles of the pick that frees its slot. An entry is a row hit when the bank has an open row equal
 to the entry's row, and a row miss otherwise.
 
 An entry is eligible in cycle *t* when all of these hold:
@@ -197,8 +208,8 @@ An entry is eligible in cycle *t* when all of these hold:
 * its bank has no issued command still waiting in the east output buffer;
 * no older entry of the same source is in the bank's window;
 * for a row hit: the bank's RD timer is 0 for a read, its WR timer is 0
-  for a write, and no older entry in the bank's window is a row miss whose
-  tag is more than *H* below *V*;
+  for a write, and the bank's window holds no row miss whose tag is more
+  than *H* below *V* and that is free of older entries of its own source;
 * for a row miss: the bank's ACT timer is 0, and its PRE timer is 0 if a
   row is open.
 
@@ -398,7 +409,8 @@ Status channel
      - 0
      - flag of bank *b* in bit *b*
 
-A bank's queue-full flag is 1 while its queue holds 64 requests. A
+A bank's queue-full flag is 1 while its queue holds 64 requests, or 63
+with a request for it in the input register. A
 queue-full word is sent when the flags differ from those in the last word
 sent (all zero after reset) and ``STS_CTRL`` is 1. It carries the flags of
 the cycle in which it is loaded for sending, so changes that come and go

@@ -91,7 +91,7 @@ class Options:
     # "window" is the rule as first written, where any stale row miss in the
     # window blocks every row hit. It deadlocks when the miss sits behind an
     # older row hit of its own source.
-    stale_miss_scope: str = "older"
+    stale_miss_scope: str = "free"
     # V also holds while a bank's window is empty and its queue is not. Off
     # follows the interface text, where a refill held off by staged writes lets
     # V run on and the live tags can spread past H + 2 x LEAD + 2.
@@ -109,7 +109,7 @@ class Options:
             raise ValueError(f"unknown fault {sorted(unknown)}")
         if self.credits is None:
             self.credits = self.east_depth
-        if self.stale_miss_scope not in ("older", "window"):
+        if self.stale_miss_scope not in ("free", "older", "window"):
             raise ValueError(f"unknown stale_miss_scope {self.stale_miss_scope}")
 
 
@@ -272,8 +272,12 @@ class HailstoneModel:
     # eligibility and pick
 
     def _stale_miss(self, bank, position):
-        if self.options.stale_miss_scope == "older":
+        scope = self.options.stale_miss_scope
+        if scope == "older":
             entries = bank.window[:position]
+        elif scope == "free":
+            entries = [entry for index, entry in enumerate(bank.window)
+                       if not any(older.source == entry.source for older in bank.window[:index])]
         else:
             entries = bank.window
         return any(not bank.hit(entry) and below_by_more(entry.finish, self.v, HOLD) for entry in entries)
