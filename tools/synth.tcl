@@ -11,7 +11,7 @@ read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
 
 # scan flops are swapped in after the floorplan, so plain flops are mapped here
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
