@@ -33,7 +33,7 @@
     "files": ["tb/sched_checker.sv", "tb/tap_checker.sv", "tb/hailstone_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=saturate",

@@ -499,9 +499,10 @@ Resets
      - leaves alone
    * - ``core_rst_n``
      - 4 cycles of ``core_clk``
-     - every queue, window, timer, tag table, *V*, configuration
-       register, the east buffer, the status channel, a running test and
-       its done and fail flags
+     - every queue, window, timer, open row (every bank's first command
+       after it is a row miss), tag table, *V*, configuration register,
+       the east buffer, the status channel, a running test and its done
+       and fail flags
      - the TAP, its instruction and its start bit
    * - ``trst_n``
      - 2 cycles of ``tck``
