@@ -1,0 +1,288 @@
+Hailstone-SCHED implementation plan
+===================================
+
+Hailstone-SCHED is the DRAM command scheduler of a real-time controller.
+It is one flat block in IHP SG13G2, clocked by ``core_clk`` at 140 MHz,
+with 16 single-port SRAMs of 64 words by 64 bits that hold the bank
+queues. Requests from 16 sources arrive on the west edge, are tagged with
+a finish time on a virtual clock, wait in the queue of their bank, and
+leave as commands on the east edge, lowest eligible tag first. The status
+channel leaves on the north edge, and the clock, resets, TAP and scan pins
+are on the south edge. What is seen at the ports and registers is
+specified in the interface document. This document gives the structure,
+the clocking and the floorplan, and derives the main sizes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - instance
+     - content
+   * - ``req_ingress``
+     - ``u_ingress``
+     - input register at the west edge, opcode split, ``req_ready``
+   * - ``tag_unit``
+     - ``u_tag``
+     - increment and last-tag table of 16 sources, virtual time with
+       prescaler and hold, sweep, finish tag
+   * - ``cfg_regs``
+     - ``u_cfg``
+     - configuration registers, status channel
+   * - ``bank_queue``
+     - ``g_bank[b].u_queue``
+     - FIFO pointers and count, bypass, refill control
+   * - ``bank_sram``
+     - ``g_bank[b].u_sram``
+     - the SRAM (``u_macro``) with its tile registers, staging register
+       and BIST collar (``u_collar``)
+   * - ``cand_window``
+     - ``g_bank[b].u_window``
+     - the bank's two oldest requests, row-hit bits, the per-bank offer
+   * - ``bank_timing``
+     - ``g_bank[b].u_timing``
+     - open row, ACT, PRE, RD and WR timers, issued and waiting flags
+   * - ``pick_tree``
+     - ``u_pick``
+     - registered pairwise order of the 16 offers, the one-cycle pick,
+       command credits
+   * - ``cmd_egress``
+     - ``u_egress``
+     - four-entry east buffer, departure pulse
+   * - ``mbist_ctrl``
+     - ``u_mbist``
+     - March C- sequencer for all SRAMs at once
+   * - ``jtag_tap``
+     - ``u_tap``
+     - IEEE 1149.1 controller with IDCODE, BYPASS and MBIST registers
+   * - wrappers
+     - ``u_core_reset``, ``u_start_sync``
+     - ``reset_sync``, ``sync_2ff``, ``clock_gate``; every clock gate,
+       synchronizer and SRAM sits behind one
+
+The candidate window depth is 2. The first synthesis counted 37,208 cells
+with depth 2 against about 30,000 planned, and depth 1 cannot give the
+scheduler a choice within a bank, so depth 2 is the nearest legal value
+to the plan. The block is therefore about a quarter over the cell
+estimate, with the function unchanged.
+
+Pipeline
+--------
+
+A request is accepted into the input register at edge 0, tagged in
+cycle 1 and enqueued in cycle 2. It enters the window directly, or goes
+to the SRAM queue and is read back into the window when a slot frees.
+Each bank offers its lowest-tag entry that will be eligible in the next
+cycle, and the 16 offered tags are compared pairwise in the same cycle.
+The pick in cycle 4 then uses only registered values: the offer bits, the
+order bits, the banks' issued and waiting flags and the credit flag. It
+updates the winner's timers and open row in the same cycle. The command
+enters the east buffer in cycle 5 and transfers at edge 7.
+
+The pick and the bank timers form the only one-cycle loop. Everything
+else has a register at each end of every unit boundary. The SRAM read
+path gets its own register at the macro's pins, in the tile.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - modes
+     - clocks
+   * - ``core_clk``
+     - 7.14 ns (40 ns in shift)
+     - all
+     - the scheduler, the SRAMs and their test ports, eight scan chains
+   * - ``tck``
+     - 50 ns
+     - all
+     - the TAP and one scan chain
+
+The two clocks are asynchronous. The only crossings are the BIST start
+bit into the core and BIST done into the TAP, each through a two-stage
+synchronizer, and the fail flags, which are held stable and qualified by
+the synchronized done. The constraints bound each crossing by one core
+period.
+
+``core_clk`` enters at the south end of the spine and is rooted in the
+centre of the band. Its tree has at most eight loads a buffer, the
+library's fanout limit. The SRAM clock pins are clocked ahead of their
+tile registers by the macro's input hold plus 0.15 ns at each corner.
+The macro's hold at the slow corner reaches 1.05 to 1.38 ns with slew,
+so the lead is about 1.3 ns there and about 0.55 ns at the fast corner.
+This covers the input hold without delay cells, and gives the 5.22 ns
+read path the same time back. The tree keeps clock slews under 0.3 ns at
+the slow corner, because the macro's hold grows with the slew at its
+inputs. Clock gates are ``sg13g2_slgcp_1`` cells behind the
+``clock_gate`` wrapper, with ``scan_en`` on their test enable.
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released through
+``reset_sync``, which ``test_mode`` bypasses. ``trst_n`` clears the TAP
+asynchronously. Their effects and minimum lengths are in the interface
+document.
+
+Scan
+----
+
+Scan is inserted in the layout. Flops are swapped for scan flops after
+the floorplan and stitched by location after the first global placement
+into eight chains on ``core_clk`` and one on ``tck``, on the ports
+``scan_in[8:0]`` and ``scan_out[8:0]``. No chain ends on a synchronizer's
+first stage. The falling-edge ``tdo`` flop comes first on the ``tck``
+chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``core_clk``
+     - other
+   * - ``func``
+     - 0
+     - 0
+     - 7.14 ns
+     -
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns
+     -
+   * - ``capture``
+     - 0
+     - 1
+     - 7.14 ns
+     -
+   * - ``bist``
+     - 0
+     - 0
+     - 7.14 ns
+     - BIST enable registers held at 1
+
+Floorplan
+---------
+
+The outline is fixed at 56% starting utilization: the synthesized
+standard cells, counted with every flop as its scan twin, plus the 16
+macros, over the core area. The core is 1.5 times as wide as it is tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - standard cells without synthesis buffers
+     - 634,461
+   * - scan flops over plain flops
+     - 111,578
+   * - tie cells, one for each load
+     - 54,918
+   * - SRAMs (16 x 784.48 x 64.36)
+     - 807,826
+   * - total
+     - 1,608,783
+   * - core at 56%
+     - 2,871,430
+
+This gives a core of 2,075.52 by 1,383.48 um (366 rows of 4,324 sites).
+The die adds a margin on every side for pins and the supply bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - content
+   * - north field
+     - rank 1, banks 8 to 15
+     - two columns of four SRAM strips, flush with the west and east core
+       edges; each pair faces across a channel that holds both tiles
+   * - south field
+     - rank 0, banks 0 to 7
+     - the same, mirrored; banks 0 and 4 nearest the band
+   * - spine
+     - between the columns
+     - north-south routes from each channel to the band; status pins at
+       its north end, clock, reset, TAP and scan pins at its south end
+   * - band
+     - full width between the fields
+     - west to east: ingress and configuration, tag unit, queue control,
+       then windows, timers and pick by the spine, then the east buffer
+
+No signal crosses a strip north or south, because the macros block
+Metal1 to Metal4 and only TopMetal1, which the grid uses, runs north-south
+above them. Each bank exchanges about 66 wires with the band, and each
+field shares one 56-bit enqueue bus and the BIST broadcast (74 wires).
+A channel carries the wires of its two banks and its field's shared
+buses east-west, 262 wires in all. Held to 70% of the free tracks after
+the router's layer adjustments, on Metal3 in the channel and on Metal5
+over the two strips, they need a channel of about 65 um. The tile
+registers need about 69 um at the placement density. The channel is
+therefore set at the floor of 80 um, rounded up to whole rows (83.2 um).
+The spine carries a whole field (658 wires) north-south on Metal2 and
+Metal4 and needs about 282 um; the outline gives it 506.6 um. The band
+takes the rest of the height, 506.5 um.
+
+The figures above are from the trial synthesis and floorplan of the
+first placed run (see the run table).
+
+Power grid
+----------
+
+The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1
+vertical straps. Along the north and south edges, one Metal5 bar per rail
+joins every TopMetal1 strap of its rail by TopVia1 arrays. The bars are on
+Metal5 because bars of both rails on TopMetal1 would short where each
+rail's straps cross the other rail's bar. The block's only supply pins are
+the four tap pads of each rail, on TopMetal1 at a quarter and three
+quarters of the width on the north and south edges, VDD and VSS side by
+side. TopMetal2 is left to the chip. Each SRAM gets Metal5 straps across
+its Metal4 pins VDD!, VDDARRAY! (both on VDD) and VSS!.
+
+The grid is sized for 125 mA per rail, 1.25 times the expected BIST peak
+of about 100 mW. Each tap then carries about 31 mA. The limits at 1.25
+times peak power are a 2% drop (24 mV) and 70% of the technology's
+current density: 1.4 mA/um on Metal5, 10.5 mA/um on TopMetal1, 0.28 mA
+per Via4 cut and 0.98 mA per TopVia1 cut. Static drop is linear in
+current, so the drop at the workload's own power must stay under 1.6%
+(19.2 mV), the specification's limit for sign-off. The grid script
+prints its own estimate of the drop along a bar and a strap before it
+builds them.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner
+   * - pick loop: registered offers, order bits, flags and credit to the
+       winner and its timer, flag and credit update
+     - 5.5 ns placed, of the 6.94 ns left after uncertainty
+   * - SRAM read (5.22 ns clock to output) into the tile register
+     - clock about 1.3 ns early, leaving about 2.5 ns for wire, setup
+       and derate
+   * - request port to the input register
+     - 3.34 ns
+   * - output register to the command port
+     - 4.04 ns
+   * - status ports
+     - 3.34 ns
+   * - tile register to window (up to 1.3 mm)
+     - one cycle
+
+Port delays count from the mean clock arrival at the registers, so the
+budgets above hold once the tree is built. The constraints document gives
+every port's budget by mode.
