@@ -10,17 +10,19 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 
 # floorplan
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 0.667
-export SUPPLY_BAR_WIDTH = 30
+export SUPPLY_BAR_WIDTH = 20
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_replace.tcl
 export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export REMOVE_ABC_BUFFERS = 1
@@ -31,7 +33,9 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)rows.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)tiles.tcl
 export SRAM_KEEPOUT = 4
+export SRAM_PIN_KEEPOUT = 8
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
@@ -44,3 +48,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)save_resized.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)save_placed.tcl
+
+# clock tree
+# Liberty's fanout limit of 8 binds the clock too. The port budgets are read
+# again once the tree exists, in the hook, ahead of timing repair.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
+export SRAM_CLOCK_LEAD = 1.3
+export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

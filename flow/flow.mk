@@ -22,19 +22,32 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 ORFS = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_MK_DIR)config.mk WORK_HOME=$(FLOW_BUILD) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
-  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC)
+  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC) FLOW_SDC_FILE=$(FLOW_SDC)
+
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/eco
+ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/$(DESIGN)/eco
+VIEWS = $(FLOW_BUILD)/views
+FINAL_DEF_ECO = $(ECO_RESULTS)/6_final.def
 
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_MK_DIR),config.mk outline.tcl scan_replace.tcl tracks.tcl \
-  fastroute.tcl macro_place.tcl pins.tcl rows.tcl pdn.tcl supply_pins.tcl)
-PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),scan_stitch.tcl save_resized.tcl save_placed.tcl)
-GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),global_route.tcl congestion_map.py images.tcl)
+  fastroute.tcl macro_place.tcl pins.tcl rows.tcl tiles.tcl pdn.tcl supply_pins.tcl)
+PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),scan_stitch.tcl regroup.tcl save_resized.tcl save_placed.tcl)
+CTS_SCRIPTS = $(addprefix $(FLOW_MK_DIR),cts_pre.tcl cts_post.tcl clock_lead.tcl)
+GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),pre_global_route.tcl post_global_route.tcl congestion_map.py images.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl clock_lead.tcl)
+VIEW_SCRIPTS = $(addprefix $(FLOW_MK_DIR),views.tcl)
 
-.PHONY: synth floorplan place groute FORCE
+.PHONY: synth floorplan place cts groute route final eco views FORCE
 
 synth: $(NETLIST)
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
 groute: $(STAMPS)/groute.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+eco: $(STAMPS)/eco.done
+views: $(STAMPS)/views.done
 
 # A stage runs again when the content of its inputs changes: each
 # .inputs file holds their hashes and is replaced only when they differ.
@@ -48,11 +61,21 @@ $(STAMPS)/%.inputs: FORCE
 INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(FLOW_MK_DIR)cell_counts.py $(TOOLS_DIR)tools.mk
 INPUTS_floorplan = $(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(TOOLS_DIR)tools.mk
 INPUTS_place = $(STAMPS)/floorplan.inputs $(PLACE_SCRIPTS)
-INPUTS_groute = $(STAMPS)/place.inputs $(GROUTE_SCRIPTS)
+INPUTS_cts = $(STAMPS)/place.inputs $(CTS_SCRIPTS)
+INPUTS_groute = $(STAMPS)/cts.inputs $(GROUTE_SCRIPTS)
+INPUTS_route = $(STAMPS)/groute.inputs
+INPUTS_final = $(STAMPS)/route.inputs
+INPUTS_eco = $(STAMPS)/final.inputs $(ECO_SCRIPTS)
+INPUTS_views = $(STAMPS)/eco.inputs $(VIEW_SCRIPTS)
 
 $(STAMPS)/floorplan.inputs: $(NETLIST)
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.inputs
-$(STAMPS)/groute.inputs: $(STAMPS)/place.inputs
+$(STAMPS)/cts.inputs: $(STAMPS)/place.inputs
+$(STAMPS)/groute.inputs: $(STAMPS)/cts.inputs
+$(STAMPS)/route.inputs: $(STAMPS)/groute.inputs
+$(STAMPS)/final.inputs: $(STAMPS)/route.inputs
+$(STAMPS)/eco.inputs: $(STAMPS)/final.inputs
+$(STAMPS)/views.inputs: $(STAMPS)/eco.inputs
 
 # synthesis, counted without buffers as well
 $(NETLIST): $(STAMPS)/synth.inputs
@@ -82,10 +105,48 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs $(STAMPS)/floorplan.done
 	$(ORFS) do-place
 	touch $@
 
-# global route, congestion map and picture
-$(STAMPS)/groute.done: $(STAMPS)/groute.inputs $(STAMPS)/place.done
-	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-	python3 $(FLOW_MK_DIR)congestion_map.py --guides $(RESULTS)/5_1_grt.guide --def $(RESULTS)/5_1_grt.def \
+# clock tree, port budgets from the tree, repair at both corners
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+# global route, congestion map and picture; an overflow stops the flow here
+$(STAMPS)/groute.done: $(STAMPS)/groute.inputs $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	python3 $(FLOW_MK_DIR)congestion_map.py --guides $(RESULTS)/route.guide --def $(RESULTS)/5_1_grt.def \
 	  --fastroute $(FLOW_MK_DIR)fastroute.tcl --png $(REPORTS)/congestion.png --csv $(REPORTS)/congestion.csv
-	$(ORFS) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)images.tcl RUN_LOG_NAME_STEM=images
+	$(ORFS) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)images.tcl RUN_LOG_NAME_STEM=images \
+	  IMAGE_DEF=$(RESULTS)/5_1_grt.def IMAGE_NAME=placed
+	touch $@
+
+# detailed route with antenna repair, then fill cells
+$(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/groute.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# final database, DEF, netlist and GDS
+$(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+# ECO on the routed database, written as a variant of its own and finished
+# like the base run
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/final.done
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_FROM=$(RESULTS) ECO_TO=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)images.tcl RUN_LOG_NAME_STEM=images_routed \
+	  IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_NAME=routed
+	touch $@
+
+# hand-off views of the final layout, one session for each corner
+$(STAMPS)/views.done: $(STAMPS)/views.inputs $(STAMPS)/eco.done
+	mkdir -p $(VIEWS)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(VIEWS)/
+	set -e; for corner in slow fast; do \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_MK_DIR)views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(FLOW_SDC); \
+	done
 	touch $@

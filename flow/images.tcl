@@ -1,9 +1,9 @@
-# picture of the placed block, drawn by the open tools from the DEF
+# picture of the layout, drawn by the open tools from the DEF
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-read_def $::env(RESULTS_DIR)/3_place.def
+read_def $::env(IMAGE_DEF)
 
 set resolution [expr { [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]] / 1200.0 }]
 
@@ -13,4 +13,4 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution $resolution $::env(REPORTS_DIR)/placed.png
+save_image -resolution $resolution $::env(REPORTS_DIR)/$::env(IMAGE_NAME).png

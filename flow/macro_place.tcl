@@ -42,22 +42,22 @@ foreach inst [$block getInsts] {
 # track budget
 # Each channel carries the band wires of its two banks east-west, and the
 # field's enqueue bus and BIST broadcast pass every channel of the field.
-# Metal3 in the channel and Metal5 over the two strips carry them; the
+# Metal3 and Metal5 within the channel carry them. Metal5 over the strips
+# beside it is no help: a wire would have to reach it on Metal4 over the
+# macro, whose supply pins and obstructions leave no track there. The
 # spine takes a whole field on Metal2 and Metal4.
 set bank_wires 66
 set enqueue_wires 56
 set bist_wires 74
 set track_limit 0.7
-set sram_strap_width 2.0
 source $::env(FASTROUTE_TCL)
 set free [dict create Metal2 1.0 Metal3 1.0 Metal4 1.0 Metal5 1.0]
 foreach {layer share} $::routing_adjustment {
   dict set free $layer [expr { 1.0 - $share }]
 }
 set channel_wires [expr { 2 * $bank_wires + $enqueue_wires + $bist_wires }]
-set strip_tracks [expr { 2 * ($sram_height - 3 * $sram_strap_width) / 0.42 * [dict get $free Metal5] }]
-set channel_tracks_per_um [expr { [dict get $free Metal3] / 0.42 }]
-set channel_by_tracks [expr { ($channel_wires / $track_limit - $strip_tracks) / $channel_tracks_per_um }]
+set channel_tracks_per_um [expr { ([dict get $free Metal3] + [dict get $free Metal5]) / 0.42 }]
+set channel_by_tracks [expr { $channel_wires / $track_limit / $channel_tracks_per_um }]
 set channel_by_cells [expr { 2 * $tile_area / $sram_width / $::env(PLACE_DENSITY) }]
 set channel_rows [expr { int(ceil(max(80.0, $channel_by_tracks, $channel_by_cells) / $row_height)) }]
 set channel_height [expr { $channel_rows * $row_height }]
@@ -76,7 +76,6 @@ set band_height [expr { $core_ury - $core_lly - 2 * $field_height }]
 puts "floorplan: track and area budget"
 puts [format "  %-40s %8s %8s" "item" "needed" "given"]
 puts [format "  %-40s %8d %8s" "wires along a channel" $channel_wires ""]
-puts [format "  %-40s %8.0f %8s" "Metal5 tracks over its two strips" $strip_tracks ""]
 puts [format "  %-40s %8.1f %8s" "channel height by tracks (um)" $channel_by_tracks ""]
 puts [format "  %-40s %8.1f %8s" "channel height by tile cells (um)" $channel_by_cells ""]
 puts [format "  %-40s %8.1f %8.1f" "channel height (um)" 80.0 $channel_height]

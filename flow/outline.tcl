@@ -52,13 +52,13 @@ set core_width [expr { $sites * $site_width }]
 set core_height [expr { $rows * $row_height }]
 
 # margins
-# north and south hold the two Metal5 supply bars of each edge; they are
-# whole rows and whole sites so that tracks stay on the cell grid
-set bar_width $::env(SUPPLY_BAR_WIDTH)
-set margin_y [expr { ceil((2 * $bar_width + 10.0) / $row_height) * $row_height }]
-set margin_x [expr { 20 * $site_width }]
-set die_width [expr { $core_width + 2 * $margin_x }]
+# The supply bars lie inside the core along its north and south edges, so
+# the die keeps the core's aspect with a thin margin for the pins. The
+# floorplan snaps the core to whole rows and sites from the die's origin.
+set margin_y $row_height
 set die_height [expr { $core_height + 2 * $margin_y }]
+set margin_x [expr { max(4, round(($die_height / $aspect - $core_width) / 2 / $site_width)) * $site_width }]
+set die_width [expr { $core_width + 2 * $margin_x }]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
@@ -70,4 +70,4 @@ puts [format "outline: core %.2f x %.2f um (%d rows of %d sites), utilization %.
   $core_width $core_height $rows $sites \
   [expr { 100.0 * ($cell_area + $scan_area + $tie_area + $macro_area) / ($core_width * $core_height) }] \
   [expr { $core_width / $core_height }]]
-puts [format "outline: die %.2f x %.2f um" $die_width $die_height]
+puts [format "outline: die %.2f x %.2f um, aspect %.3f" $die_width $die_height [expr { $die_width / $die_height }]]

@@ -10,8 +10,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set block [ord::get_db_block]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set core_llx [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set core_lly [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set core [$block getCoreArea]
+set core_llx [ord::dbu_to_microns [$core xMin]]
+set core_lly [ord::dbu_to_microns [$core yMin]]
+set core_ury [ord::dbu_to_microns [$core yMax]]
+set row_height 3.78
+
+# middles of the rows between low and high, where a strap stays clear of
+# both rails
+proc row_middles { low high } {
+  set found {}
+  set first [expr { ceil(($low - $::core_lly) / $::row_height - 0.5 - 1e-6) }]
+  for { set y [expr { $::core_lly + ($first + 0.5) * $::row_height }] } { $y <= $high + 1e-6 } \
+    { set y [expr { $y + $::row_height }] } {
+    lappend found $y
+  }
+  return $found
+}
 
 # sizing at 1.25 x peak, 125 mA a rail through four taps
 # TopMetal1 strap pairs repeat a whole number of times between the taps at
@@ -23,13 +38,16 @@ set strap_pitch [expr { round(100 * $tap_pitch / round($tap_pitch / 100.0)) / 10
 set first_strap [expr { $die_width / 4 - ($strap_spacing + $strap_width) / 2 }]
 set strap_offset [expr { round(100 * fmod($first_strap - $core_llx, $strap_pitch)) / 100.0 }]
 
-# Metal5 bars in the north and south margins, VDD outside and VSS inside;
-# stripe offsets count to the centre of the first stripe
+# Metal5 bars inside the core along the north and south edges, VDD outside
+# and VSS inside. No rows lie under them (rows.tcl), since a rail under the
+# other net's bar could not reach its TopMetal1 straps.
 set bar_width $::env(SUPPLY_BAR_WIDTH)
 set bar_gap 4.0
-set bar_edge 2.0
-set vdd_bar [expr { $bar_edge + $bar_width / 2 }]
-set vss_bar [expr { $vdd_bar + $bar_width + $bar_gap }]
+set bars [list \
+  VDD $core_lly [expr { $core_lly + $bar_width }] \
+  VSS [expr { $core_lly + $bar_width + $bar_gap }] [expr { $core_lly + 2 * $bar_width + $bar_gap }] \
+  VDD [expr { $core_ury - $bar_width }] $core_ury \
+  VSS [expr { $core_ury - 2 * $bar_width - $bar_gap }] [expr { $core_ury - $bar_width - $bar_gap }]]
 
 # resistive estimate of one rail at 1.25 x peak (Metal5 0.103 and TopMetal1
 # 0.021 ohm per square): a tap sends half its current each way along its bar,
@@ -44,47 +62,119 @@ set bar_drop [expr { 1000 * $tap_current / 2 * $bar_resistance / 2 }]
 set strap_drop [expr { 1000 * $strap_current * $strap_resistance / 8 }]
 puts "grid: one rail at 1.25 x peak, 125 mA through four taps"
 puts [format "  %-40s %8s %8s" "item" "value" "limit"]
-puts [format "  %-40s %8.1f %8.1f" "drop along a bar (mV)" $bar_drop 24.0]
+puts [format "  %-40s %8.1f %8.1f" "drop along a bar alone (mV)" $bar_drop 24.0]
 puts [format "  %-40s %8.1f %8s" "drop along a TopMetal1 strap (mV)" $strap_drop ""]
-puts [format "  %-40s %8.1f %8.1f" "sum (mV)" [expr { $bar_drop + $strap_drop }] 24.0]
 puts [format "  %-40s %8.2f %8.2f" "bar current density (mA/um)" [expr { 1000 * $tap_current / 2 / $bar_width }] 1.4]
 puts [format "  %-40s %8.2f %8.2f" "strap current density (mA/um)" [expr { 1000 * $strap_current / 2 / $strap_width }] 10.5]
 puts [format "  %-40s %8.0f %8s" "TopVia1 cuts needed at a tap" [expr { ceil(1000 * $tap_current / 0.98) }] ""]
 
+# Metal5 straps
+# Each strap lies in the middle of a row, between its two rails, so that the
+# via stacks from the rails to TopMetal1 pass beside it. Across every SRAM
+# strip three straps cross the macro's Metal4 supply pins (VDD! in the lower
+# 38.8 um of an unflipped macro, VDDARRAY! in its upper 19 um, VSS! over the
+# whole height); they run on over the spine. Metal5 over a strip is out of
+# reach of signals, since the macro blocks Metal4 under it. The band gets
+# pairs at a pitch, and the channels none, because their signals need every
+# Metal5 track.
+set metal5_width 2.0
+set metal5_clear [expr { $metal5_width / 2 + 1.5 }]
+set sram_height 64.36
+set metal5 {}
+set strip_rows [dict create]
+set band_bottom $core_lly
+set band_top $core_ury
+set core_middle [expr { ($core_lly + $core_ury) / 2 }]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  dict set strip_rows $bottom [$inst getOrient]
+  if { $bottom < $core_middle } {
+    set band_bottom [expr { max($band_bottom, $bottom + $sram_height) }]
+  } else {
+    set band_top [expr { min($band_top, $bottom) }]
+  }
+}
+
+proc under_bar { y } {
+  foreach {net low high} $::bars {
+    if { $y > $low - $::metal5_clear && $y < $high + $::metal5_clear } {
+      return $net
+    }
+  }
+  return ""
+}
+
+# local y ranges of the macro's supply pins and the preferred place of each strap
+set sram_pins {VDD 0.0 38.8 18.0 VSS 0.0 64.36 41.0 VDD 45.5 64.36 54.0}
+dict for {bottom orient} $strip_rows {
+  foreach {net low high aim} $sram_pins {
+    if { $orient == "MX" } {
+      lassign [list [expr { $sram_height - $high }] [expr { $sram_height - $low }] \
+        [expr { $sram_height - $aim }]] low high aim
+    }
+    set low [expr { $bottom + $low + $metal5_width / 2 }]
+    set high [expr { $bottom + $high - $metal5_width / 2 }]
+    set best {}
+    foreach y [row_middles $low $high] {
+      if { [under_bar $y] == "" && ($best == {} || abs($y - $bottom - $aim) < abs($best - $bottom - $aim)) } {
+        set best $y
+      }
+    }
+    if { $best != {} } {
+      lappend metal5 $net $best
+      continue
+    }
+    # a bar of the same net over the pins joins them
+    set covered 0
+    foreach {bar_net bar_low bar_high} $bars {
+      if { $bar_net == $net && $bar_low < $high && $bar_high > $low } {
+        set covered 1
+      }
+    }
+    if { !$covered } {
+      utl::error FLW 731 "no place for a $net strap over the SRAM strip at y $bottom"
+    }
+  }
+}
+
+set band_pitch [expr { 20 * $row_height }]
+set band_straps 0
+for { set y [expr { $band_bottom + $band_pitch / 2 }] } { $y < $band_top - $band_pitch / 4 } \
+  { set y [expr { $y + $band_pitch }] } {
+  foreach net {VDD VSS} middle [lrange [row_middles $y [expr { $y + 2 * $row_height }]] 0 1] {
+    lappend metal5 $net $middle
+    incr band_straps
+  }
+}
+
 # core
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# The rails reach TopMetal1 through via stacks. Metal5 straps parallel to
-# the rails would cut the other net's stacks within some 8 um of each strap,
-# so Metal5 carries only the bars and the SRAM straps.
-add_pdn_stripe -grid core -layer Metal5 -width $bar_width -nets VDD \
-  -pitch [expr { $die_height - 2 * $vdd_bar }] -offset [expr { $vdd_bar - $core_lly }] \
-  -number_of_straps 2 -allow_out_of_core -extend_to_boundary
-add_pdn_stripe -grid core -layer Metal5 -width $bar_width -nets VSS \
-  -pitch [expr { $die_height - 2 * $vss_bar }] -offset [expr { $vss_bar - $core_lly }] \
-  -number_of_straps 2 -allow_out_of_core -extend_to_boundary
+foreach {net low high} [lrange $bars 0 5] {
+  add_pdn_stripe -grid core -layer Metal5 -width $bar_width -nets $net \
+    -offset [expr { ($low + $high) / 2 - $core_lly }] -pitch [expr { $core_ury - $core_lly - 2 * ($low - $core_lly) - $bar_width }] \
+    -number_of_straps 2 -extend_to_boundary
+}
+foreach {net y} $metal5 {
+  add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -nets $net \
+    -offset [expr { $y - $core_lly }] -pitch $die_height -number_of_straps 1 -extend_to_boundary
+}
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# SRAM strips
-# Metal5 straps cross the Metal4 supply pins: VDD! in the lower 38.8 um of
-# the macro, VDDARRAY! in its upper 19 um and VSS! over the full height.
-# The narrow straps leave the rest of Metal5 over the strip to signals.
-set sram RM_IHPSG13_1P_64x64_c2_bm_bist
-set sram_height 64.36
-set sram_straps {VDD 18.0 VSS 41.0 VDD 54.0}
-foreach orient {R0 MX} {
-  define_pdn_grid -name sram_$orient -macro -cells $sram -orient $orient -grid_over_boundary \
-    -voltage_domains CORE -halo 0
-  foreach {net y} $sram_straps {
-    if { $orient == "MX" } {
-      set y [expr { $sram_height - $y }]
-    }
-    add_pdn_stripe -grid sram_$orient -layer Metal5 -width 2.0 -nets $net \
-      -offset $y -pitch $sram_height -number_of_straps 1
-  }
-  add_pdn_connect -grid sram_$orient -layers {Metal4 Metal5}
-  add_pdn_connect -grid sram_$orient -layers {Metal5 TopMetal1}
-}
+# The stacks from the rails are kept a few cuts wide, because each carries
+# little current and a full-width stack would close Metal2 and Metal4 under
+# the whole TopMetal1 strap.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+puts [format "grid: %d Metal5 straps, %d of them over the band from %.1f to %.1f um" \
+  [expr { [llength $metal5] / 2 }] $band_straps $band_bottom $band_top]
+
+# SRAM strips: the core's Metal5 straps and bars cross the macro's pins
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_64x64_c2_bm_bist -grid_over_boundary \
+  -voltage_domains CORE -halo 0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -8,18 +8,41 @@ foreach blockage [$block getBlockages] {
 # keep-outs around the SRAMs
 cut_rows -halo_width_x $::env(SRAM_KEEPOUT) -halo_width_y $::env(SRAM_KEEPOUT)
 
+# no rows under the supply bars
+set core [$block getCoreArea]
+set bar_band [ord::microns_to_dbu [expr { 2 * $::env(SUPPLY_BAR_WIDTH) + 4.0 }]]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] < [$core yMin] + $bar_band || [$box yMax] > [$core yMax] - $bar_band } {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "rows: $removed row segments under the supply bars removed"
+
+# The pin edge of each SRAM keeps a wider strip free of cells, where the
+# escapes of its 342 pins turn onto Metal3.
+set pin_keepout [ord::microns_to_dbu $::env(SRAM_PIN_KEEPOUT)]
+set strips {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend strips $box
+  if { [$inst getOrient] == "R0" } {
+    odb::dbBlockage_create $block [$box xMin] [expr { [$box yMin] - $pin_keepout }] [$box xMax] [$box yMin]
+  } else {
+    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr { [$box yMax] + $pin_keepout }]
+  }
+}
+
 # The mouth of each channel at the spine is kept at a low cell density,
 # because every wire of its two banks leaves through it.
 set mouth_length [ord::microns_to_dbu 120]
 set mouth_density 30
-set core [$block getCoreArea]
 set middle_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
-set strips {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] == "BLOCK" } {
-    lappend strips [$inst getBBox]
-  }
-}
 foreach lower $strips {
   foreach upper $strips {
     # facing pairs share a column and have a gap of more than a row
@@ -41,3 +64,4 @@ foreach lower $strips {
     $mouth setMaxDensity $mouth_density
   }
 }
+

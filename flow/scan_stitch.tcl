@@ -118,33 +118,54 @@ if { [llength $unclocked] > 0 } {
   utl::error FLW 721 "scan flops on no known clock: [lrange $unclocked 0 9]"
 }
 
-# Core chains: the flops are cut into eight slices of equal count from
-# west to east, and each chain runs up the west half of its slice and back
-# down the east half, so that both ends lie near the ports at the south end
-# of the spine.
+# Core chains: one for each channel. A chain takes its channel's flops and
+# then an equal share of the rest, cut from a serpentine from south to
+# north, so that it crosses no SRAM strip within a stretch: it leaves its
+# channel once, through the mouth.
 set chain_count 8
 set band [ord::microns_to_dbu 30.24]
-set by_x {}
-foreach inst $core_flops {
-  lappend by_x [list [lindex [location $inst] 0] $inst]
+set channel_boxes {}
+foreach region [$block getRegions] {
+  if { [string match channel_* [$region getName]] } {
+    set box [lindex [$region getBoundaries] 0]
+    lappend channel_boxes [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
+  }
 }
-set by_x [lsort -integer -index 0 $by_x]
+set channel_boxes [lsort -integer -index 1 [lsort -integer -index 0 $channel_boxes]]
+if { [llength $channel_boxes] != $chain_count } {
+  utl::error FLW 724 "expected $chain_count channels for the core chains, found [llength $channel_boxes]"
+}
+set in_channel [lrepeat $chain_count {}]
+set rest {}
+foreach inst $core_flops {
+  lassign [location $inst] x y
+  set zone -1
+  foreach box $channel_boxes {
+    lassign $box y1 x1 x2 y2
+    if { $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 } {
+      set zone [lsearch -exact $channel_boxes $box]
+      break
+    }
+  }
+  if { $zone < 0 } {
+    lappend rest $inst
+  } else {
+    lset in_channel $zone [concat [lindex $in_channel $zone] [list $inst]]
+  }
+}
+set rest [serpentine $rest $band 1]
+set total [llength $core_flops]
 set chains {}
-set total [llength $by_x]
+set taken 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set first [expr { $chain * $total / $chain_count }]
-  set last [expr { ($chain + 1) * $total / $chain_count - 1 }]
-  set slice [lrange $by_x $first $last]
-  set middle [expr { [llength $slice] / 2 }]
-  set west {}
-  set east {}
-  foreach item [lrange $slice 0 [expr { $middle - 1 }]] {
-    lappend west [lindex $item 1]
+  set length [expr { ($chain + 1) * $total / $chain_count - $chain * $total / $chain_count }]
+  set own [serpentine [lindex $in_channel $chain] $band 1]
+  set share [expr { max(0, $length - [llength $own]) }]
+  if { $chain == $chain_count - 1 } {
+    set share [expr { [llength $rest] - $taken }]
   }
-  foreach item [lrange $slice $middle end] {
-    lappend east [lindex $item 1]
-  }
-  lappend chains [concat [serpentine $west $band 1] [serpentine $east $band 0]]
+  lappend chains [concat $own [lrange $rest $taken [expr { $taken + $share - 1 }]]]
+  incr taken $share
 }
 
 # tck chain, falling-edge flops first so that each flop shifts once a cycle

@@ -106,7 +106,8 @@ def read_def(path):
         if component["location"]:
             component["location"] = tuple(v / dbu for v in component["location"])
     for pin in design["pins"].values():
-        pin["ports"] = [(layer, tuple(v / dbu for v in at) if at else None) for layer, at in pin["ports"]]
+        pin["ports"] = [(layer, tuple(v / dbu for v in at) if at else None, [v / dbu for v in corners])
+                        for layer, at, corners in pin["ports"]]
         pin["location"] = pin["ports"][0][1] if pin["ports"] else None
     return design
 
@@ -133,7 +134,9 @@ def parse_section(design, section, body):
                 elif word == "USE":
                     pin["use"] = words[index + 1]
                 elif word == "LAYER":
-                    pin["ports"].append([words[index + 1], None])
+                    # LAYER name ( x1 y1 ) ( x2 y2 ), relative to the port's location
+                    corners = [float(w) for w in words[index + 2:index + 10] if w not in ("(", ")")][:4]
+                    pin["ports"].append([words[index + 1], None, corners])
                 elif word in ("PLACED", "FIXED", "COVER") and pin["ports"]:
                     pin["ports"][-1][1] = (float(words[index + 2]), float(words[index + 3]))
             pin["layer"] = pin["ports"][0][0] if pin["ports"] else None
@@ -286,11 +289,12 @@ def check_pins(check, design, core, macros_box):
     for supply in ("VDD", "VSS"):
         sites = design["pins"].get(supply, {}).get("ports", [])
         check.expect(len(sites) == 4, f"{supply} has {len(sites)} pins, not four tap sites")
-        for layer, (x, y) in sites:
+        for layer, (x, y), corners in sites:
             check.expect(layer == "TopMetal1", f"{supply} pin on {layer}")
             near = min(abs(x - width / 4), abs(x - 3 * width / 4))
             check.expect(near <= 15.0, f"{supply} pin at x {x:.1f} is not at W/4 or 3W/4")
-            check.expect(y <= core[1] or y >= core[3], f"{supply} pin at y {y:.1f} is not on the north or south edge")
+            low, high = y + min(corners[1], corners[3]), y + max(corners[1], corners[3])
+            check.expect(low <= 1.0 or high >= height - 1.0, f"{supply} pin at y {y:.1f} does not reach the north or south edge")
     check.expect("TopMetal2" not in design["special_layers"], "the grid uses TopMetal2")
 
 

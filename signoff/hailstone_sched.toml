@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/hailstone_sched.v"
-def = "build/flow/results/ihp-sg13g2/hailstone_sched/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/hailstone_sched/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.gds"
 
 # modes
 # the flow reads func.sdc without HOLD_TEST_INPUTS and so leaves scan_en and

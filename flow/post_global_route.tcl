@@ -1,0 +1,1 @@
+write_def $::env(RESULTS_DIR)/5_1_grt.def
