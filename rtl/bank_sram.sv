@@ -28,12 +28,13 @@ module bank_sram
 
   request_word_t staging_q;
   request_word_t write_data_q;
-  request_word_t read_data_q;
+  logic [63:0] read_data_q;
   logic [5:0] address_q;
   logic write_q;
   logic read_q;
   logic capture_q;
   logic read_valid_q;
+  logic bist_capture_q;
   logic address_clk;
   logic write_clk;
   logic staging_clk;
@@ -89,27 +90,31 @@ module bank_sram
       read_q <= 1'b0;
       capture_q <= 1'b0;
       read_valid_q <= 1'b0;
+      bist_capture_q <= 1'b0;
     end else begin
       write_q <= port_write;
       read_q <= port_read;
       capture_q <= read_q;
       read_valid_q <= capture_q;
+      bist_capture_q <= sram_bist_read;
     end
   end
 
   // read data straight from the macro outputs
+  // all 64 bits are held, and test reads load the register too, so that the
+  // collar compares a register and not the late macro outputs
   clock_gate u_read_gate (
       .clk(clk),
-      .enable(capture_q),
+      .enable(capture_q | bist_capture_q),
       .test_enable(scan_en),
       .gclk(read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    read_data_q <= macro_dout[WORD_BITS-1:0];
+    read_data_q <= macro_dout;
   end
 
-  assign refill_word = read_data_q;
+  assign refill_word = read_data_q[WORD_BITS-1:0];
   assign refill_valid = read_valid_q;
 
   // macro and its test collar
@@ -154,7 +159,7 @@ module bank_sram
       .sram_bist_address(sram_bist_address),
       .sram_bist_data(sram_bist_data),
       .sram_bist_mask(sram_bist_mask),
-      .sram_read_data(macro_dout),
+      .read_data(read_data_q),
       .fail(bist_fail)
   );
 

@@ -3,6 +3,7 @@ module bank_timing
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        pick,
     input  logic        depart,
     input  logic        pick_write,
@@ -34,6 +35,7 @@ module bank_timing
   logic [3:0] ready;
   logic count_enable;
   logic [15:0] open_row_q;
+  logic row_clk;
   logic row_valid_q;
   logic issued_last_q;
   logic waiting_q;
@@ -96,10 +98,17 @@ module bank_timing
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick) begin
-      open_row_q <= pick_row;
-    end
+  // the open row is gated rather than held by a select, which keeps sixteen
+  // loads off the pick
+  clock_gate u_row_gate (
+      .clk(clk),
+      .enable(pick),
+      .test_enable(scan_en),
+      .gclk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    open_row_q <= pick_row;
   end
 
   assign open_row = open_row_q;

@@ -14,7 +14,7 @@ module cand_window
     input  logic [11:0]   v_floor,
     input  logic [11:0]   v_floor_step,
     input  logic [11:0]   v_floor_step2,
-    input  logic          v_advance_next,
+    input  logic          v_advance,
     input  logic [15:0]   open_row,
     input  logic          row_valid,
     input  logic          act_ready,
@@ -22,7 +22,7 @@ module cand_window
     input  logic          rd_ready,
     input  logic          wr_ready,
     output logic [1:0]    count,
-    output logic          stale_next,
+    output logic          stale,
     output logic          offer_valid,
     output logic [11:0]   offer_tag,
     output logic          offer_miss,
@@ -41,23 +41,32 @@ module cand_window
   logic [D-1:0] valid_d;
   logic [D-1:0][D-1:0] older_q;
   logic [D-1:0][D-1:0] older_d;
-  logic [11:0] next_tag [D];
   logic [D-1:0] load_slot;
   logic load_any;
-  logic [D-1:0] hit;
+  logic [D-1:0] incoming_lower;
+  logic [D-1:0] hit_d;
+  logic [D-1:0] hit_q;
   logic incoming_hit;
-  logic hits_blocked;
-  logic v_advance;
+  logic incoming_hit_picked;
+  logic [D-1:0] held_hit_picked;
+  logic hits_blocked_hold;
+  logic hits_blocked_step;
+  logic stale_next;
+  logic stale_q;
   logic [D-1:0] behind_d;
   logic [D-1:0] behind_q;
   logic [D-1:0] behind_step_d;
   logic [D-1:0] behind_step_q;
+  logic [D-1:0] behind_step2;
   logic [D-1:0] blocked;
   logic [D-1:0] behind_next;
-  logic incoming_behind;
-  logic incoming_blocks;
+  logic [D-1:0] unblocked_miss;
+  logic refill_behind;
+  logic refill_behind_step;
+  logic refill_hit;
+  logic refill_blocked;
+  logic refill_blocks;
   logic overtaken;
-  logic incoming_blocked;
   logic [D-1:0] timer_ok;
   logic [D-1:0] eligible_open;
   logic [D-1:0] eligible_closed;
@@ -65,6 +74,8 @@ module cand_window
   logic [D-1:0][D-1:0] beats_d;
   logic [D-1:0] select_open;
   logic [D-1:0] select_closed;
+  logic [D-1:0] select_hold;
+  logic [D-1:0] select_step;
   logic [D-1:0] select;
   logic offer_valid_q;
   logic [D-1:0] offer_slot_q;
@@ -122,19 +133,27 @@ module cand_window
     end
   end
 
+  // order between entries, ties to the older
+  // only a pair with an arriving entry changes, and the arriving entry is the
+  // younger, so it goes first only with a strictly lower tag
   always_comb begin
-    for (int i = 0; i < D; i++) begin
-      next_tag[i] = load_slot[i] ? load_word.tag : word[i].tag;
+    for (int j = 0; j < D; j++) begin
+      incoming_lower[j] = tag_lower(load_word.tag, word[j].tag);
     end
   end
 
-  // order between entries, ties to the older; formed from the next contents
   always_comb begin
     beats_d = '0;
     for (int i = 0; i < D; i++) begin
       for (int j = 0; j < D; j++) begin
         if (j != i) begin
-          beats_d[i][j] = tag_lower(next_tag[i], next_tag[j]) || (!tag_lower(next_tag[j], next_tag[i]) && older_d[i][j]);
+          if (load_slot[i]) begin
+            beats_d[i][j] = incoming_lower[j];
+          end else if (load_slot[j]) begin
+            beats_d[i][j] = !incoming_lower[i];
+          end else begin
+            beats_d[i][j] = beats_q[i][j];
+          end
         end
       end
     end
@@ -159,30 +178,44 @@ module cand_window
     end
   end
 
-  // row hits, of the entries held and of the entry arriving
+  // row hits, registered for the next contents
+  // the open row changes only when this bank issues, and then to the row of
+  // the offered entry, so the pick only selects between compares made ahead
+  assign incoming_hit = row_valid && open_row == load_word.row;
+  assign incoming_hit_picked = load_word.row == offer_row;
+
   always_comb begin
     for (int i = 0; i < D; i++) begin
-      hit[i] = row_valid && open_row == word[i].row;
+      held_hit_picked[i] = word[i].row == offer_row;
+      if (load_slot[i]) begin
+        hit_d[i] = pick ? incoming_hit_picked : incoming_hit;
+      end else begin
+        hit_d[i] = pick ? held_hit_picked[i] : hit_q[i];
+      end
     end
   end
 
-  assign incoming_hit = row_valid && open_row == load_word.row;
-
-  // V's step, a copy of the tag unit's register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      v_advance <= 1'b1;
+      hit_q <= '0;
     end else begin
-      v_advance <= v_advance_next;
+      hit_q <= hit_d;
     end
   end
 
   // entries more than H behind V, and behind V after one more step
-  // both are registered, so that the late step of V only selects between them
+  // A held entry carries its flags over, so the late step of V only selects.
+  // A bypass is never behind, since its tag is at least V of the cycle before
+  // and V steps at most twice until it is in the window.
+  assign refill_behind = refill_valid && (v_advance ? tag_lower(refill_word.tag, v_floor_step) : tag_lower(refill_word.tag, v_floor));
+  assign refill_behind_step = refill_valid && (v_advance ? tag_lower(refill_word.tag, v_floor_step2) : tag_lower(refill_word.tag, v_floor_step));
+  assign behind_next = v_advance ? behind_step_q : behind_q;
+
   always_comb begin
     for (int i = 0; i < D; i++) begin
-      behind_d[i] = v_advance ? tag_lower(next_tag[i], v_floor_step) : tag_lower(next_tag[i], v_floor);
-      behind_step_d[i] = v_advance ? tag_lower(next_tag[i], v_floor_step2) : tag_lower(next_tag[i], v_floor_step);
+      behind_step2[i] = tag_lower(word[i].tag, v_floor_step2);
+      behind_d[i] = load_slot[i] ? refill_behind : behind_next[i];
+      behind_step_d[i] = load_slot[i] ? refill_behind_step : (v_advance ? behind_step2[i] : behind_step_q[i]);
     end
   end
 
@@ -191,11 +224,23 @@ module cand_window
     behind_step_q <= behind_step_d;
   end
 
-  assign stale_next = |(valid_d & behind_d);
+  // the tag unit joins the flags of all windows in the next cycle
+  // a refill always finds a free slot, so it counts whichever slot it takes
+  assign stale_next = |(valid_q & ~(pick ? offer_slot_q : '0) & behind_next) | refill_behind;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_q <= 1'b0;
+    end else begin
+      stale_q <= stale_next;
+    end
+  end
+
+  assign stale = stale_q;
 
   // entries behind an older one of their own source
   always_comb begin
-    incoming_blocked = 1'b0;
+    refill_blocked = 1'b0;
     for (int i = 0; i < D; i++) begin
       blocked[i] = 1'b0;
       for (int j = 0; j < D; j++) begin
@@ -203,8 +248,8 @@ module cand_window
           blocked[i] = 1'b1;
         end
       end
-      if (valid_q[i] && word[i].source == load_word.source) begin
-        incoming_blocked = 1'b1;
+      if (valid_q[i] && word[i].source == refill_word.source) begin
+        refill_blocked = 1'b1;
       end
     end
   end
@@ -212,18 +257,20 @@ module cand_window
   // row hits are blocked next cycle while a row miss is then far behind V,
   // unless that miss waits behind an older entry of its own source (which
   // may be the blocked hit), and the late step of V selects between two offers
-  assign behind_next = v_advance ? behind_step_q : behind_q;
-  assign hits_blocked = |(valid_q & behind_next & ~hit & ~blocked);
+  assign unblocked_miss = valid_q & ~hit_q & ~blocked;
+  assign hits_blocked_hold = |(unblocked_miss & behind_q);
+  assign hits_blocked_step = |(unblocked_miss & behind_step_q);
 
   // an arriving miss can only withdraw the offer of a hit, since with two
-  // slots it finds at most one entry beside it
-  assign incoming_behind = v_advance ? tag_lower(load_word.tag, v_floor_step) : tag_lower(load_word.tag, v_floor);
-  assign incoming_blocks = load_any && incoming_behind && !incoming_hit && !incoming_blocked;
+  // slots it finds at most one entry beside it, and only a refill can be
+  // far behind
+  assign refill_hit = row_valid && open_row == refill_word.row;
+  assign refill_blocks = refill_behind && !refill_hit && !refill_blocked;
 
   always_comb begin
     overtaken = 1'b0;
     for (int i = 0; i < D; i++) begin
-      if (valid_q[i] && word[i].source == load_word.source && tag_lower(load_word.tag, word[i].tag)) begin
+      if (valid_q[i] && word[i].source == load_word.source && incoming_lower[i]) begin
         overtaken = 1'b1;
       end
     end
@@ -232,7 +279,7 @@ module cand_window
   // eligibility in the next cycle
   always_comb begin
     for (int i = 0; i < D; i++) begin
-      if (hit[i]) begin
+      if (hit_q[i]) begin
         timer_ok[i] = word[i].write ? wr_ready : rd_ready;
       end else begin
         timer_ok[i] = act_ready && (pre_ready || !row_valid);
@@ -241,7 +288,7 @@ module cand_window
     end
   end
 
-  assign eligible_closed = eligible_open & ~hit;
+  assign eligible_closed = eligible_open & ~hit_q;
 
   // lowest tag among the eligible
   always_comb begin
@@ -259,7 +306,9 @@ module cand_window
     end
   end
 
-  assign select = hits_blocked ? select_closed : select_open;
+  assign select_hold = hits_blocked_hold ? select_closed : select_open;
+  assign select_step = hits_blocked_step ? select_closed : select_open;
+  assign select = v_advance ? select_step : select_hold;
 
   always_comb begin
     offer_tag = 12'd0;
@@ -276,9 +325,9 @@ module cand_window
       issued_slot_q <= '0;
       issued_miss_q <= 1'b0;
     end else begin
-      offer_valid_q <= |select && !(incoming_blocks && |(select & hit));
+      offer_valid_q <= |select && !(refill_blocks && |(select & hit_q));
       offer_slot_q <= select;
-      offer_miss_q <= |(select & ~hit);
+      offer_miss_q <= |(select & ~hit_q);
       if (pick) begin
         issued_slot_q <= offer_slot_q;
         issued_miss_q <= offer_miss_q;
@@ -312,5 +361,7 @@ module cand_window
   a_no_free_slot: assert property (@(posedge clk) disable iff (!rst_n) !(load_any && load_slot == '0));
   a_bypass_meets_refill: assert property (@(posedge clk) disable iff (!rst_n) !(bypass_load && refill_valid));
   a_pick_of_empty_slot: assert property (@(posedge clk) disable iff (!rst_n) !(pick && (offer_slot_q & valid_q) == '0));
+  a_bypass_behind: assert property (@(posedge clk) disable iff (!rst_n) bypass_load |->
+    !tag_lower(bypass_word.tag, v_floor) && !tag_lower(bypass_word.tag, v_floor_step) && !tag_lower(bypass_word.tag, v_floor_step2));
 
 endmodule

@@ -57,14 +57,14 @@ module hailstone_sched
   logic [11:0] v_floor;
   logic [11:0] v_floor_step;
   logic [11:0] v_floor_step2;
-  logic v_advance_next;
+  logic v_advance;
   logic enq_valid;
   logic [3:0] enq_bank;
   request_word_t enq_word;
   logic [15:0] bank_full;
   logic [15:0] bank_almost_full;
   logic [15:0] bank_empty;
-  logic [15:0] window_stale_next;
+  logic [15:0] window_stale;
   logic [15:0] offer_valid;
   logic [15:0][11:0] offer_tag;
   logic [15:0] issued_last;
@@ -137,11 +137,11 @@ module hailstone_sched
       .head(head),
       .increment(increment),
       .v_prescale_next(v_prescale_next),
-      .window_stale_next(|window_stale_next),
+      .window_stale(|window_stale),
       .v_floor(v_floor),
       .v_floor_step(v_floor_step),
       .v_floor_step2(v_floor_step2),
-      .v_advance_next(v_advance_next),
+      .v_advance(v_advance),
       .enq_valid(enq_valid),
       .enq_bank(enq_bank),
       .enq_word(enq_word),
@@ -253,7 +253,7 @@ module hailstone_sched
         .v_floor(v_floor),
         .v_floor_step(v_floor_step),
         .v_floor_step2(v_floor_step2),
-        .v_advance_next(v_advance_next),
+        .v_advance(v_advance),
         .open_row(open_row),
         .row_valid(row_valid),
         .act_ready(act_ready),
@@ -261,7 +261,7 @@ module hailstone_sched
         .rd_ready(rd_ready),
         .wr_ready(wr_ready),
         .count(window_count),
-        .stale_next(window_stale_next[b]),
+        .stale(window_stale[b]),
         .offer_valid(offer_valid[b]),
         .offer_tag(offer_tag[b]),
         .offer_miss(offer_miss),
@@ -275,6 +275,7 @@ module hailstone_sched
     bank_timing u_timing (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .pick(win[b]),
         .depart(depart_bank[b]),
         .pick_write(offer_write),

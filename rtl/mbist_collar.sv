@@ -17,7 +17,7 @@ module mbist_collar (
     output logic [5:0]  sram_bist_address,
     output logic [63:0] sram_bist_data,
     output logic [63:0] sram_bist_mask,
-    input  logic [63:0] sram_read_data,
+    input  logic [63:0] read_data,
     output logic        fail
 );
 
@@ -32,7 +32,9 @@ module mbist_collar (
   logic clear_q;
   logic compare_read_q;
   logic expect_read_q;
-  logic [7:0] byte_mismatch_q;
+  logic compare_held_q;
+  logic expect_held_q;
+  logic mismatch;
   logic fail_q;
 
   // broadcast register beside the macro
@@ -69,22 +71,24 @@ module mbist_collar (
   assign sram_bist_mask = {64{1'b1}};
 
   // compare
-  // compare and expect are delayed one more cycle to meet the read data,
-  // which the macro gives in the cycle after it samples the read. The
-  // mismatch is registered per byte because the read data arrives late
+  // compare and expect are delayed two more cycles to meet the read data,
+  // which the macro gives in the cycle after it samples the read and the
+  // tile holds in its read data register one cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_read_q <= 1'b0;
       expect_read_q <= 1'b0;
-      byte_mismatch_q <= 8'h00;
+      compare_held_q <= 1'b0;
+      expect_held_q <= 1'b0;
     end else begin
       compare_read_q <= compare_q;
       expect_read_q <= expect_q;
-      for (int i = 0; i < 8; i++) begin
-        byte_mismatch_q[i] <= compare_read_q && sram_read_data[8*i+:8] != {8{expect_read_q}};
-      end
+      compare_held_q <= compare_read_q;
+      expect_held_q <= expect_read_q;
     end
   end
+
+  assign mismatch = compare_held_q && read_data != {64{expect_held_q}};
 
   // sticky flag
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,7 +96,7 @@ module mbist_collar (
       fail_q <= 1'b0;
     end else if (clear_q) begin
       fail_q <= 1'b0;
-    end else if (byte_mismatch_q != 8'h00) begin
+    end else if (mismatch) begin
       fail_q <= 1'b1;
     end
   end
@@ -102,16 +106,9 @@ module mbist_collar (
   // checks
   // an access needs the test port selected in its own cycle and the next,
   // and an access may follow only a cycle that already had it selected
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
-      if (sram_bist_mem_enable) begin
-        assert (sram_bist_enable && bist_enable);
-      end
-      if (bist_mem_enable) begin
-        assert (sram_bist_enable);
-      end
-    end
-  end
+  a_select_around_access: assert property (@(posedge clk) disable iff (!rst_n)
+    sram_bist_mem_enable |-> sram_bist_enable && bist_enable);
+  a_select_before_access: assert property (@(posedge clk) disable iff (!rst_n)
+    bist_mem_enable |-> sram_bist_enable);
 
 endmodule

@@ -209,11 +209,7 @@ module mbist_ctrl (
   assign bist_clear = clear_q;
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else if (bist_mem_enable) begin
-      assert (bist_enable && hold_requests);
-    end
-  end
+  a_access_in_test: assert property (@(posedge clk) disable iff (!rst_n)
+    bist_mem_enable |-> bist_enable && hold_requests);
 
 endmodule

@@ -20,6 +20,8 @@ module pick_tree
   logic credit_ok;
   logic any_win;
   logic [2:0] credits_q;
+  logic [2:0] credits_kept;
+  logic [2:0] credits_spent;
   logic [2:0] credits_d;
   logic credit_left_q;
   logic [15:0] issue_reg_q;
@@ -66,8 +68,11 @@ module pick_tree
   assign any_win = |win;
 
   // command credits, one per east buffer entry
-  // a departure returns its credit in the cycle after the transfer edge
-  assign credits_d = credits_q + {2'd0, depart} - {2'd0, any_win};
+  // a departure returns its credit in the cycle after the transfer edge; the
+  // win comes late, so it only selects between sums formed ahead
+  assign credits_kept = credits_q + {2'd0, depart};
+  assign credits_spent = credits_kept - 3'd1;
+  assign credits_d = any_win ? credits_spent : credits_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,7 +81,7 @@ module pick_tree
       issue_reg_q <= '0;
     end else begin
       credits_q <= credits_d;
-      credit_left_q <= credits_d != 3'd0;
+      credit_left_q <= any_win ? credits_spent != 3'd0 : credits_kept != 3'd0;
       issue_reg_q <= win;
     end
   end

@@ -8,11 +8,11 @@ module tag_unit
     input  west_word_t         head,
     input  logic [15:0][5:0]   increment,
     input  logic [7:0]         v_prescale_next,
-    input  logic               window_stale_next,
+    input  logic               window_stale,
     output logic [11:0]        v_floor,
     output logic [11:0]        v_floor_step,
     output logic [11:0]        v_floor_step2,
-    output logic               v_advance_next,
+    output logic               v_advance,
     output logic               enq_valid,
     output logic [3:0]         enq_bank,
     output request_word_t      enq_word,
@@ -23,8 +23,7 @@ module tag_unit
   logic [7:0] prescale_q;
   logic [7:0] prescale_d;
   logic prescale_done_q;
-  logic advance_q;
-  logic advance_d;
+  logic advance;
   logic [11:0] floor_q;
   logic [11:0] floor_step_q;
   logic [11:0] floor_step2_q;
@@ -66,17 +65,16 @@ module tag_unit
   logic s2_clk;
 
   // virtual time
-  // the step of V is decided a cycle ahead, from the next V_PRESCALE and the
-  // windows' next entries, because it feeds the offers late in the cycle
-  // (each window keeps its own copy)
+  // the step of V is a gate over flops, the prescaler's flag and the stale
+  // flags that each window registers for its next contents, and the windows
+  // take it only as a late select
   assign prescale_d = prescale_done_q ? 8'd0 : prescale_q + 8'd1;
-  assign advance_d = prescale_d >= v_prescale_next && !window_stale_next;
+  assign advance = prescale_done_q && !window_stale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale_q <= 8'd0;
       prescale_done_q <= 1'b1;
-      advance_q <= 1'b1;
       v_q <= 12'd0;
       floor_q <= 12'd0 - STALE_LAG;
       floor_step_q <= 12'd1 - STALE_LAG;
@@ -84,8 +82,7 @@ module tag_unit
     end else begin
       prescale_q <= prescale_d;
       prescale_done_q <= prescale_d >= v_prescale_next;
-      advance_q <= advance_d;
-      if (advance_q) begin
+      if (advance) begin
         v_q <= v_q + 12'd1;
         floor_q <= floor_step_q;
         floor_step_q <= floor_step2_q;
@@ -98,7 +95,7 @@ module tag_unit
   assign v_floor = floor_q;
   assign v_floor_step = floor_step_q;
   assign v_floor_step2 = floor_step2_q;
-  assign v_advance_next = advance_d;
+  assign v_advance = advance;
 
   // stale sweep
   assign sweep_floor = v_q - SWEEP_LAG;
@@ -125,13 +122,13 @@ module tag_unit
   always_comb begin
     if (chain_select) begin
       head_last = finish_tag;
-      head_above = finish_above - {11'd0, advance_q};
+      head_above = finish_above - {11'd0, advance};
     end else if (sweep_select) begin
       head_last = sweep_floor;
-      head_above = 12'd0 - SWEEP_LAG - {11'd0, advance_q};
+      head_above = 12'd0 - SWEEP_LAG - {11'd0, advance};
     end else begin
       head_last = table_last;
-      head_above = table_last - v_q - {11'd0, advance_q};
+      head_above = table_last - v_q - {11'd0, advance};
     end
   end
 
