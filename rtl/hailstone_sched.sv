@@ -215,9 +215,20 @@ module hailstone_sched
         .staging_load(staging_load)
     );
 
-    bank_sram u_sram (
+    // local reset stage, so that the central reset only reaches one flop pair per
+    // tile; the tile leaves reset two cycles after the band, before any enqueue
+    logic tile_rst_n;
+
+    reset_sync u_tile_reset (
         .clk(core_clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_n_out(tile_rst_n)
+    );
+
+    bank_sram u_sram (
+        .clk(core_clk),
+        .rst_n(tile_rst_n),
         .scan_en(scan_en),
         .port_write(port_write),
         .port_write_staged(port_write_staged),
