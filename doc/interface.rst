@@ -197,9 +197,13 @@ free. Otherwise it waits in the bank's SRAM queue and enters in order as
 slots free up. The SRAM has one port, and an enqueue to the same bank
 takes it before a refill, so a stream of requests to one bank in every
 cycle holds its refills back until the stream pauses (at the latest when
-the bank is full). Without such a stream a refill reaches the window
-within four cycles of the pick that frees its slot. An entry is a row hit when the bank has an open row equal
-to the entry's row, and a row miss otherwise.
+the bank is full). A refill whose slot is freed by a pick in cycle *t*
+is in the window from cycle *t* + 5 and can be picked from cycle
+*t* + 6. Each enqueue to the same bank that writes a staged word in the
+meantime delays it by one more cycle.
+
+An entry is a row hit when the bank has an open row equal to the entry's
+row, and a row miss otherwise.
 
 An entry is eligible in cycle *t* when all of these hold:
 
