@@ -10,8 +10,9 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tools/checks.mk
+include tools/equiv.mk
 
-.PHONY: help ci test-model model check-bench check-early check-floorplan check-equiv signoff
+.PHONY: help ci test-model model check-bench check-early check-floorplan signoff
 
 help:
 	@echo "make ci         what CI runs: bench, model tests, flow through placement, checks"
@@ -38,4 +39,4 @@ check-early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
 
-ci: test-model check-bench place check-flow-log check-equiv check-early check-floorplan
+ci: test-model check-bench place check-placed check-floorplan check-early check-equiv

@@ -149,3 +149,25 @@ test-outline:
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) > $(CHECKS_BUILD)/tests/outline.log 2>&1; test $$? -eq 1
 	grep '^outline_utilization FAIL' $(CHECKS_BUILD)/tests/outline.log
 	grep '^outline_aspect FAIL' $(CHECKS_BUILD)/tests/outline.log
+
+# placed design: macros, supplies, constraints
+CHECK_PLACED_DEF ?= $(PLACED_DEF)
+CHECK_PLACED_OUT = $(BUILD_DIR)/checks/placed
+CHECK_PLACED_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+CHECK_PLACED_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: check-placed test-check-placed
+check-placed: $(CHECK_PLACED_DEF)
+	mkdir -p $(CHECK_PLACED_OUT)
+	cd $(PROJECT_DIR) && CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_SDC=$(FLOW_SDC) CHECK_OUT=$(CHECK_PLACED_OUT) \
+	  CHECK_LEFS="$(CHECK_PLACED_LEFS)" CHECK_LIBS="$(CHECK_PLACED_LIBS)" \
+	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/scripts/check_placed.tcl
+
+# the check must fail on a placed DEF with two SRAMs on top of each other
+test-check-placed: $(CHECK_PLACED_DEF)
+	mkdir -p $(CHECK_PLACED_OUT)/bad
+	python3 $(PROJECT_DIR)/tests/cases/placed/overlap_macros.py $(CHECK_PLACED_DEF) $(CHECK_PLACED_OUT)/bad/overlap.def
+	! $(MAKE) --no-print-directory check-placed CHECK_PLACED_DEF=$(CHECK_PLACED_OUT)/bad/overlap.def \
+	  CHECK_PLACED_OUT=$(CHECK_PLACED_OUT)/bad
