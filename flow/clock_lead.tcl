@@ -61,87 +61,100 @@ proc output_pin { net } {
   return "NULL"
 }
 
-# The buffer at each SRAM's clock pins is moved up its branch of the tree
-# to the first net that arrives the lead ahead of the SRAM's own tile.
-proc make_clock_lead { lead } {
-  set block [ord::get_db_block]
-  set corner [lindex [lmap scene [sta::scenes] { $scene name }] 0]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getType] != "BLOCK" } {
-      continue
-    }
-    # the buffer placed at the pins before the tree, with the tree's own
-    # cells under it
-    set buffer "NULL"
-    set net [[$inst findITerm A_CLK] getNet]
-    while { $net != "NULL" } {
-      set driver [output_pin $net]
-      if { $driver == "NULL" || [$driver getInst] == "NULL" } {
-        break
-      }
-      if { [string match sram_clock_drive* [[$driver getInst] getName]] } {
-        set buffer [$driver getInst]
-        break
-      }
-      set up [[$driver getInst] findITerm A]
-      set net [expr { $up == "NULL" ? "NULL" : [$up getNet] }]
-    }
-    if { $buffer == "NULL" } {
-      continue
-    }
-    set input [$buffer findITerm A]
-    set wrapper [regsub {[./][^./]+$} [$inst getName] ""]
-    set arrivals {}
-    foreach member [$block getInsts] {
-      if { $member != $inst && [string first "$wrapper." [$member getName]] == 0
-           && [$member findITerm CLK] != "NULL" && [[$member getMaster] isSequential] } {
-        set arrival [clock_arrival [get_pins "[$member getName]/CLK"] $corner]
-        if { $arrival != "" } {
-          lappend arrivals $arrival
-        }
-      }
-    }
-    if { [llength $arrivals] == 0 } {
-      continue
-    }
-    set target [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead }]
-    set sram [clock_arrival [get_pins "[$inst getName]/A_CLK"] $corner]
-    set at_buffer [clock_arrival [get_pins "[$buffer getName]/A"] $corner]
-    if { $sram == "" || $at_buffer == "" } {
-      continue
-    }
-    set net [$input getNet]
-    set offset [expr { $sram - $at_buffer }]
-    set chosen [$input getNet]
-    # nets behind an odd number of inverters carry the clock inverted and
-    # are passed over
-    while { $net != "NULL" } {
-      set source [output_pin $net]
-      if { $source == "NULL" } {
-        break
-      }
-      set arrival [clock_arrival [get_pins "[[$source getInst] getName]/[[$source getMTerm] getName]"] $corner]
-      if { $arrival != "" } {
-        set chosen $net
-        if { $arrival + $offset <= $target } {
-          break
-        }
-      }
-      set up [[$source getInst] findITerm A]
-      if { $up == "NULL" || [$up getNet] == "NULL" } {
-        break
-      }
-      set net [$up getNet]
-    }
-    set net $chosen
-    if { $net != [$input getNet] } {
-      $buffer setDoNotTouch 0
-      $input disconnect
-      $input connect $net
-      $buffer setDoNotTouch 1
-      incr moved
+# registers of an SRAM's own tile, by the wrapper's name
+proc tile_registers { inst } {
+  set wrapper [regsub {[./][^./]+$} [$inst getName] ""]
+  set members {}
+  foreach member [[ord::get_db_block] getInsts] {
+    if { $member != $inst && [string first "$wrapper." [$member getName]] == 0
+         && [$member findITerm CLK] != "NULL" && [[$member getMaster] isSequential] } {
+      lappend members $member
     }
   }
-  puts "clock lead: $moved SRAM clock buffers moved up the tree"
+  return $members
+}
+
+# the trunk's tap above a register: up its clock path through the tree's
+# buffers and the clock gates
+proc tap_above { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net != "NULL" } {
+    set driver [output_pin $net]
+    if { $driver == "NULL" } {
+      return "NULL"
+    }
+    set cell [$driver getInst]
+    if { [string match tile_tap* [$cell getName]] } {
+      return $cell
+    }
+    set input [$cell findITerm A]
+    if { $input == "NULL" } {
+      set input [$cell findITerm CLK]
+    }
+    if { $input == "NULL" } {
+      return "NULL"
+    }
+    set net [$input getNet]
+  }
+  return "NULL"
+}
+
+# Each SRAM is clocked from its channel's SRAM tap, and its tile registers
+# from the tile tap's tree. Where an SRAM leads its tile by less than the
+# target at some corner, one more buffer goes in below the tile tap, which
+# delays the whole tile of that channel; this repeats until every SRAM
+# leads by its target at every corner.
+proc make_clock_lead { targets } {
+  set block [ord::get_db_block]
+  set added 0
+  for { set round 0 } { $round < 8 } { incr round } {
+    set short [dict create]
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getType] != "BLOCK" } {
+        continue
+      }
+      set registers [tile_registers $inst]
+      if { [llength $registers] == 0 } {
+        continue
+      }
+      set tap [tap_above [lindex $registers end]]
+      if { $tap == "NULL" } {
+        utl::warn FLW 753 "no tile tap above the tile of [$inst getName]"
+        continue
+      }
+      dict for {corner target} $targets {
+        set arrivals {}
+        foreach member $registers {
+          set arrival [clock_arrival [get_pins "[$member getName]/CLK"] $corner]
+          if { $arrival != "" } {
+            lappend arrivals $arrival
+          }
+        }
+        set sram [clock_arrival [get_pins "[$inst getName]/A_CLK"] $corner]
+        if { $sram == "" || [llength $arrivals] == 0 } {
+          continue
+        }
+        set lead [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram }]
+        if { $lead < $target } {
+          dict set short $tap 1
+        }
+      }
+    }
+    if { [dict size $short] == 0 } {
+      break
+    }
+    foreach tap [dict keys $short] {
+      lassign [$tap getLocation] x y
+      set net [[$tap findITerm X] getNet]
+      $tap setDoNotTouch 0
+      set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_16 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 4000 }]]] \
+        -buffer_name tile_lead -net_name tile_lead_clock]
+      $tap setDoNotTouch 1
+      set_dont_touch $buffer
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  puts "clock lead: $added buffers below the tile taps"
 }

@@ -16,8 +16,10 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 
 # floorplan
 export CORE_UTILIZATION = 56
-export CORE_ASPECT_RATIO = 0.667
+export DIE_ASPECT_RATIO = 1.5
 export SUPPLY_BAR_WIDTH = 20
+export SUPPLY_BAR_GAP = 4
+export SUPPLY_BAR_CLEARANCE = 2
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_replace.tcl
 export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
@@ -46,6 +48,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)control_nets.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)save_resized.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)save_placed.tcl
 
@@ -53,7 +56,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)save_placed.tcl
 # Liberty's fanout limit of 8 binds the clock too. The port budgets are read
 # again once the tree exists, in the hook, ahead of timing repair.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
-export SRAM_CLOCK_LEAD = 1.3
+export SRAM_CLOCK_LEAD = slow 1.3 fast 0.55
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

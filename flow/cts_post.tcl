@@ -24,10 +24,14 @@ foreach clock {core_clk tck} {
   }
 }
 
+# The tree's buffers that legalization left outside their tile go back in
+# before the lead is measured, since the long wires to them would count.
+regroup
+detailed_placement
+estimate_parasitics -placement
 report_clock_lead $::env(REPORTS_DIR)/4_clock_lead_tree.rpt
 make_clock_lead $::env(SRAM_CLOCK_LEAD)
-estimate_parasitics -placement
-regroup
+detailed_placement
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup

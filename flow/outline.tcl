@@ -43,21 +43,29 @@ foreach inst [$block getInsts] {
 # The core is sized from the netlist as the floorplan step will hold it:
 # every flop counted as its scan twin, every tie load with a tie cell of its
 # own, and the synthesis buffers left out where placement rebuilds them.
+# Rows cover the whole core.
 set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
-set aspect $::env(CORE_ASPECT_RATIO)
 set core_target [expr { ($cell_area + $scan_area + $tie_area + $macro_area) / $utilization }]
-set sites [expr { round(sqrt($core_target / $aspect) / $site_width) }]
-set rows [expr { round($core_target / ($sites * $site_width) / $row_height) }]
-set core_width [expr { $sites * $site_width }]
-set core_height [expr { $rows * $row_height }]
 
 # margins
-# The supply bars lie inside the core along its north and south edges, so
-# the die keeps the core's aspect with a thin margin for the pins. The
-# floorplan snaps the core to whole rows and sites from the die's origin.
-set margin_y $row_height
+# The supply bars lie in the north and south margins, outside the rows, with
+# a little clearance to the die edge and to the core. The west and east
+# margins only hold pins. The die is held at its aspect, so the core comes
+# out slightly wider than the die's ratio.
+set aspect $::env(DIE_ASPECT_RATIO)
+set bar_band [expr { 2 * $::env(SUPPLY_BAR_WIDTH) + $::env(SUPPLY_BAR_GAP) + 2 * $::env(SUPPLY_BAR_CLEARANCE) }]
+set margin_y [expr { ceil($bar_band / $row_height) * $row_height }]
+set margin_x [expr { 9 * $site_width }]
+
+# core height h from (aspect * (h + 2 margin_y) - 2 margin_x) * h = core area
+set linear [expr { 2 * $aspect * $margin_y - 2 * $margin_x }]
+set height [expr { (-$linear + sqrt($linear * $linear + 4 * $aspect * $core_target)) / (2 * $aspect) }]
+set rows [expr { round($height / $row_height) }]
+set core_height [expr { $rows * $row_height }]
+set sites [expr { round($core_target / $core_height / $site_width) }]
+set core_width [expr { $sites * $site_width }]
 set die_height [expr { $core_height + 2 * $margin_y }]
-set margin_x [expr { max(4, round(($die_height / $aspect - $core_width) / 2 / $site_width)) * $site_width }]
+set margin_x [expr { max($margin_x, round(($aspect * $die_height - $core_width) / 2 / $site_width) * $site_width) }]
 set die_width [expr { $core_width + 2 * $margin_x }]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
@@ -70,4 +78,5 @@ puts [format "outline: core %.2f x %.2f um (%d rows of %d sites), utilization %.
   $core_width $core_height $rows $sites \
   [expr { 100.0 * ($cell_area + $scan_area + $tie_area + $macro_area) / ($core_width * $core_height) }] \
   [expr { $core_width / $core_height }]]
-puts [format "outline: die %.2f x %.2f um, aspect %.3f" $die_width $die_height [expr { $die_width / $die_height }]]
+puts [format "outline: die %.2f x %.2f um, aspect %.3f, margins %.2f um west and east, %.2f um north and south" \
+  $die_width $die_height [expr { $die_width / $die_height }] $margin_x $margin_y]

@@ -38,16 +38,17 @@ set strap_pitch [expr { round(100 * $tap_pitch / round($tap_pitch / 100.0)) / 10
 set first_strap [expr { $die_width / 4 - ($strap_spacing + $strap_width) / 2 }]
 set strap_offset [expr { round(100 * fmod($first_strap - $core_llx, $strap_pitch)) / 100.0 }]
 
-# Metal5 bars inside the core along the north and south edges, VDD outside
-# and VSS inside. No rows lie under them (rows.tcl), since a rail under the
-# other net's bar could not reach its TopMetal1 straps.
+# Metal5 bars in the north and south margins, VDD outside and VSS inside,
+# centred between the die edge and the rows
 set bar_width $::env(SUPPLY_BAR_WIDTH)
-set bar_gap 4.0
+set bar_gap $::env(SUPPLY_BAR_GAP)
+set south [expr { ($core_lly - 2 * $bar_width - $bar_gap) / 2 }]
+set north [expr { $core_ury + ($die_height - $core_ury - 2 * $bar_width - $bar_gap) / 2 }]
 set bars [list \
-  VDD $core_lly [expr { $core_lly + $bar_width }] \
-  VSS [expr { $core_lly + $bar_width + $bar_gap }] [expr { $core_lly + 2 * $bar_width + $bar_gap }] \
-  VDD [expr { $core_ury - $bar_width }] $core_ury \
-  VSS [expr { $core_ury - 2 * $bar_width - $bar_gap }] [expr { $core_ury - $bar_width - $bar_gap }]]
+  VDD $south [expr { $south + $bar_width }] \
+  VSS [expr { $south + $bar_width + $bar_gap }] [expr { $south + 2 * $bar_width + $bar_gap }] \
+  VSS $north [expr { $north + $bar_width }] \
+  VDD [expr { $north + $bar_width + $bar_gap }] [expr { $north + 2 * $bar_width + $bar_gap }]]
 
 # resistive estimate of one rail at 1.25 x peak (Metal5 0.103 and TopMetal1
 # 0.021 ohm per square): a tap sends half its current each way along its bar,
@@ -78,7 +79,6 @@ puts [format "  %-40s %8.0f %8s" "TopVia1 cuts needed at a tap" [expr { ceil(100
 # pairs at a pitch, and the channels none, because their signals need every
 # Metal5 track.
 set metal5_width 2.0
-set metal5_clear [expr { $metal5_width / 2 + 1.5 }]
 set sram_height 64.36
 set metal5 {}
 set strip_rows [dict create]
@@ -99,15 +99,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc under_bar { y } {
-  foreach {net low high} $::bars {
-    if { $y > $low - $::metal5_clear && $y < $high + $::metal5_clear } {
-      return $net
-    }
-  }
-  return ""
-}
-
 # local y ranges of the macro's supply pins and the preferred place of each strap
 set sram_pins {VDD 0.0 38.8 18.0 VSS 0.0 64.36 41.0 VDD 45.5 64.36 54.0}
 dict for {bottom orient} $strip_rows {
@@ -120,24 +111,14 @@ dict for {bottom orient} $strip_rows {
     set high [expr { $bottom + $high - $metal5_width / 2 }]
     set best {}
     foreach y [row_middles $low $high] {
-      if { [under_bar $y] == "" && ($best == {} || abs($y - $bottom - $aim) < abs($best - $bottom - $aim)) } {
+      if { $best == {} || abs($y - $bottom - $aim) < abs($best - $bottom - $aim) } {
         set best $y
       }
     }
-    if { $best != {} } {
-      lappend metal5 $net $best
-      continue
-    }
-    # a bar of the same net over the pins joins them
-    set covered 0
-    foreach {bar_net bar_low bar_high} $bars {
-      if { $bar_net == $net && $bar_low < $high && $bar_high > $low } {
-        set covered 1
-      }
-    }
-    if { !$covered } {
+    if { $best == {} } {
       utl::error FLW 731 "no place for a $net strap over the SRAM strip at y $bottom"
     }
+    lappend metal5 $net $best
   }
 }
 
@@ -154,10 +135,16 @@ for { set y [expr { $band_bottom + $band_pitch / 2 }] } { $y < $band_top - $band
 # core
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-foreach {net low high} [lrange $bars 0 5] {
-  add_pdn_stripe -grid core -layer Metal5 -width $bar_width -nets $net \
-    -offset [expr { ($low + $high) / 2 - $core_lly }] -pitch [expr { $core_ury - $core_lly - 2 * ($low - $core_lly) - $bar_width }] \
-    -number_of_straps 2 -extend_to_boundary
+foreach net {VDD VSS} {
+  set centres {}
+  foreach {bar_net low high} $bars {
+    if { $bar_net == $net } {
+      lappend centres [expr { ($low + $high) / 2 }]
+    }
+  }
+  lassign [lsort -real $centres] lower upper
+  add_pdn_stripe -grid core -layer Metal5 -width $bar_width -nets $net -offset [expr { $lower - $core_lly }] \
+    -pitch [expr { $upper - $lower }] -number_of_straps 2 -extend_to_boundary -allow_out_of_core
 }
 foreach {net y} $metal5 {
   add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -nets $net \

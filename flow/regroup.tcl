@@ -30,7 +30,7 @@ proc regroup { { only_into_srams 0 } } {
   for { set round 0 } { $round < 8 } { incr round } {
     set joined 0
     foreach inst [$block getInsts] {
-      if { [$inst getGroup] != "NULL" || [$inst isFixed] || [[$inst getMaster] getType] == "BLOCK" } {
+      if { [$inst getGroup] != "NULL" || [$inst isFixed] || [$inst isDoNotTouch] || [[$inst getMaster] getType] == "BLOCK" } {
         continue
       }
       set group ""

@@ -8,18 +8,7 @@ foreach blockage [$block getBlockages] {
 # keep-outs around the SRAMs
 cut_rows -halo_width_x $::env(SRAM_KEEPOUT) -halo_width_y $::env(SRAM_KEEPOUT)
 
-# no rows under the supply bars
 set core [$block getCoreArea]
-set bar_band [ord::microns_to_dbu [expr { 2 * $::env(SUPPLY_BAR_WIDTH) + 4.0 }]]
-set removed 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { [$box yMin] < [$core yMin] + $bar_band || [$box yMax] > [$core yMax] - $bar_band } {
-    odb::dbRow_destroy $row
-    incr removed
-  }
-}
-puts "rows: $removed row segments under the supply bars removed"
 
 # The pin edge of each SRAM keeps a wider strip free of cells, where the
 # escapes of its 342 pins turn onto Metal3.

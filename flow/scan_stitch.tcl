@@ -118,7 +118,8 @@ if { [llength $unclocked] > 0 } {
   utl::error FLW 721 "scan flops on no known clock: [lrange $unclocked 0 9]"
 }
 
-# Core chains: one for each channel. A chain takes its channel's flops and
+# Core chains: one for each channel. A chain takes the flops fenced into its
+# channel (global placement may still leave them outside the fence) and
 # then an equal share of the rest, cut from a serpentine from south to
 # north, so that it crosses no SRAM strip within a stretch: it leaves its
 # channel once, through the mouth.
@@ -128,7 +129,7 @@ set channel_boxes {}
 foreach region [$block getRegions] {
   if { [string match channel_* [$region getName]] } {
     set box [lindex [$region getBoundaries] 0]
-    lappend channel_boxes [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
+    lappend channel_boxes [list [$box yMin] [$box xMin] [$box xMax] [$box yMax] [$region getName]]
   }
 }
 set channel_boxes [lsort -integer -index 1 [lsort -integer -index 0 $channel_boxes]]
@@ -137,16 +138,10 @@ if { [llength $channel_boxes] != $chain_count } {
 }
 set in_channel [lrepeat $chain_count {}]
 set rest {}
+set channel_names [lmap box $channel_boxes { lindex $box 4 }]
 foreach inst $core_flops {
-  lassign [location $inst] x y
-  set zone -1
-  foreach box $channel_boxes {
-    lassign $box y1 x1 x2 y2
-    if { $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 } {
-      set zone [lsearch -exact $channel_boxes $box]
-      break
-    }
-  }
+  set group [$inst getGroup]
+  set zone [expr { $group == "NULL" ? -1 : [lsearch -exact $channel_names [$group getName]] }]
   if { $zone < 0 } {
     lappend rest $inst
   } else {

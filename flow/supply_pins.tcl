@@ -4,10 +4,9 @@ set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set core [$block getCoreArea]
 set tech_layer [[ord::get_db_tech] findLayer TopMetal1]
-set bar_band [ord::microns_to_dbu [expr { 2 * $::env(SUPPLY_BAR_WIDTH) + 4.0 }]]
 
 # Supply pins only at the four tap sites of each rail: the TopMetal1 strap
-# nearest x = W/4 and 3W/4, from the die edge over both bars.
+# nearest x = W/4 and 3W/4, over both bars from the die edge to the core.
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set straps {}
@@ -39,7 +38,7 @@ foreach net_name {VDD VSS} {
       }
     }
     lassign $best xmin xmax
-    foreach {ymin ymax} [list 0 [expr { [$core yMin] + $bar_band }] [expr { [$core yMax] - $bar_band }] [$die yMax]] {
+    foreach {ymin ymax} [list 0 [$core yMin] [$core yMax] [$die yMax]] {
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $tech_layer $xmin $ymin $xmax $ymax
       $pin setPlacementStatus FIRM

@@ -195,11 +195,12 @@ def check_outline(check, floorplan, sizes, settings):
     target = float(settings.get("CORE_UTILIZATION", "nan"))
     check.expect(abs(utilization - target) <= 1.0,
                  f"floorplan utilization {utilization:.1f}% is not within 1 of {target}%")
-    aspect = width / height
-    check.expect(abs(aspect - 1.5) <= 0.05, f"core aspect {aspect:.3f} is not about 1.5")
-    check.expect(abs(1.0 / float(settings.get("CORE_ASPECT_RATIO", "1")) - 1.5) <= 0.05,
-                 "CORE_ASPECT_RATIO is not height over width of 1.5:1")
-    print(f"core {width:.1f} x {height:.1f} um, aspect {aspect:.3f}, floorplan utilization {utilization:.1f}%")
+    die = floorplan["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    check.expect(abs(aspect - 1.5) <= 0.05, f"die aspect {aspect:.3f} is not about 1.5")
+    check.expect(abs(float(settings.get("DIE_ASPECT_RATIO", "nan")) - 1.5) <= 0.05,
+                 "DIE_ASPECT_RATIO is not width over height of 1.5:1")
+    print(f"core {width:.1f} x {height:.1f} um, die aspect {aspect:.3f}, floorplan utilization {utilization:.1f}%")
     return core
 
 

@@ -1,0 +1,154 @@
+# Resets and the scan enable reach nearly every register, and
+# the timing-driven placement buffers them as one tree over the whole die,
+# whose branches cross the SRAM strips. Each such net is rebuilt instead:
+# its buffers and inverters are removed, every region of the floorplan gets
+# one buffer among its own loads, and the repair that follows builds the
+# trees from the source to those buffers and within each region. A net with
+# fewer loads, such as a local reset stage's, is left to that repair, and the
+# regrouping after it keeps such a tree inside its fence.
+global leaves repeaters
+source $::env(FLOW_DIR)/regions.tcl
+find_regions
+set block [ord::get_db_block]
+set control_loads 256
+
+# the port buffers stay, since every port that switches keeps one
+proc is_repeater { inst } {
+  if { ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
+    return 0
+  }
+  set input [$inst findITerm A]
+  return [expr { $input != "NULL" && [$input getNet] != "NULL" && [llength [[$input getNet] getBTerms]] == 0 }]
+}
+
+proc output_of_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc output_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# loads below a net through buffers and inverters, each with its polarity
+proc collect { net parity } {
+  global leaves repeaters
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [output_of $inst]
+    if { [is_repeater $inst] && $output != "NULL" && [$output getNet] != "NULL"
+         && [llength [[$output getNet] getBTerms]] == 0 } {
+      lappend repeaters $inst
+      collect [$output getNet] [expr { $parity ^ [string match sg13g2_inv_* [[$inst getMaster] getName]] }]
+    } else {
+      lappend leaves [list $iterm $parity]
+    }
+  }
+}
+
+# sources: nets driven by a cell other than a repeater, the port buffers
+# among them
+set roots {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set driver [output_of_net $net]
+  if { $driver == "NULL" || [is_repeater [$driver getInst]] || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  lappend roots $net
+}
+
+proc place_buffer { pins name } {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set names [lmap pin $pins { expr { "[[$pin getInst] getName]/[[$pin getMTerm] getName]" } }]
+  insert_buffer -load_pins [get_pins $names] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+set rebuilt 0
+foreach net $roots {
+  set leaves {}
+  set repeaters {}
+  collect $net 0
+  if { [llength $leaves] < $control_loads || [llength $repeaters] == 0 } {
+    continue
+  }
+  set control 0
+  foreach leaf $leaves {
+    if { [lsearch -exact {RESET_B SET_B SCE GATE_N TE} [[[lindex $leaf 0] getMTerm] getName]] >= 0 } {
+      incr control
+    }
+  }
+  if { $control < [llength $leaves] / 2 } {
+    continue
+  }
+
+  # loads straight onto the source, or onto one inverter for those of the
+  # other polarity
+  set inverted_net "NULL"
+  set odd {}
+  foreach leaf $leaves {
+    lassign $leaf iterm parity
+    $iterm disconnect
+    if { $parity } {
+      lappend odd $iterm
+    }
+  }
+  foreach inst $repeaters {
+    foreach iterm [$inst getITerms] {
+      set old [$iterm getNet]
+      if { $old != "NULL" && $old != $net && [$iterm isOutputSignal] } {
+        $iterm disconnect
+        odb::dbNet_destroy $old
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  if { [llength $odd] > 0 } {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] "[$net getName]_inverted"]
+    lassign [pin_location [lindex $odd 0]] x y
+    $inverter setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inverter setPlacementStatus PLACED
+    set inverted_net [odb::dbNet_create $block "[$net getName]_inverted"]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $inverted_net
+  }
+  set by_region [dict create]
+  foreach leaf $leaves {
+    lassign $leaf iterm parity
+    $iterm connect [expr { $parity ? $inverted_net : $net }]
+    dict lappend by_region "$parity [region_of {*}[pin_location $iterm]]" $iterm
+  }
+
+  # one buffer for each region among its loads
+  dict for {key pins} $by_region {
+    if { [llength $pins] > 1 } {
+      place_buffer $pins control_region
+    }
+  }
+  puts [format "control nets: %s, %d loads (%d inverted) in %d regions, %d buffers and inverters removed" \
+    [$net getName] [llength $leaves] [llength $odd] [dict size $by_region] [llength $repeaters]]
+  incr rebuilt
+}
+puts "control nets: $rebuilt rebuilt by region"
