@@ -58,9 +58,9 @@ module hailstone_sched
   logic [11:0] v_floor_step;
   logic [11:0] v_floor_step2;
   logic v_advance;
-  logic enq_valid;
-  logic [3:0] enq_bank;
   request_word_t enq_word;
+  request_word_t [3:0] enq_word_column;
+  logic [15:0] enq_select;
   logic [15:0] bank_full;
   logic [15:0] bank_almost_full;
   logic [15:0] bank_empty;
@@ -142,9 +142,9 @@ module hailstone_sched
       .v_floor_step(v_floor_step),
       .v_floor_step2(v_floor_step2),
       .v_advance(v_advance),
-      .enq_valid(enq_valid),
-      .enq_bank(enq_bank),
       .enq_word(enq_word),
+      .enq_word_column(enq_word_column),
+      .enq_select(enq_select),
       .busy(tag_busy)
   );
 
@@ -201,7 +201,7 @@ module hailstone_sched
         .rst_n(rst_n),
         .accept(take_request && head.bank == 4'(b)),
         .pick(win[b]),
-        .enq_valid(enq_valid && enq_bank == 4'(b)),
+        .enq_valid(enq_select[b]),
         .window_count(window_count),
         .refill_arrive(refill_valid),
         .full(bank_full[b]),
@@ -235,7 +235,7 @@ module hailstone_sched
         .port_read(port_read),
         .port_address(port_address),
         .staging_load(staging_load),
-        .enq_word(enq_word),
+        .enq_word(enq_word_column[b / 4]),
         .refill_word(refill_word),
         .refill_valid(refill_valid),
         .bist_enable(bist_enable),

@@ -13,9 +13,9 @@ module tag_unit
     output logic [11:0]        v_floor_step,
     output logic [11:0]        v_floor_step2,
     output logic               v_advance,
-    output logic               enq_valid,
-    output logic [3:0]         enq_bank,
     output request_word_t      enq_word,
+    output request_word_t [3:0] enq_word_column,
+    output logic [15:0]        enq_select,
     output logic               busy
 );
 
@@ -59,8 +59,10 @@ module tag_unit
   logic [11:0] finish_tag;
   logic [11:0] finish_above;
   logic enq_valid_q;
-  logic [3:0] enq_bank_q;
   request_word_t enq_word_q;
+  request_word_t enq_word_next;
+  request_word_t [3:0] enq_word_column_q;
+  logic [15:0] enq_select_q;
   logic s1_clk;
   logic s2_clk;
 
@@ -216,8 +218,10 @@ module tag_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enq_valid_q <= 1'b0;
+      enq_select_q <= '0;
     end else begin
       enq_valid_q <= s1_valid_q;
+      enq_select_q <= s1_valid_q ? 16'(1) << s1_bank_q : '0;
     end
   end
 
@@ -228,14 +232,18 @@ module tag_unit
       .gclk(s2_clk)
   );
 
+  assign enq_word_next = {finish_tag, s1_source_q, s1_row_q, s1_col_q, s1_write_q, s1_burst_q, s1_req_tag_q};
+
+  // one copy of the word for each SRAM column (banks 0-3, 4-7, 8-11, 12-15),
+  // so that the enqueue bus to the tiles never spans the die in one cycle
   always_ff @(posedge s2_clk) begin
-    enq_bank_q <= s1_bank_q;
-    enq_word_q <= {finish_tag, s1_source_q, s1_row_q, s1_col_q, s1_write_q, s1_burst_q, s1_req_tag_q};
+    enq_word_q <= enq_word_next;
+    enq_word_column_q <= {4{enq_word_next}};
   end
 
-  assign enq_valid = enq_valid_q;
-  assign enq_bank = enq_bank_q;
   assign enq_word = enq_word_q;
+  assign enq_word_column = enq_word_column_q;
+  assign enq_select = enq_select_q;
   assign busy = s1_valid_q | enq_valid_q;
 
 endmodule
