@@ -18,6 +18,11 @@ if {[info exists ::HOLD_TEST_INPUTS]} {
   # timing the whole reset network from it at speed
   set_max_delay 7.14 -ignore_clock_latency -from [get_ports test_mode]
   set_false_path -hold -from [get_ports test_mode]
+
+  # scan_en changes between shift and capture while core_clk runs at the
+  # 40 ns shift period or stands, never at speed, so the flow bounds it by
+  # the shift period instead of timing its tree against 7.14 ns
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en]
 }
 
 source [file join $constraints common.sdc]
