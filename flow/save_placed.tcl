@@ -1,3 +1,19 @@
+source $::env(FLOW_DIR)/regroup.tcl
+
+# setup repair at placement, so that the tree starts from sized paths; the
+# stock placement step only repairs slew and capacitance
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+regroup
+detailed_placement
+
+# regrouping moves buffers into the fences of their loads, which costs some
+# of the repair back: size, without new cells, to take it up again
+estimate_parasitics -placement
+repair_timing -setup -sequence "sizeup,swap" -max_passes 100
+detailed_placement
+check_placement
+
 write_def $::env(RESULTS_DIR)/3_place.def
 
 # placed timing at the slow corner, ideal clocks
