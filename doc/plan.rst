@@ -64,7 +64,7 @@ Units
        synchronizer and SRAM sits behind one
 
 The candidate window depth is 2. The first synthesis counted 37,208 cells
-with depth 2 against about 30,000 planned, and depth 1 cannot give the
+with depth 2 against about 30,000 planned (34,958 after the timing fixes), and depth 1 cannot give the
 scheduler a choice within a bank, so depth 2 is the nearest legal value
 to the plan. The block is therefore about a quarter over the cell
 estimate, with the function unchanged.
@@ -183,20 +183,23 @@ macros, over the core area. The core is 1.5 times as wide as it is tall.
    * - item
      - um2
    * - standard cells without synthesis buffers
-     - 634,461
+     - 637,304
    * - scan flops over plain flops
-     - 111,578
+     - 116,267
    * - tie cells, one for each load
-     - 54,918
+     - 57,393
    * - SRAMs (16 x 784.48 x 64.36)
      - 807,826
    * - total
-     - 1,608,783
+     - 1,618,790
    * - core at 56%
-     - 2,871,430
+     - 2,890,700
 
-This gives a core of 2,075.52 by 1,383.48 um (366 rows of 4,324 sites).
-The die adds a margin on every side for pins and the supply bars.
+The die is 1.5 times as wide as it is tall. Its north and south margins
+(49.14 um) hold the supply bars, and its west and east margins (4.32 um)
+the pins. The core is therefore 2,154.24 by 1,341.90 um (355 rows of
+4,488 sites), slightly wider than 1.5:1, and the die 2,162.88 by
+1,440.18 um (3.115 mm2).
 
 .. list-table::
    :header-rows: 1
@@ -225,24 +228,29 @@ Metal1 to Metal4 and only TopMetal1, which the grid uses, runs north-south
 above them. Each bank exchanges about 66 wires with the band, and each
 field shares one 56-bit enqueue bus and the BIST broadcast (74 wires).
 A channel carries the wires of its two banks and its field's shared
-buses east-west, 262 wires in all. Held to 70% of the free tracks after
-the router's layer adjustments, on Metal3 in the channel and on Metal5
-over the two strips, they need a channel of about 65 um. The tile
-registers need about 69 um at the placement density. The channel is
-therefore set at the floor of 80 um, rounded up to whole rows (83.2 um).
-The spine carries a whole field (658 wires) north-south on Metal2 and
-Metal4 and needs about 282 um; the outline gives it 506.6 um. The band
-takes the rest of the height, 506.5 um.
+buses east-west, 262 wires in all. Metal5 over a strip cannot be reached
+from the channel, because the macro's Metal4 pins and obstructions leave
+only 0.26 um gaps, so the wires must fit on Metal3 and Metal5 inside the
+channel. Held to 70% of the free tracks after the router's layer
+adjustments, they need 87.3 um. The tile registers need 70.7 um at the
+placement density. The channel is therefore 87.3 um, rounded up to whole
+rows (90.7 um). The spine carries a whole field (658 wires) north-south
+on Metal2 and Metal4 and needs 257.8 um; the outline gives it 585.3 um.
+The band takes the rest of the height, 434.7 um.
 
-The figures above are from the trial synthesis and floorplan of the
-first placed run (see the run table).
+The figures above are from the floorplan of run 05 (see the run table).
+The global route after the clock tree showed that a channel's edge is
+crossed by far more nets than this count (run 03), which is still open.
 
 Power grid
 ----------
 
 The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1
-vertical straps. Along the north and south edges, one Metal5 bar per rail
-joins every TopMetal1 strap of its rail by TopVia1 arrays. The bars are on
+vertical straps. The Metal5 straps are 2 um wide and run mid-row, between
+two rails, over every strip, the spine and the band, but not over the
+channels, whose signals need every Metal5 track. In the north and south
+margins, outside the core, one Metal5 bar per rail (20 um) joins every
+TopMetal1 strap of its rail by TopVia1 arrays. The bars are on
 Metal5 because bars of both rails on TopMetal1 would short where each
 rail's straps cross the other rail's bar. The block's only supply pins are
 the four tap pads of each rail, on TopMetal1 at a quarter and three
@@ -257,8 +265,10 @@ current density: 1.4 mA/um on Metal5, 10.5 mA/um on TopMetal1, 0.28 mA
 per Via4 cut and 0.98 mA per TopVia1 cut. Static drop is linear in
 current, so the drop at the workload's own power must stay under 1.6%
 (19.2 mV), the specification's limit for sign-off. The grid script
-prints its own estimate of the drop along a bar and a strap before it
-builds them.
+prints its own estimate before it builds the grid: at 125 mA a rail,
+21.8 mV along a bar and 2.1 mV along a TopMetal1 strap, 0.78 mA/um in a
+bar and 32 TopVia1 cuts at each tap. This is a hand estimate, not a
+measurement.
 
 Timing budgets
 --------------

@@ -328,6 +328,9 @@ def check_chains(check, design, directions):
     def is_buffer(component):
         return re.match(r"sg13g2_(buf|dlygate)", components[component]["master"]) is not None
 
+    def is_inverter(component):
+        return re.match(r"sg13g2_inv_", components[component]["master"]) is not None
+
     def clock_root(net, depth=0):
         source = driver.get(net)
         if source is None or depth > 64:
@@ -376,6 +379,9 @@ def check_chains(check, design, directions):
                         scan_pins.append(component)
                     elif component != "PIN" and pin == "A" and is_buffer(component):
                         frontier.append(net_of.get((component, "X")))
+                    elif component != "PIN" and pin == "A" and is_inverter(component):
+                        # repair builds inverter pairs; the scan flush checks polarity
+                        frontier.append(net_of.get((component, "Y")))
             if reached_end and not scan_pins:
                 ended = True
                 break

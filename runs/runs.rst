@@ -1,0 +1,69 @@
+Runs
+====
+
+One row per run that decided something. Times at the slow corner; WNS and
+TNS are setup slack, hold is the worst hold slack where the run reached
+the clock tree, overflow is the global router's total, area is the
+synthesized standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01 trial synthesis
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 655,305
+   * - 02 first placement
+     - global route, no tree
+     - -1.059
+     - -12.44
+     -
+     - 6,841
+     -
+     - 655,305
+   * - 03 fenced tiles, first tree
+     - global route after the tree
+     - -10.6
+     - -14,730
+     - +0.090
+     - 20,158
+     -
+     - 625,961
+   * - 03 trunk and regional resets
+     - global route after the tree
+     - -2.36
+     -
+     - -0.098
+     - 8,386
+     -
+     -
+   * - 04 RTL timing fixes
+     - placement
+     - -0.729
+     - -6.1
+     -
+     -
+     -
+     - 645,037
+   * - 05 placement closed
+     - placement
+     - +0.222
+     - 0.000
+     -
+     -
+     -
+     - 657,803
+
+No run has reached detailed routing, so no DRC count exists yet.
