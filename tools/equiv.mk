@@ -18,7 +18,7 @@ $(EQUIV_IN)/placed.v: $(STAMPS)/place.done $(FLOW_MK_DIR)write_netlist.tcl
 
 $(EQUIV_IN)/ref.v: $(NETLIST)
 	mkdir -p $(EQUIV_IN)
-	gatesyn ref --top $(DESIGN) --lib $(EQUIV_LIBS) --remove-port scan_out \
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/findings.txt -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 
 $(EQUIV_DIR)/job.yaml: $(EQUIV_IN)/ref.v $(EQUIV_IN)/placed.v
