@@ -40,3 +40,13 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
 
 ci: test-model check-bench place check-placed check-floorplan check-early check-equiv
+
+# whole rebuild to GDS, ECO and views, then sign-off and the project's own
+# checks on the final layout; the own checks run even when sign-off fails
+FINAL_LAYOUT = FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
+  GDS=$(ECO_RESULTS)/6_final.gds SIGNOFF_DIR=$(abspath $(BUILD))/signoff/$(TOP)
+
+signoff: views
+	signoff run $(CONFIG); status=$$?; \
+	$(MAKE) --no-print-directory own-checks $(FINAL_LAYOUT) || status=1; \
+	exit $$status
