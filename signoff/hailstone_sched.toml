@@ -1,5 +1,11 @@
 include = "signoff/hailstone_sched.limits.toml"
 design = "design.json"
+patience = 2
+
+[vars]
+power_run = "test=workload"
+power_from = "workload_from_ns"
+power_to = "workload_to_ns"
 
 [files]
 synth = "build/synth/hailstone_sched.v"
@@ -109,5 +115,10 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# the functional peak is the main workload; the BIST peak (March C- on all
+# SRAMs at once) runs as a second configuration with -D power_run=test=bist
+# -D power_from=bist_from_ns -D power_to=bist_to_ns
 [power]
-workload = "test=workload"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
