@@ -2,22 +2,51 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_lead.tcl
 load_design 6_final.odb 6_final.sdc
 
+# The timer sees an extraction only once it is written and read back as
+# SPEF. Without that it falls back to estimates from the placement, and the
+# repair below would undo buffers that the routed wires need.
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_TO)/6_eco.spef
+  read_spef $::env(ECO_TO)/6_eco.spef
+}
+
 # timing on the routed layout, with the budgets counted from the tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_timing
 puts [format "eco: before, setup %.3f ns (total %.3f ns), hold %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 # A round: the fillers make way, repairs buffer and size, the touched cells
-# are legalized and only the nets they changed are routed again.
+# are legalized and only the nets they changed are routed again. Sign-off's
+# extraction and derates read setup up to 0.43 ns worse than this session
+# on the long wires from a tile to its window, and capacitance about a tenth
+# higher, so both are repaired to a margin. The round's new buffers into an SRAM
+# join the tile's fence, or legalization can leave them beyond the strips
+# (a hold buffer of an SRAM address was put 350 um away). Cells placed
+# before the round stay where they are.
+source $::env(FLOW_DIR)/regroup.tcl
+set setup_margin 0.45
 remove_fillers
 set before [llength [[ord::get_db_block] getInsts]]
+set old_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set old_cells $inst 1
+}
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -verbose
+repair_design -cap_margin 15 -slew_margin 15
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set new_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![dict exists $old_cells $inst] } {
+    dict set new_cells $inst 1
+  }
+}
+regroup 1 $new_cells
 detailed_placement
 global_route -end_incremental
 set added [expr { [llength [[ord::get_db_block] getInsts]] - $before }]
@@ -27,11 +56,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_timing
 puts [format "eco: after, setup %.3f ns (total %.3f ns), hold %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 report_clock_lead $::env(ECO_REPORTS)/6_clock_lead.rpt
 check_antennas -report_file $::env(ECO_REPORTS)/6_eco_antennas.log
+
+source $::env(FLOW_DIR)/unique_names.tcl
 
 write_db $::env(ECO_TO)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_TO)/6_1_fill.sdc
