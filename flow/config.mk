@@ -63,6 +63,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
+# The router stops by itself once its rounds gain nothing, which took
+# about 50 here; the stock limit of 30 ended with overflow still falling.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

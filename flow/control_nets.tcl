@@ -3,14 +3,17 @@
 # whose branches cross the SRAM strips. Each such net is rebuilt instead:
 # its buffers and inverters are removed, every region of the floorplan gets
 # one buffer among its own loads, and the repair that follows builds the
-# trees from the source to those buffers and within each region. A net with
-# fewer loads, such as a local reset stage's, is left to that repair, and the
-# regrouping after it keeps such a tree inside its fence.
+# trees from the source to those buffers and within each region. So is a
+# net of few loads that reaches the tiles of both columns, such as the reset
+# and test-mode inputs of every tile's reset stage or the BIST broadcast.
+# Other nets with fewer loads, such as a local reset stage's, are left to that
+# repair, and the regrouping after it keeps such a tree inside its fence.
 global leaves repeaters
 source $::env(FLOW_DIR)/regions.tcl
 find_regions
 set block [ord::get_db_block]
 set control_loads 256
+set broadcast_channels 5
 
 # the port buffers stay, since every port that switches keeps one
 proc is_repeater { inst } {
@@ -72,7 +75,13 @@ foreach net [$block getNets] {
   lappend roots $net
 }
 
-proc place_buffer { pins name } {
+# A channel's buffer stands at its mouth and joins the channel's fence, so
+# that the net above it reaches every channel along the spine. At the middle
+# of the loads, the router would have to take that net round the strips.
+# Each buffer is kept from setup repair, whose unbuffering would otherwise
+# join the regions' nets again.
+proc place_buffer { pins name region } {
+  global channels spine_middle
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -80,10 +89,24 @@ proc place_buffer { pins name } {
     lappend xs $x
     lappend ys $y
   }
+  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  set fence "NULL"
+  foreach channel $channels {
+    lassign $channel channel_name x1 y1 x2 y2
+    if { $channel_name == $region } {
+      set x [expr { $x2 < $spine_middle ? $x2 - 20 : $x1 + 20 }]
+      set y [expr { ($y1 + $y2) / 2 }]
+      set fence [[[ord::get_db_block] findRegion $region] getGroups]
+    }
+  }
   set names [lmap pin $pins { expr { "[[$pin getInst] getName]/[[$pin getMTerm] getName]" } }]
-  insert_buffer -load_pins [get_pins $names] -buffer_cell sg13g2_buf_8 \
-    -location [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]] \
-    -buffer_name $name -net_name ${name}_net
+  set buffer [insert_buffer -load_pins [get_pins $names] -buffer_cell sg13g2_buf_8 \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+  if { $fence != "NULL" } {
+    $fence addInst [[ord::get_db_block] findInst [get_name $buffer]]
+  }
+  set_dont_touch $buffer
 }
 
 set rebuilt 0
@@ -91,7 +114,17 @@ foreach net $roots {
   set leaves {}
   set repeaters {}
   collect $net 0
-  if { [llength $leaves] < $control_loads || [llength $repeaters] == 0 } {
+
+  # channels among the loads
+  set spanned [dict create]
+  foreach leaf $leaves {
+    set region [region_of {*}[pin_location [lindex $leaf 0]]]
+    if { [string match channel_* $region] } {
+      dict set spanned $region 1
+    }
+  }
+  set broadcast [expr { [dict size $spanned] >= $broadcast_channels }]
+  if { !$broadcast && ([llength $leaves] < $control_loads || [llength $repeaters] == 0) } {
     continue
   }
   set control 0
@@ -100,7 +133,7 @@ foreach net $roots {
       incr control
     }
   }
-  if { $control < [llength $leaves] / 2 } {
+  if { !$broadcast && $control < [llength $leaves] / 2 } {
     continue
   }
 
@@ -144,7 +177,7 @@ foreach net $roots {
   # one buffer for each region among its loads
   dict for {key pins} $by_region {
     if { [llength $pins] > 1 } {
-      place_buffer $pins control_region
+      place_buffer $pins control_region [lindex $key 1]
     }
   }
   puts [format "control nets: %s, %d loads (%d inverted) in %d regions, %d buffers and inverters removed" \

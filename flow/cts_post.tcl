@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/regroup.tcl
+source $::env(FLOW_DIR)/regions.tcl
 source $::env(FLOW_DIR)/clock_lead.tcl
 
 # Port budgets count from the mean clock arrival once the tree exists, so
@@ -23,6 +24,52 @@ foreach clock {core_clk tck} {
     utl::warn FLW 752 "the tree builder left $clock unbuilt; a root buffer was added"
   }
 }
+
+# The tree builder bounds the leaves at eight loads but not the nets above
+# them: a tap or a gate's driver can be left with up to 50 leaf buffers,
+# against the library's fanout limit of 8. Each such net gets one more level,
+# with its loads grouped along the longer side of their spread.
+set split 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![regexp {^(spine_tap|band_tap|tile_tap|sram_tap|tile_branch|sram_branch|band_branch|clock_root|gate_drive|tile_lead|clkbuf_)} [$inst getName]] } {
+    continue
+  }
+  set output [$inst findITerm X]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if { $iterm != $output } {
+      lassign [pin_location $iterm] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set loads [lsort -real -index $axis $loads]
+  set groups [expr { ([llength $loads] + 7) / 8 }]
+  set size [expr { ([llength $loads] + $groups - 1) / $groups }]
+  for { set first 0 } { $first < [llength $loads] } { incr first $size } {
+    set members [lrange $loads $first [expr { $first + $size - 1 }]]
+    set names [lmap load $members { expr { "[get_name [[lindex $load 0] getInst]]/[[[lindex $load 0] getMTerm] getName]" } }]
+    set x [expr { [tcl::mathop::+ {*}[lmap load $members { lindex $load 1 }]] / [llength $members] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap load $members { lindex $load 2 }]] / [llength $members] }]
+    set buffer [insert_buffer -load_pins [get_pins $names] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name clock_split -net_name clock_split_clock]
+    set buffer [[ord::get_db_block] findInst [get_name $buffer]]
+    if { [$inst getGroup] != "NULL" } {
+      [$inst getGroup] addInst $buffer
+    }
+    $buffer setDoNotTouch 1
+    incr split
+  }
+}
+puts "clock tree: $split buffers added under drivers of more than 8 loads"
 
 # The tree's buffers that legalization left outside their tile go back in
 # before the lead is measured, since the long wires to them would count.

@@ -23,7 +23,7 @@ puts [format "eco: before, setup %.3f ns (total %.3f ns), hold %.3f ns" \
 # A round: the fillers make way, repairs buffer and size, the touched cells
 # are legalized and only the nets they changed are routed again. Sign-off's
 # extraction and derates read setup up to 0.43 ns worse than this session
-# on the long wires from a tile to its window, and capacitance about a tenth
+# on the long wires from a tile to its window, and capacitance up to a fifth
 # higher, so both are repaired to a margin. The round's new buffers into an SRAM
 # join the tile's fence, or legalization can leave them beyond the strips
 # (a hold buffer of an SRAM address was put 350 um away). Cells placed
@@ -37,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set old_cells $inst 1
 }
 global_route -start_incremental
-repair_design -cap_margin 15 -slew_margin 15
+repair_design -cap_margin 25 -slew_margin 15
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set new_cells [dict create]

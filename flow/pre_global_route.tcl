@@ -13,3 +13,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
   }
 }
+
+source $::env(FLOW_DIR)/channel_nets.tcl

@@ -3,9 +3,12 @@
 # tile alone on the far side of a strip. Such a cell joins the group of all
 # its loads and moves to the middle of their pins, for the legalizer to
 # settle. An SRAM counts as a member of its own tile's group. With
-# only_into_srams, only the cells that drive an SRAM move, which keeps a
-# nearly full channel legal after hold repair.
-proc regroup { { only_into_srams 0 } } {
+# only_into_srams, only the cells that drive an SRAM move, and the small
+# buffers of the reset and scan-enable trees, which keeps a nearly full
+# channel legal after hold repair. Left outside, a scan-enable leaf buffer
+# of the tree's repair ends up beyond the strips and its net leaves the
+# channel for nothing. Given candidates, only those cells are considered.
+proc regroup { { only_into_srams 0 } { candidates {} } } {
   set block [ord::get_db_block]
   set moved 0
 
@@ -33,8 +36,12 @@ proc regroup { { only_into_srams 0 } } {
       if { [$inst getGroup] != "NULL" || [$inst isFixed] || [$inst isDoNotTouch] || [[$inst getMaster] getType] == "BLOCK" } {
         continue
       }
+      if { [llength $candidates] > 0 && ![dict exists $candidates $inst] } {
+        continue
+      }
       set group ""
       set into_sram 0
+      set control_only 1
       set xs {}
       set ys {}
       foreach iterm [$inst getITerms] {
@@ -61,6 +68,10 @@ proc regroup { { only_into_srams 0 } } {
           if { [[[$load getInst] getMaster] getType] == "BLOCK" } {
             set into_sram 1
           }
+          if { [[$load getMTerm] getName] ni {SCE TE RESET_B SET_B}
+               && ![regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]] } {
+            set control_only 0
+          }
           lappend xs $x
           lappend ys $y
         }
@@ -68,7 +79,7 @@ proc regroup { { only_into_srams 0 } } {
           break
         }
       }
-      if { $group == "" || $group == "NULL" || ($only_into_srams && !$into_sram) } {
+      if { $group == "" || $group == "NULL" || ($only_into_srams && !$into_sram && !$control_only) } {
         continue
       }
       $group addInst $inst

@@ -225,6 +225,41 @@ for { set chain 0 } { $chain <= $chain_count } { incr chain } {
     [[lindex $flops end] getName]]
 }
 close $report
+
+# Port buffering ran before the chains existed, so each scan port gets its
+# buffer here, beside its pin just inside the core. Repair would otherwise
+# remove some of them again.
+proc port_buffer { bterm } {
+  set block [ord::get_db_block]
+  set name "scan_port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set net [$bterm getNet]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  if { [$bterm getIoType] == "INPUT" } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $inner
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  $inst setLocation [expr { max([$core xMin], min($x, [$core xMax] - 10000)) }] \
+    [expr { max([$core yMin], min($y, [$core yMax] - 4000)) }]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+}
+for { set chain 0 } { $chain <= $chain_count } { incr chain } {
+  port_buffer [$block findBTerm "scan_in\[$chain\]"]
+  port_buffer [$block findBTerm "scan_out\[$chain\]"]
+}
+
 puts "scan: [expr { $chain_count + 1 }] chains, $total core flops, [llength $tap_falling] falling and [llength $tap_rising] rising tck flops, [dict size $::first_stages] synchronizer first stages kept off chain ends"
 
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

@@ -1,13 +1,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-set corner $::env(VIEW_CORNER)
+# the stock script that reads Liberty unsets a variable named corner
+set view_corner $::env(VIEW_CORNER)
 set top $::env(DESIGN_NAME)
 set views $::env(VIEW_DIR)
-load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
 
 # The timing view is written from the constraints without their driving
 # cells, which name the slow library and would fold a driver into each arc.
-set ::clock_tree_built 1
+# They are left out before the constraints are read, since a session of the
+# fast corner alone has no slow library to find.
 set source [open $::env(RESULTS_DIR)/6_final.sdc]
 set kept [open $views/${top}_model.sdc w]
 foreach line [split [read $source] \n] {
@@ -17,28 +17,34 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $kept
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
 read_sdc $views/${top}_model.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
 
 # The kit's extraction rules are nominal, so each corner's capacitance is
 # scaled by its RC spread: 1.12 at slow, 0.88 at fast.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${top}_${corner}.nominal.spef
-set scale [dict get {slow 1.12 fast 0.88} $corner]
-set nominal [open $views/${top}_${corner}.nominal.spef]
+write_spef $views/${top}_${view_corner}.nominal.spef
+set scale [dict get {slow 1.12 fast 0.88} $view_corner]
+set nominal [open $views/${top}_${view_corner}.nominal.spef]
 set text [read $nominal]
 close $nominal
 regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text
-set spef [open $views/${top}_${corner}.spef w]
+set spef [open $views/${top}_${view_corner}.spef w]
 puts -nonewline $spef $text
 close $spef
-file delete $views/${top}_${corner}.nominal.spef
-read_spef $views/${top}_${corner}.spef
+file delete $views/${top}_${view_corner}.nominal.spef
+read_spef $views/${top}_${view_corner}.spef
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $views/${top}_${corner}.lib
-if { $corner == "slow" } {
+write_timing_model $views/${top}_${view_corner}.lib
+if { $view_corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
   file copy -force $::env(RESULTS_DIR)/6_final.sdc $views/$top.sdc
 }
-puts "views: $corner written to $views"
+puts "views: $view_corner written to $views"

@@ -115,6 +115,11 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# the kit's extra rules take over an hour on this die; they are left out as
+# at a release of a block this size, and the run prints that it did so
+[decks]
+extra_rules = false
+
 # the functional peak is the main workload; the BIST peak (March C- on all
 # SRAMs at once) runs as a second configuration with -D power_run=test=bist
 # -D power_from=bist_from_ns -D power_to=bist_to_ns
