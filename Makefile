@@ -28,9 +28,9 @@ test-model:
 model:
 	$(MAKE) -C model/murphi all
 
-# function: lock, design, bench and mutants
+# function: lock, design, bench, coverage (from RTL freeze on) and mutants
 check-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 # constraints and taps on the placed design
 check-early: place
@@ -41,12 +41,19 @@ check-floorplan: place
 
 ci: test-model check-bench place check-placed check-floorplan check-early check-equiv
 
-# whole rebuild to GDS, ECO and views, then sign-off and the project's own
-# checks on the final layout; the own checks run even when sign-off fails
+# whole rebuild to GDS, ECO and views, then sign-off with the BIST peak as
+# its power workload, the functional peak as a second configuration, and the
+# project's own checks on the final layout; every step runs even when an
+# earlier one fails
 FINAL_LAYOUT = FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
   GDS=$(ECO_RESULTS)/6_final.gds SIGNOFF_DIR=$(abspath $(BUILD))/signoff/$(TOP)
+FUNCTIONAL_POWER = -D power_run=test=workload -D power_from=workload_from_ns -D power_to=workload_to_ns
 
 signoff: views
-	signoff run $(CONFIG); status=$$?; \
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(FUNCTIONAL_POWER) --only power,ir --out $(BUILD)/signoff/functional_power || status=1; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory check-current-density $(FINAL_LAYOUT) \
+	  SIGNOFF_DIR=$(abspath $(BUILD))/signoff/functional_power || status=1; \
 	exit $$status

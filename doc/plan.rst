@@ -239,8 +239,30 @@ on Metal2 and Metal4 and needs 257.8 um; the outline gives it 585.3 um.
 The band takes the rest of the height, 434.7 um.
 
 The figures above are from the floorplan of run 05 (see the run table).
-The global route after the clock tree showed that a channel's edge is
-crossed by far more nets than this count (run 03), which is still open.
+A count of the nets that cross each channel's edge on the placed design
+of run 06 gave 252 to 279 a channel, within the budget, once the reset,
+test-mode and BIST broadcasts were given a buffer at each channel's mouth
+and the leaf buffers of the scan-enable and reset trees were kept inside
+their tiles' fences.
+
+RTL freeze
+----------
+
+The RTL is frozen with the outline of run 06. From here on, every RTL
+change needs a reason from a report, a review or a failing test, and CI
+measures coverage on every landing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2,162.88 x 1,440.18 um, 3,114,937 um2, aspect 1.502
+   * - core
+     - 2,154.24 x 1,341.90 um, 2,890,775 um2
+   * - starting utilization
+     - 56.0%
 
 Power grid
 ----------

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 2
 
 [vars]
-power_run = "test=workload"
-power_from = "workload_from_ns"
-power_to = "workload_to_ns"
+power_run = "test=bist"
+power_from = "bist_from_ns"
+power_to = "bist_to_ns"
 
 [files]
 synth = "build/synth/hailstone_sched.v"
@@ -120,9 +120,10 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 [decks]
 extra_rules = false
 
-# the functional peak is the main workload; the BIST peak (March C- on all
-# SRAMs at once) runs as a second configuration with -D power_run=test=bist
-# -D power_from=bist_from_ns -D power_to=bist_to_ns
+# the BIST peak (March C- on all SRAMs at once, 112 mW in run 06) draws more
+# than the functional peak (58 mW), so it is the main workload; the
+# functional peak runs as a second configuration with
+# -D power_run=test=workload -D power_from=workload_from_ns -D power_to=workload_to_ns
 [power]
 workload = "$power_run"
 from_ns = "$power_from"
