@@ -66,4 +66,15 @@ synthesized standard-cell area.
      -
      - 657,803
 
-No run has reached detailed routing, so no DRC count exists yet.
+   * - 06 routed, whole sign-off
+     - sign-off
+     - -0.088
+     - -0.119
+     - +0.077
+     - 5 edges
+     - 0
+     - 657,803
+
+Run 06 is from sign-off's own extraction; earlier rows are the flow's
+estimates at the stage reached. Its DRC count is of the kit's main rules;
+the extra rules were not run.
