@@ -14,6 +14,10 @@ repair_timing -setup -sequence "sizeup,swap" -max_passes 100
 detailed_placement
 check_placement
 
+# buffers from repair and the stitched scan ports join the grid here, as in
+# every later stage
+global_connect
+
 write_def $::env(RESULTS_DIR)/3_place.def
 
 # placed timing at the slow corner, ideal clocks
