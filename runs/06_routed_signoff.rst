@@ -83,3 +83,19 @@ The whole run took 11 minutes. DRC ran without the kit's extra rules,
 which take over an hour on this die; that gap is listed. The three
 failing checks stand in ``signoff/pending``. The routed picture is
 ``routed_run06.png`` and the congestion map ``congestion_run06.png``.
+
+The same layout was signed off again once the BIST peak had become the
+power workload, with ``--record``, which wrote ``runs/signoff.csv``::
+
+    OPEN  slack        75 of 78 items passed   (listed: setup -0.088223 ns)
+    OPEN  clocks       29 of 32 items passed   (listed: port skew 0.67574 ns)
+    OPEN  electrical   33 of 37 items passed   (listed: 3 pins over 300 fF)
+    PASS  power 4 of 4, ir 2 of 2: 112.4 mW, drop 0.59% (7.09 mV)
+    SIGNOFF OPEN hailstone_sched (not signed off): 26 passed; open: slack, clocks, electrical
+
+The functional peak, as the second configuration, gave 58.3 mW and a drop
+of 0.47%. The project's current-density check at 1.25 times passed on
+both: worst 0.942 of the 70% limit at the BIST peak (Metal5 strap near
+the south VSS bar) and 0.487 at the functional peak. The TopMetal2,
+clock-slew, outline, four-state reset and scan-flush checks passed on
+the same layout.
