@@ -1,0 +1,404 @@
+Protocol models
+===============
+
+Two Murphi models check the ordering rules of the scheduler at the
+smallest sizes at which requests collide. The channel model covers the
+words on the request, command and status channels and the credit loop
+between the pick and the east buffer. The pipeline model follows one
+request cycle by cycle from the tag unit to the pick, with the tag table,
+*V*, the bank queues, the windows, the bank timers and the credits. Both
+are explicit-state models and are checked exhaustively by Rumur (Debian
+package ``rumur``), whose generated C is compiled with ``-O2 -mcx16`` and
+run on 4 threads.
+
+The models stand for the interface specification (*Hailstone-SCHED
+interface*) and for the RTL where the specification leaves a latency
+open. Each model carries its own reference rule and compares the modelled
+hardware with it in every cycle.
+
+Running the models
+------------------
+
+``make model`` at the top level runs ``make -C model/murphi all``. The
+models run outside CI. Build products and logs go to ``build/murphi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - target
+     - runs
+   * - ``all``
+     - the channel model and the pipeline model in their main
+       configurations; each must report no error
+   * - ``variants``
+     - the other configurations listed under `Results`_; each must report
+       no error
+   * - ``mutants``
+     - every line of ``mutants.txt``: a model with one rule removed, which
+       must fail with the given message
+
+``run.sh`` builds and runs one configuration and prints one ``PASS`` or
+``FAIL`` line with the state count and run time. A run fails when a tool
+is missing, when a model that should pass reports an error, and when a
+mutant does not fail with its expected message. Sizes and rules are
+selected with preprocessor switches (``-DNAME_VALUE=n`` for sizes).
+
+Channel model
+-------------
+
+One rule fires per clock cycle. Its parameters are the word offered on the
+request channel, the pick and the two ready inputs, so every arrival,
+every choice of pick and every ``cmd_ready`` and ``sts_ready`` pattern is
+explored. The pick is left open: in every cycle any window entry that the
+ordering rules allow may issue, or none, so tags and timers are not
+modelled. The receivers at the three channels treat every word that they
+do not expect as an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - size
+     - as in the design
+   * - sources, banks
+     - 2, 2
+     - source 0 reads, source 1 writes
+   * - queue per bank, window
+     - 2, 2
+     - 64 and 2; the queue-full flag is set at 2
+   * - input register
+     - 1 word
+     - ``req_ready`` from a register, with the rule of the RTL: low while
+       the head cannot leave, and for one cycle after a configuration read
+       or a request to a full bank or to a bank one short while the head
+       goes to it
+   * - tag stage
+     - 1 word
+     - reads ``INC``; a configuration write takes effect when it leaves
+       the input register
+   * - credits, east buffer
+     - 4, 4 entries
+     - as built; departure pulse registered, carrying the bank
+   * - status register
+     - 1 word
+     - read-back ahead of a pending queue-full word
+   * - configuration registers
+     - ``INC`` (1 bit), ``STS_CTRL``
+     - ``STS_CTRL`` resets to 1
+   * - traffic
+     - 2 requests per source, 2 configuration words
+     - words at any cycle, any order
+
+With two banks the credits never run out, because a bank has at most one
+command between its pick and its departure. The five-bank configuration
+(one source, a queue of one per bank, six requests sent to the banks in
+turn) uses up the four credits and was seen to reach a cycle with no
+credit left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - failing condition
+   * - no loss or duplication
+     - the requests outstanding per source and bank differ from the words
+       held in the block; a command arrives with no request outstanding
+   * - order per source and bank
+     - a pick of an entry with an older live request of its source and
+       bank; a command on the channel ahead of an older one of its source
+       and bank
+   * - configuration order
+     - a request tagged with an ``INC`` other than the one written last
+       before it on the channel; a read-back value other than that
+   * - status words
+     - a read-back with no read outstanding; a queue-full word equal to
+       the last one received
+   * - handshakes
+     - a word accepted while the input register cannot take it; a word
+       loaded over a busy status register; a pick into a full east buffer;
+       a departure pulse for a bank with no command waiting or with every
+       credit free; two commands of one bank between pick and departure
+   * - deadlock
+     - see `Deadlock check`_
+
+Pipeline model
+--------------
+
+One rule fires per clock cycle, with the word offered on the request
+channel and ``cmd_ready`` as its parameters. The model holds the input
+register, the tag stage, the last-tag table with its sweep, *V*, per bank
+the count, the SRAM queue, the staging register, the refills in flight,
+the window with a registered row-hit bit per entry, the open row, the four
+timers, the issued-last-cycle and waiting flags and the registered offer,
+and at the east side the credit counter, the payload stage, the east
+buffer and the departure pulse.
+
+The input register and the tagging cycle are folded into one stage, so
+the tag is formed, and the count checked, in the cycle in which the
+request leaves the input register. From there the timing is that of the
+specification: enqueue in the next cycle, in the window from the cycle
+after, offered in that cycle for the following one. The offers are formed
+from registered state only. Like the RTL, the pick takes a bank as free
+and a credit as available in the cycle of the departure pulse. A refill
+whose slot is freed by a pick in cycle *t* is in the window from cycle
+*t* + 5. The last-tag table is written one cycle after the tag is formed,
+as the table bypass implies, and a request of the same source in that
+cycle takes the tag from the bypass.
+
+Tags are kept relative to *V*: when *V* advances, every stored tag drops
+by one, so *V* itself is not part of the state. The queued tags are kept
+as true offsets, and the modelled hardware sees them modulo 32. The table
+holds the 5-bit value only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - value
+     - note
+   * - sources, banks, rows
+     - 2, 2, 2
+     - source 0 reads with ``INC`` 1 and a burst of 1; source 1 writes with
+       ``INC`` 1 and a burst of 2 (tag step 2, *g* = 1). Each source uses
+       its own row; other row modes below
+   * - window, SRAM queue, staging
+     - 2, 2, 1
+     - per bank
+   * - queue limit
+     - 4
+     - counted from leaving the input register to the pick
+   * - refill
+     - 3 stages
+     - in the window 5 cycles after the pick that frees the slot
+   * - credits, east buffer
+     - 1, 1
+     - 2 in a variant; with two banks only one credit can run out
+   * - tag space, half
+     - 32, 16
+     - 5-bit tags
+   * - LEAD, *H*, sweep
+     - 3, 2, 4
+     - H + 2 x LEAD = 8, below the half space with room for the gap term
+       of the specification; *H* = 2 keeps a bypassed entry from arriving
+       more than *H* behind *V*, which the RTL relies on
+   * - ``V_PRESCALE``
+     - 0
+     - *V* may advance every cycle
+   * - timer reloads
+     - ``T_ACT`` 5, ``T_RD_PRE`` 1, ``T_WR_PRE`` 3, ``T_RD_RD`` 0,
+       ``T_RD_WR`` 2, ``T_WR_RD`` 2, ``T_WR_WR`` 1, ``T_BURST`` 1
+     - ``T_ACT`` exceeds the shortest spacing of two commands to one bank
+       (4 cycles), so the hold of the timers is checked; a reload of 0 lets
+       a bank issue again as soon as its command departs
+   * - traffic
+     - 3 requests of source 0, 2 of source 1
+     - at any cycle, to either bank; ``cmd_ready`` free in every cycle
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - failing condition
+   * - order per source and bank
+     - every request carries the number of older live requests of its
+       source and bank; a pick of a request for which it is not 0
+   * - no loss or duplication
+     - the count of a bank differs from the requests it holds; a refill
+       lands without a reserved slot; the window, SRAM queue or east
+       buffer overruns; the credits, the waiting flags and the east side
+       disagree
+   * - finish tags
+     - a tag formed from the 5-bit table, with its bypass and sweep,
+       differs modulo 32 from the formula evaluated with the true last tag
+   * - span of live tags
+     - two live tags more than ``SPAN`` apart, or a live tag half the tag
+       space or more from *V* (``SPAN`` is 15 unless set)
+   * - lowest eligible
+     - the pick, formed from the offers registered a cycle earlier,
+       differs from the eligible entry with the lowest tag, by the rule of
+       the specification evaluated in the cycle of the pick, or a pick is
+       made or missed against that rule
+   * - row-hit bits
+     - a registered row-hit bit differs from the open row
+   * - bypass behind *V*
+     - an entry that bypasses into the window arrives more than *H* below
+       *V*
+   * - command spacing
+     - ghost timers, loaded at each transfer with the reloads of the
+       transferred command, show a later command of the bank on the
+       channel sooner than the reload
+   * - deadlock
+     - see `Deadlock check`_
+
+Deadlock check
+~~~~~~~~~~~~~~
+
+Rumur proves liveness properties too slowly at these sizes, so a potential
+is used instead: the stages that the words in the block still have to
+pass. With no new words and every ready input high, the potential can only
+fall. From every reachable state the model runs forward in that way, with
+the first allowed entry picked in the channel model, and the potential
+must fall within 16 cycles (8 in the channel model). Every state on that
+path is itself reachable and checked, so every state drains.
+
+Results
+-------
+
+All runs below were made with ``make all variants mutants`` and the
+commands listed, on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 14 8 8
+
+   * - run
+     - configuration
+     - states
+     - time
+     - result
+RESULTS_TABLE
+
+The pipeline model with three requests from each source took 10,098,205
+states and 316 s with no error. It is left out of the targets because it
+runs past five minutes.
+
+The largest distance between two live tags that the pipeline model reaches
+in its main configuration is 6 (``-DSPAN_VALUE=5`` fails, 6 passes),
+against H + 2 x LEAD = 8 and the half space of 16.
+
+Mutants
+-------
+
+Each mutant removes one rule, or reads one rule differently, and must fail
+with the message given. The counterexample traces are in
+``build/murphi/NAME.log``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - mutant
+     - rule removed
+     - first failure
+MUTANT_TABLE
+
+What the models leave out
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - left out
+     - why, and where it is covered
+   * - 16 banks, 16 sources, full queue and tag widths
+     - state space; the sizes are the smallest at which the rules interact
+   * - long traffic
+     - the pipeline model sends 5 requests and the channel model 6 words
+       in all (three per source in a pipeline run by hand); behaviour that
+       needs a longer burst is checked with the one-bank configuration
+       (capacity 8) or not at all
+   * - one source with two rows and a read and a write
+     - in the main configuration the row and the direction follow the
+       source; the one-row and alternating-row configurations cover a row
+       hit read beside a row hit write and a miss behind a hit of its own
+       source
+   * - tags and timers in the channel model, status and configuration
+       in the pipeline model
+     - each is in the other model
+   * - refill latency other than the specified one
+     - runs with 5 and 6 stages were made for the bypass rule only
+   * - ``V_PRESCALE`` above 0, configuration writes of timers, resets,
+       BIST and the TAP
+     - not modelled; the testbench covers them
+   * - throughput and latency
+     - not measured; the testbench figures cover them
+
+Decisions taken in the models
+-----------------------------
+
+* The queue count starts when a request leaves the input register, as
+  the specification now states.
+* With no enqueue, a refill read goes before a staged write, as in the
+  RTL. The staged word is younger than every word in the SRAM queue, so
+  the order of the two does not matter.
+* The row-hit bit of an entry that enters the window is formed against
+  the open row as it is after the edge, so that an entry that lands in the
+  cycle of a row miss in its bank gets the new row.
+* An entry is eligible from the second cycle in which it is in the window
+  (the specification's "entered the window before cycle *t*").
+* The stale-miss rule counts every miss in the window, including one
+  that lands in the cycle, and the offer looks at the arriving refill to
+  follow it, as the RTL does.
+
+Findings
+--------
+
+No run of the models found a fault in the rules that the specification
+states. The runs gave the following results.
+
+1. The issued-last-cycle flag adds nothing in this design. A bank that
+   issues in cycle *t* waits for its departure until cycle *t* + 3 at
+   the earliest, and the waiting flag already makes it ineligible. With
+   the flag removed the two-credit configuration passes. The flag guards
+   against a shorter east path.
+2. The refills-in-flight term of the bypass condition adds nothing at the
+   specified refill timing, because the slot reservation and the wait for
+   the departure keep a bypassed entry from becoming eligible before the
+   refill. It becomes necessary when a refill takes two cycles longer
+   (five stages): then a bypassed write issues ahead of an older write of
+   its source that is still landing. The staging term is implied by the
+   other two in every case: the staging register only holds a word while
+   the SRAM queue holds one or a refill is in flight, which the model
+   checks as an invariant.
+3. The staging priority matters only with a burst of enqueues to one bank
+   while a slot frees. The model needed one active bank with a queue of 8
+   to reach it; without the priority a staged request is lost.
+4. The exception in the stale-miss rule (a miss behind an older entry of
+   its own source does not block hits) is needed: without it a row hit
+   and a younger row miss of the same source in one bank block each other
+   for ever.
+5. A refill that lands as a stale row miss must block the hits of its bank
+   from its first cycle in the window, which needs the offer to look at
+   the arriving refill, as the RTL does.
+6. A registered row-hit bit must be formed against the row that is open
+   after the edge, because an entry can land in the cycle in which its
+   bank issues a row miss.
+7. The specification's timing of the credit and of the bank release is
+   the one that the RTL has: both are free in the cycle of the departure
+   pulse, the cycle after the transfer edge. A model that frees either one
+   cycle later is caught by the lowest-eligible check.
+
+Points of the specification that could be stated more exactly:
+
+* "it entered the window before cycle *t*" can be read as "entered at
+  edge *t*". The pipeline table means "was in the window in cycle
+  *t* - 1".
+* "An issue takes one and a transfer on the command channel returns
+  one" does not say from which cycle the returned credit can be used, and
+  "has no issued command still waiting in the east output buffer" does
+  not say it either for the bank. A testbench that checks the
+  lowest-eligible rule in every cycle needs it: a command that transfers
+  at edge *e* frees its credit and its bank for a pick in cycle *e*.
+* "Timer reloads take effect for commands picked after the write" gives
+  no cycle. Neither model covers it.
+
+Test scenarios
+--------------
+
+Each counterexample above gives a directed test. The outcome is that of
+the design as specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - name
+     - setup
+     - expected outcome
+SCENARIO_TABLE
