@@ -194,10 +194,12 @@ The oldest ``WINDOW_DEPTH`` requests of each bank (2 in this design) are
 held in its candidate window. A request enters the window directly when
 its bank's queue holds nothing older outside the window and a slot is
 free. Otherwise it waits in the bank's SRAM queue and enters in order as
-slots free up. The SRAM has one port, and an enqueue to the same bank
-takes it before a refill, so a stream of requests to one bank in every
-cycle holds its refills back until the stream pauses (at the latest when
-the bank is full). A refill whose slot is freed by a pick in cycle *t*
+slots free up. The SRAM has one port. A refill takes it ahead of a
+single enqueue, which waits in the tile's staging register, but when the
+staging register is full and another enqueue arrives, the staged write
+takes the port and the refill waits. A stream of requests to one bank in
+every cycle therefore holds its refills back until the stream pauses (at
+the latest when the bank is full). A refill whose slot is freed by a pick in cycle *t*
 is in the window from cycle *t* + 5 and can be picked from cycle
 *t* + 6. Each enqueue to the same bank that writes a staged word in the
 meantime delays it by one more cycle.
