@@ -68,7 +68,9 @@ the specification as listed. The last column names the testbench run
      - high
      - A registered issued-last-cycle flag per bank makes it ineligible
        in the next cycle whatever the reloads.
-     - ``review`` (R6 case, reloads of 0 and 1)
+     - ``review`` (R6 case, reloads of 0 and 1); the pipeline model
+       shows the flag is now redundant, since a bank that issues waits for
+       its departure pulse anyway
    * - R7
      - Channels and spine were short of tracks: 121 wires a bank needed
        about 263 tracks in a 70 um channel against 214 to 257 free, and

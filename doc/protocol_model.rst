@@ -67,7 +67,7 @@ do not expect as an error.
      - source 0 reads, source 1 writes
    * - queue per bank, window
      - 2, 2
-     - 64 and 2; the queue-full flag is set at 2
+     - 64 and 2 in the design; the queue-full flag is set at 2
    * - input register
      - 1 word
      - ``req_ready`` from a register, with the rule of the RTL: low while
@@ -176,7 +176,8 @@ holds the 5-bit value only.
      - in the window 5 cycles after the pick that frees the slot
    * - credits, east buffer
      - 1, 1
-     - 2 in a variant; with two banks only one credit can run out
+     - 2 in a variant. With two banks the credits run out only when
+       there is one
    * - tag space, half
      - 32, 16
      - 5-bit tags
@@ -249,8 +250,9 @@ path is itself reachable and checked, so every state drains.
 Results
 -------
 
-All runs below were made with ``make all variants mutants`` and the
-commands listed, on 4 threads.
+All runs below were made with ``make all variants`` on 4 threads. The
+times are those of the checker alone. Generating and compiling each
+verifier takes about another minute.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +263,51 @@ commands listed, on 4 threads.
      - states
      - time
      - result
-RESULTS_TABLE
+   * - ``channels``
+     - main configuration
+     - 1,838,808
+     - 109 s
+     - no error
+   * - ``pipeline``
+     - main configuration
+     - 1,431,492
+     - 41 s
+     - no error
+   * - ``channels_five_banks``
+     - one source, 5 banks, queue of 1, six requests to the banks in turn; the credits run out
+     - 1,336,979
+     - 95 s
+     - no error
+   * - ``pipeline_one_row``
+     - both sources on row 0 (row-hit read beside row-hit write)
+     - 1,366,936
+     - 40 s
+     - no error
+   * - ``pipeline_alternate_rows``
+     - source 0 alternates between rows 0 and 1
+     - 1,368,542
+     - 38 s
+     - no error
+   * - ``pipeline_two_credits``
+     - 2 credits, 2 requests per source
+     - 302,444
+     - 8 s
+     - no error
+   * - ``pipeline_one_bank``
+     - traffic to bank 0 only, queue of 8 with an SRAM queue of 6, 4 requests per source
+     - 2,714,416
+     - 95 s
+     - no error
+   * - ``pipeline_no_refill_term``
+     - bypass without the refills-in-flight term
+     - 1,429,248
+     - 40 s
+     - no error
+   * - ``pipeline_no_issued_flag``
+     - two credits, without the issued-last-cycle flag
+     - 302,444
+     - 8 s
+     - no error
 
 The pipeline model with three requests from each source took 10,098,205
 states and 316 s with no error. It is left out of the targets because it
@@ -285,7 +331,69 @@ with the message given. The counterexample traces are in
    * - mutant
      - rule removed
      - first failure
-MUTANT_TABLE
+   * - ``channels_config_at_accept``
+     - a configuration write takes effect when it is accepted, not when it leaves the input register
+     - a request ahead of it is tagged with the new ``INC``
+   * - ``channels_read_ignores_busy``
+     - a configuration read leaves the input register while the status register is busy
+     - status word lost
+   * - ``channels_ready_ignores_one_short``
+     - ``req_ready`` looks only at full banks, not at a bank one short with the head going to it
+     - word lost at the input register
+   * - ``channels_pulse_without_bank``
+     - the departure pulse does not carry the bank; the last bank found waiting is released
+     - two commands of one bank between pick and departure
+   * - ``channels_east_depth_3``
+     - east buffer of 3 entries behind 4 credits (five-bank configuration)
+     - east buffer overrun
+   * - ``pipeline_offer_by_tag``
+     - R2: a bank offers its lowest tag whatever its eligibility, and the pick drops an ineligible offer
+     - lowest-eligible rule (no pick although a row hit is eligible)
+   * - ``pipeline_credit_without_pulse``
+     - a returned credit is usable one cycle after the departure pulse
+     - lowest-eligible rule
+   * - ``pipeline_bank_free_without_pulse``
+     - a bank is free one cycle after its departure pulse (two credits)
+     - lowest-eligible rule
+   * - ``pipeline_offer_ignores_arriving_refill``
+     - the offer does not see a stale row miss that lands at the next edge
+     - lowest-eligible rule (a row hit issues beside the stale miss)
+   * - ``pipeline_stale_miss_even_blocked``
+     - a stale miss behind an older entry of its own source blocks hits too (alternating rows)
+     - progress check: hit and miss block each other
+   * - ``pipeline_no_reservation``
+     - R3 as reviewed: a refill reserves no slot, and the bypass ignores staging and refills
+     - window overrun when the refill lands
+   * - ``pipeline_no_refill_term_slow_refill``
+     - bypass without the refills-in-flight term, refill of 5 stages
+     - lowest-eligible rule (a bypassed write about to issue ahead of an older write of its source)
+   * - ``pipeline_refill_first``
+     - S3: with staging full and another enqueue, the refill keeps the port (one-bank configuration)
+     - staged request lost (bank count)
+   * - ``pipeline_stale_hit``
+     - the row-hit bit of an entry that lands is formed against the row before the edge
+     - row-hit bit differs from the open row
+   * - ``pipeline_no_table_bypass``
+     - back-to-back requests of one source read the table, not the bypass
+     - finish tag differs from the formula
+   * - ``pipeline_sweep_wins``
+     - the sweep wins over a tag update of the same source
+     - finish tag differs from the formula
+   * - ``pipeline_no_sweep``
+     - no sweep
+     - finish tag differs from the formula (last tag taken as ahead of *V* across the wrap)
+   * - ``pipeline_no_v_hold``
+     - *V* never holds
+     - a live tag half the tag space below *V*
+   * - ``pipeline_no_lead``
+     - R5: no clip at *V* + LEAD (source 1 with ``INC`` 4)
+     - a live tag half the tag space above *V*
+   * - ``pipeline_no_timer_hold``
+     - the timers count while the command waits in the east buffer
+     - two row misses to one bank on the channel closer than ``T_ACT``
+   * - ``pipeline_span_5``
+     - none; ``SPAN`` set to 5
+     - two live tags 6 apart
 
 What the models leave out
 -------------------------
@@ -300,7 +408,7 @@ What the models leave out
      - state space; the sizes are the smallest at which the rules interact
    * - long traffic
      - the pipeline model sends 5 requests and the channel model 6 words
-       in all (three per source in a pipeline run by hand); behaviour that
+       in all (three per source in a pipeline run by hand). Behaviour that
        needs a longer burst is checked with the one-bank configuration
        (capacity 8) or not at all
    * - one source with two rows and a read and a write
@@ -312,7 +420,9 @@ What the models leave out
        in the pipeline model
      - each is in the other model
    * - refill latency other than the specified one
-     - runs with 5 and 6 stages were made for the bypass rule only
+     - only for the bypass rule: with a refill of 5 stages the unmutated
+       model passed (1,648,458 states, 47 s, run by hand) and the mutant
+       above fails
    * - ``V_PRESCALE`` above 0, configuration writes of timers, resets,
        BIST and the TAP
      - not modelled; the testbench covers them
@@ -351,14 +461,14 @@ states. The runs gave the following results.
    specified refill timing, because the slot reservation and the wait for
    the departure keep a bypassed entry from becoming eligible before the
    refill. It becomes necessary when a refill takes two cycles longer
-   (five stages): then a bypassed write issues ahead of an older write of
+   (five stages): then a bypassed write would issue ahead of an older write of
    its source that is still landing. The staging term is implied by the
    other two in every case: the staging register only holds a word while
    the SRAM queue holds one or a refill is in flight, which the model
    checks as an invariant.
 3. The staging priority matters only with a burst of enqueues to one bank
    while a slot frees. The model needed one active bank with a queue of 8
-   to reach it; without the priority a staged request is lost.
+   to reach it. Without the priority a staged request is lost.
 4. The exception in the stale-miss rule (a miss behind an older entry of
    its own source does not block hits) is needed: without it a row hit
    and a younger row miss of the same source in one bank block each other
@@ -401,4 +511,63 @@ the design as specified.
    * - name
      - setup
      - expected outcome
-SCENARIO_TABLE
+   * - config_write_order
+     - A request of source *s*, a configuration write of ``INC[s]`` and a second request of *s*, back to back on the channel.
+     - The first request is tagged with the old increment and the second with the new one.
+   * - read_behind_busy_status
+     - ``STS_CTRL`` = 1 and ``sts_ready`` low, a bank filled to 64 so that a queue-full word waits in the status register, then a configuration read and two requests.
+     - ``req_ready`` falls after the read, the read waits, and after ``sts_ready`` rises the queue-full word and then the read-back leave; no word is lost.
+   * - one_short_back_to_back
+     - ``cmd_ready`` low, a bank filled to 62, then three requests to it back to back and one to another bank.
+     - The 64th enters, ``req_ready`` falls for the next one, which waits at the head until a pick; the request to the other bank waits behind it; nothing is lost.
+   * - departure_per_bank
+     - Commands to two banks picked close together with ``cmd_ready`` toggled so that they leave one cycle apart.
+     - Each bank issues again only after its own command has left; the east buffer never holds two commands of one bank.
+   * - credits_used_up
+     - Requests to five banks with ``cmd_ready`` low until four commands are in the east buffer, then ``cmd_ready`` high for one cycle.
+     - No pick while no credit is free; the fifth command is picked in the cycle after the transfer edge.
+   * - r2_miss_ahead_of_hit
+     - In one bank a row miss held by ``T_ACT`` ahead of a row hit read of another source with an equal or higher tag (``T_RD_RD`` 0), and a higher tag in another bank.
+     - The row hit issues as soon as its timer allows, ahead of the other bank.
+   * - credit_returns_at_transfer
+     - All four credits in use with ``cmd_ready`` low and an eligible entry waiting, then one transfer at edge *e*.
+     - The entry is picked in cycle *e*.
+   * - bank_free_at_transfer
+     - ``T_RD_RD`` = 0, two reads of one source to one bank (row hits), ``cmd_ready`` low after the first pick, then high.
+     - The second read is picked in the cycle that follows the first one's transfer edge.
+   * - stale_refill_blocks_hits
+     - A bank with a row hit waiting, and a row miss of another source in the SRAM queue whose tag falls more than *H* below *V* before it is refilled.
+     - From the cycle in which the miss enters the window no row hit of the bank issues until the miss has issued.
+   * - stale_miss_own_source
+     - One source sends a row hit and then a row miss to one bank; the miss's tag falls more than *H* below *V* while the hit waits for its timer.
+     - The hit issues first, then the miss; nothing stalls.
+   * - r3_bypass_during_refill
+     - One source sends to one bank so that one request goes to the SRAM queue, a pick frees a slot, and the next request of the source arrives while the refill is in flight.
+     - The new request does not bypass; the commands of the source leave in channel order.
+   * - r3_second_slot_free
+     - As above, with the second window entry picked three cycles after the pick that started the refill, and the next request arriving in that cycle.
+     - The new request waits behind the refill; order is kept.
+   * - staging_burst
+     - One bank with two requests in its window and two in its SRAM queue, then one request to it in every cycle while its window entries are picked.
+     - Staged writes take the port while the stream lasts; no request is lost; the refills resume when the stream pauses.
+   * - rowhit_at_miss_edge
+     - A request enters the window of a bank in the cycle in which the bank issues a row miss to another row; the request is for the newly opened row.
+     - The request issues as a row hit (``cmd_activate`` low) and no earlier than the hit timers allow.
+   * - tag_back_to_back
+     - Two requests of one source in consecutive cycles.
+     - The second tag is the first plus ``INC[s]`` x (burst + 1), unless clipped at *V* + LEAD.
+   * - sweep_meets_tag
+     - A source idle until its last tag is more than 1024 below *V*, then a request of it tagged in the cycle in which the sweep visits it, and another two cycles later.
+     - The second tag follows the first as in ``tag_back_to_back``.
+   * - idle_source_wrap
+     - ``V_PRESCALE`` = 0, a source idle for more than 2048 cycles, then one request of it.
+     - Its tag is *V* + ``INC[s]`` x (burst + 1).
+   * - v_holds_for_stuck_entry
+     - An entry kept in its window (``cmd_ready`` low, credits used up) while *V* runs.
+     - *V* stops once the entry is more than 256 below it; every live tag stays within the bound of the specification.
+   * - lead_clip
+     - A source with ``INC`` 63 and a burst of 8 sends a request in every cycle.
+     - Its tags stop at *V* + 768; the span bound holds and ``req_ready`` stays high.
+   * - timer_hold
+     - A row miss to bank *b*, ``cmd_ready`` low for longer than ``T_ACT``, then a row miss to *b* for another row.
+     - The two commands reach the port at least ``T_ACT`` cycles apart.

@@ -1,4 +1,4 @@
--- The pick is left open: in every cycle any entry that the ordering rules
+-- the pick is left open: in every cycle any entry that the ordering rules
 -- allow may issue, or none. Tags and timers are not modelled here.
 
 #ifndef SOURCES_VALUE
@@ -150,7 +150,7 @@ begin
   return false;
 end;
 
--- A word taken now must leave the input register at the next edge, or
+-- a word taken now must leave the input register at the next edge, or
 -- ready falls for a cycle. A request may not leave if its bank is full, or
 -- one short while the head goes to it. A read may find the status busy.
 
@@ -432,7 +432,7 @@ begin
   return !st.offer.valid | st.ready;
 end;
 
--- Word 0 sends nothing, then come the requests (source, bank), the
+-- word 0 sends nothing, then come the requests (source, bank), the
 -- configuration writes (address, data) and the configuration reads.
 -- Pick 0 picks nothing, then come the queue slots of each bank.
 
@@ -578,7 +578,7 @@ invariant "configuration reads outstanding"
             + (s.head.valid & s.head.kind = CONFIG_READ ? 1 : 0)
             + (s.status.valid & s.status.readback ? 1 : 0);
 
--- Deadlock check as in the pipeline model: with no new words, cmd_ready and
+-- deadlock check as in the pipeline model: with no new words, cmd_ready and
 -- sts_ready high and the first allowed entry picked, the potential must fall
 -- within PROGRESS cycles.
 

@@ -1,4 +1,4 @@
--- Tags are kept relative to V, so V itself is not part of the state. An
+-- tags are kept relative to V, so V itself is not part of the state. An
 -- advance of V subtracts one from every stored tag instead. Queued tags are
 -- kept as true offsets for the span check, and the hardware sees them
 -- modulo TAGS. The last-tag table holds the 5-bit hardware value only.
@@ -305,7 +305,7 @@ end;
 
 -- offers for the next cycle, from registered state only
 
--- A refill that lands at the next edge already counts as a stale miss.
+-- a refill that lands at the next edge already counts as a stale miss.
 
 function offer_starving(var st: state_t; b: bank_t; v_next: wide_t): boolean;
 var
@@ -361,7 +361,11 @@ begin
   pre := st.queue[b].pre;
   rd := st.queue[b].rd;
   wr := st.queue[b].wr;
+#ifdef NO_TIMER_HOLD
+  if true then
+#else
   if !st.queue[b].waiting | departing(st, b) then
+#endif
     act := dec(act);
     pre := dec(pre);
     rd := dec(rd);
@@ -1042,7 +1046,7 @@ begin
   endif;
 end;
 
--- Source 0 reads and source 1 writes. Each source uses its own row in
+-- source 0 reads and source 1 writes. Each source uses its own row in
 -- every bank, or both use row 0 with ONE_ROW, or source 0 alternates
 -- between the rows with ALTERNATE_ROWS.
 
@@ -1196,7 +1200,7 @@ invariant "waiting flag matches the east side"
        | exists j: 0..CREDITS-1 do j < s.buffer_count & s.buffer[j].bank = b end)
   end;
 
--- Deadlock check. Liveness is proved too slowly at this size, so a
+-- deadlock check. Liveness is proved too slowly at this size, so a
 -- potential is used instead: the stages that live requests still have to
 -- pass. With no new requests and cmd_ready high it can only fall, and it
 -- must fall within PROGRESS cycles of every state. Each state on that path

@@ -1,6 +1,4 @@
 #!/bin/sh
-# run.sh MODEL NAME EXPECT [DEFINE...]
-# EXPECT is "pass", or text that the counterexample must contain.
 set -u
 model=$1
 name=$2
