@@ -209,9 +209,10 @@ row, and a row miss otherwise.
 
 An entry is eligible in cycle *t* when all of these hold:
 
-* it entered the window before cycle *t*;
+* it was already in the window in cycle *t* - 1;
 * its bank did not issue a command in cycle *t* - 1;
-* its bank has no issued command still waiting in the east output buffer;
+* every command that its bank issued has transferred on the command
+  channel at edge *t* or earlier;
 * no older entry of the same source is in the bank's window;
 * for a row hit: the bank's RD timer is 0 for a read, its WR timer is 0
   for a write, and the bank's window holds no row miss whose tag is more
@@ -223,8 +224,9 @@ In each cycle with a free command credit, the eligible entry with the
 lowest tag issues. Ties go to the older entry within a bank and to the
 lower bank number across banks. Issuing opens the entry's row in its bank
 and loads the bank's timers. The block holds four command credits, one for
-each entry of the east buffer. An issue takes one and a transfer on the
-command channel returns one.
+each entry of the east buffer. An issue takes one, and a command that
+transfers on the command channel at edge *e* returns its credit for a pick
+in cycle *e*.
 
 Bank timers
 ~~~~~~~~~~~
@@ -314,8 +316,10 @@ Configuration registers
 
 A configuration write (``req_op`` = 2) writes ``req_row`` into the
 register at address ``req_col[5:0]``. It takes effect for every request
-after it on the channel. Timer reloads take effect for commands picked
-after the write. A configuration read (``req_op`` = 3) returns the
+after it on the channel. A timer reload or ``T_BURST`` written by a
+configuration write accepted at edge *a* is used by every command picked
+in cycle *a* + 1 or later, and a command picked in cycle *a* still loads
+the old value. A configuration read (``req_op`` = 3) returns the
 register's value on the status channel. Unlisted addresses read as 0 and
 ignore writes. Unused bits read as 0.
 
@@ -444,7 +448,8 @@ Where requests meet
    * - configuration write and a later request
      - the request sees the new value
    * - configuration write of a timer while its bank's commands wait
-     - commands picked after the write use the new reload
+     - for a write accepted at edge *a*, commands picked in cycle *a* + 1
+       or later use the new reload
    * - configuration read and a pending queue-full word
      - read-back first
    * - request to a full bank

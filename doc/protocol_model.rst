@@ -441,7 +441,7 @@ Decisions taken in the models
   the open row as it is after the edge, so that an entry that lands in the
   cycle of a row miss in its bank gets the new row.
 * An entry is eligible from the second cycle in which it is in the window
-  (the specification's "entered the window before cycle *t*").
+  (the specification's "was already in the window in cycle *t* - 1").
 * The stale-miss rule counts every miss in the window, including one
   that lands in the cycle, and the offer looks at the arriving refill to
   follow it, as the RTL does.
@@ -484,19 +484,13 @@ states. The runs gave the following results.
    pulse, the cycle after the transfer edge. A model that frees either one
    cycle later is caught by the lowest-eligible check.
 
-Points of the specification that could be stated more exactly:
-
-* "it entered the window before cycle *t*" can be read as "entered at
-  edge *t*". The pipeline table means "was in the window in cycle
-  *t* - 1".
-* "An issue takes one and a transfer on the command channel returns
-  one" does not say from which cycle the returned credit can be used, and
-  "has no issued command still waiting in the east output buffer" does
-  not say it either for the bank. A testbench that checks the
-  lowest-eligible rule in every cycle needs it: a command that transfers
-  at edge *e* frees its credit and its bank for a pick in cycle *e*.
-* "Timer reloads take effect for commands picked after the write" gives
-  no cycle. Neither model covers it.
+*Hailstone-SCHED interface* now states three points exactly that it left
+open. Its section "Candidate windows and eligibility" gives the first cycle
+in which a window entry is eligible and the cycle from which the credit and
+the bank of a transferred command can be used again. Its sections
+"Configuration registers" and "Where requests meet" give the first pick
+that uses a timer reload from a configuration write. Neither model covers
+that write.
 
 Test scenarios
 --------------

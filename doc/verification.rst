@@ -126,6 +126,15 @@ Known weaknesses
   runs than with ``cmd_ready`` high.
 * A read-back has no latency figure in the specification; the bench
   allows 24 cycles.
+* After a configuration write of a timer reload accepted at edge *a*, the
+  checker accepts either the old or the new reload for picks in cycles *a*
+  to *a* + 2 and requires the new one only from *a* + 3. The specification
+  gives cycle *a* + 1, so an error of one or two cycles in either direction
+  goes unreported.
+* In the idle-cycle check a returned credit counts as surely back only
+  for transfers up to edge *c* - 1, so a design that returns the credit
+  one cycle late is not caught there. The pick checks do allow a pick in
+  the cycle of the transfer, as specified.
 
 Reference model
 ---------------
