@@ -75,8 +75,9 @@ proc tile_registers { inst } {
 }
 
 # the trunk's tap above a register: up its clock path through the tree's
-# buffers and the clock gates
-proc tap_above { inst } {
+# buffers and the clock gates to the first cell whose name matches one of
+# the patterns
+proc tap_above { inst {patterns {tile_tap*}} } {
   set net [[$inst findITerm CLK] getNet]
   while { $net != "NULL" } {
     set driver [output_pin $net]
@@ -84,8 +85,10 @@ proc tap_above { inst } {
       return "NULL"
     }
     set cell [$driver getInst]
-    if { [string match tile_tap* [$cell getName]] } {
-      return $cell
+    foreach pattern $patterns {
+      if { [string match $pattern [$cell getName]] } {
+        return $cell
+      }
     }
     set input [$cell findITerm A]
     if { $input == "NULL" } {
@@ -99,15 +102,49 @@ proc tap_above { inst } {
   return "NULL"
 }
 
+# One more delay stage in front of a tap: a small buffer on the tap's own
+# input, so that it drives only the tap and adds the same delay to every
+# register below it. Its load is one pin, so it adds about 0.16 ns at the
+# slow corner and 0.08 ns at the fast one, close to the ratio of the
+# targets.
+proc delay_tap { tap name } {
+  lassign [$tap getLocation] x y
+  $tap setDoNotTouch 0
+  set buffer [insert_buffer -load_pins [get_pins "[get_name $tap]/A"] -buffer_cell sg13g2_buf_2 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 3000 }]]] \
+    -buffer_name $name -net_name ${name}_clock]
+  $tap setDoNotTouch 1
+  set_dont_touch $buffer
+  set buffer [[ord::get_db_block] findInst [get_name $buffer]]
+  if { [$tap getGroup] != "NULL" } {
+    [$tap getGroup] addInst $buffer
+  }
+  return $buffer
+}
+
+proc mean_arrival { pins corner } {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [clock_arrival [get_pins $pin] $corner]
+    if { $arrival != "" } {
+      lappend arrivals $arrival
+    }
+  }
+  if { [llength $arrivals] == 0 } {
+    return ""
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
 # Each SRAM is clocked from its channel's SRAM tap, and its tile registers
 # from the tile tap's tree. Where an SRAM leads its tile by less than the
-# target at some corner, one more buffer goes in below the tile tap, which
-# delays the whole tile of that channel; this repeats until every SRAM
-# leads by its target at every corner.
+# target at some corner, one more delay stage goes in front of the tile
+# tap, which delays the whole tile of that channel; this repeats until
+# every SRAM leads by its target at every corner.
 proc make_clock_lead { targets } {
   set block [ord::get_db_block]
   set added 0
-  for { set round 0 } { $round < 8 } { incr round } {
+  for { set round 0 } { $round < 16 } { incr round } {
     set short [dict create]
     foreach inst [$block getInsts] {
       if { [[$inst getMaster] getType] != "BLOCK" } {
@@ -123,19 +160,12 @@ proc make_clock_lead { targets } {
         continue
       }
       dict for {corner target} $targets {
-        set arrivals {}
-        foreach member $registers {
-          set arrival [clock_arrival [get_pins "[$member getName]/CLK"] $corner]
-          if { $arrival != "" } {
-            lappend arrivals $arrival
-          }
-        }
+        set tile [mean_arrival [lmap member $registers { expr { "[$member getName]/CLK" } }] $corner]
         set sram [clock_arrival [get_pins "[$inst getName]/A_CLK"] $corner]
-        if { $sram == "" || [llength $arrivals] == 0 } {
+        if { $sram == "" || $tile == "" } {
           continue
         }
-        set lead [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram }]
-        if { $lead < $target } {
+        if { $tile - $sram < $target } {
           dict set short $tap 1
         }
       }
@@ -144,17 +174,249 @@ proc make_clock_lead { targets } {
       break
     }
     foreach tap [dict keys $short] {
-      lassign [$tap getLocation] x y
-      set net [[$tap findITerm X] getNet]
-      $tap setDoNotTouch 0
-      set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_16 \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 4000 }]]] \
-        -buffer_name tile_lead -net_name tile_lead_clock]
-      $tap setDoNotTouch 1
-      set_dont_touch $buffer
+      delay_tap $tap tile_lead
       incr added
     }
     estimate_parasitics -placement
   }
-  puts "clock lead: $added buffers below the tile taps"
+  puts "clock lead: $added delay stages in front of the tile taps"
+}
+
+# The registers under the band and spine taps (ingress, egress, tag unit,
+# configuration, windows, timers and pick) would otherwise be clocked up to
+# 1 ns before the tiles, which the lead delays. The mean arrival sets the
+# port budgets, so the early band registers at the ports missed the port
+# skew limit, and every path from a tile into the band lost that time
+# (run 06). Each band or spine tap whose registers arrive earlier than
+# the tiles' mean by more than the tolerance gets one more delay stage
+# in front, until none does.
+proc balance_taps { corner tolerance } {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isSequential] || [string match *lgcp* [[$inst getMaster] getName]]
+         || [$inst findITerm CLK] == "NULL" } {
+      continue
+    }
+    set tap [tap_above $inst {tile_tap* band_tap* spine_tap*}]
+    if { $tap != "NULL" } {
+      dict lappend groups $tap "[$inst getName]/CLK"
+    }
+  }
+  # every sixth register of a group is timed, which is enough for its mean
+  set sample [dict create]
+  dict for {tap pins} $groups {
+    set picked {}
+    for { set i 0 } { $i < [llength $pins] } { incr i 6 } {
+      lappend picked [lindex $pins $i]
+    }
+    dict set sample $tap $picked
+  }
+  set added 0
+  for { set round 0 } { $round < 16 } { incr round } {
+    set tile_pins {}
+    dict for {tap pins} $sample {
+      if { [string match tile_tap* [$tap getName]] } {
+        lappend tile_pins {*}$pins
+      }
+    }
+    set target [mean_arrival $tile_pins $corner]
+    set early {}
+    dict for {tap pins} $sample {
+      if { [string match tile_tap* [$tap getName]] } {
+        continue
+      }
+      set mean [mean_arrival $pins $corner]
+      if { $round == 0 } {
+        puts [format "clock balance: %-24s %4d registers, mean %.3f ns against %.3f ns" \
+          [$tap getName] [llength [dict get $groups $tap]] $mean $target]
+      }
+      if { $mean != "" && $mean < $target - $tolerance } {
+        lappend early $tap
+      }
+    }
+    if { [llength $early] == 0 } {
+      break
+    }
+    foreach tap $early {
+      delay_tap $tap band_lead
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  dict for {tap pins} $sample {
+    puts [format "clock balance: %-24s mean %.3f ns at %s" [$tap getName] [mean_arrival $pins $corner] $corner]
+  }
+  puts "clock balance: $added delay stages in front of the band and spine taps"
+}
+
+# the port net at the root of a clock net, up through buffers, inverters
+# and clock gates
+proc clock_root_net { net } {
+  global clock_roots
+  set start $net
+  set seen {}
+  while { $net != "NULL" } {
+    if { [info exists clock_roots($net)] } {
+      set root $clock_roots($net)
+      break
+    }
+    lappend seen $net
+    set driver [output_pin $net]
+    if { $driver == "NULL" } {
+      set root [$net getName]
+      break
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm A]
+    if { $input == "NULL" } {
+      set input [$cell findITerm CLK]
+    }
+    if { $input == "NULL" } {
+      set root ""
+      break
+    }
+    set net [$input getNet]
+  }
+  if { $net == "NULL" } {
+    set root ""
+  }
+  foreach member $seen {
+    set clock_roots($member) $root
+  }
+  return $root
+}
+
+# Leaf balance. The tree builder balances each tap net and each gated net
+# on its own, so the registers behind a clock gate, its driver and the
+# gated net's own tree are clocked 0.4 to 0.8 ns after the ungated ones
+# of the same tap, and gated nets of different sizes differ among
+# themselves (run 08: leaf means from 1.58 to 2.78 ns at the slow corner).
+# Every leaf net of the clock is brought to a common latency instead: the
+# given fraction of its registers are at or before it, and a leaf that is
+# earlier by more than the tolerance gets delay in front of its driver,
+# one cell a round, sized to what it lacks. A leaf whose driver also
+# clocks gates gets a driver of its own for its registers first, so that
+# the gated branches below are not delayed with it.
+proc balance_leaves { corner tolerance fraction } {
+  set block [ord::get_db_block]
+  global clock_roots
+  array unset clock_roots
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isSequential] || [string match *lgcp* [$master getName]] } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if { [clock_root_net $net] != "core_clk" } {
+      continue
+    }
+    dict lappend leaves $net $clock_pin
+  }
+  # leaves that also clock gates: the registers get a driver of their own
+  set split 0
+  dict for {net pins} $leaves {
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if { [string match *lgcp* [[[$iterm getInst] getMaster] getName]] } {
+        incr gates
+      }
+    }
+    set driver [output_pin $net]
+    if { $gates == 0 && $driver != "NULL" } {
+      continue
+    }
+    lassign [pin_location [lindex $pins 0]] x y
+    set names [lmap pin $pins { expr { "[get_name [$pin getInst]]/CLK" } }]
+    set buffer [insert_buffer -load_pins [get_pins $names] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name leaf_drive -net_name leaf_drive_clock]
+    set buffer [$block findInst [get_name $buffer]]
+    set group [[[lindex $pins 0] getInst] getGroup]
+    if { $group != "NULL" } {
+      $group addInst $buffer
+    }
+    $buffer setDoNotTouch 1
+    dict unset leaves $net
+    dict set leaves [[$buffer findITerm X] getNet] $pins
+    incr split
+  }
+  estimate_parasitics -placement
+  # two registers of each leaf are timed, which is enough within a leaf
+  set sample [dict create]
+  dict for {net pins} $leaves {
+    dict set sample $net [lmap pin [lrange $pins 0 1] { expr { "[get_name [$pin getInst]]/CLK" } }]
+  }
+  set added 0
+  set cells [dict create]
+  for { set round 0 } { $round < 6 } { incr round } {
+    set means [dict create]
+    set weighted {}
+    dict for {net pins} $sample {
+      set mean [mean_arrival $pins $corner]
+      if { $mean == "" } {
+        continue
+      }
+      dict set means $net $mean
+      lappend weighted [list $mean [llength [dict get $leaves $net]]]
+    }
+    if { $round == 0 } {
+      set weighted [lsort -real -index 0 $weighted]
+      set total [tcl::mathop::+ {*}[lmap item $weighted { lindex $item 1 }]]
+      set count 0
+      foreach item $weighted {
+        incr count [lindex $item 1]
+        if { $count >= $fraction * $total } {
+          set target [lindex $item 0]
+          break
+        }
+      }
+      set values [dict values $means]
+      puts [format "clock leaves: %d leaves, %d new leaf drivers; means %.3f to %.3f ns at %s, target %.3f ns" \
+        [dict size $leaves] $split [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner $target]
+    }
+    set short 0
+    dict for {net mean} $means {
+      set lack [expr { $target - $mean }]
+      if { $lack <= $tolerance } {
+        continue
+      }
+      if { $lack > 0.7 } {
+        set cell sg13g2_dlygate4sd3_1
+      } elseif { $lack > 0.4 } {
+        set cell sg13g2_dlygate4sd2_1
+      } elseif { $lack > 0.25 } {
+        set cell sg13g2_dlygate4sd1_1
+      } else {
+        set cell sg13g2_buf_2
+      }
+      set driver [[output_pin $net] getInst]
+      lassign [$driver getLocation] x y
+      $driver setDoNotTouch 0
+      set delay [insert_buffer -load_pins [get_pins "[get_name $driver]/A"] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 3000 }]]] \
+        -buffer_name leaf_delay -net_name leaf_delay_clock]
+      $driver setDoNotTouch 1
+      set delay [$block findInst [get_name $delay]]
+      $delay setDoNotTouch 1
+      if { [$driver getGroup] != "NULL" } {
+        [$driver getGroup] addInst $delay
+      }
+      dict incr cells $cell
+      incr added
+      incr short
+    }
+    if { $short == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set values [lmap net [dict keys $sample] { mean_arrival [dict get $sample $net] $corner }]
+  puts [format "clock leaves: %d delay cells (%s); leaf means now %.3f to %.3f ns at %s" $added \
+    [join [lmap {cell count} $cells { expr { "$count $cell" } }] ", "] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner]
 }

@@ -78,6 +78,8 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_lead $::env(REPORTS_DIR)/4_clock_lead_tree.rpt
 make_clock_lead $::env(SRAM_CLOCK_LEAD)
+balance_taps slow 0.1
+balance_leaves slow 0.08 0.85
 detailed_placement
 estimate_parasitics -placement
 repair_design_helper

@@ -145,11 +145,16 @@ foreach half {0 1} {
 # Root, and two repeaters up the spine from the clock port at its south
 # end. The SRAM branches hang from the first repeater, so that each SRAM is
 # clocked ahead of its tile by the stages of the second repeater, the root,
-# the tile branch and tap and the tile's own tree and gate.
+# the tile branch and tap and the tile's own tree and gate. The north
+# field's SRAM branch lies 1.1 mm from that repeater: unrepeated, that wire
+# took 0.66 ns at the slow corner (run 06), so it gets a repeater of its
+# own beside the root.
 set core_lly [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set root [tap clock_root [concat $field_branches $band_branches] $spine_middle $band_middle sg13g2_buf_16]
 set repeater [tap clock_repeater [list [input_of $root]] $spine_middle [expr { $band_bottom / 2 + $core_lly / 2 }] sg13g2_buf_16]
-tap clock_repeater [concat [list [input_of $repeater]] $sram_branches] $spine_middle [expr { $core_lly + 10 }] sg13g2_buf_16
+lassign $sram_branches south_sram north_sram
+set sram_repeater [tap sram_repeater [list $north_sram] [expr { $spine_middle + 12 }] $band_middle sg13g2_buf_16]
+tap clock_repeater [list [input_of $repeater] $south_sram [input_of $sram_repeater]] $spine_middle [expr { $core_lly + 10 }] sg13g2_buf_16
 
 set_dont_touch [concat $trunk $sram_drivers]
 detailed_placement
