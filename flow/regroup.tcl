@@ -8,6 +8,10 @@
 # channel legal after hold repair. Left outside, a scan-enable leaf buffer
 # of the tree's repair ends up beyond the strips and its net leaves the
 # channel for nothing. Given candidates, only those cells are considered.
+# Registers stay where the placer put them, since the clock tree clusters
+# them with their unit's other registers: a register of the tag unit moved
+# into a tile was clocked from the band round an SRAM strip, at a clock
+# slew of 230 ps (run 08).
 proc regroup { { only_into_srams 0 } { candidates {} } } {
   set block [ord::get_db_block]
   set moved 0
@@ -33,7 +37,8 @@ proc regroup { { only_into_srams 0 } { candidates {} } } {
   for { set round 0 } { $round < 8 } { incr round } {
     set joined 0
     foreach inst [$block getInsts] {
-      if { [$inst getGroup] != "NULL" || [$inst isFixed] || [$inst isDoNotTouch] || [[$inst getMaster] getType] == "BLOCK" } {
+      if { [$inst getGroup] != "NULL" || [$inst isFixed] || [$inst isDoNotTouch] || [[$inst getMaster] getType] == "BLOCK"
+           || [[$inst getMaster] isSequential] } {
         continue
       }
       if { [llength $candidates] > 0 && ![dict exists $candidates $inst] } {

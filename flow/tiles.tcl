@@ -1,8 +1,8 @@
 # Placement weighs wires as if they could cross an SRAM strip, but no
 # signal crosses one, and a tile register left on the far side of a strip is
 # only reached around its end. Each bank's tile (the registers, clock gates
-# and collar of its SRAM wrapper) is therefore fenced into the channel that
-# its SRAM's pins face.
+# and collar of its SRAM wrapper, and the reset stage that only the tile
+# uses) is therefore fenced into the channel that its SRAM's pins face.
 set block [ord::get_db_block]
 set strips {}
 foreach inst [$block getInsts] {
@@ -113,7 +113,8 @@ foreach inst $strips {
   }
   set low [expr { min($edge, [pin_edge [lindex $facing 0]]) }]
   set high [expr { max($edge, [pin_edge [lindex $facing 0]]) }]
-  dict lappend channels "[$box xMin] $low [$box xMax] $high" "[regsub {[./][^./]+$} [$inst getName] ""]."
+  set wrapper [regsub {[./][^./]+$} [$inst getName] ""]
+  dict lappend channels "[$box xMin] $low [$box xMax] $high" "$wrapper." "[regsub {[./][^./]+$} $wrapper ""].u_tile_reset."
 }
 
 set tiles 0
