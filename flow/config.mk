@@ -28,6 +28,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export REMOVE_ABC_BUFFERS = 1
+# Sign-off's extraction of the routed layout read capacitance up to a fifth
+# above the router's estimate, and three repair buffers ended over the
+# 300 fF limit (run 06), so the flow repairs capacitance to 80% of it.
+export CAP_MARGIN = 20
 export SKIP_LAST_GASP = 1
 
 # macros and pins

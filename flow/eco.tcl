@@ -4,11 +4,25 @@ load_design 6_final.odb 6_final.sdc
 
 # The timer sees an extraction only once it is written and read back as
 # SPEF. Without that it falls back to estimates from the placement, and the
-# repair below would undo buffers that the routed wires need.
+# repair below would undo buffers that the routed wires need. Each corner
+# reads its own copy with the kit's capacitance spread applied (1.12 at the
+# slow corner, 0.88 at the fast one), as sign-off extracts it: with one
+# nominal SPEF for both, this session read the tile-to-window wires up to
+# 0.23 ns better than sign-off (run 08).
 proc extract_for_timing {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_TO)/6_eco.spef
-  read_spef $::env(ECO_TO)/6_eco.spef
+  set nominal $::env(ECO_TO)/6_eco.spef
+  write_spef $nominal
+  set stream [open $nominal]
+  set text [read $stream]
+  close $stream
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $::env(ECO_TO)/6_eco_$corner.spef
+    set stream [open $spef w]
+    puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $stream
+    read_spef -corner $corner $spef
+  }
 }
 
 # timing on the routed layout, with the budgets counted from the tree
@@ -21,15 +35,15 @@ puts [format "eco: before, setup %.3f ns (total %.3f ns), hold %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 # A round: the fillers make way, repairs buffer and size, the touched cells
-# are legalized and only the nets they changed are routed again. Sign-off's
-# extraction and derates read setup up to 0.43 ns worse than this session
-# on the long wires from a tile to its window, and capacitance up to a fifth
-# higher, so both are repaired to a margin. The round's new buffers into an SRAM
+# are legalized and only the nets they changed are routed again. Setup is
+# repaired to a small margin for what sign-off's own timer still reads
+# differently, and capacitance to a quarter below the limit, since the
+# round's new wires are routed only after it. The round's new buffers into an SRAM
 # join the tile's fence, or legalization can leave them beyond the strips
 # (a hold buffer of an SRAM address was put 350 um away). Cells placed
 # before the round stay where they are.
 source $::env(FLOW_DIR)/regroup.tcl
-set setup_margin 0.45
+set setup_margin 0.1
 remove_fillers
 set before [llength [[ord::get_db_block] getInsts]]
 set old_cells [dict create]
@@ -37,9 +51,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set old_cells $inst 1
 }
 global_route -start_incremental
-repair_design -cap_margin 25 -slew_margin 15
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_design -cap_margin 25 -slew_margin 60
+repair_timing -setup -setup_margin $setup_margin -few_cells -skip_size_down -verbose
+repair_timing -hold -hold_margin 0.05 -hold_missed_only -verbose
 set new_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![dict exists $old_cells $inst] } {

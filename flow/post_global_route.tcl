@@ -1,1 +1,22 @@
+# The last reroute of the global route stage takes nets that timing repair
+# made, some of them between the band and a tile, round the SRAM strips,
+# and no repair sees them after it: one trial of run 08 ended with 3.3 ns
+# slews and -5.68 ns at the slow corner this way. The design is repaired
+# once more on the routes as they stand, and the touched nets are routed
+# again. Slews are repaired to 40% of the Liberty's 2.5 ns, because
+# sign-off's timer read nets at 1 to 1.6 ns up to 0.24 ns slower than the
+# flow's (run 08).
+proc grt_slack { label } {
+  estimate_parasitics -global_routing
+  puts [format "global route %s: setup %.3f ns (total %.3f ns), hold %.3f ns" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+grt_slack "before the last repair"
+global_route -start_incremental
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin 60
+detailed_placement
+global_route -end_incremental
+grt_slack "after the last repair"
+
 write_def $::env(RESULTS_DIR)/5_1_grt.def
