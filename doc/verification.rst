@@ -64,7 +64,9 @@ A TAP model checks ``tdo`` at every ``tck`` edge.
        access in the first cycle after each; a core reset with the start
        bit left high
    * - ``review``
-     - the review cases R1 to R6 and S1 to S5
+     - the review cases R1 to R6 and S1 to S5; a timer reload written
+       between two picks of one bank, and a credit returned by a
+       transfer and used in the same cycle
    * - ``random``, two seeds
      - mixed traffic, configuration and resets
 
@@ -126,15 +128,19 @@ Known weaknesses
   runs than with ``cmd_ready`` high.
 * A read-back has no latency figure in the specification; the bench
   allows 24 cycles.
-* After a configuration write of a timer reload accepted at edge *a*, the
-  checker accepts either the old or the new reload for picks in cycles *a*
-  to *a* + 2 and requires the new one only from *a* + 3. The specification
-  gives cycle *a* + 1, so an error of one or two cycles in either direction
-  goes unreported.
-* In the idle-cycle check a returned credit counts as surely back only
-  for transfers up to edge *c* - 1, so a design that returns the credit
-  one cycle late is not caught there. The pick checks do allow a pick in
-  the cycle of the transfer, as specified.
+* ``V_PRESCALE`` and ``STS_CTRL`` writes have no cycle in the
+  specification, so the checker accepts either value for three cycles
+  after the write.
+* After back-pressure a pick's cycle is known only within an interval,
+  and the reload check then accepts every reload value in force over
+  that interval.
+* The bank-release condition of the eligibility check accepts a pick in
+  cycle *c* while the bank's previous command transfers at edge *c* + 1,
+  and any transfer once that pick's interval reaches cycle *c* - 1. The
+  specification blocks the bank until the transfer edge. The exact form
+  passed the 12 runs and 400 further seeds on the RTL, but it was not
+  shown to fail on a design that releases the bank early, so it is not
+  in the checker.
 
 Reference model
 ---------------
