@@ -123,6 +123,18 @@ the slow corner, because the macro's hold grows with the slew at its
 inputs. Clock gates are ``sg13g2_slgcp_1`` cells behind the
 ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
 
+The SRAM branches leave the trunk at its first repeater, and the north
+field's branch has a repeater of its own beside the root. The lead comes
+from small buffers in front of each tile's tap. The band and spine taps
+and then every leaf of the tree are delayed to the tiles' latency, because
+the tree builder balances each tap net and each gated net on its own and
+leaves the registers behind a clock gate up to 0.8 ns after the ungated
+ones. All registers are therefore clocked close to one latency, and the
+port budgets, which count from the mean arrival, hold at every port
+register. On the routed layout of run 08 the mean latency is 2.66 ns at
+the slow corner with 0.27 ns of skew, and the least SRAM lead is 1.73 ns
+at the slow corner and 0.72 ns at the fast one.
+
 Resets
 ------
 

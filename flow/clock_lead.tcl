@@ -291,7 +291,7 @@ proc clock_root_net { net } {
 # on its own, so the registers behind a clock gate, its driver and the
 # gated net's own tree are clocked 0.4 to 0.8 ns after the ungated ones
 # of the same tap, and gated nets of different sizes differ among
-# themselves (run 08: leaf means from 1.58 to 2.78 ns at the slow corner).
+# themselves (run 08: leaf means from 1.57 to 2.80 ns at the slow corner).
 # Every leaf net of the clock is brought to a common latency instead: the
 # given fraction of its registers are at or before it, and a leaf that is
 # earlier by more than the tolerance gets delay in front of its driver,

@@ -74,7 +74,17 @@ synthesized standard-cell area.
      - 5 edges
      - 0
      - 657,803
+   * - 08 balanced clock tree, whole sign-off
+     - sign-off
+     - +0.167
+     - 0.000
+     - +0.052
+     - 12 edges
+     - 0
+     - 657,803
 
-Run 06 is from sign-off's own extraction; earlier rows are the flow's
-estimates at the stage reached. Its DRC count is of the kit's main rules;
-the extra rules were not run.
+Runs 06 and 08 are from sign-off's own extraction; earlier rows are the
+flow's estimates at the stage reached. Their DRC counts are of the kit's
+main rules. Overflow is over the router's adjusted capacity; every such
+edge had free tracks. Run 07 (ECO rounds on run 06) has a record but no
+row, since none of its rounds was kept.
