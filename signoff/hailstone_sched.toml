@@ -115,13 +115,13 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# the kit's extra rules take over an hour on this die; they are left out as
-# at a release of a block this size, and the run prints that it did so
+# the kit's extra rules take about an hour on this die (57 minutes in
+# run 08), which sets the length of a whole run
 [decks]
-extra_rules = false
+extra_rules = true
 
-# the BIST peak (March C- on all SRAMs at once, 112 mW in run 06) draws more
-# than the functional peak (58 mW), so it is the main workload; the
+# the BIST peak (March C- on all SRAMs at once, 117 mW in run 08) draws more
+# than the functional peak (64 mW), so it is the main workload; the
 # functional peak runs as a second configuration with
 # -D power_run=test=workload -D power_from=workload_from_ns -D power_to=workload_to_ns
 [power]
