@@ -108,7 +108,12 @@ four modes, the pending list emptied)::
 
 The functional peak, as the second configuration (``--only power,ir``),
 gave 63.8 mW and a drop of 0.50% on VDD and 0.62% on VSS, against 0.54%
-and 0.58% at the BIST peak. The DRC check ran the kit's main rules only.
+and 0.58% at the BIST peak. That run's DRC check ran the kit's main rules
+only. The extra rules then ran in sign-off's DRC check alone
+(``--only drc``, 57 minutes) and found nothing, so the configuration now
+includes them, and a second whole run with ``--record`` on the same
+layout gave SIGNOFF PASS with the same figures in 63 minutes, 62 of them
+in DRC.
 
 The project's own checks passed on the same layout: current density at
 1.25 times the BIST peak within 0.980 of the 70% limit (Metal5 strap by
@@ -118,7 +123,7 @@ at a leaf buffer's input), outline, four-state reset and scan flush of
 all nine chains. The routed picture is ``routed_run08.png`` and the
 congestion map after the tree ``congestion_run08.png``.
 
-Still open: the kit's extra DRC rules were not run, and 12 gcell edges
+Still open: 12 gcell edges
 at the die's east and west edges and at the west strips' inner ends
 exceed the router's adjusted capacity by one track each. Each has free
 tracks, and detailed routing ended with no violation.

@@ -84,7 +84,7 @@ synthesized standard-cell area.
      - 657,803
 
 Runs 06 and 08 are from sign-off's own extraction; earlier rows are the
-flow's estimates at the stage reached. Their DRC counts are of the kit's
-main rules. Overflow is over the router's adjusted capacity; every such
+flow's estimates at the stage reached. The DRC count of run 06 is of the
+kit's main rules, that of run 08 of the main and extra rules. Overflow is over the router's adjusted capacity; every such
 edge had free tracks. Run 07 (ECO rounds on run 06) has a record but no
 row, since none of its rounds was kept.
