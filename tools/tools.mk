@@ -11,5 +11,11 @@ SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 8
 
+# the place and route tool's own options for the ECO's repairs: setup repair
+# changes a few cells of failing paths only, and hold repair pads only the
+# ends that miss
+export ECO_SETUP_REPAIR = -few_cells
+export ECO_HOLD_REPAIR = -hold_missed_only
+
 # pictures, from the open tools
 VIEW_EXE ?= openroad
