@@ -52,8 +52,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 repair_design -cap_margin 25 -slew_margin 60
-repair_timing -setup -setup_margin $setup_margin -few_cells -skip_size_down -verbose
-repair_timing -hold -hold_margin 0.05 -hold_missed_only -verbose
+set setup_options [expr { [info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : "" }]
+set hold_options [expr { [info exists ::env(ECO_HOLD_REPAIR)] ? $::env(ECO_HOLD_REPAIR) : "" }]
+repair_timing -setup -setup_margin $setup_margin -skip_size_down {*}$setup_options -verbose
+repair_timing -hold -hold_margin 0.05 {*}$hold_options -verbose
 set new_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![dict exists $old_cells $inst] } {

@@ -45,7 +45,8 @@ Four further causes showed on the way, each in a trial of this run.
 * The ECO timed the routed layout on one nominal extraction for both
   corners and read some paths 0.23 ns better than sign-off. It now reads
   one SPEF per corner with the kit's capacitance spread (1.12 and 0.88),
-  repairs only failing paths (``-few_cells``) and pads only hold misses.
+  repairs only failing paths with few cell changes, and pads only hold
+  misses.
 
 Blocking the 4.32 um west and east die margins to signals was tried
 against the global route's overflow there and rejected: 37 to 102 nets a
