@@ -65,7 +65,20 @@ set channel_height [expr { $channel_rows * $row_height }]
 set spine_wires [expr { 8 * $bank_wires + $enqueue_wires + $bist_wires }]
 set spine_tracks_per_um [expr { ([dict get $free Metal2] + [dict get $free Metal4]) / 0.48 }]
 set spine_needed [expr { $spine_wires / $track_limit / $spine_tracks_per_um }]
-set spine_width [expr { $core_urx - $core_llx - 2 * $sram_width }]
+
+# Wires to the outer half of a channel go round the strips' outer ends,
+# beside the die edge: the column's enqueue bus, which reaches along the
+# whole channel, and half the wires of the channel's two banks. Each
+# column therefore stands off the core edge by a corridor that carries
+# them north-south, and the die margin counts toward it. Without it, run 09
+# overflowed at both die edges, and a corridor for the enqueue bus alone
+# still overflowed beside the strips nearest the band (run 10).
+set die [$block getDieArea]
+set die_margin [expr { $core_llx - [ord::dbu_to_microns [$die xMin]] }]
+set corridor_wires [expr { $enqueue_wires + $bank_wires }]
+set corridor_needed [expr { $corridor_wires / $track_limit / $spine_tracks_per_um }]
+set corridor [expr { ceil(max(0.0, $corridor_needed - $die_margin) / 0.48) * 0.48 }]
+set spine_width [expr { $core_urx - $core_llx - 2 * $sram_width - 2 * $corridor }]
 
 # strips and channels, in rows
 set strip_rows [expr { int(ceil($sram_height / $row_height)) }]
@@ -80,6 +93,7 @@ puts [format "  %-40s %8.1f %8s" "channel height by tracks (um)" $channel_by_tra
 puts [format "  %-40s %8.1f %8s" "channel height by tile cells (um)" $channel_by_cells ""]
 puts [format "  %-40s %8.1f %8.1f" "channel height (um)" 80.0 $channel_height]
 puts [format "  %-40s %8d %8s" "wires down a half spine" $spine_wires ""]
+puts [format "  %-40s %8.1f %8.1f" "edge corridor with the die margin (um)" $corridor_needed [expr { $corridor + $die_margin }]]
 puts [format "  %-40s %8.1f %8.1f" "spine width (um)" $spine_needed $spine_width]
 puts [format "  %-40s %8s %8.1f" "field height (um)" "" $field_height]
 puts [format "  %-40s %8s %8.1f" "band height (um)" "" $band_height]
@@ -100,7 +114,7 @@ proc place_strip { inst x y orient } {
   $inst setPlacementStatus FIRM
 }
 
-set columns [list $core_llx [expr { $core_urx - $sram_width }]]
+set columns [list [expr { $core_llx + $corridor }] [expr { $core_urx - $corridor - $sram_width }]]
 foreach rank {0 1} {
   foreach column {0 1} {
     set x [lindex $columns $column]

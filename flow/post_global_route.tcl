@@ -17,6 +17,12 @@ global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin 60
 detailed_placement
 global_route -end_incremental
+
+# Each incremental session reroutes only the nets it touched, round the
+# congestion that the others leave, and the stage's repairs raised the
+# overflow from 2 edges after the first route to 33 (run 10). Every net is
+# routed again once the cells are final.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 grt_slack "after the last repair"
 
 write_def $::env(RESULTS_DIR)/5_1_grt.def
