@@ -55,7 +55,9 @@ proc collect { net parity } {
          && [llength [[$output getNet] getBTerms]] == 0 } {
       lappend repeaters $inst
       collect [$output getNet] [expr { $parity ^ [string match sg13g2_inv_* [[$inst getMaster] getName]] }]
-    } else {
+    } elseif { ![$inst isDoNotTouch] } {
+      # a kept buffer, such as a scan-out port's on a chain's last register,
+      # stays on the source net
       lappend leaves [list $iterm $parity]
     }
   }
