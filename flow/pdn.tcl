@@ -72,9 +72,11 @@ puts [format "  %-40s %8.0f %8s" "TopVia1 cuts needed at a tap" [expr { ceil(100
 # Metal5 straps
 # Each strap lies in the middle of a row, between its two rails, so that the
 # via stacks from the rails to TopMetal1 pass beside it. Across every SRAM
-# strip three straps cross the macro's Metal4 supply pins (VDD! in the lower
+# strip four straps cross the macro's Metal4 supply pins (VDD! in the lower
 # 38.8 um of an unflipped macro, VDDARRAY! in its upper 19 um, VSS! over the
-# whole height); they run on over the spine. Metal5 over a strip is out of
+# whole height); they run on over the spine. VSS gets two, as VDD does,
+# because with one the strap beside a tap carried 0.98 of the current
+# density limit at the BIST peak (run 08). Metal5 over a strip is out of
 # reach of signals, since the macro blocks Metal4 under it. The band gets
 # pairs at a pitch, and the channels none, because their signals need every
 # Metal5 track.
@@ -100,7 +102,7 @@ foreach inst [$block getInsts] {
 }
 
 # local y ranges of the macro's supply pins and the preferred place of each strap
-set sram_pins {VDD 0.0 38.8 18.0 VSS 0.0 64.36 41.0 VDD 45.5 64.36 54.0}
+set sram_pins {VDD 0.0 38.8 18.0 VSS 0.0 64.36 29.5 VSS 0.0 64.36 41.0 VDD 45.5 64.36 54.0}
 dict for {bottom orient} $strip_rows {
   foreach {net low high aim} $sram_pins {
     if { $orient == "MX" } {
