@@ -55,7 +55,9 @@ repair_design -cap_margin 25 -slew_margin 60
 set setup_options [expr { [info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : "" }]
 set hold_options [expr { [info exists ::env(ECO_HOLD_REPAIR)] ? $::env(ECO_HOLD_REPAIR) : "" }]
 repair_timing -setup -setup_margin $setup_margin -skip_size_down {*}$setup_options -verbose
-repair_timing -hold -hold_margin 0.05 {*}$hold_options -verbose
+# Sign-off read a scan shift path into a gated branch 0.074 ns worse
+# than this session does (run 09), so hold is repaired to 0.12 ns here.
+repair_timing -hold -hold_margin 0.12 {*}$hold_options -verbose
 set new_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![dict exists $old_cells $inst] } {
