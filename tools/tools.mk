@@ -13,9 +13,10 @@ PNR_THREADS ?= 8
 
 # the place and route tool's own options for the ECO's repairs: setup repair
 # changes a few cells of failing paths only, and hold repair pads only the
-# ends that miss
+# ends that miss and never sizes a cell down to make room (it had shrunk
+# two NOR gates on a 930 um band-to-tile net, -0.455 ns)
 export ECO_SETUP_REPAIR = -few_cells
-export ECO_HOLD_REPAIR = -hold_missed_only
+export ECO_HOLD_REPAIR = -hold_missed_only -skip_size_down
 
 # pictures, from the open tools
 VIEW_EXE ?= openroad
