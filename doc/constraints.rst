@@ -308,6 +308,27 @@ cycle. ``test_mode`` is set once when the chip enters test and never changes
 during a test. It gets the resets' bound of 7.14 ns and no hold check, which
 keeps it buffered without timing the whole reset network from it at speed.
 
+BIST port select
+~~~~~~~~~~~~~~~~
+
+The SRAM datasheet allows no read or write in the cycle before or after
+``A_BIST_EN`` changes. The controller gives four idle cycles on each side.
+It sets its select after four cycles of ``ENTER`` with every queue empty,
+and the first test access follows four cycles after the collars' copy
+reaches the macros (``SETTLE_IN``). At the end, ``SETTLE_OUT`` holds the
+select for four cycles after the last test access, and requests are taken
+again only after ``LEAVE``. The case analysis of the bist mode rests on
+this margin.
+
+``a_select_idle_margin`` in ``mbist_collar`` checks the test port at the
+macro pins. The collar cannot see the functional port, so the assertion
+of the same name in ``mbist_ctrl`` checks that every queue is empty
+around a change of the controller's select. A functional access needs a
+queue that held a request in the cycle before, and the collars copy the
+select one cycle later, so the two assertions together cover both ports.
+A core reset clears the select at once, in the middle of a run if need
+be. The assertions are off in reset, and no timing is claimed for it.
+
 Crossings and asynchronous inputs
 ---------------------------------
 
@@ -388,8 +409,11 @@ Each exception has its reason in a comment beside it in the SDC.
    * - ``u_mbist.bist_enable_q*/Q`` and ``*.u_collar.bist_enable_q*/Q``
        at 1
      - bist
-     - held for the whole March run. It changes only with idle cycles
-       around it, and func times those changes.
+     - held for the whole March run. Each SRAM has no access on either
+       port for four cycles before and four cycles after a change of
+       ``A_BIST_EN``, and func times those changes. Assertions
+       ``a_select_idle_margin`` in ``mbist_ctrl`` and ``mbist_collar``
+       hold the RTL to this.
    * - ``set_max_delay 7.14`` and ``set_false_path -hold`` between
        ``core_clk`` and ``tck``, both ways
      - all

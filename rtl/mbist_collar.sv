@@ -111,4 +111,10 @@ module mbist_collar (
   a_select_before_access: assert property (@(posedge clk) disable iff (!rst_n)
     bist_mem_enable |-> sram_bist_enable);
 
+  // the macro's select stays put for four cycles before and after a test access
+  a_select_idle_margin: assert property (@(posedge clk) disable iff (!rst_n)
+    (sram_bist_mem_enable || $past(sram_bist_mem_enable, 4)) |->
+      sram_bist_enable == $past(sram_bist_enable, 1) && sram_bist_enable == $past(sram_bist_enable, 2)
+      && sram_bist_enable == $past(sram_bist_enable, 3) && sram_bist_enable == $past(sram_bist_enable, 4));
+
 endmodule

@@ -212,4 +212,14 @@ module mbist_ctrl (
   a_access_in_test: assert property (@(posedge clk) disable iff (!rst_n)
     bist_mem_enable |-> bist_enable && hold_requests);
 
+  // The select stays put for four cycles before and after any cycle in which
+  // a queue holds a request or the test port is used. A functional SRAM
+  // access needs a queue that held a request a cycle earlier, and the collars
+  // copy the select a cycle later, so each macro sees four idle cycles on
+  // each side of a change.
+  a_select_idle_margin: assert property (@(posedge clk) disable iff (!rst_n)
+    (mem_enable_q || !queues_empty || $past(mem_enable_q || !queues_empty, 4)) |->
+      bist_enable_q == $past(bist_enable_q, 1) && bist_enable_q == $past(bist_enable_q, 2)
+      && bist_enable_q == $past(bist_enable_q, 3) && bist_enable_q == $past(bist_enable_q, 4));
+
 endmodule

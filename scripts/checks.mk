@@ -48,7 +48,7 @@ slew_sdc = $(or $(SLEW_SDC_$(1)),$(CHECKS_ROOT)/constraints/$(1).sdc)
 .PHONY: own-checks check-current-density check-tm2 check-clock-slew check-outline
 .PHONY: test-own-checks test-current-density test-tm2 test-clock-slew test-outline test-scan-trace
 
-own-checks: check-current-density check-tm2 check-clock-slew check-outline check-xstate check-scan
+own-checks: check-current-density check-tm2 check-clock-slew check-outline check-xstate check-scan check-bist-faults
 
 # power grid current density, from sign-off's static IR run
 check-current-density:
