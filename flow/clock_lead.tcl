@@ -353,6 +353,7 @@ proc balance_leaves { corner tolerance fraction } {
   }
   set added 0
   set cells [dict create]
+  set heads [dict create]
   for { set round 0 } { $round < 6 } { incr round } {
     set means [dict create]
     set weighted {}
@@ -395,19 +396,34 @@ proc balance_leaves { corner tolerance fraction } {
         set cell sg13g2_buf_2
       }
       set driver [[output_pin $net] getInst]
-      lassign [$driver getLocation] x y
-      $driver setDoNotTouch 0
-      set delay [insert_buffer -load_pins [get_pins "[get_name $driver]/A"] -buffer_cell $cell \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 3000 }]]] \
-        -buffer_name leaf_delay -net_name leaf_delay_clock]
-      $driver setDoNotTouch 1
-      set delay [$block findInst [get_name $delay]]
-      $delay setDoNotTouch 1
-      if { [$driver getGroup] != "NULL" } {
-        [$driver getGroup] addInst $delay
+      if { ![dict exists $heads $net] } {
+        dict set heads $net $driver
       }
-      dict incr cells $cell
-      incr added
+      # A delay cell driving a large leaf driver's input gave the clock's
+      # worst slew, 0.293 ns at the slow corner (run 12), so such a driver
+      # gets a buffer in front first. Later cells go in ahead of the chain.
+      set stages [list $cell]
+      if { [dict get $heads $net] == $driver && [string match sg13g2_dlygate* $cell]
+           && [regexp {_(8|16)$} [[$driver getMaster] getName]] } {
+        set stages [list sg13g2_buf_4 $cell]
+      }
+      foreach stage $stages {
+        set head [dict get $heads $net]
+        lassign [$head getLocation] x y
+        $head setDoNotTouch 0
+        set delay [insert_buffer -load_pins [get_pins "[get_name $head]/A"] -buffer_cell $stage \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 3000 }]]] \
+          -buffer_name leaf_delay -net_name leaf_delay_clock]
+        $head setDoNotTouch 1
+        set delay [$block findInst [get_name $delay]]
+        $delay setDoNotTouch 1
+        if { [$driver getGroup] != "NULL" } {
+          [$driver getGroup] addInst $delay
+        }
+        dict set heads $net $delay
+        dict incr cells $stage
+        incr added
+      }
       incr short
     }
     if { $short == 0 } {
