@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_lead.tcl
 load_design 6_final.odb 6_final.sdc
+source $::env(FLOW_DIR)/via_resistance.tcl
 
 # The timer sees an extraction only once it is written and read back as
 # SPEF. Without that it falls back to estimates from the placement, and the
@@ -43,38 +44,55 @@ puts [format "eco: before, setup %.3f ns (total %.3f ns), hold %.3f ns" \
 # (a hold buffer of an SRAM address was put 350 um away). Cells placed
 # before the round stay where they are.
 source $::env(FLOW_DIR)/regroup.tcl
-set setup_margin 0.1
-remove_fillers
-set before [llength [[ord::get_db_block] getInsts]]
-set old_cells [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set old_cells $inst 1
-}
-global_route -start_incremental
-repair_design -cap_margin 25 -slew_margin 60
 set setup_options [expr { [info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : "" }]
 set hold_options [expr { [info exists ::env(ECO_HOLD_REPAIR)] ? $::env(ECO_HOLD_REPAIR) : "" }]
-repair_timing -setup -setup_margin $setup_margin -skip_size_down {*}$setup_options -verbose
-# Sign-off read a scan shift path into a gated branch 0.074 ns worse
-# than this session does (run 09), so hold is repaired to 0.12 ns here.
-repair_timing -hold -hold_margin 0.12 {*}$hold_options -verbose
-set new_cells [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if { ![dict exists $old_cells $inst] } {
-    dict set new_cells $inst 1
+proc eco_round { round design } {
+  global setup_options hold_options
+  remove_fillers
+  set before [llength [[ord::get_db_block] getInsts]]
+  set old_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set old_cells $inst 1
   }
+  global_route -start_incremental
+  if { $design } {
+    repair_design -cap_margin 25 -slew_margin 60
+  }
+  repair_timing -setup -setup_margin 0.1 -skip_size_down {*}$setup_options -verbose
+  # Sign-off read a scan shift path into a gated branch 0.074 ns worse
+  # than this session does (run 09), so hold is repaired to 0.12 ns here.
+  repair_timing -hold -hold_margin 0.12 {*}$hold_options -verbose
+  set new_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![dict exists $old_cells $inst] } {
+      dict set new_cells $inst 1
+    }
+  }
+  regroup 1 $new_cells
+  detailed_placement
+  global_route -end_incremental
+  puts "eco: round $round, [expr { [llength [[ord::get_db_block] getInsts]] - $before }] cells added"
+  detailed_route -output_drc $::env(ECO_REPORTS)/6_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_for_timing
+  puts [format "eco: after round %d, setup %.3f ns (total %.3f ns), hold %.3f ns" $round \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 }
-regroup 1 $new_cells
-detailed_placement
-global_route -end_incremental
-set added [expr { [llength [[ord::get_db_block] getInsts]] - $before }]
-puts "eco: $added cells added"
-detailed_route -output_drc $::env(ECO_REPORTS)/6_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
-extract_for_timing
+# The first round's repairs time the nets they change by estimate. A net
+# from the band to a tile runs round the strips, 930 um where the estimate
+# saw 320, and a gate the round had resized left setup at -0.455 ns once
+# routed (run 13). While the routed layout misses, a round without the
+# design repair mends it on the extracted wires.
+eco_round 1 1
+for { set round 2 } { $round <= 3 } { incr round } {
+  if { [worst_slack -max] >= 0.05 && [worst_slack -min] >= 0.05 } {
+    break
+  }
+  eco_round $round 0
+}
 puts [format "eco: after, setup %.3f ns (total %.3f ns), hold %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 report_clock_lead $::env(ECO_REPORTS)/6_clock_lead.rpt

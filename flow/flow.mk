@@ -34,8 +34,8 @@ FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_MK_DIR),config.mk outline.tcl scan_replac
 PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),scan_stitch.tcl regions.tcl control_nets.tcl regroup.tcl save_resized.tcl save_placed.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_MK_DIR),regions.tcl cts_pre.tcl cts_post.tcl clock_lead.tcl)
 GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),pre_global_route.tcl channel_nets.tcl post_global_route.tcl congestion_map.py images.tcl)
-ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl clock_lead.tcl regroup.tcl unique_names.tcl)
-VIEW_SCRIPTS = $(addprefix $(FLOW_MK_DIR),views.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl clock_lead.tcl regroup.tcl unique_names.tcl via_resistance.tcl)
+VIEW_SCRIPTS = $(addprefix $(FLOW_MK_DIR),views.tcl via_resistance.tcl)
 
 .PHONY: synth floorplan place cts groute route final eco views FORCE
 
@@ -141,12 +141,25 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/final.done
 	  IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_NAME=routed
 	touch $@
 
-# hand-off views of the final layout, one session for each corner
+# hand-off views of the final layout, one session for each corner, and the
+# constraints of each mode as sign-off reads them
+VIEW_MODES = func shift capture bist
+
 $(STAMPS)/views.done: $(STAMPS)/views.inputs $(STAMPS)/eco.done
 	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(VIEWS)/
+	rm -f $(VIEWS)/$(DESIGN).sdc $(VIEWS)/6_final.gds $(VIEWS)/6_final.v
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
 	set -e; for corner in slow fast; do \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_MK_DIR)views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(FLOW_SDC); \
+	done
+	set -e; for mode in $(VIEW_MODES); do \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_MK_DIR)views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(VIEWS) VIEW_SDC=$(FLOW_SDC); \
+	done
+	set -e; for file in $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(foreach corner,slow fast,$(DESIGN)_$(corner).lib \
+	  $(DESIGN)_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc); do \
+	  test -s $(VIEWS)/$$file || { echo "views: $$file was not written"; exit 1; }; \
 	done
 	touch $@

@@ -4,6 +4,26 @@ set view_corner $::env(VIEW_CORNER)
 set top $::env(DESIGN_NAME)
 set views $::env(VIEW_DIR)
 
+# constraints of one mode, as sign-off reads them, written flat
+if { [info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) != "" } {
+  set mode $::env(VIEW_MODE)
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $views/${top}_$corner.spef
+  }
+  set ::clock_tree_built 1
+  # the chip's functional mode holds scan_en and test_mode low, as sign-off does
+  if { $mode == "func" } {
+    set ::HOLD_TEST_INPUTS 1
+  }
+  source [file join [file dirname $::env(VIEW_SDC)] $mode.sdc]
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views/${top}_$mode.sdc
+  puts "views: $mode constraints written to $views"
+  exit
+}
+
 # The timing view is written from the constraints without their driving
 # cells, which name the slow library and would fold a driver into each arc.
 # They are left out before the constraints are read, since a session of the
@@ -25,6 +45,8 @@ read_sdc $views/${top}_model.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
+source $::env(FLOW_DIR)/via_resistance.tcl
+
 # The kit's extraction rules are nominal, so each corner's capacitance is
 # scaled by its RC spread: 1.12 at slow, 0.88 at fast.
 define_process_corner -ext_model_index 0 X
@@ -45,6 +67,5 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model $views/${top}_${view_corner}.lib
 if { $view_corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
-  file copy -force $::env(RESULTS_DIR)/6_final.sdc $views/$top.sdc
 }
 puts "views: $view_corner written to $views"
