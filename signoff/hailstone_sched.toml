@@ -3,14 +3,16 @@ design = "design.json"
 patience = 2
 
 [vars]
+# the build folder, so that a trial layout can be judged in place
+build = "build"
 power_run = "test=bist"
 power_from = "bist_from_ns"
 power_to = "bist_to_ns"
 
 [files]
-synth = "build/synth/hailstone_sched.v"
-def = "build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.gds"
+synth = "$build/synth/hailstone_sched.v"
+def = "$build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.def"
+gds = "$build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.gds"
 
 # modes
 # the flow reads func.sdc without HOLD_TEST_INPUTS and so leaves scan_en and
