@@ -201,7 +201,7 @@ def read_rows(path):
     return rows
 
 
-def check_net(tech, block, path, limits, scale, share, worst, overs):
+def check_net(tech, block, path, limits, scale, share, worst, overs, judged):
     net_name = Path(path).name.removesuffix(".current.csv")
     grid = Grid(block, net_name)
     rows = read_rows(path)
@@ -217,6 +217,7 @@ def check_net(tech, block, path, limits, scale, share, worst, overs):
         allowed = share * limits[layer]
         ratio = load / allowed
         item = (ratio, load, allowed, unit, net_name, where)
+        judged[layer] += 1
         if layer not in worst or ratio > worst[layer][0]:
             worst[layer] = item
         if ratio > 1.0:
@@ -269,9 +270,10 @@ def main():
     parser.add_argument("--current", action="append", required=True, help="NET.current.csv, one for each supply net")
     parser.add_argument("--scale", type=float, default=1.25, help="power at which the limit applies, over the analysed power")
     parser.add_argument("--share", type=float, default=0.7, help="share of the technology limit allowed")
+    parser.add_argument("--table", help="CSV file for the worst item of each layer, written once every net is judged")
     args = parser.parse_args()
 
-    worst, overs, unmatched = {}, defaultdict(list), 0
+    worst, overs, unmatched, judged = {}, defaultdict(list), 0, defaultdict(int)
     try:
         limits = current_limits(args.tech_lef)
         for path in args.lef + [args.def_file] + args.current:
@@ -284,10 +286,18 @@ def main():
         design.readDef(args.def_file)
         block = design.getBlock()
         for path in args.current:
-            unmatched += check_net(block.getTech(), block, path, limits, args.scale, args.share, worst, overs)
+            unmatched += check_net(block.getTech(), block, path, limits, args.scale, args.share, worst, overs, judged)
     except (CannotRun, OSError, RuntimeError) as error:
         print(f"current_density FAIL: cannot run: {error}")
         return 1
+
+    if args.table:
+        with open(args.table, "w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(["layer", "unit", "allowed", "worst", "ratio", "net", "where", "judged", "over", "scale", "share"])
+            for layer, (ratio, load, allowed, unit, net_name, where) in sorted(worst.items(), key=lambda item: -item[1][0]):
+                writer.writerow([layer, unit, f"{allowed:.6g}", f"{load:.6g}", f"{ratio:.4f}", net_name, where,
+                                 judged[layer], len(overs.get(layer, [])), args.scale, args.share])
 
     print(f"current_density: currents times {args.scale:g}, against {100 * args.share:g}% of the technology limit")
     for layer, (ratio, load, allowed, unit, net_name, where) in sorted(worst.items(), key=lambda item: -item[1][0]):

@@ -1,0 +1,245 @@
+Hailstone-SCHED integration notes
+=================================
+
+Hailstone-SCHED is handed to the chip as one flat hard block in IHP
+SG13G2. It contains the scheduler's standard cells and its 16 SRAMs,
+routed on Metal1 to Metal5, and its power grid on Metal5 and TopMetal1.
+The chip feeds the grid from its own TopMetal2 grid through four taps
+per rail, and clocks the block with ``core_clk`` and ``tck``. What the
+block does at its ports is specified in *Hailstone-SCHED interface*, and
+its structure, clocking and floorplan in *Hailstone-SCHED implementation
+plan*.
+
+Every figure in these notes comes from a table that a script generates
+from the layout of record and its sign-off run, and each table names that
+run (here |timing_run|). ``make handoff`` regenerates all of them, and
+``make views`` writes the views below.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``hailstone_sched.gds``
+     - the layout, SRAMs included as the kit's cells
+   * - ``hailstone_sched.lef``
+     - the abstract: outline, pins, supply taps and obstructions
+   * - ``hailstone_sched.v``
+     - the final netlist, scan chains and clock tree included
+   * - ``hailstone_sched_slow.lib``, ``hailstone_sched_fast.lib``
+     - timing views at 1.08 V, 125 C and at 1.32 V, -40 C, each written
+       in a session of its own corner from the functional constraints
+       without their driving cells
+   * - ``hailstone_sched_slow.spef``, ``hailstone_sched_fast.spef``
+     - parasitics of each corner, with the capacitance scaled by 1.12 and
+       0.88 from the kit's nominal extraction rules
+   * - ``hailstone_sched_func.sdc``, ``_shift.sdc``, ``_capture.sdc``,
+       ``_bist.sdc``
+     - the constraints of each mode as sign-off reads them, written flat
+       with their case analysis, port budgets and exceptions
+
+The func constraints hold ``scan_en`` and ``test_mode`` low, as the
+chip's functional mode must. The timing views come from the flow's
+functional constraints, which leave both inputs free, so the views also
+carry their arcs (``scan_en`` bounded by the 40 ns shift period,
+``test_mode`` by one core period). The views describe no other mode.
+
+Abstract
+--------
+
+.. include:: ../runs/handoff/abstract.rst
+
+The view obstructs |obstructed_layers| over the whole outline, so the chip
+can route over the block on |free_layers| only. TopMetal2 is left wholly
+to the chip, and the block has no shape on it.
+
+Signal pins
+~~~~~~~~~~~
+
+Requests enter on the west edge, commands leave on the east edge and the
+status channel on the north edge. Clocks, resets, the TAP and the scan
+ports are on the south edge, at the south end of the spine. Every signal
+pin is a rectangle at the die's edge.
+
+.. include:: ../runs/handoff/pins.rst
+
+Supply taps
+~~~~~~~~~~~
+
+Each rail has four taps on TopMetal1, at a quarter and three quarters of
+the width on the north and south edges, with VDD and VSS side by side.
+The chip's TopMetal2 grid must land on each tap with TopVia2. The solver
+fed each rail at all four taps with ideal sources, so the chip's grid
+must hold the four taps of a rail at one voltage. At 1.25 times the BIST
+peak a rail draws |rail_current| and the busiest tap |tap_current|.
+
+.. include:: ../runs/handoff/taps.rst
+
+Clocks
+------
+
+``core_clk`` enters on Metal2 at the south end of the spine (see the
+signal pins) and is rooted in the centre of the band. ``tck`` clocks the TAP and scan chain 8, and is
+asynchronous to ``core_clk``. Sign-off timed both at a 50% duty cycle,
+``core_clk`` at 7.14 ns (40 ns in shift) and ``tck`` at 50 ns.
+
+.. include:: ../runs/handoff/clocks.rst
+
+The chip must deliver each clock with an edge no slower than the one in
+the table above (|core_clk_slew| at ``core_clk`` at the slow corner),
+because the block's tree was built and timed from it and holds every
+clock-path slew under 0.3 ns. The tightest pulse-width check in func
+passed by |pulse_slack_slow| at the slow corner, which leaves room for a
+duty cycle away from 50%. The falling edge of ``tck`` launches ``tdo``.
+
+The SRAM clock pins lead their tile registers on purpose, by the macro's
+input hold plus 0.15 ns (about 1.3 ns slow and 0.55 ns fast). The chip's
+clock tree sees only the ``core_clk`` pin and none of this.
+
+Port timing
+-----------
+
+The port budgets count from the mean clock arrival at the block's
+registers, |core_latency_slow| after ``core_clk`` at the slow corner and
+|core_latency_fast| at the fast corner. The chip must therefore clock the
+neighbouring registers at that latency, which it does by treating the
+block's ``core_clk`` pin as a sink with this insertion delay. The
+request inputs share their pins with the configuration packets, whose
+3.6 ns binds over the requests' 3.2 ns, so the constraints give every
+request input 3.6 ns.
+
+.. include:: ../runs/handoff/budgets.rst
+
+The register skew is the distance of each port's own register from the
+mean arrival. Over every port, the scan and TAP ports included, sign-off
+measured |port_skew| at the slow corner.
+
+Liberty views
+~~~~~~~~~~~~~
+
+The chip's timer sees each view as one cell. Its setup and hold arcs at
+the inputs, and its clock-to-output arcs, count from the ``core_clk`` pin
+and contain the block's clock tree. The table compares the views with
+flat timing of the block under the same constraints, drivers and loads.
+The views are timed with the block's 5% derates, as a chip's timer with
+the same derates would time them.
+
+.. include:: ../runs/handoff/correlation.rst
+
+With the views' own parasitics in the flat session, the views match flat
+timing within |view_own_difference| at both corners. The largest of these
+differences is at an input with a long wire inside the block, such as
+``sts_ready``. The view gives that wire to the chip's driver as one pin
+capacitance (the last column of the port budgets), while flat timing sees
+the wire's resistance shield part of it. The view is then pessimistic for
+setup and optimistic for hold at such a pin.
+
+The difference to sign-off's timing, up to |view_difference| and over
+20 ps in |view_differences_over| rows, comes mostly from the extraction.
+The views are extracted in the flow's session from the router's database,
+and sign-off extracts a database that it rebuilds from the DEF. Both use
+the kit's rules and via resistance, and the cause of the remaining
+difference between the two extractions was not found. At the slow corner
+the views' clock to output is up to |view_output_slow| longer than
+sign-off's, and their hold slack at a port up to |view_hold_slow| larger.
+A chip that times hold at the block's ports from the slow view must keep
+that much margin there. At the fast corner the views differ from
+sign-off by |view_difference_fast| at most.
+
+Timing in every mode
+--------------------
+
+.. include:: ../runs/handoff/timing_modes.rst
+
+The worst paths follow. The func, capture and bist modes share their
+worst paths, since their case analysis leaves the same paths timed at
+7.14 ns.
+
+.. include:: ../runs/handoff/timing_paths.rst
+
+Resets, TAP and test
+--------------------
+
+``core_rst_n`` must be held low for at least 4 cycles of ``core_clk``
+and ``trst_n`` for at least 2 cycles of ``tck``. Each reset's effect and
+the behaviour of the ports around it are specified in
+*Hailstone-SCHED interface*, section Resets. Both are asynchronous, and
+the block bounds each by one core period from its pin.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
+boundary register. ``IDCODE`` (0001) reads 0x1A5C0001 and is selected by
+Test-Logic-Reset. Memory BIST runs as follows:
+
+#. Load the instruction ``MBIST`` (1000).
+#. Shift the 18-bit ``MBIST`` register with bit 0 at 0 and update it,
+   then shift it again with bit 0 at 1 and update. The scheduler starts
+   when it sees the start bit rise.
+#. Wait for the test. It takes about 700 cycles of ``core_clk``, during
+   which ``req_ready`` is low.
+#. Capture and shift out the register. Bit 1 is done, and bits 17 to 2
+   are the fail flags of SRAMs 15 to 0. The flags read 0 until done is 1.
+
+The register and the start rule are given in *Hailstone-SCHED
+interface*, section Memory built-in self-test and TAP.
+
+Scan has eight chains on ``core_clk`` and one on ``tck``. In shift
+``scan_en`` and ``test_mode`` are held at 1 and ``core_clk`` runs at
+40 ns. In capture ``scan_en`` is 0 and ``test_mode`` 1, so that the core
+reset bypasses its synchronizer. In func and bist both are held at 0.
+The modes are tabled in *Timing constraints*, section Modes.
+
+.. include:: ../runs/handoff/scan.rst
+
+Power and grid
+--------------
+
+The grid was judged at the larger of the specification's two peak
+workloads, here the |larger_workload|. The BIST peak is memory BIST on
+all 16 SRAMs at once and draws |bist_power|. The functional peak, all 16
+sources at full rate with the queues loaded, draws |functional_power|.
+
+.. include:: ../runs/handoff/power.rst
+
+The block uses at most |drop_share| of the 2% drop at 1.25 times the
+peak power, which leaves |drop_left| to the chip's grid up to the taps.
+
+.. figure:: ../runs/handoff/drop_VDD.png
+   :alt: static drop of VDD, SRAM strips outlined, taps in black
+
+   Static drop of VDD at the |larger_workload|, on a scale of 0 to |drop_scale|.
+
+.. figure:: ../runs/handoff/drop_VSS.png
+   :alt: static drop of VSS, SRAM strips outlined, taps in black
+
+   Static drop of VSS at the |larger_workload|, on the same scale.
+
+The drop is largest around the middle of the spine and the band, which
+are furthest from the taps and hold most of the logic.
+
+.. include:: ../runs/handoff/density.rst
+
+The worst item at the BIST peak reaches |density_ratio| of its limit, on
+|density_layer|. On the bars, straps and top vias the worst items lie
+beside the taps, where each tap's current spreads into its bar. At the functional peak the
+worst item reaches |density_ratio_functional|.
+
+Estimates and what was not run
+------------------------------
+
+The following figures are estimates:
+
+* Power and drop are at the typical corner (1.2 V, 25 C) from switching
+  activity of a zero-delay simulation, so glitch power is left out.
+* The SRAMs are abstract cells. Their power comes from the kit's
+  Liberty, and the solver draws it at their supply pins, so the drop and
+  current density inside an SRAM are not included.
+* The drop assumes ideal sources at the taps.
+
+The following was not run: dynamic drop, electromigration of signal
+wires, timing of the block inside the chip, and the views in any mode
+other than func. The correlation covers the request, command and status
+ports, and not the scan and TAP ports.
