@@ -219,6 +219,7 @@ def check_macros(check, design, sizes, pin_rows, core, settings):
     middle_x = (core[0] + core[2]) / 2
     middle_y = (core[1] + core[3]) / 2
     pins_low = max(y for _, y in pin_rows[SRAM]) < sizes[SRAM][1] / 2
+    standoffs = []
     for bank, (name, component, box) in macros.items():
         check.expect(core[0] - 0.01 <= box[0] and box[2] <= core[2] + 0.01
                      and core[1] - 0.01 <= box[1] and box[3] <= core[3] + 0.01, f"{name} leaves the core")
@@ -226,10 +227,10 @@ def check_macros(check, design, sizes, pin_rows, core, settings):
         north = bank >= 8
         check.expect((box[2] < middle_x) == west, f"bank {bank} is in the wrong column")
         check.expect((box[1] > middle_y) == north, f"bank {bank} is in the wrong field")
-        if west:
-            check.expect(abs(box[0] - core[0]) < 0.01, f"bank {bank} is not flush with the west core edge")
-        else:
-            check.expect(abs(box[2] - core[2]) < 0.01, f"bank {bank} is not flush with the east core edge")
+        # every strip stands off its core edge by the same corridor
+        standoff = box[0] - core[0] if west else core[2] - box[2]
+        check.expect(standoff > 0.0, f"bank {bank} leaves no corridor at the core edge")
+        standoffs.append(standoff)
         flipped = component["orient"] in ("FS", "S")
         pins_down = pins_low != flipped
         # the facing strip across the channel, with its pins toward this one
@@ -244,6 +245,23 @@ def check_macros(check, design, sizes, pin_rows, core, settings):
             other_down = pins_low != (neighbour[1]["orient"] in ("FS", "S"))
             check.expect(gap >= 80.0, f"channel at {name} is {gap:.1f} um, under 80 um")
             check.expect(other_down != pins_down, f"{name} and {neighbour[0]} do not face each other")
+    check.expect(standoffs and max(standoffs) - min(standoffs) < 0.5,
+                 f"the strips' corridors differ: {min(standoffs, default=0):.2f} to {max(standoffs, default=0):.2f} um")
+    # no cell in a corridor beside a field
+    in_corridor = 0
+    for field in (lambda b: b[3] < middle_y, lambda b: b[1] > middle_y):
+        field_boxes = [m[2] for m in macros.values() if field(m[2])]
+        low, high = min(b[1] for b in field_boxes), max(b[3] for b in field_boxes)
+        west_edge = min(b[0] for b in field_boxes)
+        east_edge = max(b[2] for b in field_boxes)
+        for component in design["components"].values():
+            if component["master"] == SRAM or component["location"] is None or component["master"] not in sizes:
+                continue
+            x, y = component["location"]
+            width, height = sizes[component["master"]]
+            if y < high and y + height > low and (x < west_edge - 0.01 or x + width > east_edge + 0.01):
+                in_corridor += 1
+    check.expect(in_corridor == 0, f"{in_corridor} cells in the corridors beside the fields")
     # banks 0 and 4 of each rank nearest the band
     for first in (0, 4, 8, 12):
         distances = {b: abs((macros[b][2][1] + macros[b][2][3]) / 2 - middle_y) for b in range(first, first + 4)}
