@@ -51,11 +51,14 @@ FINAL_LAYOUT = FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)
   GDS=$(ECO_RESULTS)/6_final.gds SIGNOFF_DIR=$(abspath $(BUILD))/signoff/$(TOP)
 FUNCTIONAL_POWER = -D power_run=test=workload -D power_from=workload_from_ns -D power_to=workload_to_ns
 
+SIGNOFF_FLAGS ?=
+
 signoff: views
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG) $(FUNCTIONAL_POWER) --only power,ir --out $(BUILD)/signoff/functional_power || status=1; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_LAYOUT) || status=1; \
 	$(MAKE) --no-print-directory check-current-density $(FINAL_LAYOUT) \
 	  SIGNOFF_DIR=$(abspath $(BUILD))/signoff/functional_power || status=1; \
+	$(MAKE) --no-print-directory clock-network $(FINAL_LAYOUT) || status=1; \
 	exit $$status

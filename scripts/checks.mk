@@ -45,10 +45,18 @@ SLEW_LIBS_fast_1p32V_m40C ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.
 SLEW_VARS_func ?= HOLD_TEST_INPUTS 1
 slew_sdc = $(or $(SLEW_SDC_$(1)),$(CHECKS_ROOT)/constraints/$(1).sdc)
 
-.PHONY: own-checks check-current-density check-tm2 check-clock-slew check-outline
+.PHONY: own-checks check-current-density check-tm2 check-clock-slew check-outline clock-network
 .PHONY: test-own-checks test-current-density test-tm2 test-clock-slew test-outline test-scan-trace
 
 own-checks: check-current-density check-tm2 check-clock-slew check-outline check-xstate check-scan check-bist-faults
+
+# clock network: cells by kind and role, and its power in both peak workloads
+FUNCTIONAL_SIGNOFF_DIR ?= $(CHECKS_ROOT)/build/signoff/functional_power
+clock-network:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) $(CHECKS_MK_DIR)clock_network.py $(FINAL_NETLIST) --clock core_clk --clock tck \
+	  --power bist=$(SIGNOFF_DIR)/power/instances.tsv --power functional=$(FUNCTIONAL_SIGNOFF_DIR)/power/instances.tsv \
+	  | tee $(CHECKS_BUILD)/clock_network.txt
 
 # power grid current density, from sign-off's static IR run
 check-current-density:
