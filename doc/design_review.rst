@@ -140,3 +140,98 @@ the specification as listed. The last column names the testbench run
      - high
      - The start synchronizer's stages reset to 1.
      - ``resets`` (core reset with the start bit high)
+
+Window depth 1
+--------------
+
+The change of the candidate window depth from 2 to 1, made after trial
+synthesis, was reviewed in the same way against the requirements, the plan
+and this specification. Its cases are D1 to D7. Model tests are named by
+their check in ``tests/model/test_model.py``, and ``review-depth-N`` names
+a case for the testbench's ``review`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Every pick empties a bank's one-entry window for four cycles, and
+       nothing holds *V* meanwhile. Bank 5 holds a tag at *V* + 768 and
+       63 entries tagged near *V* behind it. *V* stops 257 above the
+       first, and each of the 63 refill gaps adds four steps. A burst of
+       18 requests to the bank adds more by holding a refill back. The
+       live tags then lie 2057 apart, past half the tag space, so a new
+       tag at *V* + 768 ranks below the old entry. The RTL and the
+       reference model agree on this cycle for cycle.
+     - high
+     - An issued entry that leaves its window empty while its bank still
+       holds a request is kept for the hold test of *V* until the next
+       entry enters the window (one flag per slot, in the window). The
+       span bound becomes 2 x LEAD + H + 1 = 1793.
+     - model tests ``stale_drain`` (1793, and 2057 without the rule) and
+       ``refill_gap`` (1792, and 1845 without); pipeline model, bound and
+       mutant ``pipeline_no_hold_after_issue``; ``review-depth-1``
+   * - D2
+     - A bank that works from its SRAM queue issues once every six cycles
+       (pick in cycle *t*, refill pickable from *t* + 6). With reloads at
+       their minimum, 1, 2 and 4 loaded banks give 0.167, 0.333 and 0.667
+       commands per cycle, against 0.333, 0.667 and 1.0 at depth 2. The
+       saturating run spreads over 16 banks and cannot see it.
+     - medium
+     - The specification states the per-bank limit and the rate
+       min(1, *N* / 6) for *N* loaded banks. The peak workload is not
+       affected: with random rows every command is a row miss, and a
+       bank's commands are 10 cycles apart at either depth. A shorter
+       refill path was not adopted, because it changes the tiles after
+       RTL freeze for traffic that the requirements do not name.
+     - model test ``few_banks`` (1, 2, 4 and 8 banks); ``review-depth-2``
+   * - D3
+     - The floorplan's area table and the 56% starting utilization come
+       from the depth-2 netlist. Scaled to 30,898 cells the core of run 06
+       is about 52.7% full.
+     - medium
+     - The outline is fixed again at RTL freeze from the depth-1 netlist,
+       at 56% and about 1.5:1 by the rule of run 06 (run 09). It is
+       smaller than the depth-2 outline, which the specification keeps as
+       a ceiling.
+     - ``make check-outline`` and the floorplan check in CI
+   * - D4
+     - The specification did not say whether a slot freed by a pick in
+       cycle *t* takes an enqueue in cycle *t*. It decides three cycles
+       on every back-to-back pair to one bank.
+     - low
+     - The slot is free from cycle *t* + 1. A request enqueued in cycle
+       *t* takes the SRAM path and can be picked from *t* + 6.
+     - model tests ``latency_after_request`` and ``refill_timing``;
+       ``review-depth-4``
+   * - D5
+     - Three rules are vacuous at depth 1: an older entry of the same
+       source in the window, the row-hit clause about an old row miss,
+       and ties within a bank. Requests of different sources to one bank
+       leave in channel order, not by tag.
+     - low
+     - The specification lists the three rules under depths above 1 and
+       gives channel order in "Where requests meet". The RTL keeps them
+       behind the parameter, where at depth 1 their loops are empty or
+       see a single entry.
+     - model tests ``same_commands`` (each rule removed, identical
+       commands at depth 1, different at depth 2) and ``bank_order``
+   * - D6
+     - Text still describes depth 2: the plan's units table and its
+       paragraph on the depth, and "2 in this design" in the
+       specification.
+     - low
+     - The specification and the plan's units table and depth paragraph
+       are rewritten for depth 1.
+     - reading
+   * - D7
+     - The span argument gives LEAD + (LEAD + H + 1) = 1793 + *G*, while
+       the text said 1792 + *G*.
+     - low
+     - The bound is restated as 1793 with the argument for D1.
+     - model tests ``tag_span`` and ``stale_drain``

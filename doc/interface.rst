@@ -122,12 +122,13 @@ input register (edge 1 of the request, see `Pipeline`_) to the edge that
 picks its command. A request for a full bank waits in the input register,
 and the requests behind it wait too. The block never drops a request.
 
-``req_ready`` is low while the input register holds a request that cannot
-move on at the next edge, and it also drops for one cycle after any
-request that might not move on: a configuration read (the status register
-may be busy), or a request for a bank that holds 63 or 64 requests. A
-request offered in a cycle with ``req_ready`` high is therefore always
-accepted at the next edge.
+``req_ready`` is set at each edge from the cycle before it. It is low
+for one cycle after an edge at which the input register kept its word,
+and for one cycle after an edge that accepted a word that might not move
+on: a configuration read (the status register may be busy), or a request
+for a bank that held 64 requests, or 63 while the word leaving the input
+register at that edge went to the same bank. A request offered in a cycle
+with ``req_ready`` high is therefore always accepted at the next edge.
 
 Finish tags and virtual time
 ----------------------------
@@ -149,8 +150,10 @@ cycles are tagged as if one followed the other in the table.
 
 *V* starts at 0 after reset. It advances by one every ``V_PRESCALE`` + 1
 cycles, except in a cycle in which any candidate window (see below) holds
-an entry whose tag is more than *H* = 256 below *V*. A sweep visits one
-source per cycle, in turn from 0 to 15, and sets ``last[s]`` to
+an entry whose tag is more than *H* = 256 below *V*. For this test, an
+entry that issues and leaves its window empty while its bank still holds
+a request is kept until the bank's next entry enters the window. A sweep
+visits one source per cycle, in turn from 0 to 15, and sets ``last[s]`` to
 *V* - 1024 when ``last[s]`` lies more than 1024 below *V*. When a request
 of the visited source is tagged in the same cycle, the tag wins.
 
@@ -159,28 +162,26 @@ Span of live tags
 
 A tag is live from the cycle in which it is formed to the edge that picks
 its command. Every two live tags differ by at most
-H + 2 x LEAD + G = 1792 + G, where *G* bounds the steps that *V* can take
-while a bank's window is empty but its queue is not. *G* is at most 72
-(64 enqueues that keep a refill off the SRAM port, then the refill
-latency), so the span stays below 1864, under the half space of 2048, and
-the wrap order above is a true order among live tags. The argument, with
-*V_c* the value of *V* when a tag is formed:
+2 x LEAD + H + 1 = 1793, under the half space of 2048, so the wrap order
+above is a true order among live tags. The argument, with *V_c* the value
+of *V* when a tag is formed:
 
 1. Every tag satisfies *V_c* <= F <= *V_c* + LEAD, because max(last, V)
    is at least *V* and the result is clipped at *V* + LEAD.
 2. *V* never decreases, so every live tag is at most *V* + LEAD at any
    time.
-3. Let *E* be a live entry of a bank whose window is not empty. Bank
-   queues are first in, first out, so every window entry *W* of the bank
-   was tagged no later than *E*, and *F_W* <= *V_c(E)* + LEAD <=
-   *F_E* + LEAD. *V* holds while any window entry is more than *H*
-   below it, so *V* <= *F_W* + *H* + 1 for the highest such *W*, and
-   *V* - *F_E* <= LEAD + *H* + 1.
-4. While the bank's window is empty and its queue is not (a refill kept
-   off the port by enqueues, or in flight), nothing holds *V* for *E*, and
-   it can take up to *G* further steps.
+3. Let *E* be a live entry. While *E* is live, its bank's window holds
+   *E*, or holds or keeps an entry *W* that was tagged no later than *E*,
+   because bank queues are first in, first out. The only exception is the
+   two cycles before *E* enters an empty bank's window directly, and there
+   *V* - *F_E* <= 2. Every such *W* has *F_W* <= *V_c(W)* + LEAD <=
+   *V_c(E)* + LEAD <= *F_E* + LEAD. *V* advances only while that entry is
+   at most *H* below it, so *V* - *F_E* <= LEAD + *H* + 1.
 
-From 2, 3 and 4, any two live tags lie within LEAD + (LEAD + H + 1 + G).
+From 2 and 3, any two live tags lie within LEAD + (LEAD + H + 1). The
+kept entry is needed because a bank's window is empty for four cycles in
+every refill gap. Without it *V* would run on in each gap, up to 63 times
+for an entry at the back of a full queue, and the span would pass 2048.
 The clip keeps every finish tag within LEAD above *V* whatever
 ``last[s]`` holds. The sweep serves fairness instead: it keeps
 ``last[s]`` within 1024 + 16 below *V*, so that max(last, V) is taken
@@ -190,19 +191,28 @@ if it had run far over its rate.
 Candidate windows and eligibility
 ---------------------------------
 
-The oldest ``WINDOW_DEPTH`` requests of each bank (2 in this design) are
-held in its candidate window. A request enters the window directly when
-its bank's queue holds nothing older outside the window and a slot is
-free. Otherwise it waits in the bank's SRAM queue and enters in order as
-slots free up. The SRAM has one port. A refill takes it ahead of a
-single enqueue, which waits in the tile's staging register, but when the
-staging register is full and another enqueue arrives, the staged write
-takes the port and the refill waits. A stream of requests to one bank in
-every cycle therefore holds its refills back until the stream pauses (at
-the latest when the bank is full). A refill whose slot is freed by a pick in cycle *t*
-is in the window from cycle *t* + 5 and can be picked from cycle
-*t* + 6. Each enqueue to the same bank that writes a staged word in the
-meantime delays it by one more cycle.
+The oldest request of each bank is held in its candidate window
+(``WINDOW_DEPTH`` = 1). A request enters the window directly (a bypass)
+when its bank's queue holds nothing outside the window and the slot is
+free in its enqueue cycle. The slot of an entry picked in cycle *t* is
+free from cycle *t* + 1, so a request enqueued in cycle *t* goes to the
+SRAM queue. Otherwise a request waits in the bank's SRAM queue and enters
+in order as the slot frees. The SRAM has one port. A refill takes it
+ahead of a single enqueue, which waits in the tile's staging register,
+but when the staging register is full and another enqueue arrives, the
+staged write takes the port and the refill waits. A stream of requests to
+one bank in every cycle therefore holds its refills back until the stream
+pauses (at the latest when the bank is full). A refill whose slot is
+freed by a pick in cycle *t* is in the window from cycle *t* + 5 and can
+be picked from cycle *t* + 6. Each enqueue to the same bank that writes a
+staged word in the meantime delays it by one more cycle.
+
+A bank whose next request comes from its SRAM queue therefore issues at
+most once every six cycles, and with every reload at its minimum exactly
+that often. A bank whose requests bypass can issue once every three
+cycles, since it waits for the transfer of its previous command. With
+*N* banks that all work from their queues, the block issues
+min(1, *N* / 6) commands per cycle.
 
 An entry is a row hit when the bank has an open row equal to the entry's
 row, and a row miss otherwise.
@@ -213,20 +223,25 @@ An entry is eligible in cycle *t* when all of these hold:
 * its bank did not issue a command in cycle *t* - 1;
 * every command that its bank issued has transferred on the command
   channel at edge *t* or earlier;
-* no older entry of the same source is in the bank's window;
-* for a row hit: the bank's RD timer is 0 for a read, its WR timer is 0
-  for a write, and the bank's window holds no row miss whose tag is more
-  than *H* below *V* and that is free of older entries of its own source;
+* for a row hit: the bank's RD timer is 0 for a read, and its WR timer is
+  0 for a write;
 * for a row miss: the bank's ACT timer is 0, and its PRE timer is 0 if a
   row is open.
 
 In each cycle with a free command credit, the eligible entry with the
-lowest tag issues. Ties go to the older entry within a bank and to the
-lower bank number across banks. Issuing opens the entry's row in its bank
-and loads the bank's timers. The block holds four command credits, one for
-each entry of the east buffer. An issue takes one, and a command that
-transfers on the command channel at edge *e* returns its credit for a pick
-in cycle *e*.
+lowest tag issues. Ties go to the lower bank number. A bank issues its
+requests in the order of the request channel, because its window holds
+one entry. Issuing opens the entry's row in its bank and loads the bank's
+timers. The block holds four command credits, one for each entry of the
+east buffer. An issue takes one, and a command that transfers on the
+command channel at edge *e* returns its credit for a pick in cycle *e*.
+
+The RTL keeps the window depth as a parameter. With a depth above 1 an
+entry is also ineligible while an older entry of its own source is in the
+window, a row hit is also ineligible while the window holds a row miss
+whose tag is more than *H* below *V* and that is free of older entries of
+its own source, and ties within a bank go to the older entry. At a depth
+of 1 these conditions never apply.
 
 Bank timers
 ~~~~~~~~~~~
@@ -307,9 +322,12 @@ Pipeline
 
 A request accepted at edge 0 into an empty bank whose timers are 0, and
 whose tag is the lowest live tag, therefore leaves at edge 7 with
-``cmd_ready`` high. The limit is 10. The block accepts one request and
-issues one command per cycle when the traffic spreads over enough banks to
-cover the timers.
+``cmd_ready`` high. The limit is 10. A request for a bank that still holds
+a request waits for it, and takes the SRAM path if it reaches its enqueue
+cycle before the slot is free. The block accepts one request and issues
+one command per cycle when the traffic spreads over enough banks to cover
+the timers and the refill gap of six cycles (see `Candidate windows and
+eligibility`_).
 
 Configuration registers
 -----------------------
@@ -442,7 +460,7 @@ Where requests meet
    * - requests of one source to different banks
      - order free, by tag and bank timing
    * - requests of different sources to one bank
-     - lowest eligible tag first; equal tags, older first
+     - channel order
    * - equal tags in different banks, both eligible
      - lower bank number first
    * - configuration write and a later request
@@ -552,8 +570,8 @@ The testbench measures:
 
 * ``issue_per_cycle`` and ``accept_per_cycle``: commands and requests per
   cycle over a steady window of at least 4,000 cycles in a saturating run
-  with every timer reload at its minimum, ``cmd_ready`` high and no bank
-  queue full. Limits 1.0 and 1.0.
+  over all 16 banks with every timer reload at its minimum, ``cmd_ready``
+  high and no bank queue full. Limits 1.0 and 1.0.
 * ``latency_cycles``: the longest, over every probe, from the edge that
   accepts a request into an empty, ready bank, whose tag is the lowest
   live tag, to the edge that transfers its command, with ``cmd_ready``

@@ -66,8 +66,8 @@ do not expect as an error.
      - 2, 2
      - source 0 reads, source 1 writes
    * - queue per bank, window
-     - 2, 2
-     - 64 and 2 in the design; the queue-full flag is set at 2
+     - 2, 1
+     - 64 and 1 in the design; the queue-full flag is set at 2
    * - input register
      - 1 word
      - ``req_ready`` from a register, with the rule of the RTL: low while
@@ -148,6 +148,11 @@ whose slot is freed by a pick in cycle *t* is in the window from cycle
 as the table bypass implies, and a request of the same source in that
 cycle takes the tag from the bypass.
 
+*V* holds while a window holds an entry more than *H* below it, or keeps
+one: an entry that issued and left its window empty while its bank still
+held a request stays in the hold test, with its tag, until the bank's next
+entry lands.
+
 Tags are kept relative to *V*: when *V* advances, every stored tag drops
 by one, so *V* itself is not part of the state. The queued tags are kept
 as true offsets, and the modelled hardware sees them modulo 32. The table
@@ -166,8 +171,8 @@ holds the 5-bit value only.
        ``INC`` 1 and a burst of 2 (tag step 2, *g* = 1). Each source uses
        its own row; other row modes below
    * - window, SRAM queue, staging
-     - 2, 2, 1
-     - per bank
+     - 1, 3, 1
+     - per bank; the SRAM queue holds the queue limit less the window
    * - queue limit
      - 4
      - counted from leaving the input register to the pick
@@ -183,9 +188,9 @@ holds the 5-bit value only.
      - 5-bit tags
    * - LEAD, *H*, sweep
      - 3, 2, 4
-     - H + 2 x LEAD = 8, below the half space with room for the gap term
-       of the specification; *H* = 2 keeps a bypassed entry from arriving
-       more than *H* behind *V*, which the RTL relies on
+     - 2 x LEAD + H + 1 = 9, below the half space; *H* = 2 keeps a
+       bypassed entry from arriving more than *H* behind *V*, which the
+       RTL relies on
    * - ``V_PRESCALE``
      - 0
      - *V* may advance every cycle
@@ -217,8 +222,9 @@ holds the 5-bit value only.
      - a tag formed from the 5-bit table, with its bypass and sweep,
        differs modulo 32 from the formula evaluated with the true last tag
    * - span of live tags
-     - two live tags more than ``SPAN`` apart, or a live tag half the tag
-       space or more from *V* (``SPAN`` is 15 unless set)
+     - two live tags more than ``SPAN`` apart, a live tag more than
+       ``BELOW`` below *V*, or a live tag half the tag space or more from
+       *V* (``SPAN`` is 15 and ``BELOW`` is LEAD + *H* + 1 = 6 unless set)
    * - lowest eligible
      - the pick, formed from the offers registered a cycle earlier,
        differs from the eligible entry with the lowest tag, by the rule of
@@ -250,9 +256,10 @@ path is itself reachable and checked, so every state drains.
 Results
 -------
 
-All runs below were made with ``make all variants`` on 4 threads. The
-times are those of the checker alone. Generating and compiling each
-verifier takes about another minute.
+All runs below were made with ``make all variants`` at a window depth of
+1, with the checker on 3 threads. The times are those of the checker
+alone. Generating and compiling each verifier takes about another minute
+and a quarter.
 
 .. list-table::
    :header-rows: 1
@@ -266,63 +273,84 @@ verifier takes about another minute.
    * - ``channels``
      - main configuration
      - 1,838,808
-     - 109 s
+     - 134 s
      - no error
    * - ``pipeline``
      - main configuration
-     - 1,431,492
-     - 41 s
+     - 2,451,209
+     - 82 s
      - no error
    * - ``channels_five_banks``
      - one source, 5 banks, queue of 1, six requests to the banks in turn; the credits run out
      - 1,336,979
-     - 95 s
+     - 119 s
      - no error
    * - ``pipeline_one_row``
      - both sources on row 0 (row-hit read beside row-hit write)
-     - 1,366,936
-     - 40 s
+     - 2,304,233
+     - 79 s
      - no error
    * - ``pipeline_alternate_rows``
      - source 0 alternates between rows 0 and 1
-     - 1,368,542
-     - 38 s
+     - 2,158,674
+     - 73 s
      - no error
    * - ``pipeline_two_credits``
      - 2 credits, 2 requests per source
-     - 302,444
-     - 8 s
+     - 493,954
+     - 15 s
      - no error
    * - ``pipeline_one_bank``
-     - traffic to bank 0 only, queue of 8 with an SRAM queue of 6, 4 requests per source
-     - 2,714,416
-     - 95 s
+     - traffic to bank 0 only, queue of 8 with an SRAM queue of 7, 4 requests per source
+     - 5,360,932
+     - 214 s
      - no error
    * - ``pipeline_no_refill_term``
      - bypass without the refills-in-flight term
-     - 1,429,248
-     - 40 s
+     - 2,451,209
+     - 87 s
      - no error
    * - ``pipeline_no_issued_flag``
      - two credits, without the issued-last-cycle flag
-     - 302,444
-     - 8 s
+     - 493,954
+     - 15 s
      - no error
 
-The pipeline model with three requests from each source took 10,098,205
-states and 316 s with no error. It is left out of the targets because it
-runs past five minutes.
+The channel model reaches the same 1,838,808 states as it did with a
+window of 2. ``pipeline_no_refill_term`` reaches the same states as the main
+configuration, because at depth 1 a refill in flight holds the only window
+slot and the bypass waits for it anyway.
+
+At a window depth of 2, the pipeline model with three requests from each
+source took 10,098,205 states and 316 s with no error. It is left out of
+the targets because it runs past five minutes, and it was not repeated at
+depth 1.
 
 The largest distance between two live tags that the pipeline model reaches
-in its main configuration is 6 (``-DSPAN_VALUE=5`` fails, 6 passes),
-against H + 2 x LEAD = 8 and the half space of 16.
+in its main configuration is 6 (``-DSPAN_VALUE=5`` fails, 6 passes, 85 s),
+against 2 x LEAD + H + 1 = 9 and the half space of 16. No live tag falls
+more than 5 below *V* (``-DBELOW_VALUE=5`` passes, 2,451,209 states), against
+the bound of LEAD + *H* + 1 = 6 that the main configuration checks and
+that the model without the kept entry breaks.
 
 Mutants
 -------
 
 Each mutant removes one rule, or reads one rule differently, and must fail
 with the message given. The counterexample traces are in
-``build/murphi/NAME.log``.
+``build/murphi/NAME.log``. Six mutants marked "depth 2" run with a window
+of 2 (``-DDEPTH_VALUE=2``), because at a depth of 1 the rule that they
+remove has no effect:
+
+* the offer by tag, the arriving refill in the offer, the stale-miss
+  exception and the timing of the row-hit bit all concern a second entry
+  beside the one that issues or lands, and a window of 1 never holds one;
+* the refills-in-flight term of the bypass is implied by the slot
+  reservation, since a refill in flight takes the only slot;
+* the staging priority needs a stream of enqueues to one bank that lasts
+  from one refill read through the landing and pick of that refill to the
+  next refill, longer than the eight requests of the one-bank
+  configuration at depth 1.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +375,7 @@ with the message given. The counterexample traces are in
      - east buffer of 3 entries behind 4 credits (five-bank configuration)
      - east buffer overrun
    * - ``pipeline_offer_by_tag``
-     - R2: a bank offers its lowest tag whatever its eligibility, and the pick drops an ineligible offer
+     - R2 (depth 2): a bank offers its lowest tag whatever its eligibility, and the pick drops an ineligible offer
      - lowest-eligible rule (no pick although a row hit is eligible)
    * - ``pipeline_credit_without_pulse``
      - a returned credit is usable one cycle after the departure pulse
@@ -356,22 +384,22 @@ with the message given. The counterexample traces are in
      - a bank is free one cycle after its departure pulse (two credits)
      - lowest-eligible rule
    * - ``pipeline_offer_ignores_arriving_refill``
-     - the offer does not see a stale row miss that lands at the next edge
+     - (depth 2) the offer does not see a stale row miss that lands at the next edge
      - lowest-eligible rule (a row hit issues beside the stale miss)
    * - ``pipeline_stale_miss_even_blocked``
-     - a stale miss behind an older entry of its own source blocks hits too (alternating rows)
+     - (depth 2) a stale miss behind an older entry of its own source blocks hits too (alternating rows)
      - progress check: hit and miss block each other
    * - ``pipeline_no_reservation``
      - R3 as reviewed: a refill reserves no slot, and the bypass ignores staging and refills
      - window overrun when the refill lands
    * - ``pipeline_no_refill_term_slow_refill``
-     - bypass without the refills-in-flight term, refill of 5 stages
+     - (depth 2) bypass without the refills-in-flight term, refill of 5 stages
      - lowest-eligible rule (a bypassed write about to issue ahead of an older write of its source)
    * - ``pipeline_refill_first``
-     - S3: with staging full and another enqueue, the refill keeps the port (one-bank configuration)
+     - S3 (depth 2): with staging full and another enqueue, the refill keeps the port (one-bank configuration)
      - staged request lost (bank count)
    * - ``pipeline_stale_hit``
-     - the row-hit bit of an entry that lands is formed against the row before the edge
+     - (depth 2) the row-hit bit of an entry that lands is formed against the row before the edge
      - row-hit bit differs from the open row
    * - ``pipeline_no_table_bypass``
      - back-to-back requests of one source read the table, not the bypass
@@ -385,6 +413,9 @@ with the message given. The counterexample traces are in
    * - ``pipeline_no_v_hold``
      - *V* never holds
      - a live tag half the tag space below *V*
+   * - ``pipeline_no_hold_after_issue``
+     - an issued entry that leaves its window empty drops out of the hold test of *V* at once
+     - a live tag more than LEAD + *H* + 1 below *V*
    * - ``pipeline_no_lead``
      - R5: no clip at *V* + LEAD (source 1 with ``INC`` 4)
      - a live tag half the tag space above *V*
@@ -420,9 +451,13 @@ What the models leave out
        in the pipeline model
      - each is in the other model
    * - refill latency other than the specified one
-     - only for the bypass rule: with a refill of 5 stages the unmutated
+     - only for the bypass rule, at depth 2: with a refill of 5 stages the unmutated
        model passed (1,648,458 states, 47 s, run by hand) and the mutant
        above fails
+   * - a window of 2 in the main configurations
+     - the design's depth is 1; the rules that need a second entry are
+       checked by the six depth-2 mutants above, and the RTL keeps the
+       depth as a parameter
    * - ``V_PRESCALE`` above 0, configuration writes of timers, resets,
        BIST and the TAP
      - not modelled; the testbench covers them
@@ -449,8 +484,11 @@ Decisions taken in the models
 Findings
 --------
 
-No run of the models found a fault in the rules that the specification
-states. The runs gave the following results.
+At a window depth of 2 no run of the models found a fault in the rules
+that the specification states. At a depth of 1 the rule for the hold of
+*V* was short, as finding 8 says. The runs gave the following results.
+Findings 2, 4, 5 and 6 concern a second window entry and hold at depth 2
+only.
 
 1. The issued-last-cycle flag adds nothing in this design. A bank that
    issues in cycle *t* waits for its departure until cycle *t* + 3 at
@@ -483,6 +521,13 @@ states. The runs gave the following results.
    the one that the RTL has: both are free in the cycle of the departure
    pulse, the cycle after the transfer edge. A model that frees either one
    cycle later is caught by the lowest-eligible check.
+8. At depth 1 every pick empties the bank's window until the refill lands,
+   and *V* ran on in those cycles. The depth-1 model without the kept
+   entry passed the span check at this size, because its five requests
+   never brought a tag 16 below *V*, but it fails the tighter bound of
+   LEAD + *H* + 1 below *V*. The kept entry was added to the
+   specification, the RTL and both reference models, and the main
+   configuration now checks that bound.
 
 *Hailstone-SCHED interface* now states three points exactly that it left
 open. Its section "Candidate windows and eligibility" gives the first cycle
@@ -496,7 +541,10 @@ Test scenarios
 --------------
 
 Each counterexample above gives a directed test. The outcome is that of
-the design as specified.
+the design as specified. Six scenarios need a second window entry and
+apply at a window depth of 2 only: ``r2_miss_ahead_of_hit``,
+``stale_refill_blocks_hits``, ``stale_miss_own_source``,
+``r3_second_slot_free``, ``staging_burst`` and ``rowhit_at_miss_edge``.
 
 .. list-table::
    :header-rows: 1
@@ -562,6 +610,9 @@ the design as specified.
    * - lead_clip
      - A source with ``INC`` 63 and a burst of 8 sends a request in every cycle.
      - Its tags stop at *V* + 768; the span bound holds and ``req_ready`` stays high.
+   * - kept_entry_holds_v
+     - Reloads at their minimum. Bank 5 holds a request at *V* + 768 and 63 requests tagged near *V* behind it while ``cmd_ready`` is low, until *V* stops. Then ``cmd_ready`` high, a source at *V* + 768 sending to other banks, and after bank 5's 21st command a burst of 18 requests to bank 5.
+     - Every window of bank 5 that empties keeps *V* held while the issued entry is more than *H* below it; no two live tags differ by more than 1793.
    * - timer_hold
      - A row miss to bank *b*, ``cmd_ready`` low for longer than ``T_ACT``, then a row miss to *b* for another row.
      - The two commands reach the port at least ``T_ACT`` cycles apart.

@@ -37,6 +37,7 @@ FAULTS = frozenset({
     "unsafe_bypass",         # bypass sees only the SRAM count and the filled slots
     "no_source_order",       # a younger entry of a source may pass an older one in the window
     "no_v_hold",             # V never holds
+    "no_hold_after_issue",   # an issued entry leaves the V test at once, even with its window empty
     "no_sweep",              # stale last tags are never pulled up
     "no_timer_hold",         # timers count while the bank's command waits in the east buffer
     "no_anti_starvation",    # row hits ignore a stale row miss in their window
@@ -74,7 +75,7 @@ def below_by_more(tag, v, distance):
 
 @dataclasses.dataclass
 class Options:
-    window_depth: int = 2
+    window_depth: int = 1
     # A refill read decided in cycle r puts its entry in the window from cycle
     # r + refill_latency: tile address register, macro read, tile data register
     # and the wire to the window.
@@ -92,10 +93,6 @@ class Options:
     # window blocks every row hit. It deadlocks when the miss sits behind an
     # older row hit of its own source.
     stale_miss_scope: str = "free"
-    # V also holds while a bank's window is empty and its queue is not. Off
-    # follows the interface text, where a refill held off by staged writes lets
-    # V run on and the live tags can spread past H + 2 x LEAD + 2.
-    hold_while_refilling: bool = False
     east_depth: int = 4
     credits: int | None = None
     bist_cycles: int = 644
@@ -149,6 +146,7 @@ class Bank:
         self.waiting = False
         self.issued_last = False
         self.previous_offer = None
+        self.kept = None
 
     def hit(self, entry):
         return self.open_row == entry.row
@@ -215,7 +213,10 @@ class HailstoneModel:
             self.registers[address] = value & REGISTERS[address][1]
 
     def queue_full_flags(self):
-        return sum(1 << index for index, bank in enumerate(self.banks) if bank.count >= QUEUE_DEPTH)
+        head = self.input_register
+        waiting = head.bank if head is not None and head.op in (READ, WRITE) else None
+        return sum(1 << index for index, bank in enumerate(self.banks)
+                   if bank.count >= QUEUE_DEPTH or (bank.count == QUEUE_DEPTH - 1 and index == waiting))
 
     # introspection for checks
 
@@ -412,8 +413,8 @@ class HailstoneModel:
         hold = False
         if "no_v_hold" not in faults:
             hold = any(below_by_more(entry.finish, self.v, HOLD) for bank in self.banks for entry in bank.window)
-            if opt.hold_while_refilling:
-                hold = hold or any(not bank.window and (bank.sram or bank.staging or bank.refills) for bank in self.banks)
+            hold = hold or any(bank.kept is not None and below_by_more(bank.kept.finish, self.v, HOLD)
+                               for bank in self.banks)
 
         # tag stage
         tagged = self.tag_stage
@@ -440,11 +441,14 @@ class HailstoneModel:
                 bank.window.append(entry)
             if bypassed is not None:
                 bank.window.append(bypassed)
+            if landed or bypassed is not None:
+                bank.kept = None
         self.enqueue_stage = tagged
         self.tag_stage = None
 
         # input register
         head = self.input_register
+        counts = [bank.count for bank in self.banks]
         status_load = None
         if head is not None:
             if head.op == CONFIG_WRITE:
@@ -512,6 +516,9 @@ class HailstoneModel:
                 bank.window.remove(entry)
                 bank.count -= 1
             bank.open_row = entry.row
+            # with the window empty and the queue not, the entry stays in the V test until the next one arrives
+            if not bank.window and bank.count and "no_hold_after_issue" not in faults:
+                bank.kept = entry
             bank.issued_last = True
             bank.waiting = True
             self.credits -= 1
@@ -557,17 +564,23 @@ class HailstoneModel:
         if register_write is not None:
             self._write_register(*register_write)
 
-        # request ready for the next cycle
-        head = self.input_register
+        # request ready for the next cycle, from the counts before the edge
+        head_kept = head is not None and self.input_register is head
+        moved_to = head.bank if head is not None and not head_kept and head.op in (READ, WRITE) else None
+        incoming = self.input_register if req_fire else None
         if self.bist_state != "idle":
             self.req_ready = 0
-        elif head is None or head.op == CONFIG_WRITE:
+        elif incoming is None:
+            self.req_ready = int(not head_kept)
+        elif incoming.op == CONFIG_WRITE:
             self.req_ready = 1
-        elif head.op == CONFIG_READ:
-            self.req_ready = int(self.status is None)
+        elif incoming.op == CONFIG_READ:
+            self.req_ready = 0
         else:
-            self.req_ready = int(self.banks[head.bank].count < QUEUE_DEPTH
-                                 and not ("lead_input_hold" in faults and self._over_lead(head)))
+            count = counts[incoming.bank]
+            self.req_ready = int(count < QUEUE_DEPTH
+                                 and not (count == QUEUE_DEPTH - 1 and moved_to == incoming.bank)
+                                 and not ("lead_input_hold" in faults and self._over_lead(incoming)))
 
         self.cycle += 1
         return self.outputs()

@@ -1,7 +1,7 @@
 module bank_queue
   import hailstone_pkg::*;
 #(
-    parameter int WINDOW_DEPTH = 2
+    parameter int WINDOW_DEPTH = 1
 ) (
     input  logic       clk,
     input  logic       rst_n,
@@ -13,6 +13,7 @@ module bank_queue
     output logic       full,
     output logic       almost_full,
     output logic       empty,
+    output logic       queued_after_pick,
     output logic       bypass_load,
     output logic       port_write,
     output logic       port_write_staged,
@@ -57,6 +58,7 @@ module bank_queue
   assign full = full_q;
   assign almost_full = count_q == QUEUE_DEPTH - 7'd1;
   assign empty = count_q == 7'd0;
+  assign queued_after_pick = count_picked != 7'd0;
 
   // window slots taken or reserved by refills in flight
   assign committed = {1'b0, window_count} + {1'b0, inflight_q};

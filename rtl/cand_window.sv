@@ -1,7 +1,7 @@
 module cand_window
   import hailstone_pkg::*;
 #(
-    parameter int WINDOW_DEPTH = 2
+    parameter int WINDOW_DEPTH = 1
 ) (
     input  logic          clk,
     input  logic          rst_n,
@@ -11,6 +11,7 @@ module cand_window
     input  logic          refill_valid,
     input  request_word_t refill_word,
     input  logic          pick,
+    input  logic          queued_after_pick,
     input  logic [11:0]   v_floor,
     input  logic [11:0]   v_floor_step,
     input  logic [11:0]   v_floor_step2,
@@ -53,6 +54,8 @@ module cand_window
   logic hits_blocked_step;
   logic stale_next;
   logic stale_q;
+  logic [D-1:0] kept_d;
+  logic [D-1:0] kept_q;
   logic [D-1:0] behind_d;
   logic [D-1:0] behind_q;
   logic [D-1:0] behind_step_d;
@@ -224,15 +227,24 @@ module cand_window
     behind_step_q <= behind_step_d;
   end
 
+  // An issued entry that leaves the window empty while the queue is not
+  // stays in the V test, from its slot, until the next entry arrives.
+  // Without it V runs on in every refill gap and live tags can spread past
+  // half the tag space.
+  assign kept_d = (pick && (valid_q & ~offer_slot_q) == '0 && !load_any && queued_after_pick) ? offer_slot_q
+                : (load_any ? '0 : kept_q);
+
   // the tag unit joins the flags of all windows in the next cycle
   // a refill always finds a free slot, so it counts whichever slot it takes
-  assign stale_next = |(valid_q & ~(pick ? offer_slot_q : '0) & behind_next) | refill_behind;
+  assign stale_next = |(((valid_q & ~(pick ? offer_slot_q : '0)) | kept_d) & behind_next) | refill_behind;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stale_q <= 1'b0;
+      kept_q <= '0;
     end else begin
       stale_q <= stale_next;
+      kept_q <= kept_d;
     end
   end
 

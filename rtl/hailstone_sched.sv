@@ -1,7 +1,7 @@
 module hailstone_sched
   import hailstone_pkg::*;
 #(
-    parameter int WINDOW_DEPTH = 2
+    parameter int WINDOW_DEPTH = 1
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
@@ -175,6 +175,7 @@ module hailstone_sched
   // banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [1:0] window_count;
+    logic queued_after_pick;
     logic bypass_load;
     logic port_write;
     logic port_write_staged;
@@ -207,6 +208,7 @@ module hailstone_sched
         .full(bank_full[b]),
         .almost_full(bank_almost_full[b]),
         .empty(bank_empty[b]),
+        .queued_after_pick(queued_after_pick),
         .bypass_load(bypass_load),
         .port_write(port_write),
         .port_write_staged(port_write_staged),
@@ -261,6 +263,7 @@ module hailstone_sched
         .refill_valid(refill_valid),
         .refill_word(refill_word),
         .pick(win[b]),
+        .queued_after_pick(queued_after_pick),
         .v_floor(v_floor),
         .v_floor_step(v_floor_step),
         .v_floor_step2(v_floor_step2),

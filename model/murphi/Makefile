@@ -1,6 +1,6 @@
 RUN := ./run.sh
 TWO_CREDITS := -DCREDITS_VALUE=2 -DBUDGET_VALUE=2
-ONE_BANK := -DTRAFFIC_BANKS_VALUE=1 -DCAPACITY_VALUE=8 -DSRAM_DEPTH_VALUE=6 -DBUDGET_VALUE=4 -DSECOND_BUDGET_VALUE=4
+ONE_BANK := -DTRAFFIC_BANKS_VALUE=1 -DCAPACITY_VALUE=8 -DBUDGET_VALUE=4 -DSECOND_BUDGET_VALUE=4
 FIVE_BANKS := -DBANKS_VALUE=5 -DSOURCES_VALUE=1 -DCAPACITY_VALUE=1 -DREQUESTS_VALUE=6 -DCONFIGS_VALUE=0 -DBANKS_IN_TURN
 
 .PHONY: all channels pipeline variants mutants clean

@@ -1,6 +1,9 @@
 -- the pick is left open: in every cycle any entry that the ordering rules
 -- allow may issue, or none. Tags and timers are not modelled here.
 
+#ifndef DEPTH_VALUE
+#define DEPTH_VALUE 1
+#endif
 #ifndef SOURCES_VALUE
 #define SOURCES_VALUE 2
 #endif
@@ -24,7 +27,7 @@ const
   SOURCES: SOURCES_VALUE;
   BANKS: BANKS_VALUE;
   CAPACITY: CAPACITY_VALUE;
-  DEPTH: 2;
+  DEPTH: DEPTH_VALUE;
   CREDITS: 4;
   EAST_DEPTH: EAST_DEPTH_VALUE;
   REQUESTS: REQUESTS_VALUE;

@@ -3,8 +3,11 @@
 -- kept as true offsets for the span check, and the hardware sees them
 -- modulo TAGS. The last-tag table holds the 5-bit hardware value only.
 
+#ifndef DEPTH_VALUE
+#define DEPTH_VALUE 1
+#endif
 #ifndef SRAM_DEPTH_VALUE
-#define SRAM_DEPTH_VALUE 2
+#define SRAM_DEPTH_VALUE (CAPACITY_VALUE - DEPTH_VALUE)
 #endif
 #ifndef CAPACITY_VALUE
 #define CAPACITY_VALUE 4
@@ -21,6 +24,9 @@
 #ifndef SPAN_VALUE
 #define SPAN_VALUE (HALF - 1)
 #endif
+#ifndef BELOW_VALUE
+#define BELOW_VALUE (LEAD + H + 1)
+#endif
 #ifndef BUDGET_VALUE
 #define BUDGET_VALUE 3
 #endif
@@ -35,7 +41,7 @@ const
   SOURCES: 2;
   BANKS: 2;
   ROWS: 2;
-  DEPTH: 2;
+  DEPTH: DEPTH_VALUE;
   SRAM_DEPTH: SRAM_DEPTH_VALUE;
   CAPACITY: CAPACITY_VALUE;
   REFILL_STAGES: REFILL_STAGES_VALUE;
@@ -48,6 +54,7 @@ const
   H: 2;
   SWEEP: 4;
   SPAN: SPAN_VALUE;
+  BELOW: BELOW_VALUE;
   V_PRESCALE: 0;
   PROGRESS: 16;
   BUDGET: BUDGET_VALUE;
@@ -144,6 +151,8 @@ type
     gap_wr: timer_t;
     issued: boolean;
     waiting: boolean;
+    kept: boolean;
+    kept_tag: tag_t;
     offer_valid: boolean;
     offer: slot_t;
   end;
@@ -503,6 +512,9 @@ begin
     if st.queue[b].staged then
       st.queue[b].staging.tag := st.queue[b].staging.tag - 1;
     endif;
+    if st.queue[b].kept then
+      st.queue[b].kept_tag := st.queue[b].kept_tag - 1;
+    endif;
     for k: stage_t do
       if st.queue[b].refill[k].valid then
         st.queue[b].refill[k].entry.tag := st.queue[b].refill[k].entry.tag - 1;
@@ -627,6 +639,8 @@ var
   want_refill: boolean;
   read_refill: boolean;
   landing: refill_rec;
+  keep: boolean;
+  loaded: array [bank_t] of boolean;
   moves: boolean;
   table: hw_tag_t;
   hw_max: hw_tag_t;
@@ -647,6 +661,11 @@ begin
         endif;
       endif;
     endfor;
+    if c.queue[b].kept then
+      if far_below(c.queue[b].kept_tag, 0, H) then
+        v_hold := true;
+      endif;
+    endif;
   endfor;
 #ifdef NO_V_HOLD
   v_hold := false;
@@ -736,6 +755,7 @@ begin
     undefine win_slot;
     undefine picked;
     win_hit := false;
+    keep := false;
   endif;
 
   -- bank timers, rows and flags
@@ -778,6 +798,18 @@ begin
     s.queue[win_bank].waiting := true;
     s.queue[win_bank].count := c.queue[win_bank].count - 1;
     window_remove(s.queue[win_bank], win_slot);
+#ifdef NO_HOLD_AFTER_ISSUE
+    keep := false;
+#else
+    keep := true;
+#endif
+    for j: slot_t do
+      if j < s.queue[win_bank].window_count then
+        if !s.queue[win_bank].window[j].reserved then
+          keep := false;
+        endif;
+      endif;
+    endfor;
     for j: slot_t do
       if j < s.queue[win_bank].window_count then
         if !s.queue[win_bank].window[j].reserved then
@@ -881,6 +913,7 @@ begin
     endfor;
 
     landing := c.queue[b].refill[REFILL_STAGES - 1];
+    loaded[b] := false;
     for k: stage_t do
       if k >= 1 then
         s.queue[b].refill[k] := c.queue[b].refill[k - 1];
@@ -889,6 +922,7 @@ begin
     undefine s.queue[b].refill[0];
     s.queue[b].refill[0].valid := false;
     if landing.valid then
+      loaded[b] := true;
 #if defined(NO_RESERVATION)
       window_append(s.queue[b], false, landing.entry, is_hit(s.queue[b], landing.entry.row));
 #elif defined(STALE_HIT)
@@ -912,6 +946,7 @@ begin
     read_refill := false;
 
     if bypass then
+      loaded[b] := true;
       assert !far_below(c.tagged.entry.tag, v_next, H) "bypass arrives more than H below V";
 #ifdef STALE_HIT
       window_append(s.queue[b], false, c.tagged.entry, is_hit(c.queue[b], c.tagged.entry.row));
@@ -945,6 +980,11 @@ begin
         s.queue[b].staged := false;
         undefine s.queue[b].staging;
       endif;
+    endif;
+
+    if loaded[b] then
+      s.queue[b].kept := false;
+      undefine s.queue[b].kept_tag;
     endif;
 
     if read_refill then
@@ -1005,6 +1045,14 @@ begin
     s.tagged.entry.tag := spec_finish;
     s.tagged.entry.older := c.west.older;
     s.queue[c.west.bank].count := s.queue[c.west.bank].count + 1;
+  endif;
+
+  -- an issued entry that leaves its window empty stays in the V test until the next one arrives
+  if keep then
+    if !loaded[win_bank] & s.queue[win_bank].count > 0 then
+      s.queue[win_bank].kept := true;
+      s.queue[win_bank].kept_tag := picked.tag;
+    endif;
   endif;
 
   -- table write and sweep
@@ -1101,6 +1149,7 @@ begin
     s.queue[b].gap_rd := 0;
     s.queue[b].gap_wr := 0;
     s.queue[b].issued := false;
+    s.queue[b].kept := false;
     s.queue[b].waiting := false;
     s.queue[b].offer_valid := false;
   endfor;
@@ -1162,7 +1211,7 @@ begin
     if !any | t > high then high := t; endif;
     any := true;
   endif;
-  return !any | (high - low <= limit & low > -HALF & high < HALF);
+  return !any | (high - low <= limit & low >= -BELOW & low > -HALF & high < HALF);
 end;
 
 invariant "span of live tags within SPAN, below half the tag space"

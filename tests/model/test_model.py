@@ -10,9 +10,11 @@ from hailstone_model import (  # noqa: E402
     ADDRESS, CONFIG_READ, CONFIG_WRITE, QUEUE_DEPTH, READ, TAG_MASK, WRITE, HailstoneModel,
 )
 
-SPAN_BOUND = 1863
-GAP_FREE_BOUND = 1793
+SPAN_BOUND = 1793
+HALF_SPACE_BOUND = 2047
 LATENCY = 7
+LATENCY_LIMIT = 10
+REFILL_GAP = 6
 TIMER_NAMES = ("T_ACT", "T_RD_PRE", "T_WR_PRE", "T_RD_RD", "T_RD_WR", "T_WR_RD", "T_WR_WR", "T_BURST")
 
 
@@ -173,6 +175,36 @@ def check_latency(**options):
     return latencies
 
 
+# a probe accepted at every offset behind another request to its bank
+
+def check_latency_after_request(**options):
+    results = []
+    for offset in range(13):
+        bench = Bench(**options)
+        minimum_timers(bench)
+        bench.drain()
+        bench.run(20)
+        bench.request(6, source=1, row=3)
+        bench.run(offset)
+        bench.request(6, source=2, row=3, tag=0x7F)
+        queued = None
+        while bench.pending:
+            req_fire, _ = bench.tick()
+            if req_fire and not bench.pending:
+                queued = bench.model.banks[6].count
+        bench.drain()
+        accepted = bench.accepted[-1][0]
+        transferred = [edge for edge, command in bench.commands if command["cmd_tag"] == 0x7F][0]
+        results.append((offset, queued, transferred - accepted))
+    empty = [latency for _, queued, latency in results if queued == 0]
+    behind = [latency for _, queued, latency in results if queued]
+    assert empty and behind, f"offsets reached only one case: {results}"
+    assert max(empty) <= LATENCY_LIMIT and set(empty) == {LATENCY}, f"empty bank: {results}"
+    # one request ahead: picked at the latest in the probe's cycle 3, refill pickable 6 cycles later
+    assert max(behind) <= 3 + REFILL_GAP + 3, f"one request ahead: {results}"
+    return results
+
+
 # saturating traffic
 
 def saturating_run(bench, rng, warm, window, source_plan, bank_plan):
@@ -201,6 +233,46 @@ def check_throughput(**options):
     assert accept == 1.0 and issue == 1.0, f"accept_per_cycle {accept}, issue_per_cycle {issue}"
     assert full == 0, f"a bank queue was full in {full} cycles"
     return accept, issue
+
+
+# a few active banks, each working from its SRAM queue
+
+def few_banks_rates(banks, **options):
+    bench = Bench(**options)
+    rng = random.Random(banks)
+    minimum_timers(bench)
+    for index in range(32 * banks):
+        bench.request(index % banks, source=index % 16, op=index % 2, row=rng.randrange(4))
+    bench.run(32 * banks + 20, cmd_ready=0)
+    accept, issue, _ = saturating_run(bench, rng, 200, 3000, lambda index: (index % 16, 0),
+                                      lambda index: rng.randrange(banks))
+    return accept, issue
+
+
+def check_few_banks(**options):
+    rates = {}
+    for banks in (1, 2, 4, 8):
+        accept, issue = few_banks_rates(banks, **options)
+        expected = min(1.0, banks / REFILL_GAP)
+        assert abs(issue - expected) < 0.005, f"{banks} banks: issue_per_cycle {issue:.4f}, expected {expected:.4f}"
+        assert abs(accept - expected) < 0.02, f"{banks} banks: accept_per_cycle {accept:.4f}, expected {expected:.4f}"
+        rates[banks] = issue
+    return rates
+
+
+# refill timing: the next request of a bank comes from its SRAM queue
+
+def check_refill_timing(**options):
+    bench = Bench(**options)
+    minimum_timers(bench)
+    bench.drain()
+    for index in range(5):
+        bench.request(5, source=index % 3, row=0)
+    bench.drain()
+    edges = [edge for edge, command in bench.commands if bank_of(command, "cmd_") == 5]
+    gaps = [later - earlier for earlier, later in zip(edges, edges[1:])]
+    assert gaps == [REFILL_GAP] * 4, f"transfer gaps {gaps}, expected {REFILL_GAP}"
+    return gaps
 
 
 # order per source and bank
@@ -258,24 +330,66 @@ def check_refill_gap(bound, **options):
     bench = Bench(**options)
     minimum_timers(bench)
     bench.configure("INC0", 63)
-    bench.configure("INC3", 63)
     bench.configure("INC1", 0)
+    bench.configure("INC3", 63)
     for _ in range(3):
         bench.request(12, source=0, burst=7)
     bench.drain()
     for bank in (8, 9, 10, 11):
         bench.request(bank, source=2, row=1)
-    for _ in range(4):
+    for _ in range(2):
         bench.request(5, source=0, burst=7)
     bench.request(5, source=1, tag=0xEE)
-    bench.run(1200, cmd_ready=0)
+    bench.run(1021, cmd_ready=0)
 
-    # a stream to the same bank keeps the staging register busy, so the refill
-    # of the low tag waits while the window of bank 5 is empty and V runs on
+    # The second high tag issues just before it is stale, and a stream to the
+    # same bank then keeps the staging register busy, so the refill of the low
+    # tag waits while the window of bank 5 is empty and V runs on.
     bench.track_span = True
     for _ in range(70):
         bench.request(5, source=3, burst=7)
     bench.run(1, cmd_ready=0)
+    bench.drain()
+    check_scoreboard(bench)
+    assert bench.max_span <= bound, f"live tags span {bench.max_span}, bound {bound}"
+    return bench.max_span
+
+
+# a bank drains a full queue of stale entries
+
+def check_stale_drain(bound, **options):
+    bench = Bench(**options)
+    minimum_timers(bench)
+    bench.configure("INC1", 63)
+    bench.configure("INC2", 0)
+    bench.configure("V_PRESCALE", 255)
+    for _ in range(2):
+        bench.request(12, source=1, burst=7)
+    bench.drain()
+    for bank in (8, 9, 10, 11):
+        bench.request(bank, source=3, row=1)
+    bench.request(5, source=1, burst=7)
+    for _ in range(QUEUE_DEPTH - 1):
+        bench.request(5, source=2, row=0)
+    bench.configure("V_PRESCALE", 0)
+    bench.run(1300, cmd_ready=0)
+
+    # Every refill of bank 5 brings an entry far behind V, while source 1
+    # keeps tags at V + LEAD live in the other banks. After 21 picks a burst
+    # of 18 requests to bank 5 holds one refill back by its staged writes.
+    bench.track_span = True
+    picks = 0
+    burst_cycle = None
+    for cycle in range(2000):
+        if burst_cycle is None and picks >= 21:
+            burst_cycle = cycle + 1
+        if cycle == burst_cycle:
+            for _ in range(18):
+                bench.request(5, source=4, row=0)
+        if not bench.pending:
+            bench.request(cycle % 4, source=1, burst=7, row=cycle % 3)
+        _, cmd_fire = bench.tick()
+        picks += cmd_fire and bank_of(bench.commands[-1][1], "cmd_") == 5
     bench.drain()
     check_scoreboard(bench)
     assert bench.max_span <= bound, f"live tags span {bench.max_span}, bound {bound}"
@@ -375,6 +489,58 @@ def check_stale_miss_progress(**options):
     bench.drain(2000)
     check_scoreboard(bench)
     return True
+
+
+# rules that need a second window entry change nothing at depth 1
+
+def mixed_traffic(bench, seed):
+    rng = random.Random(seed)
+    bench.configure("T_RD_PRE", 20)
+    bench.configure("T_ACT", 12)
+    stall_left = 0
+    for cycle in range(6000):
+        if rng.random() < 0.5 and len(bench.pending) < 4:
+            bench.request(rng.randrange(4), source=rng.randrange(3), op=rng.randrange(2),
+                          row=rng.randrange(3), burst=rng.randrange(4))
+        if stall_left == 0 and rng.random() < 0.003:
+            stall_left = rng.choice((100, 400))
+        stall_left = max(stall_left - 1, 0)
+        bench.tick(cmd_ready=int(stall_left == 0 and rng.random() < 0.9))
+    bench.drain()
+    check_scoreboard(bench)
+    return bench.commands
+
+
+def check_same_commands(variant, window_depth=1):
+    for seed in (1, 2):
+        reference = mixed_traffic(Bench(window_depth=window_depth), seed)
+        changed = mixed_traffic(Bench(window_depth=window_depth, **variant), seed)
+        assert changed == reference, f"seed {seed}: {variant} changes the commands at depth {window_depth}"
+    return len(reference)
+
+
+def check_bank_order(**options):
+    for seed in (1, 2):
+        bench = Bench(**options)
+        commands = mixed_traffic(bench, seed)
+        accepted = defaultdict(list)
+        for _, packet in bench.accepted:
+            if packet["req_op"] in (READ, WRITE):
+                accepted[bank_of(packet, "req_")].append((packet["req_source"], packet["req_tag"]))
+        issued = defaultdict(list)
+        for _, command in commands:
+            issued[bank_of(command, "cmd_")].append((command["cmd_source"], command["cmd_tag"]))
+        for bank, order in accepted.items():
+            assert issued[bank] == order, f"seed {seed}: bank {bank} issues out of channel order"
+    return True
+
+
+DEPTH_TWO_RULES = (
+    {"faults": {"no_source_order"}},
+    {"faults": {"no_anti_starvation"}},
+    {"faults": {"pick_by_tag_only"}},
+    {"stale_miss_scope": "window"},
+)
 
 
 # configuration read-back and queue-full words
@@ -563,17 +729,38 @@ class ModelTest(unittest.TestCase):
     def test_latency_probe_catches_fault(self):
         self.assert_caught(check_latency, faults={"no_bypass"})
 
+    def test_latency_after_request(self):
+        check_latency_after_request()
+
+    def test_latency_after_request_catches_fault(self):
+        self.assert_caught(check_latency_after_request, faults={"no_bypass"})
+
     def test_throughput(self):
         check_throughput()
 
     def test_throughput_catches_fault(self):
         self.assert_caught(check_throughput, east_depth=2)
 
+    def test_few_banks(self):
+        check_few_banks()
+
+    def test_few_banks_catch_slow_refill(self):
+        self.assert_caught(check_few_banks, refill_latency=5)
+
+    def test_refill_timing(self):
+        check_refill_timing()
+
+    def test_refill_timing_catches_slow_refill(self):
+        self.assert_caught(check_refill_timing, refill_latency=5)
+
     def test_order_per_source_and_bank(self):
         check_order()
 
-    def test_order_catches_fault(self):
-        self.assert_caught(check_order, faults={"no_source_order"})
+    def test_order_catches_unsafe_bypass(self):
+        self.assert_caught(check_order, faults={"unsafe_bypass"})
+
+    def test_order_catches_fault_at_depth_two(self):
+        self.assert_caught(check_order, window_depth=2, faults={"no_source_order"})
 
     def test_tag_span(self):
         check_span()
@@ -584,11 +771,17 @@ class ModelTest(unittest.TestCase):
     def test_refill_gap_within_bound(self):
         check_refill_gap(SPAN_BOUND)
 
-    def test_refill_gap_exceeds_gap_free_bound(self):
-        self.assert_caught(check_refill_gap, bound=GAP_FREE_BOUND)
+    def test_refill_gap_catches_missing_hold(self):
+        self.assert_caught(check_refill_gap, bound=SPAN_BOUND, faults={"no_hold_after_issue"})
 
-    def test_refill_gap_with_hold_while_refilling(self):
-        check_refill_gap(GAP_FREE_BOUND, hold_while_refilling=True)
+    def test_stale_drain_within_bound(self):
+        check_stale_drain(SPAN_BOUND)
+
+    def test_stale_drain_catches_missing_hold(self):
+        self.assert_caught(check_stale_drain, bound=SPAN_BOUND, faults={"no_hold_after_issue"})
+
+    def test_stale_drain_without_hold_passes_half_space(self):
+        self.assert_caught(check_stale_drain, bound=HALF_SPACE_BOUND, faults={"no_hold_after_issue"})
 
     def test_sweep(self):
         check_sweep()
@@ -602,17 +795,34 @@ class ModelTest(unittest.TestCase):
     def test_timer_spacing_catches_fault(self):
         self.assert_caught(check_timer_spacing_run, faults={"no_timer_hold"})
 
-    def test_anti_starvation(self):
-        check_anti_starvation()
+    def test_bank_order_at_depth_one(self):
+        check_bank_order()
 
-    def test_anti_starvation_catches_fault(self):
-        self.assert_caught(check_anti_starvation, faults={"no_anti_starvation"})
+    def test_bank_order_catches_unsafe_bypass(self):
+        self.assert_caught(check_bank_order, faults={"unsafe_bypass"})
 
-    def test_stale_miss_progress(self):
-        check_stale_miss_progress()
+    def test_bank_order_differs_at_depth_two(self):
+        self.assert_caught(check_bank_order, window_depth=2)
 
-    def test_stale_miss_deadlock_as_first_written(self):
-        self.assert_caught(check_stale_miss_progress, stale_miss_scope="window")
+    def test_depth_one_ignores_depth_two_rules(self):
+        for variant in DEPTH_TWO_RULES:
+            check_same_commands(variant)
+
+    def test_depth_two_rules_change_commands_at_depth_two(self):
+        for variant in DEPTH_TWO_RULES[:3]:
+            self.assert_caught(check_same_commands, variant=variant, window_depth=2)
+
+    def test_anti_starvation_at_depth_two(self):
+        check_anti_starvation(window_depth=2)
+
+    def test_anti_starvation_catches_fault_at_depth_two(self):
+        self.assert_caught(check_anti_starvation, window_depth=2, faults={"no_anti_starvation"})
+
+    def test_stale_miss_progress_at_depth_two(self):
+        check_stale_miss_progress(window_depth=2)
+
+    def test_stale_miss_deadlock_as_first_written_at_depth_two(self):
+        self.assert_caught(check_stale_miss_progress, window_depth=2, stale_miss_scope="window")
 
     def test_status(self):
         check_status()
@@ -626,11 +836,11 @@ class ModelTest(unittest.TestCase):
     def test_r1_credits_catch_fault(self):
         self.assert_caught(check_credits, credits=5)
 
-    def test_r2_lowest_eligible(self):
-        check_lowest_eligible()
+    def test_r2_lowest_eligible_at_depth_two(self):
+        check_lowest_eligible(window_depth=2)
 
-    def test_r2_catches_fault(self):
-        self.assert_caught(check_lowest_eligible, faults={"pick_by_tag_only"})
+    def test_r2_catches_fault_at_depth_two(self):
+        self.assert_caught(check_lowest_eligible, window_depth=2, faults={"pick_by_tag_only"})
 
     def test_r3_bypass_order(self):
         check_bypass_order()
