@@ -41,7 +41,7 @@ Units
        and BIST collar (``u_collar``)
    * - ``cand_window``
      - ``g_bank[b].u_window``
-     - the bank's two oldest requests, row-hit bits, the per-bank offer
+     - the bank's oldest request, its row-hit bit, the per-bank offer
    * - ``bank_timing``
      - ``g_bank[b].u_timing``
      - open row, ACT, PRE, RD and WR timers, issued and waiting flags
@@ -63,11 +63,19 @@ Units
      - ``reset_sync``, ``sync_2ff``, ``clock_gate``; every clock gate,
        synchronizer and SRAM sits behind one
 
-The candidate window depth is 2. The first synthesis counted 37,208 cells
-with depth 2 against about 30,000 planned (34,958 after the timing fixes), and depth 1 cannot give the
-scheduler a choice within a bank, so depth 2 is the nearest legal value
-to the plan. The block is therefore about a quarter over the cell
-estimate, with the function unchanged.
+The candidate window depth is 1. Trial synthesis with the same script
+and settings counted 30,898 cells at depth 1 (28,607 without synthesis
+buffers), 34,958 at depth 2 and 39,753 at depth 3, against about 30,000
+planned, and the requirements accept any depth from 1 to 3 (run 09).
+Each bank's window holds its oldest request, so a bank issues in channel
+order and the choice by tag is made across banks. A bank whose next
+request comes from its SRAM queue issues at most once every six cycles,
+so one command per cycle needs the traffic spread over at least six
+loaded banks. The peak workload of the requirements, with random rows, is
+held back by the activate timer instead and still reaches one command
+per cycle. An issued entry stays in its window for the hold test of the
+virtual time until the bank's next entry arrives, which keeps every two
+live tags within 1793.
 
 Pipeline
 --------
@@ -221,8 +229,9 @@ the pins. The core is therefore 2,154.24 by 1,341.90 um (355 rows of
      - content
    * - north field
      - rank 1, banks 8 to 15
-     - two columns of four SRAM strips, flush with the west and east core
-       edges; each pair faces across a channel that holds both tiles
+     - two columns of four SRAM strips, each standing off its core edge
+       by a corridor; each pair faces across a channel that holds both
+       tiles
    * - south field
      - rank 0, banks 0 to 7
      - the same, mirrored; banks 0 and 4 nearest the band
@@ -289,8 +298,12 @@ Metal5 because bars of both rails on TopMetal1 would short where each
 rail's straps cross the other rail's bar. The block's only supply pins are
 the four tap pads of each rail, on TopMetal1 at a quarter and three
 quarters of the width on the north and south edges, VDD and VSS side by
-side. TopMetal2 is left to the chip. Each SRAM gets Metal5 straps across
-its Metal4 pins VDD!, VDDARRAY! (both on VDD) and VSS!.
+side. TopMetal2 is left to the chip. Each SRAM strip gets four Metal5
+straps across its Metal4 pins, one over VDD!, one over VDDARRAY! (both on
+VDD) and two over VSS!, so that each rail has two straps beside a tap. With
+one VSS strap, that strap carried 0.98 of the current-density limit at the
+BIST peak (run 08). The edge corridors have no rows, and so no rails and no
+rail via stacks.
 
 The grid is sized for 125 mA per rail, 1.25 times the expected BIST peak
 of about 100 mW. Each tap then carries about 31 mA. The limits at 1.25
