@@ -21,15 +21,27 @@ in every cycle:
 * order per source and bank;
 * the spacing of commands to one bank at the port against the timer
   table, whatever ``cmd_ready`` does;
-* the lowest-eligible rule, within the latencies the specification
-  leaves open (refills within eight cycles of the first cycle without an
-  enqueue to the bank);
+* the lowest-eligible rule, with the window rules of the specification:
+  a request that reaches its enqueue cycle while its slot is still taken
+  (the pick cycle included) waits for a refill, a refill that takes the
+  SRAM port in cycle *w* is in the window from cycle *w* + 4, and a bank
+  is ineligible until every command it issued has transferred;
+* the hold of *V*, with the entry that a bank keeps for the hold while
+  its window is empty after a pick;
 * the span of live tags, against 2047 and against the specification's
-  1863;
+  1793;
 * ``req_ready``, ``cmd_valid`` and ``sts_valid`` levels and every status
   word to the cycle where the specification fixes them.
 
 A TAP model checks ``tdo`` at every ``tck`` edge.
+
+The bench cannot read the design's parameters, so the window depth is the
+bench parameter ``WINDOW_DEPTH`` of ``hailstone_tb``, which must equal the
+design's (1). The checker is exact at depth 1 and at depth 2. On a copy of
+the RTL with depth 2 and the bench parameter set to 2, the checker
+reported no error in the 12 runs and 128 random seeds. The bench's own
+expectations of ``review-depth-2`` and ``review-depth-4`` (below) are
+figures of depth 1, and they fail at depth 2 as they should.
 
 .. list-table::
    :header-rows: 1
@@ -38,10 +50,16 @@ A TAP model checks ``tdo`` at every ``tck`` edge.
      - content
    * - ``workload``
      - the functional peak: 16 sources at full rate to random rows,
-       alternating reads and writes, queues loaded; the power workload
+       alternating reads and writes, queues loaded; the power workload;
+       prints ``workload_issue_per_cycle`` and
+       ``workload_accept_per_cycle``
    * - ``saturate``
-     - timer reloads at 0, traffic spread over the banks; prints
-       ``issue_per_cycle`` and ``accept_per_cycle``
+     - timer reloads at 0; *N* banks loaded with 32 requests each behind
+       a stopped port, then one request per cycle to a random one of them
+       while the port runs, for *N* = 16, 8, 1, 2 and 4; then 16 banks
+       from empty queues; prints ``issue_per_cycle`` and
+       ``accept_per_cycle`` (16 loaded banks), the same for 8 banks,
+       ``bankN_issue_per_cycle`` and the figures from empty queues
    * - ``latency``
      - probes into empty, ready banks; prints ``latency_cycles``
    * - ``bist``
@@ -65,12 +83,67 @@ A TAP model checks ``tdo`` at every ``tck`` edge.
        bit left high
    * - ``review``
      - the review cases R1 to R6 and S1 to S5; a timer reload written
-       between two picks of one bank, and a credit returned by a
-       transfer and used in the same cycle
+       between two picks of one bank; a credit returned by a transfer and
+       used in the same cycle; the cases of the review of the depth
+       change below; three refills judged at the stale limit
    * - ``random``, two seeds
      - mixed traffic, configuration and resets
 
-Results of the last runs, on the RTL of the same commit as this text:
+Cases of the review of the depth change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review of the move to depth 1 (Design review, findings D1, D2 and D4)
+asked for three cases.
+
+``review-depth-1`` (in ``review``) runs the sequence of finding D1 in
+its final form. With ``cmd_ready`` low and
+``V_PRESCALE`` at 255, source 1 raises its last tag in bank 12, source 3
+takes the other credits in banks 8 to 11, and bank 5 receives one entry of
+source 1 at the clip and 63 entries of source 2 at *V0*. ``V_PRESCALE``
+returns to 0, and after 1,300 cycles the port restarts. Source 1 then
+sends requests at the clip to banks 0 to 3 without pause, and after bank
+5's 21st command source 4 sends 18 requests to bank 5 back to back. Every
+command must issue, bank 5 in channel order, and the span must stay
+within 1793. On a copy of the RTL without the kept entry this form passed,
+because no pick that the port shows depends on the wrapped order.
+
+A second form of the same case puts the decision at one credit. Bank 0
+drains 63 entries of source 0 at the clip with entry *E* of tag *V0*
+behind them, and a stream of source 2 meets one refill. When the last
+entry of source 0 waits at the stopped port and fillers hold the other
+credits, source 3 sends two requests to banks 1 and 5, the second at the
+clip. The port restarts, and *E* must leave first. On the copy without
+the kept entry, *V* ran 256 steps further through the refill gaps (1,292
+against 1,036), and the run failed with 21 requests still queued at its
+end:
+
+.. code-block:: text
+
+   ERROR cycle 39558: no command picked in cycle 39555 although [source 1
+   bank 0 row 40 col 40  read burst 0 tag c2, ...] was eligible and a
+   credit was free
+   ERROR ... review-depth-1: a request of source 3 left ahead of the older
+   entry of source 1
+
+``review-depth-2`` (in ``saturate``) loads 1, 2 and 4 banks and expects
+min(1, *N* / 6) commands per cycle within 0.005 over 3,000 cycles, and one
+per cycle from 8 and 16 loaded banks.
+
+``review-depth-4`` (in ``review``) sends request *A* to the idle bank 6
+and request *B* of another source *k* cycles later, for *k* = 0 to 12.
+*B* must take 12, 12, 11 and then 7 cycles from its acceptance to its
+transfer: while its enqueue cycle is no later than *A*'s pick cycle it
+takes the SRAM path and is pickable six cycles after that pick. The
+checker follows the same rule, and a checker that took the slot as free
+in the pick cycle failed the ``review`` run with 11 errors, one of them
+in this case.
+
+Results
+-------
+
+Sign-off's bench, coverage and mutant checks, run on the RTL at depth 1
+(with the kept entry of finding D1) and the bench of the same text as this
+document. Every run also passed in the project's own simulator.
 
 .. list-table::
    :header-rows: 1
@@ -78,54 +151,115 @@ Results of the last runs, on the RTL of the same commit as this text:
    * - check
      - result
    * - bench, 12 runs
-     - all pass; 5.5 s of simulation together
-   * - figures
-     - issue and accept per cycle 1.0, latency 7 cycles
+     - all pass; 7.8 s of simulation together
+   * - random seeds 3 to 130
+     - all pass (the project's own loop over ``+test=random +seed=N``)
+   * - latency
+     - 7 cycles (limit 10)
+   * - throughput, 16 and 8 loaded banks
+     - 4,096 commands and 4,096 requests in 4,096 cycles (1.0 and 1.0)
+   * - throughput, 1, 2 and 4 loaded banks
+     - 0.1667, 0.3333 and 0.6667 commands per cycle
+   * - throughput, workload
+     - 4,000 requests in 4,001 cycles, and as many commands (0.9998)
    * - coverage
-     - 99.2% of lines, 98.7% of branches
+     - 99.2% of lines (605 of 610), 98.4% of branches (301 of 306)
    * - mutants, default draw
-     - 27 of 30 caught (26 needed), 17 of 20 in control logic (14 needed)
+     - 29 of 30 caught (26 needed), 18 of 20 in control logic (14
+       needed); 3 more proved equivalent and 1 set aside
+
+Bank release
+~~~~~~~~~~~~
+
+A bank is ineligible until every command that it issued has transferred
+at edge *t* or earlier. The checker applies this rule exactly, both in the
+eligibility check and in the earliest pick cycle it gives a command seen
+at the port. On a copy of the RTL that frees the bank in the cycle before
+the transfer edge, and keeps its timers stopped until the transfer, the
+``backpressure``, ``tagwrap`` and ``review`` runs failed, while the
+checker's former form (a pick in cycle *c* allowed with the transfer at
+*c* + 1) passed all of them. The first message of the ``review`` run:
+
+.. code-block:: text
+
+   ERROR cycle 4718: command [source 2 bank 1 row 3 col 8 write burst 0
+   tag 98, accepted at edge 4682, finish tag 4684..4684, window
+   4713..4716] at the port in cycle 4718 could not have been picked by
+   cycle 4716 (window, credits or order)
+   ERROR cycle 4718: command [...] picked in cycle 4716..4716 while not
+   eligible (window, order, timers or credits)
 
 Surviving mutants
 -----------------
+
+The default draw at depth 1 leaves three survivors.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why it survives
-   * - bank 13, tag bit 1 of an arriving refill taken as 0 in its stale
-       test
-     - shifts the hold of *V* by at most two steps, and only for a refill
-       that arrives within two of the stale limit; no run reached that
-       case
-   * - read enable and test-port select of a BIST collar without reset
-     - both are cleared by the first clock of any reset, since a reset
-       lasts at least four cycles
-   * - the issued-last-cycle flag without reset
-     - the same; the flag is also redundant while a picked bank waits for
-       its command to leave the east buffer
-   * - a stale miss arriving from the SRAM never withdraws a hit's offer
-     - lasts one cycle, and the specification does not fix the cycle in
-       which a refill arrives, so no port-level check can see it
-   * - a same-source miss arriving in bank 1's second slot withdraws a
+   * - read enable of the BIST collar of bank 13 without reset
+     - the collar is answered by the memory test with planted faults
+       (below); the register copies one that is in reset, so the first
+       clock of any reset clears it
+   * - the issued-last-cycle flag of bank 8 without reset
+     - cleared by the first clock of any reset, since a reset lasts at
+       least four cycles; the flag is also redundant while a picked bank
+       waits for its command to leave the east buffer
+   * - bank 2: a stale row miss arriving from the SRAM never withdraws a
        hit's offer
-     - visible only when the arrival meets the hit's pick cycle in bank
-       1; the sweep reaches that coincidence in bank 13 only
+     - at depth 1 a refill arrives only into an empty window, so no
+       offer of a hit can stand beside it, and no input reaches the
+       difference
 
-Mutants inside the collar's compare and sticky fail flag, drawn by other
-seeds, can be caught only with a memory fault, which the bench rules do
-not allow. They are a known weakness.
+Two survivors of the same draw before these cases were added are now
+caught by the ``review`` run, by the three refill cases near its end
+(``refill_at_limit`` in the bench). In bank 13, bit 1 of an arriving
+refill's tag taken as 0 in its stale test holds *V* for one cycle too
+many. The case sets up a refill that arrives exactly at its stale limit,
+once while *V* holds (the entry kept from the last pick is stale) and once
+in a cycle in which *V* steps. In bank 0, a refill that arrives stale but
+is not counted lets *V* take one step too many. In each case a request
+tagged at *V* afterwards ties with one tagged from its source's last tag,
+so one step of *V* moves the tie to the other bank. Each case killed its
+mutant on a copy of the RTL (both compares of the tag bit were tried):
+
+.. code-block:: text
+
+   ERROR cycle 38514: command [source 2 bank 6 row 60 col 4  read burst 0
+   tag d7, ... finish tag 516..516, ...] picked in cycle 38511..38512
+   although [source 1 bank 5 row 60 col 3  read burst 0 tag d6, ...
+   finish tag 516..516, ...] was eligible with a lower tag
+   ERROR ... refill at the stale limit in bank 13: the tie at tag 516 went
+   to the higher bank
+
+The depth-2 survivor of a same-source miss arriving in bank 1's second
+slot has no counterpart at depth 1, which has one slot. The same holds for
+the withdrawal of a hit's offer by an arriving refill: its mutant in bank
+11 was proved equivalent in this draw. Mutants inside the collar's
+compare and sticky fail flag, drawn by other seeds, are answered by the
+memory test with planted faults.
 
 Known weaknesses
 ----------------
 
 * The model's knowledge of *V* becomes uncertain after writes to
   ``V_PRESCALE``, so tag-order checks are sharpest shortly after a core
-  reset, where the new tests start.
+  reset, where the new tests start. While *V* is uncertain, a held cycle
+  restarts the lower bound's prescaler count, because the bound can
+  catch up with *V* during a hold out of step with the real prescaler.
 * After back-pressure the pick cycle is known only within an interval,
   so the lowest-eligible check is weaker in the back-pressure and random
   runs than with ``cmd_ready`` high.
+* The checker takes a refill as held off the SRAM port in every cycle in
+  which an enqueue to its bank may happen. The staging register lets a
+  refill pass a single enqueue, so the checker's latest window cycle is
+  late while a bank receives a stream, and *V* is then less certain.
+* A picked entry that the port has not shown yet stays in the checker's
+  queue, so the span limit of 1793 counts a breach inside a window only
+  when two window entries show it. At depth 1 a breach against the
+  window entry alone is judged against 2047 only.
 * A read-back has no latency figure in the specification; the bench
   allows 24 cycles.
 * ``V_PRESCALE`` and ``STS_CTRL`` writes have no cycle in the
@@ -134,13 +268,184 @@ Known weaknesses
 * After back-pressure a pick's cycle is known only within an interval,
   and the reload check then accepts every reload value in force over
   that interval.
-* The bank-release condition of the eligibility check accepts a pick in
-  cycle *c* while the bank's previous command transfers at edge *c* + 1,
-  and any transfer once that pick's interval reaches cycle *c* - 1. The
-  specification blocks the bank until the transfer edge. The exact form
-  passed the 12 runs and 400 further seeds on the RTL, but it was not
-  shown to fail on a design that releases the bank early, so it is not
-  in the checker.
+* From empty queues, with one request per cycle to banks drawn from all
+  16, the block issues slightly less than one command per cycle: 4,093
+  and 4,095 of 4,096 in two measurements at depth 1, and 4,095 and 4,094
+  at depth 2 (``issue_per_cycle_from_empty``). While the backlog builds, a
+  cycle can find every loaded bank in its refill gap, and because
+  requests keep arriving at one per cycle the lost cycle stays as
+  backlog. The specification promises one command per cycle for loaded
+  banks only, and the loss follows from depth 1 (Design review, finding
+  D2). The figure is printed and not judged.
+
+Memory test with planted faults
+-------------------------------
+
+The bench may neither replace the SRAM model nor look inside the design,
+so a separate test (``tests/bist/``) shows that the memory test finds
+real memory faults. A behavioural model of
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` with the macro's ports and the
+behaviour of its datasheet takes the place of the kit's model, in the RTL
+and in the final netlist. Each instance finds its bank in its instance
+path and can carry one fault. The testbench uses the block's ports alone.
+It resets the block, checks ``IDCODE``, starts March C- with the
+``MBIST`` register, polls done and compares the 16 fail flags with the
+banks that carry a fault. Six tests run in one simulation, a clean one and
+one for each kind of fault, each with four SRAMs faulted, one in each
+column of each rank (banks 0 to 3 and 4 to 7 are the west and east
+columns of rank 0, banks 8 to 11 and 12 to 15 those of rank 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 48 30
+
+   * - test
+     - bank
+     - fault
+     - first wrong read
+   * - stuck-at-0
+     - 0, 5, 10, 15
+     - word 0 bit 0, word 63 bit 63, word 17 bit 40, word 42 bit 5
+     - element 2 (read 1)
+   * - stuck-at-1
+     - 1, 6, 11, 12
+     - word 63 bit 0, word 0 bit 63, word 31 bit 22, word 8 bit 57
+     - element 1 (read 0)
+   * - transition
+     - 2, 13
+     - no 0 to 1 transition at word 5 bit 12, word 63 bit 1
+     - element 2
+   * - transition
+     - 7, 8
+     - no 1 to 0 transition at word 60 bit 33, word 0 bit 63
+     - element 3
+   * - address
+     - 3, 4
+     - address 12 reaches word 40, address 50 reaches word 7
+     - element 1, at address 40 and 50
+   * - address
+     - 9, 14
+     - address 0, address 63 reaches no word
+     - element 2
+   * - coupling
+     - 1
+     - a rise of word 10 bit 3 inverts word 20 bit 3
+     - element 1, address 20
+   * - coupling
+     - 4
+     - a rise of word 45 bit 60 inverts word 9 bit 61
+     - element 2, address 9
+   * - coupling
+     - 11
+     - a fall of word 2 bit 30 sets word 50 bit 30 to 1
+     - element 5, address 50
+   * - coupling
+     - 14
+     - a rise of word 55 bit 7 sets word 33 bit 8 to 0
+     - element 2, address 33
+
+Elements are numbered from 0 in the order of the interface
+specification (section Memory built-in self-test and TAP), so element 1
+is read 0 and write 1 upward. Each cell was chosen so that an element must
+read it wrong, and the last column is what the model recorded in the RTL
+and netlist runs. An address that reaches no word ignores writes and
+reads as 0. Every aggressor lies in another word than its victim, because
+the test writes the same value to all 64 bits of a word at once. The
+faults sit at both ends of the address and bit ranges, and the coupling
+faults have the aggressor below and above the victim, so both directions
+of the march are needed.
+
+The test also fails when a model sees any other number than 640 test
+accesses in a run, when a faulted SRAM gives no wrong read or a clean one
+does, when one of 48 requests queued behind a stopped command channel at
+the clean test's start does not leave, or when either SRAM port is used
+within four cycles of a change of ``A_BIST_EN``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - target
+     - input
+     - result
+   * - ``check-bist-faults-rtl``
+     - the RTL, at window depth 2 and at depth 1
+     - pass: 6 tests, 20 faulted SRAMs flagged and no other flag, in
+       0.7 s
+   * - ``check-bist-faults``
+     - the final netlist of the run 08 layout (window depth 2)
+     - pass, the same figures, in 1.5 s
+   * - ``test-bist-faults``
+     - the RTL with the collar comparing only bits 31 to 0
+     - fails as it must: 4 of 6 tests wrong, the seven faults in bits 33
+       to 63 unflagged
+
+The assertions ``a_select_idle_margin`` in ``mbist_ctrl`` and
+``mbist_collar`` hold the RTL to the margin of four idle cycles around a
+change of the test port select (Timing constraints, section BIST port
+select). They pass in this test, in the bench's 12 runs in sign-off's
+simulator and in its bist and tap runs in the project's simulator. On a
+copy whose controller raises the select two cycles before the first test
+access, they failed 12 times in the controller and 192 times in the
+collars in this test, and the model's own check counted 192 accesses
+inside the margin. On a copy that enters the test without waiting for the
+queues to empty, only the controller's assertion can see the fault, and
+it failed 4 times.
+
+Mutants of the test logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant draws of seeds 0 (the default) to 6, on the RTL without the
+assertions above, left 11 survivors in ``mbist_ctrl`` and
+``mbist_collar``. Each was applied to a copy of the RTL and run in this
+test, together with ten mutants of the compare, the sticky flag and the
+flags' path that were written for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - mutant
+     - result
+     - how
+   * - seed 1: the collar clear inverted in ``mbist_ctrl``
+     - killed
+     - no flag is kept
+   * - seed 1: each wait state restarts its count at 1; seed 6:
+       ``wait_over`` inverted
+     - killed
+     - the select moves within four cycles of an access, and
+       ``a_select_idle_margin`` and the model's check fail
+   * - seed 2: fail flag of bank 5, and of bank 14, stuck at 0
+     - killed
+     - flag missing
+   * - seed 4: collar clear of bank 2 stuck at 0
+     - killed
+     - the flag stays set in the next tests
+   * - seed 6: element 0 taken as a pair of operations
+     - killed
+     - 704 test accesses instead of 640
+   * - seed 0: collar read enable of bank 13 never reset, collar select
+       of bank 15 never reset; seed 3: collar clear of bank 2 never
+       reset; seed 6: delayed compare of bank 7 never reset
+     - survived
+     - each copies a register that is already in reset, so it is cleared
+       by the first clock edge of any reset, which lasts four cycles or
+       more. No port can show the difference.
+   * - by hand: mismatch, held compare or delayed compare of one collar
+       stuck at 0; set value of the sticky flag inverted; clear stuck at
+       1; expected value stuck at 0; bit 40 left out of the compare
+     - killed
+     - flag missing, or set in a clean test
+   * - by hand: controller's flag of bank 12 stuck at 0; compare
+       stuck at 0; expected value of element 4 lost
+     - killed
+     - flags missing, or set in every test
+
+The two wait-state mutants also fail the bench's bist run in the
+project's simulator, through the assertions. Sign-off's mutant runs leave
+assertions out, so they still count as survivors there, and this test is
+not one of sign-off's benches.
 
 Reference model
 ---------------

@@ -82,9 +82,70 @@ synthesized standard-cell area.
      - 12 edges
      - 0
      - 657,803
+   * - 09 window depth 1, outline fixed again
+     - sign-off timing
+     - +0.426
+     - 0.000
+     - -0.023
+     - 51 edges
+     -
+     - 572,019
+   * - 10 corridor for the enqueue bus
+     - global route
+     - +0.578
+     - 0.000
+     - +0.025
+     - 33 edges
+     -
+     - 572,019
+   * - 11 wider corridors, final reroute
+     - global route
+     - +0.864
+     - 0.000
+     - +0.076
+     - 24 edges
+     -
+     - 572,019
+   * - 12 no rows in the corridors
+     - sign-off timing
+     - +0.903
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 572,019
+   * - 13 no lead stages (not kept)
+     - sign-off timing
+     - -0.455
+     - -0.68
+     - +0.085
+     - 0
+     - 0
+     - 572,019
+   * - 14 port buffers, slew buffer, ECO rounds
+     - sign-off timing
+     - +0.602
+     - 0.000
+     - +0.118
+     - 0
+     - 0
+     - 572,019
+   * - 15 every input buffered
+     - sign-off, physical checks
+     - +0.696
+     - 0.000
+     - +0.119
+     - 0
+     - 0
+     - 572,019
 
-Runs 06 and 08 are from sign-off's own extraction; earlier rows are the
-flow's estimates at the stage reached. The DRC count of run 06 is of the
+Runs 06 and 08 and the rows marked sign-off are from sign-off's own
+extraction; other rows are the flow's estimates at the stage reached.
+Runs 09 to 15 are laid out from the depth-1 netlist of the trial
+synthesis (run 09), before the RTL fix of review finding D1; run 13's
+ECO predates the ECO's routed second round, which mended the same miss in
+run 14. Their overflow is that of the last global route before detailed
+routing. The DRC count of run 06 is of the
 kit's main rules, that of run 08 of the main and extra rules. Overflow is over the router's adjusted capacity; every such
 edge had free tracks. Run 07 (ECO rounds on run 06) has a record but no
 row, since none of its rounds was kept.
