@@ -195,7 +195,9 @@ Floorplan
 
 The outline is fixed at 56% starting utilization: the synthesized
 standard cells, counted with every flop as its scan twin, plus the 16
-macros, over the core area. The core is 1.5 times as wide as it is tall.
+macros, over the core area. The die is about 1.5 times as wide as it is
+tall. The figures are from the synthesis of the frozen RTL at window
+depth 1 (30,162 cells, 28,027 without synthesis buffers).
 
 .. list-table::
    :header-rows: 1
@@ -203,23 +205,23 @@ macros, over the core area. The core is 1.5 times as wide as it is tall.
    * - item
      - um2
    * - standard cells without synthesis buffers
-     - 637,304
+     - 547,851
    * - scan flops over plain flops
-     - 116,267
+     - 101,635
    * - tie cells, one for each load
-     - 57,393
+     - 50,890
    * - SRAMs (16 x 784.48 x 64.36)
      - 807,826
    * - total
-     - 1,618,790
+     - 1,508,202
    * - core at 56%
-     - 2,890,700
+     - 2,693,218
 
-The die is 1.5 times as wide as it is tall. Its north and south margins
-(49.14 um) hold the supply bars, and its west and east margins (4.32 um)
-the pins. The core is therefore 2,154.24 by 1,341.90 um (355 rows of
-4,488 sites), slightly wider than 1.5:1, and the die 2,162.88 by
-1,440.18 um (3.115 mm2).
+The die is held at 1.5:1. Its north and south margins (49.14 um) hold the
+supply bars, and its west and east margins (4.32 um) the pins. The core
+is therefore 2,083.20 by 1,292.76 um (342 rows of 4,340 sites), wider
+than 1.5:1, and the die 2,091.84 by 1,391.04 um (2.910 mm2), inside the
+depth-2 outline of 3.115 mm2 that the specification keeps as a ceiling.
 
 .. list-table::
    :header-rows: 1
@@ -256,22 +258,35 @@ channel. Held to 70% of the free tracks after the router's layer
 adjustments, they need 87.3 um. The tile registers need 70.7 um at the
 placement density. The channel is therefore 87.3 um, rounded up to whole
 rows (90.7 um). The spine carries a whole field (658 wires) north-south
-on Metal2 and Metal4 and needs 257.8 um; the outline gives it 585.3 um.
-The band takes the rest of the height, 434.7 um.
+on Metal2 and Metal4 and needs 257.8 um.
 
-The figures above are from the floorplan of run 05 (see the run table).
-A count of the nets that cross each channel's edge on the placed design
-of run 06 gave 252 to 279 a channel, within the budget, once the reset,
-test-mode and BIST broadcasts were given a buffer at each channel's mouth
-and the leaf buffers of the scan-enable and reset trees were kept inside
-their tiles' fences.
+Wires to the outer half of a channel are shorter round the strips' outer
+end than through the spine: the column's enqueue bus, which reaches along
+the whole channel, and half the wires of the channel's two banks (122
+wires). Each column therefore stands off its core edge by a corridor that
+carries them north-south on Metal2 and Metal4 at the same 70%, 47.8 um
+with the die margin, rounded up to 48.0 um. The corridors hold no rows
+beside the fields, so no cell and no rail via stack takes their tracks.
+With them the spine keeps 426.9 um, and the band takes the rest of the
+height, 385.6 um. Without corridors the global route overflowed at both
+die edges (run 09), and with rows in them under the TopMetal1 straps
+(run 11).
+
+The figures above are from the floorplan of the frozen RTL. A count of
+the nets that cross each channel's edge on the placed design of run 06
+gave 252 to 279 a channel, within the budget, once the reset, test-mode
+and BIST broadcasts were given a buffer at each channel's mouth and the
+leaf buffers of the scan-enable and reset trees were kept inside their
+tiles' fences.
 
 RTL freeze
 ----------
 
-The RTL is frozen with the outline of run 06. From here on, every RTL
-change needs a reason from a report, a review or a failing test, and CI
-measures coverage on every landing.
+The RTL was first frozen with the outline of run 06, at window depth 2.
+It is frozen again at window depth 1, after the trial synthesis of run 09,
+the review of the change and the fix of its finding D1, with the outline
+below. From here on, every RTL change needs a reason from a report, a
+review or a failing test, and CI measures coverage on every landing.
 
 .. list-table::
    :header-rows: 1
@@ -279,11 +294,13 @@ measures coverage on every landing.
    * - item
      - value
    * - die
-     - 2,162.88 x 1,440.18 um, 3,114,937 um2, aspect 1.502
+     - 2,091.84 x 1,391.04 um, 2,909,833 um2, aspect 1.504
    * - core
-     - 2,154.24 x 1,341.90 um, 2,890,775 um2
+     - 2,083.20 x 1,292.76 um, 2,693,078 um2
    * - starting utilization
      - 56.0%
+   * - edge corridors (with the die margin)
+     - 48.0 um west and east
 
 Power grid
 ----------
