@@ -37,7 +37,7 @@ GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),pre_global_route.tcl channel_nets.tc
 ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl clock_lead.tcl regroup.tcl unique_names.tcl via_resistance.tcl)
 VIEW_SCRIPTS = $(addprefix $(FLOW_MK_DIR),views.tcl via_resistance.tcl)
 
-.PHONY: synth floorplan place cts groute route final eco views FORCE
+.PHONY: synth floorplan place cts groute route final eco views picture FORCE
 
 synth: $(NETLIST)
 floorplan: $(STAMPS)/floorplan.done
@@ -140,6 +140,16 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/final.done
 	$(ORFS) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)images.tcl RUN_LOG_NAME_STEM=images_routed \
 	  IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_NAME=routed
 	touch $@
+
+# the small picture of the final layout for the README and the run records,
+# drawn by the open tools and reduced to 64 colours
+PICTURE ?= $(BUILD_DIR)/picture/routed.png
+PICTURE_CONVERT ?= convert
+picture: $(STAMPS)/eco.done
+	mkdir -p $(dir $(PICTURE))
+	$(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)images.tcl RUN_LOG_NAME_STEM=picture \
+	  IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_NAME=picture IMAGE_PIXELS=600
+	$(PICTURE_CONVERT) $(ECO_REPORTS)/picture.png -resize 900x -colors 64 PNG8:$(PICTURE)
 
 # hand-off views of the final layout, one session for each corner, and the
 # constraints of each mode as sign-off reads them

@@ -5,7 +5,8 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_def $::env(IMAGE_DEF)
 
-set resolution [expr { [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]] / 1200.0 }]
+set pixels [expr { [info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1200 }]
+set resolution [expr { [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]] / double($pixels) }]
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
