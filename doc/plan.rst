@@ -139,9 +139,13 @@ the tree builder balances each tap net and each gated net on its own and
 leaves the registers behind a clock gate up to 0.8 ns after the ungated
 ones. All registers are therefore clocked close to one latency, and the
 port budgets, which count from the mean arrival, hold at every port
-register. On the routed layout of run 08 the mean latency is 2.66 ns at
-the slow corner with 0.27 ns of skew, and the least SRAM lead is 1.73 ns
-at the slow corner and 0.72 ns at the fast one.
+register. A delay cell never drives a leaf driver of size 8 or 16
+directly: a small buffer stands between, since such a pair gave the
+clock's worst slew. On the routed layout of run 16 the mean latency is
+2.59 ns at the slow corner with 0.30 ns of skew, the least SRAM lead is
+1.62 ns at the slow corner and 0.74 ns at the fast one, and the worst
+clock slew is 0.236 ns. A tree without the lead stages was tried and not
+kept (run 13).
 
 Resets
 ------

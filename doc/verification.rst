@@ -275,8 +275,8 @@ Known weaknesses
   cycle can find every loaded bank in its refill gap, and because
   requests keep arriving at one per cycle the lost cycle stays as
   backlog. The specification promises one command per cycle for loaded
-  banks only, and the loss follows from depth 1 (Design review, finding
-  D2). The figure is printed and not judged.
+  banks only (Design review, finding D2), and depth 2 loses a cycle or two
+  in the same case. The figure is printed and not judged.
 
 Memory test with planted faults
 -------------------------------
@@ -373,7 +373,8 @@ within four cycles of a change of ``A_BIST_EN``.
      - pass: 6 tests, 20 faulted SRAMs flagged and no other flag, in
        0.7 s
    * - ``check-bist-faults``
-     - the final netlist of the run 08 layout (window depth 2)
+     - the final netlist of the run 08 layout (window depth 2), and that
+       of run 16 (depth 1) in ``make signoff``
      - pass, the same figures, in 1.5 s
    * - ``test-bist-faults``
      - the RTL with the collar comparing only bits 31 to 0
@@ -446,6 +447,36 @@ The two wait-state mutants also fail the bench's bist run in the
 project's simulator, through the assertions. Sign-off's mutant runs leave
 assertions out, so they still count as survivors there, and this test is
 not one of sign-off's benches.
+
+Gate-level runs on the final netlist
+------------------------------------
+
+The routed netlist of run 16, after the ECO, was simulated as follows.
+Sign-off's runs use the kit's SRAM model, and the memory test with planted
+faults uses its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - run
+     - by
+     - result
+   * - the bench's 12 runs, ``bist`` (March C- on all 16 SRAMs, started
+       and read through the TAP) and ``tap`` among them
+     - sign-off's gate-level check
+     - all pass on the final netlist, and on the synthesized one (24 of 24
+       items, in the recorded and in the release run)
+   * - memory test with planted faults: a clean run and five fault kinds,
+       each in one SRAM of each rank and column, through the TAP
+     - ``make check-bist-faults``
+     - pass: 6 runs, 20 faulted SRAMs flagged and no other flag set
+   * - scan flush through all nine chains
+     - ``make check-scan``
+     - pass: 9 chains
+   * - four-state reset: no control output unknown after reset
+     - ``make check-xstate``
+     - pass: 82 samples, none unknown
 
 Reference model
 ---------------

@@ -138,6 +138,14 @@ synthesized standard-cell area.
      - 0
      - 0
      - 572,019
+   * - 16 frozen depth-1 RTL, whole sign-off and release
+     - sign-off
+     - +0.150
+     - 0.000
+     - +0.113
+     - 0
+     - 0
+     - 567,481
 
 Runs 06 and 08 and the rows marked sign-off are from sign-off's own
 extraction; other rows are the flow's estimates at the stage reached.
