@@ -8,9 +8,7 @@ build from synthesis to views took about six minutes, and an earlier
 build of the same RTL and flow in the working tree gave the same
 outline and the same ECO figures. The whole
 sign-off was run twice on it, first with ``--record`` through
-``make signoff`` and then with ``--release``:
-
-.. code-block:: none
+``make signoff`` and then with ``--release``::
 
     make signoff SIGNOFF_FLAGS=--record
     PASS  drc          3 of 3 items passed, 1480 s
