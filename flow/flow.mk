@@ -35,7 +35,7 @@ PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),scan_stitch.tcl regions.tcl control_n
 CTS_SCRIPTS = $(addprefix $(FLOW_MK_DIR),regions.tcl cts_pre.tcl cts_post.tcl clock_lead.tcl)
 GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),pre_global_route.tcl channel_nets.tcl post_global_route.tcl congestion_map.py images.tcl)
 ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl clock_lead.tcl regroup.tcl unique_names.tcl via_resistance.tcl)
-VIEW_SCRIPTS = $(addprefix $(FLOW_MK_DIR),views.tcl via_resistance.tcl)
+VIEW_SCRIPTS = $(addprefix $(FLOW_MK_DIR),views.tcl view_parasitics.tcl)
 
 .PHONY: synth floorplan place cts groute route final eco views picture FORCE
 
@@ -160,6 +160,8 @@ $(STAMPS)/views.done: $(STAMPS)/views.inputs $(STAMPS)/eco.done
 	rm -f $(VIEWS)/$(DESIGN).sdc $(VIEWS)/6_final.gds $(VIEWS)/6_final.v
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	$(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)view_parasitics.tcl \
+	  RUN_LOG_NAME_STEM=views_parasitics VIEW_DIR=$(VIEWS) VIEW_DEF=$(FINAL_DEF_ECO)
 	set -e; for corner in slow fast; do \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_MK_DIR)views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(FLOW_SDC); \

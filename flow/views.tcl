@@ -42,25 +42,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $views/${top}_model.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-
-source $::env(FLOW_DIR)/via_resistance.tcl
-
-# The kit's extraction rules are nominal, so each corner's capacitance is
-# scaled by its RC spread: 1.12 at slow, 0.88 at fast.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${top}_${view_corner}.nominal.spef
-set scale [dict get {slow 1.12 fast 0.88} $view_corner]
-set nominal [open $views/${top}_${view_corner}.nominal.spef]
-set text [read $nominal]
-close $nominal
-regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text
-set spef [open $views/${top}_${view_corner}.spef w]
-puts -nonewline $spef $text
-close $spef
-file delete $views/${top}_${view_corner}.nominal.spef
 read_spef $views/${top}_${view_corner}.spef
 
 set_clock_latency -source 0 [all_clocks]
