@@ -35,8 +35,9 @@ Views
        in a session of its own corner from the functional constraints
        without their driving cells
    * - ``hailstone_sched_slow.spef``, ``hailstone_sched_fast.spef``
-     - parasitics of each corner, with the capacitance scaled by 1.12 and
-       0.88 from the kit's nominal extraction rules
+     - parasitics of each corner, extracted by OpenROAD from the final DEF
+       with the kit's nominal rules and the capacitance scaled by 1.12 and
+       0.88, as sign-off extracts them
    * - ``hailstone_sched_func.sdc``, ``_shift.sdc``, ``_capture.sdc``,
        ``_bist.sdc``
      - the constraints of each mode as sign-off reads them, written flat
@@ -130,25 +131,109 @@ the same derates would time them.
 
 .. include:: ../runs/handoff/correlation.rst
 
-With the views' own parasitics in the flat session, the views match flat
-timing within |view_own_difference| at both corners. The largest of these
-differences is at an input with a long wire inside the block, such as
-``sts_ready``. The view gives that wire to the chip's driver as one pin
-capacitance (the last column of the port budgets), while flat timing sees
-the wire's resistance shield part of it. The view is then pessimistic for
-setup and optimistic for hold at such a pin.
+The views are extracted as sign-off extracts the layout: by OpenROAD from
+the final DEF, with the kit's nominal rules, the technology LEF's via
+resistance and the capacitance scaled by 1.12 at slow and 0.88 at fast. Their
+SPEF files are therefore sign-off's, and the flat session with the views' own
+parasitics gives the same figures as the table above.
 
-The difference to sign-off's timing, up to |view_difference| and over
-20 ps in |view_differences_over| rows, comes mostly from the extraction.
-The views are extracted in the flow's session from the router's database,
-and sign-off extracts a database that it rebuilds from the DEF. Both use
-the kit's rules and via resistance, and the cause of the remaining
-difference between the two extractions was not found. At the slow corner
-the views' clock to output is up to |view_output_slow| longer than
-sign-off's, and their hold slack at a port up to |view_hold_slow| larger.
-A chip that times hold at the block's ports from the slow view must keep
-that much margin there. At the fast corner the views differ from
-sign-off by |view_difference_fast| at most.
+The views match sign-off's timing within |view_difference| at both corners,
+and by more than 20 ps in |view_differences_over| rows. The largest
+difference is at an input with a long wire inside the block, such as
+``sts_ready``. The view gives that wire to the chip's driver as one pin
+capacitance (the last column of the port budgets), while flat timing sees the
+wire's resistance shield part of it. The view is then pessimistic for setup
+and optimistic for hold at such a pin. At the slow corner the views' hold
+slack at a port is up to |view_hold_slow| larger than sign-off's, and a chip
+that times hold at the block's ports from the slow view must keep that much
+margin there. The views' clock to output is up to |view_output_slow| longer
+than sign-off's at the slow corner, and at the fast corner the views differ
+from sign-off by |view_difference_fast| at most.
+
+On the release 1.0 layout (run 16) the views were first extracted by the
+place and route tool's own extraction, from its database, with the same
+rules file, scaling and via resistance. They then differed from sign-off by
+up to 37 ps. The two extractions agree in resistance within 1% on nine nets
+in ten, and in capacitance within 1% (median) on nets over 50 fF at the slow
+corner. On shorter nets the first views had more capacitance, a
+median of 11% more below 5 fF and 3 to 4% more from 5 to 20 fF, and most
+stages of a port path were a few picoseconds slower. The timers count
+coupling capacitance as load, so the different share of it in each file does
+not matter. The nets of the worst paths at the slow corner (``cmd_bank[2]``
+from its register and ``cmd_ready`` to its register) follow, in ohms and fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - net
+     - resistance, first views
+     - resistance, sign-off
+     - ground, first views
+     - ground, sign-off
+     - coupling, first views
+     - coupling, sign-off
+   * - ``net7074``
+     - 817.7
+     - 820.7
+     - 52.91
+     - 85.05
+     - 37.59
+     - 3.06
+   * - ``net10649``
+     - 277.8
+     - 278.1
+     - 20.52
+     - 30.87
+     - 11.37
+     - 0.02
+   * - ``cmd_bank[2]``
+     - 64.3
+     - 64.6
+     - 3.55
+     - 6.77
+     - 3.53
+     - 0.00
+   * - ``_01333_``
+     - 387.0
+     - 388.1
+     - 7.10
+     - 8.24
+     - 2.60
+     - 0.23
+   * - ``_01320_``
+     - 186.9
+     - 187.7
+     - 1.79
+     - 2.06
+     - 0.98
+     - 0.27
+
+With OpenROAD's extraction the views of run 16 were written again and
+compared with the same sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run 16, views against sign-off
+     - first views
+     - views extracted by OpenROAD
+   * - largest difference, slow corner
+     - 37 ps (``cmd_bank[2]``)
+     - 15 ps (``sts_ready``)
+   * - largest difference, fast corner
+     - 13 ps (``cmd_bank[2]``)
+     - 11 ps (``sts_ready``)
+   * - rows over 20 ps
+     - 8 of 28
+     - 0 of 28
+   * - clock to output longer, slow corner
+     - 37 ps
+     - 7 ps
+   * - hold slack at a port larger, slow corner
+     - 27 ps
+     - 14 ps
 
 Timing in every mode
 --------------------
