@@ -1,13 +1,14 @@
-# Resets and the scan enable reach nearly every register, and
-# the timing-driven placement buffers them as one tree over the whole die,
-# whose branches cross the SRAM strips. Each such net is rebuilt instead:
-# its buffers and inverters are removed, every region of the floorplan gets
-# one buffer among its own loads, and the repair that follows builds the
-# trees from the source to those buffers and within each region. So is a
-# net of few loads that reaches the tiles of both columns, such as the reset
-# and test-mode inputs of every tile's reset stage or the BIST broadcast.
-# Other nets with fewer loads, such as a local reset stage's, are left to that
-# repair, and the regrouping after it keeps such a tree inside its fence.
+# The scan enable reaches nearly every register, and the timing-driven
+# placement buffers it as one tree over the whole die, whose branches cross
+# the SRAM strips. Each such net is rebuilt instead: its buffers and
+# inverters are removed, every region of the floorplan gets one buffer among
+# its own loads, and the repair that follows builds the trees from the source
+# to those buffers and within each region. So is a net of few loads that
+# reaches the tiles of both columns, such as the test-mode input of every
+# tile's reset stage or the BIST broadcast. Other nets with fewer loads are
+# left to that repair, and the regrouping after it keeps such a tree inside
+# its fence. The reset networks are built whole in reset_tree.tcl and
+# skipped here.
 global leaves repeaters
 source $::env(FLOW_DIR)/regions.tcl
 find_regions
@@ -111,36 +112,11 @@ proc place_buffer { pins name region } {
   set_dont_touch $buffer
 }
 
-set rebuilt 0
-foreach net $roots {
-  set leaves {}
-  set repeaters {}
-  collect $net 0
-
-  # channels among the loads
-  set spanned [dict create]
-  foreach leaf $leaves {
-    set region [region_of {*}[pin_location [lindex $leaf 0]]]
-    if { [string match channel_* $region] } {
-      dict set spanned $region 1
-    }
-  }
-  set broadcast [expr { [dict size $spanned] >= $broadcast_channels }]
-  if { !$broadcast && ([llength $leaves] < $control_loads || [llength $repeaters] == 0) } {
-    continue
-  }
-  set control 0
-  foreach leaf $leaves {
-    if { [lsearch -exact {RESET_B SET_B SCE GATE_N TE} [[[lindex $leaf 0] getMTerm] getName]] >= 0 } {
-      incr control
-    }
-  }
-  if { !$broadcast && $control < [llength $leaves] / 2 } {
-    continue
-  }
-
-  # loads straight onto the source, or onto one inverter for those of the
-  # other polarity
+# Loads go straight onto the source, or onto one inverter for those of the
+# other polarity, and the repeaters that collect found are removed.
+proc flatten { net } {
+  global leaves repeaters
+  set block [ord::get_db_block]
   set inverted_net "NULL"
   set odd {}
   foreach leaf $leaves {
@@ -169,10 +145,52 @@ foreach net $roots {
     [$inverter findITerm A] connect $net
     [$inverter findITerm Y] connect $inverted_net
   }
-  set by_region [dict create]
   foreach leaf $leaves {
     lassign $leaf iterm parity
     $iterm connect [expr { $parity ? $inverted_net : $net }]
+  }
+  return $inverted_net
+}
+
+source $::env(FLOW_DIR)/reset_tree.tcl
+
+set rebuilt 0
+foreach net $roots {
+  if { [dict exists $::reset_tree_nets [$net getName]] } {
+    continue
+  }
+  set leaves {}
+  set repeaters {}
+  collect $net 0
+
+  # channels among the loads
+  set spanned [dict create]
+  foreach leaf $leaves {
+    set region [region_of {*}[pin_location [lindex $leaf 0]]]
+    if { [string match channel_* $region] } {
+      dict set spanned $region 1
+    }
+  }
+  set broadcast [expr { [dict size $spanned] >= $broadcast_channels }]
+  if { !$broadcast && ([llength $leaves] < $control_loads || [llength $repeaters] == 0) } {
+    continue
+  }
+  set control 0
+  foreach leaf $leaves {
+    if { [lsearch -exact {RESET_B SET_B SCE GATE_N TE} [[[lindex $leaf 0] getMTerm] getName]] >= 0 } {
+      incr control
+    }
+  }
+  if { !$broadcast && $control < [llength $leaves] / 2 } {
+    continue
+  }
+
+  set inverted_net [flatten $net]
+  set odd 0
+  set by_region [dict create]
+  foreach leaf $leaves {
+    lassign $leaf iterm parity
+    incr odd $parity
     dict lappend by_region "$parity [region_of {*}[pin_location $iterm]]" $iterm
   }
 
@@ -183,7 +201,7 @@ foreach net $roots {
     }
   }
   puts [format "control nets: %s, %d loads (%d inverted) in %d regions, %d buffers and inverters removed" \
-    [$net getName] [llength $leaves] [llength $odd] [dict size $by_region] [llength $repeaters]]
+    [$net getName] [llength $leaves] $odd [dict size $by_region] [llength $repeaters]]
   incr rebuilt
 }
 puts "control nets: $rebuilt rebuilt by region"
