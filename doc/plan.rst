@@ -155,6 +155,99 @@ Resets
 asynchronously. Their effects and minimum lengths are in the interface
 document.
 
+The core reset leaves ``u_core_reset`` through its bypass mux and reaches
+1,805 reset pins and 42 logic inputs. It is built at placement as a fixed
+tree, in the manner of the clock trunk. A ``sg13g2_buf_16`` root stands
+beside the mux and drives one ``sg13g2_buf_16`` branch in each field of
+the spine, on the spine's centre line, and one in each half of the band.
+Each region of the floorplan has a ``sg13g2_buf_8`` branch of its own. A
+channel's branch stands 20 um inside the channel's spine end and is fenced
+with the tiles, and a branch of the band or the spine stands at the middle
+of its loads. Within a region the loads are halved across the longer side
+of their spread into groups of at most eight, each driven by a
+``sg13g2_buf_4`` at the middle of its group, and the leaves are grouped
+again under ``sg13g2_buf_8`` nodes until eight or fewer remain. No reset
+pin is more than five buffers from the mux. The 28 inputs that take the
+reset inverted hang on one inverter, which repair buffers like other logic.
+
+Each tile's reset stage gets the same tree within its fence: a
+``sg13g2_buf_8`` beside its bypass mux and three ``sg13g2_buf_4`` leaves of
+eight pins. ``core_rst_n`` reaches the 17 bypass muxes and the two stages of
+``u_core_reset`` by a tree of the same shape from its port buffer, so that
+in shift and capture a tile's registers are six buffers and a mux from the
+pin. The buffers and nets of these trees are kept from repair and timing
+repair, and none was resized or added to in the trial below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - network
+     - layout
+     - cells
+     - depth
+     - recovery, func and bist (slow, fast)
+     - recovery, shift and capture (slow, fast)
+     - removal, func and bist (slow, fast)
+   * - core reset
+     - release 1.0 layout
+     - 396
+     - 15
+     - 1.967, 4.984 ns
+     - 2.370, 5.269 ns
+     - 1.242, 0.457 ns
+   * - core reset
+     - reset tree trial
+     - 281
+     - 5
+     - 4.550, 5.908 ns
+     - 4.577, 6.039 ns
+     - 1.185, 0.421 ns
+   * - tile reset, worst of 16
+     - release 1.0 layout
+     - 3 to 5
+     - 2 to 4
+     - 4.232, 5.882 ns
+     - 1.965, 5.076 ns
+     - 0.550, 0.179 ns
+   * - tile reset, worst of 16
+     - reset tree trial
+     - 4
+     - 2
+     - 5.387, 6.310 ns
+     - 5.336, 6.369 ns
+     - 0.836, 0.301 ns
+   * - ``core_rst_n`` into the stages
+     - release 1.0 layout
+     - 66
+     - 20
+     - 6.412, 6.851 ns
+     - 6.412, 6.851 ns
+     -
+   * - ``core_rst_n`` into the stages
+     - reset tree trial
+     - 13
+     - 4
+     - 6.125, 6.725 ns
+     - 6.125, 6.725 ns
+     -
+
+Cells are the buffers and inverters after the mux (after the port for
+``core_rst_n``, its port buffer included), and the trial's core reset
+counts the six inverters of the inverted branch. Depth is the most buffers
+between the mux and a register's reset pin (for ``core_rst_n``, between the
+port and a mux). Slacks are sign-off's on the ECO layout of each. Removal is
+not timed in shift and capture, nor from ``core_rst_n``, since the
+constraints remove hold checks from that port. The tile resets of the
+release 1.0 layout lost most in shift, where ``core_rst_n`` reached bank
+14's collar through 23 buffers and a mux.
+
+The repair's crosstalk estimate flags the ``core_rst_n`` branches of the
+two east channels of the north field, whose 690 um wires run from the
+channel's mouth to the tile muxes at its outer end: up to 0.72 of the
+supply at placement, and 0.63 on one of them on the routed layout. These
+wires switch only in test mode. A stronger branch and a leaf beside the
+muxes were tried at placement and did not clear it.
+
 Scan
 ----
 
