@@ -1,7 +1,7 @@
 # The reset networks are built here as fixed trees, like the clock trunk,
-# and control_nets.tcl leaves them alone. Repair used to string single-strength
-# buffers along them (13 stages from u_core_reset to a bank's timers, 0.2 to
-# 0.34 ns slews), so every buffer and net of a tree is kept from repair.
+# and control_nets.tcl skips them. Left to repair, the core reset had up to
+# 15 buffers, most of them buf_1, between the mux and a register, so every
+# buffer and net of a tree is kept from repair.
 global reset_tree_nets reset_tree_cells channels spine_middle band_middle band_quarter core_llx
 set reset_tree_nets [dict create]
 set reset_tree_cells {}
@@ -67,7 +67,6 @@ proc fence_of { region } {
 # gets only the region's levels and the root.
 proc build_tree { name net } {
   global leaves repeaters channels spine_middle band_middle band_quarter core_llx
-  set block [ord::get_db_block]
   set leaves {}
   set repeaters {}
   collect $net 0
