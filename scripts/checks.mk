@@ -45,7 +45,7 @@ SLEW_LIBS_fast_1p32V_m40C ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.
 SLEW_VARS_func ?= HOLD_TEST_INPUTS 1
 slew_sdc = $(or $(SLEW_SDC_$(1)),$(CHECKS_ROOT)/constraints/$(1).sdc)
 
-.PHONY: own-checks check-current-density check-tm2 check-clock-slew check-outline clock-network
+.PHONY: own-checks check-current-density check-tm2 check-clock-slew check-outline clock-network clock-gating test-clock-gating
 .PHONY: test-own-checks test-current-density test-tm2 test-clock-slew test-outline test-scan-trace
 
 own-checks: check-current-density check-tm2 check-clock-slew check-outline check-xstate check-scan check-bist-faults
@@ -57,6 +57,29 @@ clock-network:
 	$(CHECK_PYTHON) $(CHECKS_MK_DIR)clock_network.py $(FINAL_NETLIST) --clock core_clk --clock tck \
 	  --power bist=$(SIGNOFF_DIR)/power/instances.tsv --power functional=$(FUNCTIONAL_SIGNOFF_DIR)/power/instances.tsv \
 	  | tee $(CHECKS_BUILD)/clock_network.txt
+
+# clock gating: coverage, enables, and the ungated registers at rest in both peak workloads
+GATING_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+gating_run = $(CHECK_PYTHON) $(CHECKS_MK_DIR)clock_gating.py $(1) --liberty $(GATING_LIBERTY) --clock core_clk --clock tck \
+  --activity functional=$(2) --activity bist=$(SIGNOFF_DIR) --power $(FUNCTIONAL_SIGNOFF_DIR)/power/instances.tsv
+
+clock-gating:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call gating_run,$(FINAL_NETLIST),$(FUNCTIONAL_SIGNOFF_DIR)) > $(CHECKS_BUILD)/clock_gating.txt; \
+	  status=$$?; cat $(CHECKS_BUILD)/clock_gating.txt; exit $$status
+
+# one register without a clock, and one without activity
+test-clock-gating: $(CHECKS_BUILD)/tests/clock_cut.v
+	@mkdir -p $(CHECKS_BUILD)/tests/gating_activity/activity
+	$(call gating_run,$<,$(FUNCTIONAL_SIGNOFF_DIR)) > $(CHECKS_BUILD)/tests/gating_open.log 2>&1; test $$? -eq 1
+	grep '^clock_gating FAIL: the clock pin of the register .* is open' $(CHECKS_BUILD)/tests/gating_open.log
+	cp $(FUNCTIONAL_SIGNOFF_DIR)/activity/run.log.cmd $(CHECKS_BUILD)/tests/gating_activity/activity/
+	grep -v -F 'g_bank\[0\].u_queue.count_q\[0\]\$$_DFF_PP0_.CLK)' $(FUNCTIONAL_SIGNOFF_DIR)/activity/activity.tcl \
+	  > $(CHECKS_BUILD)/tests/gating_activity/activity/activity.tcl
+	$(call gating_run,$(FINAL_NETLIST),$(CHECKS_BUILD)/tests/gating_activity) > $(CHECKS_BUILD)/tests/gating_activity.log 2>&1; \
+	  test $$? -eq 1
+	grep '^clock_gating FAIL: functional: no activity for the register g_bank\[0\].u_queue.count_q\[0\]' \
+	  $(CHECKS_BUILD)/tests/gating_activity.log
 
 # power grid current density, from sign-off's static IR run
 check-current-density:
@@ -99,6 +122,10 @@ $(CHECKS_BUILD)/scan/lengths.f: $(SCAN_NETLIST) $(CHECKS_ROOT)/tests/netlist/sca
 $(CHECKS_BUILD)/tests/xstate_cut.v: $(SYNTH_NETLIST) $(CHECKS_ROOT)/tests/cases/cut_netlist.py
 	@mkdir -p $(@D)
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/cut_netlist.py $< $@ --tie "core_rst_n=1'b1"
+
+$(CHECKS_BUILD)/tests/clock_cut.v: $(FINAL_NETLIST) $(CHECKS_ROOT)/tests/cases/cut_netlist.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/cut_netlist.py $< $@ --open CLK --nth 500
 
 $(CHECKS_BUILD)/tests/scan_cut.v: $(SCAN_NETLIST) $(CHECKS_ROOT)/tests/cases/cut_netlist.py
 	@mkdir -p $(@D)
