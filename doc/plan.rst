@@ -147,6 +147,110 @@ clock's worst slew. On the routed layout of run 16 the mean latency is
 clock slew is 0.236 ns. A tree without the lead stages was tried and not
 kept (run 13).
 
+Of the 7,002 registers, 4,952 are clocked through one of the 147 clock
+gates. The table gives the coverage of the release 1.0 layout (run 16) by
+unit, and the share of cycles in which the gated registers are clocked in
+the two peak workloads, from the activity of sign-off's power check
+(``make clock-gating``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 12 18 18
+
+   * - unit
+     - registers
+     - gated
+     - share
+     - clocked, ``workload``
+     - clocked, ``bist``
+   * - ``g_bank[b].u_sram``
+     - 3,232
+     - 2,848
+     - 88.1%
+     - 4.7%
+     - 17.2%
+   * - ``g_bank[b].u_window``
+     - 1,040
+     - 864
+     - 83.1%
+     - 6.2%
+     - 0.0%
+   * - ``g_bank[b].u_timing``
+     - 880
+     - 256
+     - 29.1%
+     - 6.2%
+     - 0.0%
+   * - ``u_tag``
+     - 632
+     - 553
+     - 87.5%
+     - 67.4%
+     - 0.1%
+   * - ``g_bank[b].u_queue``
+     - 480
+     - 0
+     - 0%
+     -
+     -
+   * - ``u_cfg``
+     - 214
+     - 196
+     - 91.6%
+     - 0.0%
+     - 0.0%
+   * - ``u_egress``
+     - 209
+     - 188
+     - 90.0%
+     - 100%
+     - 0.0%
+   * - ``u_pick``
+     - 140
+     - 0
+     - 0%
+     -
+     -
+   * - ``u_ingress``
+     - 49
+     - 47
+     - 95.9%
+     - 100%
+     - 0.0%
+   * - ``u_tap`` (``tck``)
+     - 49
+     - 0
+     - 0%
+     -
+     -
+   * - ``u_mbist``
+     - 41
+     - 0
+     - 0%
+     -
+     -
+   * - reset stages
+     - 36
+     - 0
+     - 0%
+     -
+     -
+   * - total
+     - 7,002
+     - 4,952
+     - 70.7%
+     - 16.4%
+     - 9.9%
+
+The enables are high in 9.6% of the cycles of ``workload`` on average over
+the gates and in 5.3% of those of ``bist``. The gates of ``u_ingress``,
+``u_egress`` and the two tag stages of ``u_tag`` stay open through
+``workload``, because a request is accepted and a command leaves in every
+cycle at the peak. The 2,050 ungated registers hold their value in 93.4% of
+the cycles of ``workload``. Their clock pins draw 10.6 mW of the 56.4 mW
+that the power check gives for it, as its timer counts a clock pin's
+internal power, and about half of that by the Liberty's intent.
+
 Resets
 ------
 
