@@ -12,6 +12,7 @@ module bank_sram
     input  request_word_t enq_word,
     output request_word_t refill_word,
     output logic          refill_valid,
+    input  logic          hold_requests,
     input  logic          bist_enable,
     input  logic          bist_mem_enable,
     input  logic          bist_write,
@@ -143,6 +144,8 @@ module bank_sram
   mbist_collar u_collar (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
+      .hold_requests(hold_requests),
       .bist_enable(bist_enable),
       .bist_mem_enable(bist_mem_enable),
       .bist_write(bist_write),

@@ -240,6 +240,7 @@ module hailstone_sched
         .enq_word(enq_word_column[b / 4]),
         .refill_word(refill_word),
         .refill_valid(refill_valid),
+        .hold_requests(hold_requests),
         .bist_enable(bist_enable),
         .bist_mem_enable(bist_mem_enable),
         .bist_write(bist_write),

@@ -1,6 +1,8 @@
 module mbist_collar (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        hold_requests,
     input  logic        bist_enable,
     input  logic        bist_mem_enable,
     input  logic        bist_write,
@@ -36,9 +38,21 @@ module mbist_collar (
   logic expect_held_q;
   logic mismatch;
   logic fail_q;
+  logic collar_clk;
+
+  // clocked during a test and in reset only
+  // The controller holds every broadcast low for four cycles before it drops
+  // hold_requests, and raises bist_clear together with it, so the closed gate
+  // loses no change.
+  clock_gate u_gate (
+      .clk(clk),
+      .enable(hold_requests | !rst_n),
+      .test_enable(scan_en),
+      .gclk(collar_clk)
+  );
 
   // broadcast register beside the macro
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_enable_q <= 1'b0;
       mem_enable_q <= 1'b0;
@@ -74,7 +88,7 @@ module mbist_collar (
   // compare and expect are delayed two more cycles to meet the read data,
   // which the macro gives in the cycle after it samples the read and the
   // tile holds in its read data register one cycle later
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_read_q <= 1'b0;
       expect_read_q <= 1'b0;
@@ -91,7 +105,7 @@ module mbist_collar (
   assign mismatch = compare_held_q && read_data != {64{expect_held_q}};
 
   // sticky flag
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= 1'b0;
     end else if (clear_q) begin
