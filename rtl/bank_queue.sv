@@ -5,6 +5,7 @@ module bank_queue
 ) (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       accept,
     input  logic       pick,
     input  logic       enq_valid,
@@ -36,6 +37,15 @@ module bank_queue
   logic window_room;
   logic to_sram;
   logic refill_want;
+  logic queue_clk;
+
+  // clocked on the five events that move a register here, and in reset
+  clock_gate u_gate (
+      .clk(clk),
+      .enable(accept | pick | port_write | port_read | refill_arrive | !rst_n),
+      .test_enable(scan_en),
+      .gclk(queue_clk)
+  );
 
   // occupancy from leaving the input register to the pick
   // the pick only selects between sums formed ahead, and the full flag is
@@ -45,7 +55,7 @@ module bank_queue
   assign count_picked = count_q + {6'd0, accept} - 7'd1;
   assign count_d = pick ? count_picked : count_kept;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= 7'd0;
       full_q <= 1'b0;
@@ -96,7 +106,7 @@ module bank_queue
 
   assign port_address = port_write ? write_pointer_q : read_pointer_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored_q <= 7'd0;
       staged_q <= 1'b0;

@@ -200,6 +200,7 @@ module hailstone_sched
     ) u_queue (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .accept(take_request && head.bank == 4'(b)),
         .pick(win[b]),
         .enq_valid(enq_select[b]),
