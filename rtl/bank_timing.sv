@@ -55,24 +55,39 @@ module bank_timing
   assign load[WR] = pick;
 
   // zero and one flags are kept beside each timer, so the offer reads flops only
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      timer_q <= '0;
-      zero_q <= '1;
-      one_q <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (load[k]) begin
-          timer_q[k] <= reload[k];
-          zero_q[k] <= reload[k] == 7'd0;
-          one_q[k] <= reload[k] == 7'd1;
-        end else if (count_enable && !zero_q[k]) begin
-          timer_q[k] <= timer_q[k] - 7'd1;
-          zero_q[k] <= one_q[k];
-          one_q[k] <= timer_q[k] == 7'd2;
-        end
+  // each timer is clocked while it loads or counts, and in reset
+  for (genvar k = 0; k < 4; k++) begin : g_timer
+    logic timer_clk;
+    logic [6:0] value_q;
+    logic zero_flag_q;
+    logic one_flag_q;
+
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(load[k] | (count_enable & !zero_flag_q) | !rst_n),
+        .test_enable(scan_en),
+        .gclk(timer_clk)
+    );
+
+    always_ff @(posedge timer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value_q <= 7'd0;
+        zero_flag_q <= 1'b1;
+        one_flag_q <= 1'b0;
+      end else if (load[k]) begin
+        value_q <= reload[k];
+        zero_flag_q <= reload[k] == 7'd0;
+        one_flag_q <= reload[k] == 7'd1;
+      end else if (count_enable && !zero_flag_q) begin
+        value_q <= value_q - 7'd1;
+        zero_flag_q <= one_flag_q;
+        one_flag_q <= value_q == 7'd2;
       end
     end
+
+    assign timer_q[k] = value_q;
+    assign zero_q[k] = zero_flag_q;
+    assign one_q[k] = one_flag_q;
   end
 
   // expired in the next cycle
