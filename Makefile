@@ -12,6 +12,7 @@ include scripts/checks.mk
 include tools/checks.mk
 include tools/equiv.mk
 include tests/bist/bist.mk
+include tests/formal/formal.mk
 include scripts/handoff/handoff.mk
 
 .PHONY: help ci test-model model check-bench check-early check-floorplan signoff
@@ -41,7 +42,7 @@ check-early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
 
-ci: test-model check-bench check-bist-faults-rtl test-bist-faults place check-placed check-floorplan check-early check-equiv
+ci: test-model check-bench check-bist-faults-rtl test-bist-faults check-gating-proofs test-gating-proofs place check-placed check-floorplan check-early check-equiv
 
 # whole rebuild to GDS, ECO and views, then sign-off with the BIST peak as
 # its power workload, the functional peak as a second configuration, and the

@@ -1,0 +1,64 @@
+FORMAL_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+FORMAL_ROOT := $(abspath $(FORMAL_DIR)../..)
+FORMAL_BUILD ?= $(FORMAL_ROOT)/build/formal
+FORMAL_EXE ?= sby
+
+GATING_PROOFS = queue_gating timing_gating collar_gating
+
+.PHONY: check-gating-proofs test-gating-proofs
+
+# The prover exits 0 only when every task of a proof passes, so a failed or
+# undecided proof, or one that did not run, fails the target. It reads the
+# files of a proof from the folder it is started in.
+check-gating-proofs:
+	@mkdir -p $(FORMAL_BUILD)
+	status=0; \
+	for proof in $(GATING_PROOFS); do \
+	  (cd $(FORMAL_DIR) && $(FORMAL_EXE) -f --prefix $(FORMAL_BUILD)/$$proof $$proof.sby) > $(FORMAL_BUILD)/$$proof.log 2>&1 \
+	    || { status=1; echo "$$proof FAIL, see $(FORMAL_BUILD)/$$proof.log"; }; \
+	  grep ' DONE ' $(FORMAL_BUILD)/$$proof.log || echo "$$proof: no verdict"; \
+	done; \
+	exit $$status
+
+# bad inputs
+# Each proof runs on an edited copy of one unit and must fail.
+FORMAL_BROKEN = $(FORMAL_BUILD)/broken
+
+# copy_broken: unit, sed expression, text that must appear afterwards
+define copy_broken
+@mkdir -p $(FORMAL_BROKEN)
+sed '$(2)' $(FORMAL_ROOT)/rtl/$(1).sv > $(FORMAL_BROKEN)/$(1).sv
+@grep -q -F '$(3)' $(FORMAL_BROKEN)/$(1).sv || { echo "test-gating-proofs: the edit of $(1) did not apply"; exit 1; }
+endef
+
+# run_broken: proof, unit, task or empty, and the line that the failure must print
+# (the prover exits 2 on a counterexample)
+define run_broken
+sed -e 's|^\.\./\.\./rtl/$(2)\.sv|$(FORMAL_BROKEN)/$(2).sv|' -e 's|^\.\./\.\./|$(FORMAL_ROOT)/|' \
+  -e 's|^\([a-z_]*\.sv\)$$|$(FORMAL_DIR)\1|' $(FORMAL_DIR)$(1).sby > $(FORMAL_BROKEN)/$(1)_$(2).sby
+$(FORMAL_EXE) -f --prefix $(FORMAL_BROKEN)/$(1)_$(2) $(FORMAL_BROKEN)/$(1)_$(2).sby $(3) \
+  > $(FORMAL_BROKEN)/$(1)_$(2)$(3).log 2>&1; test $$? -eq 2
+grep -F '$(4)' $(FORMAL_BROKEN)/$(1)_$(2)$(3).log
+endef
+
+# the queue without refill_arrive, each timer without its load, the collar on
+# the select instead of hold_requests, and the controller's select dropped in
+# the last cycle of LEAVE
+QUEUE_EDIT = s/ | refill_arrive | !rst_n)/ | !rst_n)/
+QUEUE_EDITED = .enable(accept | pick | port_write | port_read | !rst_n)
+TIMING_EDIT = s/.enable(load\[k\] | /.enable(/
+TIMING_EDITED = .enable((count_enable & !zero_flag_q) | !rst_n)
+COLLAR_EDIT = s/.enable(hold_requests | !rst_n)/.enable(bist_enable | !rst_n)/
+COLLAR_EDITED = .enable(bist_enable | !rst_n)
+CONTROL_EDIT = s/state_q == SETTLE_OUT \&\& wait_over) begin/state_q == LEAVE \&\& wait_over) begin/
+CONTROL_EDITED = if (state_q == LEAVE && wait_over) begin
+
+test-gating-proofs:
+	$(call copy_broken,bank_queue,$(QUEUE_EDIT),$(QUEUE_EDITED))
+	$(call run_broken,queue_gating,bank_queue,,failed assertion bank_queue.queue_held0)
+	$(call copy_broken,bank_timing,$(TIMING_EDIT),$(TIMING_EDITED))
+	$(call run_broken,timing_gating,bank_timing,,failed assertion bank_timing.timer_held0)
+	$(call copy_broken,mbist_collar,$(COLLAR_EDIT),$(COLLAR_EDITED))
+	$(call run_broken,collar_gating,mbist_collar,collar,failed assertion mbist_collar.collar_held0)
+	$(call copy_broken,mbist_ctrl,$(CONTROL_EDIT),$(CONTROL_EDITED))
+	$(call run_broken,collar_gating,mbist_ctrl,control,failed assertion mbist_ctrl.quiet_held0)
