@@ -251,6 +251,66 @@ the cycles of ``workload``. Their clock pins draw 10.6 mW of the 56.4 mW
 that the power check gives for it, as its timer counts a clock pin's
 internal power, and about half of that by the Liberty's intent.
 
+Three groups of these registers are now gated in the RTL, because they
+hold still for most of the functional peak. By the clock gating report of
+run 16 their clock pins drew about 1.75 mW (collars), 1.5 to 2.0 mW
+(queues) and 1.5 mW (timers) of ``workload``. With them, 6,312 of the
+7,002 registers (90.1%) are clocked through one of 243 gates. The share
+of cycles in which the new gates are open is from the project's simulator
+on the RTL, over the 4,001 cycles of the ``workload`` window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 9 40 18
+
+   * - unit
+     - registers
+     - gates
+     - enable
+     - open, ``workload``
+   * - ``g_bank[b].u_sram.u_collar``
+     - 304
+     - 16
+     - ``hold_requests``
+     - 0.0%
+   * - ``g_bank[b].u_queue``
+     - 480
+     - 16
+     - ``accept``, ``pick``, ``port_write``, ``port_read`` or
+       ``refill_arrive``
+     - 28.9%
+   * - ``g_bank[b].u_timing``, one gate a timer
+     - 576
+     - 64
+     - a load, or ``count_enable`` while the timer is above zero
+     - 40.2% to 50.0%
+
+Every gate also opens while its unit's reset is asserted, as the gates of
+the configuration registers do. The collar needs no clock outside a test,
+because the BIST controller holds its broadcasts low through the four
+cycles of LEAVE before ``hold_requests`` falls, and at the start of a test
+raises ``bist_clear`` in the same cycle as ``hold_requests``. The queue and timer registers keep their
+own hold logic, so an open gate changes nothing. The proofs that a closed
+gate loses no change are in the verification document.
+
+Synthesis of the gated RTL gives 31,360 cells, 29,103 without buffers,
+against 30,162 and 28,027 for release 1.0. Gating one unit alone changed
+the count by -51 (collars), +118 (queues) and +115 (timers). Most of the
+remainder appears only when the collars and timers are gated together
+(+1,154), and its cause was not traced.
+
+The pick reaches each timer's gate through one OR gate, beside the open
+row's gate that it already drives, and the timers' own inputs are
+unchanged. The enables were kept exact rather than widened to the bank's
+candidacy (offer valid, not issued last cycle, bank free), which does not
+depend on the pick but would leave the gates open in 62% to 72% of the
+cycles (project's simulator, whole ``workload`` run on the release RTL).
+In synthesis (slow corner, ideal clocks, no wires) the latest pick into a
+timer's gate keeps 3.60 ns of slack, against 3.26 ns at the timers' own
+inputs. A gate is clocked ahead of its registers, and its setup grows with
+the slew at its enable, so this margin must be confirmed on the next
+layout.
+
 Resets
 ------
 

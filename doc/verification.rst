@@ -163,10 +163,17 @@ document. Every run also passed in the project's own simulator.
    * - throughput, workload
      - 4,000 requests in 4,001 cycles, and as many commands (0.9998)
    * - coverage
-     - 99.2% of lines (605 of 610), 98.4% of branches (301 of 306)
+     - 99.2% of lines (604 of 609), 98.0% of branches (299 of 305)
    * - mutants, default draw
-     - 29 of 30 caught (26 needed), 18 of 20 in control logic (14
+     - 29 of 30 caught (26 needed), 19 of 20 in control logic (14
        needed); 3 more proved equivalent and 1 set aside
+
+The figures are those of the RTL with the clock gates of the bank queues,
+timers and BIST collars (sign-off run ``rtl_function``). The release 1.0
+RTL gave 605 of 610 lines, 301 of 306 branches and 18 of 20 mutants in
+control logic. The timers lost one covered branch when each got its own
+gate, and their hold arm is no longer reached, because the gate is closed
+in exactly those cycles (section Clock gates).
 
 Bank release
 ~~~~~~~~~~~~
@@ -192,26 +199,27 @@ checker's former form (a pick in cycle *c* allowed with the transfer at
 Surviving mutants
 -----------------
 
-The default draw at depth 1 leaves three survivors.
+The default draw at depth 1 leaves two survivors.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why it survives
-   * - read enable of the BIST collar of bank 13 without reset
-     - the collar is answered by the memory test with planted faults
-       (below); the register copies one that is in reset, so the first
-       clock of any reset clears it
    * - the issued-last-cycle flag of bank 8 without reset
      - cleared by the first clock of any reset, since a reset lasts at
        least four cycles; the flag is also redundant while a picked bank
        waits for its command to leave the east buffer
-   * - bank 2: a stale row miss arriving from the SRAM never withdraws a
+   * - bank 11: a stale row miss arriving from the SRAM never withdraws a
        hit's offer
      - at depth 1 a refill arrives only into an empty window, so no
        offer of a hit can stand beside it, and no input reaches the
        difference
+
+The draw on the release 1.0 RTL left the same two kinds (the second in
+bank 2) and the read enable of the BIST collar of bank 13 without reset,
+which the memory test with planted faults answers. A timer's gate enable
+stuck at 1 is proved equivalent, as an open gate changes nothing.
 
 Two survivors of the same draw before these cases were added are now
 caught by the ``review`` run, by the three refill cases near its end
@@ -236,8 +244,7 @@ mutant on a copy of the RTL (both compares of the tag bit were tried):
 
 The depth-2 survivor of a same-source miss arriving in bank 1's second
 slot has no counterpart at depth 1, which has one slot. The same holds for
-the withdrawal of a hit's offer by an arriving refill: its mutant in bank
-11 was proved equivalent in this draw. Mutants inside the collar's
+the withdrawal of a hit's offer by an arriving refill. Mutants inside the collar's
 compare and sticky fail flag, drawn by other seeds, are answered by the
 memory test with planted faults.
 
@@ -447,6 +454,79 @@ The two wait-state mutants also fail the bench's bist run in the
 project's simulator, through the assertions. Sign-off's mutant runs leave
 assertions out, so they still count as survivors there, and this test is
 not one of sign-off's benches.
+
+Clock gates
+-----------
+
+The registers of the bank queues, the bank timers and the BIST collars are
+clocked through gates (Plan, section Clocking). Such a gate keeps the
+function when no register behind it would change at an edge where its
+enable is low. ``make check-gating-proofs`` proves this on each unit's own
+logic with SymbiYosys. The unit is read with a stand-in for
+``clock_gate`` that passes every edge (``tests/formal/clock_gate_open.sv``),
+so the proof sees the ungated logic, and a bound module reads the gate's
+enable and the registers. Every input is free, and the proof starts in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 20 32
+
+   * - proof
+     - registers
+     - method
+     - assumption
+   * - ``queue_gating``
+     - the 30 of ``bank_queue``
+     - k-induction, depth 6 (Z3)
+     - none
+   * - ``timing_gating``
+     - each timer of ``bank_timing`` with its zero and one flags, against
+       its own gate
+     - k-induction, depth 6 (Z3)
+     - none
+   * - ``collar_gating``, task ``collar``
+     - the 19 of ``mbist_collar``
+     - k-induction, depth 8 (Z3)
+     - every broadcast is low while ``hold_requests`` is low and in the
+       three cycles before
+   * - ``collar_gating``, task ``control``
+     - none; proves the assumption of task ``collar`` on ``mbist_ctrl``
+     - PDR (ABC)
+     - none
+
+The collar's registers take three cycles to empty, which the assumption
+covers. The controller clears its select at the end of SETTLE_OUT and
+keeps every broadcast low through the four cycles of LEAVE, and
+``bist_clear`` rises in the same cycle as ``hold_requests``, which opens
+the gate in time. Task ``collar`` also takes the collar's reset to be
+asserted whenever the controller's is. This holds because the tile's
+reset stage asserts with the core reset and releases two cycles later; it
+is read from ``reset_sync`` and not proved.
+
+``make test-gating-proofs`` runs each proof on an edited copy of its unit,
+and each must end in a counterexample. The failures of the current RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - edit
+     - failure
+   * - ``bank_queue`` without ``refill_arrive`` in the enable
+     - ``failed assertion bank_queue.queue_held0 at step 2``
+   * - ``bank_timing`` without the load in each timer's enable
+     - ``failed assertion bank_timing.timer_held0 at step 2``
+   * - ``mbist_collar`` gated by ``bist_enable`` instead of
+       ``hold_requests``
+     - ``failed assertion mbist_collar.collar_held0 at step 2``
+   * - ``mbist_ctrl`` clearing the select at the end of LEAVE
+     - ``failed assertion mbist_ctrl.quiet_held0 at step 663``
+
+With the gates, the bench's 12 runs pass in sign-off's simulator and in
+the project's own, the memory test with planted faults flags its 20
+faulted SRAMs and no other, and the check from an unknown start finds no
+unknown control output.
 
 Gate-level runs on the final netlist
 ------------------------------------
