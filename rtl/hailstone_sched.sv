@@ -200,6 +200,7 @@ module hailstone_sched
     ) u_queue (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .accept(take_request && head.bank == 4'(b)),
         .pick(win[b]),
         .enq_valid(enq_select[b]),
@@ -240,6 +241,7 @@ module hailstone_sched
         .enq_word(enq_word_column[b / 4]),
         .refill_word(refill_word),
         .refill_valid(refill_valid),
+        .hold_requests(hold_requests),
         .bist_enable(bist_enable),
         .bist_mem_enable(bist_mem_enable),
         .bist_write(bist_write),
