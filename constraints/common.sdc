@@ -1,5 +1,11 @@
 source [file join $constraints boundary.sdc]
 
+# design rules
+# A weak gate on a band-to-tile wire left a 1.6 ns edge and took 1.3 ns on
+# the pick loop at the slow corner, so data pins are held to a tenth of the
+# period.
+set_max_transition 0.75 [current_design]
+
 # port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

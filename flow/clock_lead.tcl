@@ -323,7 +323,7 @@ proc balance_leaves { corner tolerance fraction } {
   dict for {net pins} $leaves {
     set gates 0
     foreach iterm [$net getITerms] {
-      if { [string match *lgcp* [[[$iterm getInst] getMaster] getName]] } {
+      if { ![$iterm isOutputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]] } {
         incr gates
       }
     }
@@ -411,7 +411,8 @@ proc balance_leaves { corner tolerance fraction } {
         set head [dict get $heads $net]
         lassign [$head getLocation] x y
         $head setDoNotTouch 0
-        set delay [insert_buffer -load_pins [get_pins "[get_name $head]/A"] -buffer_cell $stage \
+        set input [expr { [$head findITerm A] != "NULL" ? "A" : "CLK" }]
+        set delay [insert_buffer -load_pins [get_pins "[get_name $head]/$input"] -buffer_cell $stage \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 3000 }]]] \
           -buffer_name leaf_delay -net_name leaf_delay_clock]
         $head setDoNotTouch 1

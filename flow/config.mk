@@ -17,6 +17,9 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 # floorplan
 export CORE_UTILIZATION = 56
 export DIE_ASPECT_RATIO = 1.5
+# the outline of the RTL freeze at window depth 1: core 2,083.20 x 1,292.76 um
+export OUTLINE_ROWS = 342
+export OUTLINE_SITES = 4340
 export SUPPLY_BAR_WIDTH = 20
 export SUPPLY_BAR_GAP = 4
 export SUPPLY_BAR_CLEARANCE = 2
@@ -32,6 +35,8 @@ export REMOVE_ABC_BUFFERS = 1
 # above the router's estimate, and three repair buffers ended over the
 # 300 fF limit (run 06), so the flow repairs capacitance to 80% of it.
 export CAP_MARGIN = 20
+# Repair aims a fifth under the data slew limit for the same reason.
+export SLEW_MARGIN = 20
 export SKIP_LAST_GASP = 1
 
 # macros and pins
@@ -60,7 +65,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)save_placed.tcl
 # Liberty's fanout limit of 8 binds the clock too. The port budgets are read
 # again once the tree exists, in the hook, ahead of timing repair.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
-export SRAM_CLOCK_LEAD = slow 1.3 fast 0.55
+export SRAM_CLOCK_LEAD = slow 0 fast 0
+# clock gate clones: most registers and largest span (um) of a clone's group
+export CLOCK_GATE_GROUP = 100000 100000
+# leaf balance: tolerance (ns) and the share of registers whose arrival sets the target
+export CLOCK_LEAF_BALANCE = 0.08 0.5
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

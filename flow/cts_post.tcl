@@ -79,13 +79,27 @@ estimate_parasitics -placement
 report_clock_lead $::env(REPORTS_DIR)/4_clock_lead_tree.rpt
 make_clock_lead $::env(SRAM_CLOCK_LEAD)
 balance_taps slow 0.1
-balance_leaves slow 0.08 0.85
+balance_leaves slow {*}$::env(CLOCK_LEAF_BALANCE)
 detailed_placement
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup
+
+# Setup repair sizes every cell for slack and area and leaves edges slower
+# than the data slew limit behind it (1,488 pins up to 2.5 ns, and the
+# worst path 1.77 ns short), so the design rules are repaired once more
+# before hold.
+estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper -hold
 regroup 1
+detailed_placement
+
+# Regrouping moves repair buffers into the tiles beside their loads and
+# leaves their drivers in the band on the long wire (setup at -2.2 ns after
+# it in one trial), so the design rules are repaired once more.
+estimate_parasitics -placement
+repair_design_helper
 detailed_placement
 check_placement -verbose
 

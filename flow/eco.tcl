@@ -38,8 +38,8 @@ puts [format "eco: before, setup %.3f ns (total %.3f ns), hold %.3f ns" \
 # A round: the fillers make way, repairs buffer and size, the touched cells
 # are legalized and only the nets they changed are routed again. Setup is
 # repaired to a small margin for what sign-off's own timer still reads
-# differently, and capacitance to a quarter below the limit, since the
-# round's new wires are routed only after it. The round's new buffers into an SRAM
+# differently, and capacitance and slew to a quarter and a fifth below their
+# limits, since the round's new wires are routed only after it. The round's new buffers into an SRAM
 # join the tile's fence, or legalization can leave them beyond the strips
 # (a hold buffer of an SRAM address was put 350 um away). Cells placed
 # before the round stay where they are.
@@ -56,7 +56,7 @@ proc eco_round { round design } {
   }
   global_route -start_incremental
   if { $design } {
-    repair_design -cap_margin 25 -slew_margin 60
+    repair_design -cap_margin 25 -slew_margin 20
   }
   repair_timing -setup -setup_margin 0.1 -skip_size_down {*}$setup_options -verbose
   # Sign-off read a scan shift path into a gated branch 0.074 ns worse
@@ -70,6 +70,10 @@ proc eco_round { round design } {
   }
   regroup 1 $new_cells
   detailed_placement
+  if { $design } {
+    repair_design -cap_margin 25 -slew_margin 20
+    detailed_placement
+  }
   global_route -end_incremental
   puts "eco: round $round, [expr { [llength [[ord::get_db_block] getInsts]] - $before }] cells added"
   detailed_route -output_drc $::env(ECO_REPORTS)/6_eco_drc.rpt -verbose 1

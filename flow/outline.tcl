@@ -61,8 +61,15 @@ set margin_x [expr { 9 * $site_width }]
 set linear [expr { 2 * $aspect * $margin_y - 2 * $margin_x }]
 set height [expr { (-$linear + sqrt($linear * $linear + 4 * $aspect * $core_target)) / (2 * $aspect) }]
 set rows [expr { round($height / $row_height) }]
+set sites [expr { round($core_target / ($rows * $row_height) / $site_width) }]
+
+# The outline was frozen with the RTL, so later netlists keep its rows and
+# sites, and the utilization above is only reported.
+if { [info exists ::env(OUTLINE_ROWS)] } {
+  set rows $::env(OUTLINE_ROWS)
+  set sites $::env(OUTLINE_SITES)
+}
 set core_height [expr { $rows * $row_height }]
-set sites [expr { round($core_target / $core_height / $site_width) }]
 set core_width [expr { $sites * $site_width }]
 set die_height [expr { $core_height + 2 * $margin_y }]
 set margin_x [expr { max($margin_x, round(($aspect * $die_height - $core_width) / 2 / $site_width) * $site_width) }]

@@ -3,9 +3,8 @@
 # and no repair sees them after it: one trial of run 08 ended with 3.3 ns
 # slews and -5.68 ns at the slow corner this way. The design is repaired
 # once more on the routes as they stand, and the touched nets are routed
-# again. Slews are repaired to 40% of the Liberty's 2.5 ns, because
-# sign-off's timer read nets at 1 to 1.6 ns up to 0.24 ns slower than the
-# flow's (run 08).
+# again. Slews are repaired a fifth under the data slew limit, as in the
+# other stages.
 proc grt_slack { label } {
   estimate_parasitics -global_routing
   puts [format "global route %s: setup %.3f ns (total %.3f ns), hold %.3f ns" $label \
@@ -14,7 +13,7 @@ proc grt_slack { label } {
 
 grt_slack "before the last repair"
 global_route -start_incremental
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin 60
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 global_route -end_incremental
 

@@ -5,7 +5,10 @@
 # settle. An SRAM counts as a member of its own tile's group. With
 # only_into_srams, only the cells that drive an SRAM move, and the small
 # buffers of the reset and scan-enable trees, which keeps a nearly full
-# channel legal after hold repair. Left outside, a scan-enable leaf buffer
+# channel legal after hold repair. A logic gate never moves for its control
+# loads: with the data slew limit, repair puts buffers after many gates, and
+# pulling such a gate into a tile after its buffers left a size-1 NOR on a
+# 190 fF wire back to the band (3.3 ns short). Left outside, a scan-enable leaf buffer
 # of the tree's repair ends up beyond the strips and its net leaves the
 # channel for nothing. Given candidates, only those cells are considered.
 # Registers stay where the placer put them, since the clock tree clusters
@@ -46,7 +49,7 @@ proc regroup { { only_into_srams 0 } { candidates {} } } {
       }
       set group ""
       set into_sram 0
-      set control_only 1
+      set control_only [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
       set xs {}
       set ys {}
       foreach iterm [$inst getITerms] {

@@ -13,12 +13,15 @@ from collections import Counter, defaultdict
 
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
 GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+REGISTER = re.compile(r"^sg13g2_s?df\w*$")
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 
 ROLES = [
     ("delay stage in front of a tap", re.compile(r"^(tile|band|spine)_lead")),
-    ("leaf balance", re.compile(r"^leaf_(delay|driver)")),
+    ("leaf balance", re.compile(r"^leaf_delay")),
+    ("leaf drivers", re.compile(r"^leaf_drive\d")),
+    ("SRAM clock drivers", re.compile(r"^sram_clock_drive")),
     ("trunk and taps", re.compile(r"^(clock_root|clock_repeater|tile_tap|band_tap|spine_tap|sram_tap|tile_branch|band_branch|sram_branch|trunk)")),
     ("tree builder", re.compile(r"^clkbuf_")),
     ("fanout split", re.compile(r"^clock_split")),
@@ -100,13 +103,19 @@ def main():
     if not found:
         print("clock_network FAIL: nothing reached from", ", ".join(args.clock))
         return 1
+    clock_nets = set(args.clock or ["core_clk", "tck"])
+    for name in found:
+        connections = cells[name][1]
+        clock_nets.add(connections.get("X", connections.get("Y", connections.get("GCLK"))))
+    clocked = sorted({name for net in clock_nets for name, pin in loads.get(net, [])
+                      if name not in found and pin == "CLK"})
     kinds = Counter()
     roles = Counter()
     for name, master in found.items():
         kind = "clock gate" if GATE.match(master) else re.match(REPEATER, master).group(1)
         kinds[kind] += 1
         roles[role_of(name, master)] += 1
-    print(f"clock_network: {len(found)} cells")
+    print(f"clock_network: {len(found)} cells, {len(clocked)} register clock pins")
     for kind, count in sorted(kinds.items()):
         print(f"clock_network: kind {kind:12s} {count}")
     for role, count in roles.most_common():
@@ -122,6 +131,18 @@ def main():
         clock = sum(power.get(name.replace("\\", ""), power.get(name, 0.0)) for name in found)
         print(f"clock_network: power {label}: {1000 * clock:.2f} of {1000 * total:.2f} mW "
               f"({100 * clock / total:.1f}%) in the network's cells")
+        by_role = Counter()
+        for name, master in found.items():
+            by_role[role_of(name, master)] += power.get(name.replace("\\", ""), power.get(name, 0.0))
+        for role, watts in by_role.most_common():
+            print(f"clock_network: power {label}: role {role:32s} {1000 * watts:.2f} mW")
+        registers = [name for name in clocked if REGISTER.match(cells[name][0])]
+        missing = [name for name in registers if name.replace("\\", "") not in power and name not in power]
+        if missing:
+            print(f"clock_network FAIL: {len(missing)} registers missing from {path}, such as {missing[0]}")
+            return 1
+        watts = sum(power.get(name.replace("\\", ""), power.get(name, 0.0)) for name in registers)
+        print(f"clock_network: power {label}: {len(registers)} registers {1000 * watts:.2f} mW")
     return 0
 
 
