@@ -65,9 +65,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)save_placed.tcl
 # Liberty's fanout limit of 8 binds the clock too. The port budgets are read
 # again once the tree exists, in the hook, ahead of timing repair.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
-export SRAM_CLOCK_LEAD = slow 0 fast 0
-# clock gate clones: most registers and largest span (um) of a clone's group
-export CLOCK_GATE_GROUP = 100000 100000
+export SRAM_CLOCK_LEAD = slow 1.0 fast 0.4
 # leaf balance: tolerance (ns) and the share of registers whose arrival sets the target
 export CLOCK_LEAF_BALANCE = 0.08 0.5
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl

@@ -4,35 +4,12 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/regions.tcl
 find_regions
 
-# Clock gates at the leaves
-# A gate that clocks more than one leaf's registers is cloned, one clone
-# for each group of at most eight registers by location, placed among them,
-# with the enable and test enable of the original. The clones stand on
-# their tap's net beside the ungated registers, so the tree builder clocks
-# them at the leaf level and no gated branch hangs a tree of its own below
-# its gate. Each SRAM's two clock pins get a buffer of their own at the
-# pins, since the tap's net runs along the strip. Both join the fence of
-# their tile.
-proc group_loads { loads size span } {
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $loads] <= $size && max($width, $height) <= $span || [llength $loads] == 1 } {
-    return [list $loads]
-  }
-  set loads [lsort -real -index [expr { $width >= $height ? 1 : 2 }] $loads]
-  set groups [expr { max(2, ([llength $loads] + $size - 1) / $size) }]
-  set half [expr { max(1, (($groups + 1) / 2) * [llength $loads] / $groups) }]
-  return [concat [group_loads [lrange $loads 0 [expr { $half - 1 }]] $size $span] \
-    [group_loads [lrange $loads $half end] $size $span]]
-}
-
-# Registers of one gate can lie far apart (a window's value bits follow
-# their loads across the die), so a group also spans at most 70 um, which
-# keeps the edge at its registers under the clock slew limit.
-lassign $::env(CLOCK_GATE_GROUP) gate_leaf_size gate_leaf_span
-set gate_clones 0
+# Clock gates and SRAM clock drivers
+# Each clock gate moves to the middle of its registers, and the tree builder
+# builds its gated net from there as one more net of the tree, with no
+# driver of its own in front. Each SRAM's two clock pins get a buffer of
+# their own at the pins, since the tap's net runs along the strip, which
+# joins the fence of its tile.
 set gated_nets {}
 set sram_drivers {}
 set sram_wrappers [dict create]
@@ -40,44 +17,19 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [string match sg13g2_*lgcp* [$master getName]] } {
     set gated [[$inst findITerm GCLK] getNet]
-    set loads {}
+    set xs {}
+    set ys {}
     foreach iterm [$gated getITerms] {
       if { [$iterm getInst] != $inst } {
-        lappend loads [list $iterm {*}[pin_location $iterm]]
+        lassign [pin_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
       }
     }
-    set groups [group_loads $loads $gate_leaf_size $gate_leaf_span]
-    set clock [[$inst findITerm CLK] getNet]
-    set enable [[$inst findITerm GATE] getNet]
-    set test_enable [[$inst findITerm SCE] getNet]
-    set index 0
-    foreach group $groups {
-      set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
-      set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
-      if { $index == 0 } {
-        set gate $inst
-      } else {
-        set gate [odb::dbInst_create $block $master "[$inst getName]_clone_$index"]
-        [$gate findITerm CLK] connect $clock
-        [$gate findITerm GATE] connect $enable
-        [$gate findITerm SCE] connect $test_enable
-        set net [odb::dbNet_create $block "[$gated getName]_clone_$index"]
-        [$gate findITerm GCLK] connect $net
-        foreach load $group {
-          set iterm [lindex $load 0]
-          $iterm disconnect
-          $iterm connect $net
-        }
-        if { [$inst getGroup] != "NULL" } {
-          [$inst getGroup] addInst $gate
-        }
-        incr gate_clones
-      }
-      lappend gated_nets [[$gate findITerm GCLK] getNet]
-      $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-      $gate setPlacementStatus PLACED
-      incr index
-    }
+    set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+    set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    lappend gated_nets $gated
   } elseif { [$master getType] == "BLOCK" } {
     set pin [$inst findITerm A_CLK]
     lassign [$pin getAvgXY] found x y
@@ -90,7 +42,6 @@ foreach inst [$block getInsts] {
     dict set sram_wrappers $driver $wrapper
   }
 }
-puts "clock gates: $gate_clones clones for groups of at most $gate_leaf_size registers"
 
 # Each driver stays in its tile's fence, since the channel is nearly full
 # and legalization would otherwise move it out past the strip.

@@ -94,10 +94,12 @@ Against run 08, the last layout signed off at depth 2:
      - 27 of 30 / 17 of 20
      - 29 of 30 / 18 of 20
 
-The worst setup path is the core reset's recovery into a bank timer,
-through a chain of single-strength buffers that the design repair built
-within one region of the reset net (+0.150 ns). The ECO's own timing read
-+0.172 ns for it.
+The worst setup path at the slow corner is the data path from
+``g_bank[2].u_queue.inflight_q[0]`` to ``g_bank[2].u_sram.address_q[1]``, at
++0.150 ns in sign-off's func setup report (path group core_clk). An earlier
+version of this record named the core reset's recovery into a bank timer
+instead. That check is the first path of the report, because the report
+lists the asynchronous group first, and its slack is +1.967 ns.
 
 The first global route after the tree left 2 gcell edges one track over
 the adjusted capacity, in the east corridor beside bank 4; the stage's
