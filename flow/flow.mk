@@ -31,7 +31,8 @@ FINAL_DEF_ECO = $(ECO_RESULTS)/6_final.def
 
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_MK_DIR),config.mk outline.tcl scan_replace.tcl tracks.tcl \
   fastroute.tcl macro_place.tcl pins.tcl rows.tcl tiles.tcl pdn.tcl supply_pins.tcl)
-PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),scan_stitch.tcl regions.tcl control_nets.tcl regroup.tcl save_resized.tcl save_placed.tcl)
+PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),scan_stitch.tcl spares.tcl spares.cfg regions.tcl control_nets.tcl regroup.tcl \
+  save_resized.tcl save_placed.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_MK_DIR),regions.tcl cts_pre.tcl cts_post.tcl clock_lead.tcl)
 GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),pre_global_route.tcl channel_nets.tcl post_global_route.tcl congestion_map.py images.tcl)
 ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl clock_lead.tcl regroup.tcl unique_names.tcl via_resistance.tcl)

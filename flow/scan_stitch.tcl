@@ -262,4 +262,7 @@ for { set chain 0 } { $chain <= $chain_count } { incr chain } {
 
 puts "scan: [expr { $chain_count + 1 }] chains, $total core flops, [llength $tap_falling] falling and [llength $tap_rising] rising tck flops, [dict size $::first_stages] synchronizer first stages kept off chain ends"
 
+# spare cells, once the chains are stitched so that their flops stay off them
+source $::env(FLOW_DIR)/spares.tcl
+
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
