@@ -376,8 +376,9 @@ def check_chains(check, design, directions):
             return clock_root(net_of[(source[0], "CLK")])[0] != clock_root(net_of[(flop, "CLK")])[0]
         return False
 
+    # spare flops stay off the chains
     scan_flops = {name for name, c in components.items()
-                  if (c["master"], "SCD") in directions}
+                  if (c["master"], "SCD") in directions and not name.startswith("spare_")}
     chained = set()
     for chain in range(CORE_CHAINS + 1):
         start, end = f"scan_in[{chain}]", f"scan_out[{chain}]"
