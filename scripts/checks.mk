@@ -45,10 +45,10 @@ SLEW_LIBS_fast_1p32V_m40C ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.
 SLEW_VARS_func ?= HOLD_TEST_INPUTS 1
 slew_sdc = $(or $(SLEW_SDC_$(1)),$(CHECKS_ROOT)/constraints/$(1).sdc)
 
-.PHONY: own-checks check-current-density check-tm2 check-clock-slew check-outline clock-network
-.PHONY: test-own-checks test-current-density test-tm2 test-clock-slew test-outline test-scan-trace
+.PHONY: own-checks check-current-density check-tm2 check-clock-slew check-outline check-spares clock-network
+.PHONY: test-own-checks test-current-density test-tm2 test-clock-slew test-outline test-spares test-scan-trace
 
-own-checks: check-current-density check-tm2 check-clock-slew check-outline check-xstate check-scan check-bist-faults
+own-checks: check-current-density check-tm2 check-clock-slew check-outline check-spares check-xstate check-scan check-bist-faults
 
 # clock network: cells by kind and role, and its power in both peak workloads
 FUNCTIONAL_SIGNOFF_DIR ?= $(CHECKS_ROOT)/build/signoff/functional_power
@@ -71,6 +71,14 @@ check-outline:
 	$(CHECK_PYTHON) $(CHECKS_MK_DIR)check_outline.py --def $(FLOORPLAN_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --utilization $(OUTLINE_UTILIZATION) --utilization-tolerance $(OUTLINE_UTILIZATION_TOLERANCE) \
 	  --aspect $(OUTLINE_ASPECT) --aspect-tolerance $(OUTLINE_ASPECT_TOLERANCE)
+
+# spare cells by region and kind, their ties and open outputs
+SPARES_SETTINGS ?= $(CHECKS_ROOT)/flow/spares.cfg
+check_spares = $(CHECK_PYTHON) $(CHECKS_MK_DIR)check_spares.py --def $(1) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+  --settings $(SPARES_SETTINGS)
+
+check-spares:
+	$(call check_spares,$(FINAL_DEF))
 
 # Each mode and corner runs in a session of its own. All of them run, and
 # the target fails after the last if any failed.
@@ -104,7 +112,7 @@ $(CHECKS_BUILD)/tests/scan_cut.v: $(SCAN_NETLIST) $(CHECKS_ROOT)/tests/cases/cut
 	@mkdir -p $(@D)
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/cut_netlist.py $< $@ --open SCD --nth 500
 
-test-own-checks: test-current-density test-tm2 test-clock-slew test-outline test-xstate test-scan test-scan-trace
+test-own-checks: test-current-density test-tm2 test-clock-slew test-outline test-spares test-xstate test-scan test-scan-trace
 
 test-scan-trace: $(CHECKS_BUILD)/tests/scan_cut.v
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/netlist/scan_chains.py $< --out $(CHECKS_BUILD)/tests/scan_cut.f \
@@ -157,6 +165,21 @@ test-outline:
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) > $(CHECKS_BUILD)/tests/outline.log 2>&1; test $$? -eq 1
 	grep '^outline_utilization FAIL' $(CHECKS_BUILD)/tests/outline.log
 	grep '^outline_aspect FAIL' $(CHECKS_BUILD)/tests/outline.log
+
+# a copy of the final layout without one spare, and one with a spare's input
+# taken off its tie
+test-spares:
+	@mkdir -p $(CHECKS_BUILD)/tests/spares
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_def.py $(FINAL_DEF) $(CHECKS_BUILD)/tests/spares/removed.def \
+	  --remove spare_channel_3_nand_1
+	$(call check_spares,$(CHECKS_BUILD)/tests/spares/removed.def) > $(CHECKS_BUILD)/tests/spares/removed.log 2>&1; \
+	  test $$? -eq 1
+	grep '^spares_count FAIL: channel_3 has 3 sg13g2_nand2_1, 4 listed' $(CHECKS_BUILD)/tests/spares/removed.log
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_def.py $(FINAL_DEF) $(CHECKS_BUILD)/tests/spares/open.def \
+	  --open spare_band_2_aoi22_0/B1
+	$(call check_spares,$(CHECKS_BUILD)/tests/spares/open.def) > $(CHECKS_BUILD)/tests/spares/open.log 2>&1; \
+	  test $$? -eq 1
+	grep '^spares_ties FAIL: spare_band_2_aoi22_0/B1 is open' $(CHECKS_BUILD)/tests/spares/open.log
 
 # placed design: macros, supplies, constraints
 CHECK_PLACED_DEF ?= $(PLACED_DEF)
