@@ -338,6 +338,121 @@ prints its own estimate before it builds the grid: at 125 mA a rail,
 bar and 32 TopVia1 cuts at each tap. This is a hand estimate, not a
 measurement.
 
+Spare cells
+-----------
+
+The base layers hold groups of spare cells, so that a logic fix after
+tapeout needs new metal layers only. Every group holds the same 13 cells
+and is placed after the scan chains are stitched, so its flops stay off
+the chains. The kinds and the groups of each region are listed once, in
+``flow/spares.cfg``, which the flow and the spare check both read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - name
+     - per group
+     - in the synthesized netlist
+   * - ``sg13g2_sdfrbpq_1``
+     - ``flop``
+     - 2
+     - 7,002 (as ``dfrbpq_1`` before the scan swap)
+   * - ``sg13g2_inv_1``
+     - ``inverter``
+     - 2
+     - 4,105
+   * - ``sg13g2_a22oi_1``
+     - ``aoi22``
+     - 1
+     - 3,817, and 1,622 ``a221oi_1``
+   * - ``sg13g2_nand2_1``
+     - ``nand``
+     - 2
+     - 1,617
+   * - ``sg13g2_nor2_1``
+     - ``nor``
+     - 2
+     - 1,534
+   * - ``sg13g2_xnor2_1``
+     - ``xnor``
+     - 1
+     - 1,246, and 831 ``xor2_1``
+   * - ``sg13g2_o21ai_1``
+     - ``oai21``
+     - 1
+     - 1,237
+   * - ``sg13g2_a21oi_1``
+     - ``aoi21``
+     - 1
+     - 853
+   * - ``sg13g2_buf_2``
+     - ``buffer``
+     - 1
+     - 1,703
+
+The mix follows the synthesized netlist of 30,162 cells. Registers are
+the largest kind, and every register is a scan flop with a reset, so a
+fix that adds state finds its own kind. Synthesis built its
+multiplexers and enables from AND-OR-invert cells (5,439 ``a22oi_1`` and
+``a221oi_1``), so a multiplexer fix is made from ``aoi22`` and an
+inverter. A spare ``mux2_1`` is left out,
+since synthesis placed 18 in the whole design. Two-input NAND and NOR
+gates cover most decode fixes, XNOR the tag compares and counters, and
+the buffer a fix that lengthens a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups each
+     - cells each
+     - flops each
+   * - ``channel_0`` to ``channel_7``, one for each pair of tiles
+     - 2
+     - 26
+     - 4
+   * - ``band_0`` to ``band_3``, the band's quarters west to east
+     - 3
+     - 39
+     - 6
+   * - ``spine_south``, ``spine_north``
+     - 3
+     - 39
+     - 6
+   * - all 14 regions
+     - 34 in all
+     - 442
+     - 68
+
+The 442 spare cells are 1.5% of the synthesized cells. With their 170 tie
+cells they take 8,698 um2, 0.3% of the core. In the placed layout of
+release 1.0, each band quarter and spine half holds 3,100 to 5,100 cells
+and each channel about 1,550, so those regions get three groups and the
+channels two. A group
+stands along the long side of its region at even spacing, a third of the
+way across, which keeps it off the trunk and the control buffers on the
+centre lines. A group in a channel joins the channel's fence.
+
+Every input is tied to a tie cell of its own group, the resets
+(``RESET_B``) high and every other input low, and every output is left
+open. A tie cell drives at most eight inputs, the library's fanout limit,
+so a group has four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The spare
+flops take ``core_clk`` from the tree like every other register. Their
+clock is not tied off, because a clock pin tied to a constant is reported
+as an unclocked register by the timers of the flow and of sign-off, also
+through a tie cell, under case analysis or with the cell's arcs disabled.
+A clock gate held off by a tied enable satisfied sign-off's timer but not
+the flow's, which carries the constant through the gate.
+
+The logic cells and tie cells are kept from repair (``dont_touch``). The
+flops stay free, because the tree builder reconnects their clock pins and
+stops on a kept cell. ``make check-spares`` reads the final DEF and
+fails unless every region holds exactly the listed cells of each kind,
+every input is tied as above or, for a flop's clock, reaches
+``core_clk``, no output drives a pin, and no tie cell drives more than
+eight inputs.
+
 Timing budgets
 --------------
 
