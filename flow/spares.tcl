@@ -21,7 +21,7 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
-# regions: the channels, the band in quarters, the spine halves
+# the channels, the band's quarters and the spine halves
 set core [$block getCoreArea]
 set core_lly [ord::dbu_to_microns [$core yMin]]
 set core_ury [ord::dbu_to_microns [$core yMax]]
@@ -65,8 +65,9 @@ proc tie_input { iterm level region fence } {
 }
 
 # Every input is tied low but the active-low resets, which are tied high.
-# The flops take the clock from the tree like every other register: the
-# timer counts a clock pin tied to a constant as an unclocked register.
+# The flops take the clock from the tree like every other register,
+# because the timer counts a clock pin tied to a constant as an unclocked
+# register.
 proc add_group { region x y fence } {
   set ::group_cells {}
   set ::group_ties [dict create 0 NULL 1 NULL]
