@@ -287,17 +287,29 @@ proc clock_root_net { net } {
   return $root
 }
 
+# the arrival that the given share of the registers reaches, from a list
+# of leaf means and register counts
+proc share_target { weighted fraction } {
+  set weighted [lsort -real -index 0 $weighted]
+  set total [tcl::mathop::+ {*}[lmap item $weighted { lindex $item 1 }]]
+  set count 0
+  foreach item $weighted {
+    incr count [lindex $item 1]
+    if { $count >= $fraction * $total } {
+      return [lindex $item 0]
+    }
+  }
+  return [lindex $weighted end 0]
+}
+
 # Leaf balance. The tree builder balances each tap net and each gated net
-# on its own, so the registers behind a clock gate, its driver and the
-# gated net's own tree are clocked 0.4 to 0.8 ns after the ungated ones
-# of the same tap, and gated nets of different sizes differ among
-# themselves (run 08: leaf means from 1.57 to 2.80 ns at the slow corner).
-# Every leaf net of the clock is brought to a common latency instead: the
-# given fraction of its registers are at or before it, and a leaf that is
-# earlier by more than the tolerance gets delay in front of its driver,
-# one cell a round, sized to what it lacks. A leaf whose driver also
-# clocks gates gets a driver of its own for its registers first, so that
-# the gated branches below are not delayed with it.
+# on its own, so gated branches and gated nets of different sizes arrive at
+# different times (run 08: leaf means from 1.57 to 2.80 ns at the slow
+# corner). Leaves are brought towards a common latency: the given fraction
+# of the registers are at or before it, and a leaf that is earlier by more
+# than the tolerance gets delay in front of its driver, one cell a round,
+# sized to what it lacks. A late leaf is left alone, and its hold is
+# repaired on the data side instead.
 proc balance_leaves { corner tolerance fraction } {
   set block [ord::get_db_block]
   global clock_roots
@@ -318,9 +330,24 @@ proc balance_leaves { corner tolerance fraction } {
     }
     dict lappend leaves $net $clock_pin
   }
-  # leaves that also clock gates: the registers get a driver of their own
+  # Leaves that also clock gates and arrive early: the registers get a
+  # driver of their own, so that the gated branches below are not delayed
+  # with them. A leaf that needs no delay keeps its driver.
+  set early [dict create]
+  set weighted {}
+  dict for {net pins} $leaves {
+    set mean [mean_arrival [lmap pin [lrange $pins 0 1] { expr { "[get_name [$pin getInst]]/CLK" } }] $corner]
+    if { $mean != "" } {
+      dict set early $net $mean
+      lappend weighted [list $mean [llength $pins]]
+    }
+  }
+  set first_target [share_target $weighted $fraction]
   set split 0
   dict for {net pins} $leaves {
+    if { [dict exists $early $net] && $first_target - [dict get $early $net] <= $tolerance } {
+      continue
+    }
     set gates 0
     foreach iterm [$net getITerms] {
       if { ![$iterm isOutputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]] } {
@@ -366,16 +393,7 @@ proc balance_leaves { corner tolerance fraction } {
       lappend weighted [list $mean [llength [dict get $leaves $net]]]
     }
     if { $round == 0 } {
-      set weighted [lsort -real -index 0 $weighted]
-      set total [tcl::mathop::+ {*}[lmap item $weighted { lindex $item 1 }]]
-      set count 0
-      foreach item $weighted {
-        incr count [lindex $item 1]
-        if { $count >= $fraction * $total } {
-          set target [lindex $item 0]
-          break
-        }
-      }
+      set target [share_target $weighted $fraction]
       set values [dict values $means]
       puts [format "clock leaves: %d leaves, %d new leaf drivers; means %.3f to %.3f ns at %s, target %.3f ns" \
         [dict size $leaves] $split [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner $target]

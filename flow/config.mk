@@ -67,7 +67,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)save_placed.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
 export SRAM_CLOCK_LEAD = slow 1.0 fast 0.4
 # leaf balance: tolerance (ns) and the share of registers whose arrival sets the target
-export CLOCK_LEAF_BALANCE = 0.08 0.5
+export CLOCK_LEAF_BALANCE = 0.12 0.5
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -76,7 +76,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 # The router stops by itself once its rounds gain nothing, which took
 # about 50 here; the stock limit of 30 ended with overflow still falling.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+# Routed by slack, the last reroute left 2 to 33 gcell edges one track over
+# in the edge corridors, where the enqueue and read buses run north-south;
+# routed without it, none.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
