@@ -38,6 +38,23 @@ hold uncertainty of 0.05 ns. Every cell and net delay is derated by 5%, early
 and late, for on-chip variation. Sign-off times each mode at the kit's slow
 (1.08 V, 125 C), typical and fast corners with propagated clocks.
 
+Design rules
+------------
+
+Clock pins are held to 0.3 ns of transition, which the tree meets at the
+slow corner, because the SRAM's input hold grows with the slew of its
+clock. Every other pin is held to 0.75 ns, about a tenth of the period.
+Without that limit the library's 2.5 ns was the only bound, and the
+release 1.0 layout (run 16) had 2,978 nets over 0.6 ns and 42 over 1.0 ns
+at the slow corner in sign-off's extraction, up to 1.23 ns on the enqueue
+word buses. Its worst path, from ``g_bank[2].u_queue.inflight_q[0]`` to
+``g_bank[2].u_sram.address_q[1]``, crossed ten stages with 0.69 to
+0.81 ns edges on nets of 206 to 309 fF, driven by gates of size 1 and 2
+from the bank's queue control towards its SRAM. Such an edge also slows
+the next stage and draws short-circuit current there. The flow repairs slews
+to a fifth under the limit, 0.6 ns, in every stage, as it repairs
+capacitance to a fifth under the library's.
+
 Modes
 -----
 

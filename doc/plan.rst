@@ -120,32 +120,46 @@ the synchronized done. The constraints bound each crossing by one core
 period.
 
 ``core_clk`` enters at the south end of the spine and is rooted in the
-centre of the band. Its tree has at most eight loads a buffer, the
-library's fanout limit. The SRAM clock pins are clocked ahead of their
-tile registers by the macro's input hold plus 0.15 ns at each corner.
-The macro's hold at the slow corner reaches 1.05 to 1.38 ns with slew,
-so the lead is about 1.3 ns there and about 0.55 ns at the fast corner.
-This covers the input hold without delay cells, and gives the 5.22 ns
-read path the same time back. The tree keeps clock slews under 0.3 ns at
-the slow corner, because the macro's hold grows with the slew at its
-inputs. Clock gates are ``sg13g2_slgcp_1`` cells behind the
+centre of the band. A hand-placed trunk of ``sg13g2_buf_16`` cells carries
+it to one tap at the mouth of each channel for the tile registers, one for
+the channel's SRAMs, one in each spine half and one in each band quarter.
+The tree builder works below the taps. Each clock gate is placed at the
+middle of its registers and drives its gated net as one more net of the
+tree, with no driver of its own in front. Every net of the tree has at most
+eight loads, the library's fanout limit, and the tree keeps clock slews
+under 0.3 ns at the slow corner, because the macro's hold grows with the
+slew at its inputs. Clock gates are ``sg13g2_slgcp_1`` cells behind the
 ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
 
 The SRAM branches leave the trunk at its first repeater, and the north
-field's branch has a repeater of its own beside the root. The lead comes
-from small buffers in front of each tile's tap. The band and spine taps
-and then every leaf of the tree are delayed to the tiles' latency, because
-the tree builder balances each tap net and each gated net on its own and
-leaves the registers behind a clock gate up to 0.8 ns after the ungated
-ones. All registers are therefore clocked close to one latency, and the
-port budgets, which count from the mean arrival, hold at every port
-register. A delay cell never drives a leaf driver of size 8 or 16
-directly: a small buffer stands between, since such a pair gave the
-clock's worst slew. On the routed layout of run 16 the mean latency is
-2.59 ns at the slow corner with 0.30 ns of skew, the least SRAM lead is
-1.62 ns at the slow corner and 0.74 ns at the fast one, and the worst
-clock slew is 0.236 ns. A tree without the lead stages was tried and not
-kept (run 13).
+field's branch has a repeater of its own beside the root, so that each SRAM
+is clocked ahead of its tile. Small buffers in front of a tile's tap raise
+that lead to 1.0 ns at the slow corner and 0.4 ns at the fast one. The
+macro's hold reaches 1.05 to 1.38 ns at the slow corner with slew, so hold
+repair pads the remaining SRAM inputs on the data side, and the lead gives
+the 5.22 ns read path that time back. A full lead of the hold plus 0.15 ns
+(1.3 and 0.55 ns) delayed every tile register and, through the balance
+below, every other register too, which raised the mean latency to 2.59 ns
+in release 1.0.
+
+Buffers in front of the band and spine taps bring their registers to the
+tiles' mean arrival. The tree builder balances each tap net and each gated
+net on its own, and gated branches of different sizes still arrive up to
+0.9 ns apart, so each leaf that arrives more than 0.12 ns before the
+median of all registers gets delay in front of its driver. Later leaves are
+left alone, and their hold is repaired on the data side. A leaf driver
+that also clocks gates gets a buffer of its own for its registers only if
+it needs delay, so that the gated branches below are not delayed with it.
+A delay cell never drives a leaf driver of size 8 or 16 directly: a small
+buffer stands between, since such a pair gave the clock's worst slew.
+
+In release 1.0 the tree balanced every leaf to the arrival that 85% of the
+registers reach, behind gates that each had a ``sg13g2_buf_8`` driver, and
+ahead of that a tree with one clone of a gate for every eight registers was
+tried (run 17's record). The clones took
+the gated branches to the leaf level, but their clock pins toggled in every
+cycle and cost more than the balance they saved. The figures of the
+release 1.1 layout are in its run record and in the hand-off document.
 
 Of the 7,002 registers, 4,952 are clocked through one of the 147 clock
 gates. The table gives the coverage of the release 1.0 layout (run 16) by
