@@ -97,9 +97,10 @@ clock-path slew under 0.3 ns. The tightest pulse-width check in func
 passed by |pulse_slack_slow| at the slow corner, which leaves room for a
 duty cycle away from 50%. The falling edge of ``tck`` launches ``tdo``.
 
-The SRAM clock pins lead their tile registers on purpose, by the macro's
-input hold plus 0.15 ns (about 1.3 ns slow and 0.55 ns fast). The chip's
-clock tree sees only the ``core_clk`` pin and none of this.
+The SRAM clock pins lead their tile registers on purpose, by at least
+1.0 ns at the slow corner and 0.4 ns at the fast one, and hold repair pads
+the SRAM inputs for the rest of the macro's input hold. The chip's clock
+tree sees only the ``core_clk`` pin and none of this.
 
 Port timing
 -----------

@@ -561,7 +561,11 @@ The RTL was first frozen with the outline of run 06, at window depth 2.
 It is frozen again at window depth 1, after the trial synthesis of run 09,
 the review of the change and the fix of its finding D1, with the outline
 below. From here on, every RTL change needs a reason from a report, a
-review or a failing test, and CI measures coverage on every landing.
+review or a failing test, and CI measures coverage on every landing. The
+outline is held by its rows and sites (``OUTLINE_ROWS`` and
+``OUTLINE_SITES``), so later netlists keep it. The clock gates of release
+1.1 (Clocking) are such a change, with the clock gating report as its
+reason, and raise the starting utilization to 56.3%.
 
 .. list-table::
    :header-rows: 1
@@ -736,7 +740,7 @@ Timing budgets
        winner and its timer, flag and credit update
      - 5.5 ns placed, of the 6.94 ns left after uncertainty
    * - SRAM read (5.22 ns clock to output) into the tile register
-     - clock about 1.3 ns early, leaving about 2.5 ns for wire, setup
+     - clock at least 1.0 ns early, leaving about 2.2 ns for wire, setup
        and derate
    * - request port to the input register
      - 3.34 ns

@@ -146,6 +146,46 @@ synthesized standard-cell area.
      - 0
      - 0
      - 567,481
+   * - 17a gate clones at the leaves (not kept)
+     - ECO, sign-off power
+     - +0.632
+     - 0.000
+     - +0.118
+     - 8 edges
+     -
+     - 567,481
+   * - 17b gated RTL, clones within 70 um (not kept)
+     - ECO, sign-off power
+     - +0.113
+     - 0.000
+     - +0.120
+     - 103 edges
+     -
+     - 578,500
+   * - 17c gates with their own trees, no lead stages
+     - ECO, sign-off power
+     - +0.446
+     - 0.000
+     - +0.113
+     - 225 edges
+     -
+     - 578,500
+   * - 17d SRAM lead of 1.0 and 0.4 ns
+     - ECO, sign-off power
+     - +0.709
+     - 0.000
+     - +0.120
+     - 10 edges
+     -
+     - 578,500
+   * - 17 release 1.1: spares, global routes by congestion
+     - sign-off
+     - +0.756
+     - 0.000
+     - +0.119
+     - 0
+     - 0
+     - 578,500
 
 Runs 06 and 08 and the rows marked sign-off are from sign-off's own
 extraction; other rows are the flow's estimates at the stage reached.
