@@ -55,6 +55,9 @@ proc eco_round { round design } {
     dict set old_cells $inst 1
   }
   global_route -start_incremental
+  if { $round == 1 } {
+    repair_clock_slews 0.25
+  }
   if { $design } {
     repair_design -cap_margin 25 -slew_margin 20
   }
@@ -85,14 +88,111 @@ proc eco_round { round design } {
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 }
 
+# Slow edges inside the clock tree. The tree builder aims at the slew at
+# register pins only, and a tile tap's first inverter drove five size-16
+# inverters along its tile with 0.36 ns at their inputs once routed (run 17's
+# first build). Each inner net of the tree whose loads see more than the
+# given slew at the slow corner has its driver swapped for the size-16
+# twin, or at size 16 or behind a clock gate its loads split between two
+# buffers, each among its half. Doing this at placement shifted whole tiles' latency and the global
+# route, so it is left to the routed layout, where only these nets change.
+proc repair_clock_slews { limit } {
+  set block [ord::get_db_block]
+  set resized 0
+  set halved 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(clkbuf_|clock_split)} [$inst getName]] } {
+      continue
+    }
+    set output [$inst findITerm X]
+    if { $output == "NULL" } {
+      set output [$inst findITerm Y]
+    }
+    if { $output == "NULL" || [$output getNet] == "NULL" } {
+      continue
+    }
+    set net [$output getNet]
+    set worst 0.0
+    set inner 1
+    foreach iterm [$net getITerms] {
+      if { $iterm == $output } {
+        continue
+      }
+      set load_master [[$iterm getInst] getMaster]
+      if { [$load_master isSequential] && ![string match *lgcp* [$load_master getName]] } {
+        set inner 0
+        break
+      }
+      set slew [get_property [get_pins "[get_name [$iterm getInst]]/[[$iterm getMTerm] getName]"] slew_max]
+      set worst [expr { max($worst, $slew) }]
+    }
+    if { !$inner || $worst <= $limit } {
+      continue
+    }
+    # a larger cell behind a size-1 clock gate would slow the gate's edge
+    set behind_gate 0
+    set input_net [[$inst findITerm A] getNet]
+    foreach iterm [$input_net getITerms] {
+      if { [$iterm isOutputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]] } {
+        set behind_gate 1
+      }
+    }
+    set master [[$inst getMaster] getName]
+    if { !$behind_gate && [regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size < 16 } {
+      $inst setDoNotTouch 0
+      replace_cell [get_name $inst] sg13g2_${kind}_16
+      $inst setDoNotTouch 1
+      incr resized
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { $iterm != $output } {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set loads [lsort -real -index $axis $loads]
+    set half [expr { [llength $loads] / 2 }]
+    set kept {}
+    foreach load $loads {
+      if { [[[lindex $load 0] getInst] isDoNotTouch] } {
+        [[lindex $load 0] getInst] setDoNotTouch 0
+        lappend kept [[lindex $load 0] getInst]
+      }
+    }
+    foreach members [list [lrange $loads 0 [expr { $half - 1 }]] [lrange $loads $half end]] {
+      set names [lmap load $members { expr { "[get_name [[lindex $load 0] getInst]]/[[[lindex $load 0] getMTerm] getName]" } }]
+      set x [expr { [tcl::mathop::+ {*}[lmap load $members { lindex $load 1 }]] / [llength $members] }]
+      set y [expr { [tcl::mathop::+ {*}[lmap load $members { lindex $load 2 }]] / [llength $members] }]
+      set buffer [insert_buffer -load_pins [get_pins $names] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+        -buffer_name clock_split -net_name clock_split_clock]
+      set buffer [$block findInst [get_name $buffer]]
+      if { [$inst getGroup] != "NULL" } {
+        [$inst getGroup] addInst $buffer
+      }
+      $buffer setDoNotTouch 1
+    }
+    foreach load_inst $kept {
+      $load_inst setDoNotTouch 1
+    }
+    incr halved
+  }
+  puts "eco: $resized clock drivers made size 16 and $halved clock nets split for their slew"
+}
+
 # The first round's repairs time the nets they change by estimate. A net
 # from the band to a tile runs round the strips, 930 um where the estimate
 # saw 320, and a gate the round had resized left setup at -0.455 ns once
-# routed (run 13). While the routed layout misses, a round without the
-# design repair mends it on the extracted wires.
+# routed (run 13). While the routed layout misses setup, or hold by less
+# than 0.1 ns, a round without the design repair mends it on the extracted
+# wires.
 eco_round 1 1
 for { set round 2 } { $round <= 3 } { incr round } {
-  if { [worst_slack -max] >= 0.05 && [worst_slack -min] >= 0.05 } {
+  if { [worst_slack -max] >= 0.05 && [worst_slack -min] >= 0.1 } {
     break
   }
   eco_round $round 0
