@@ -128,7 +128,10 @@ middle of its registers and drives its gated net as one more net of the
 tree, with no driver of its own in front. Every net of the tree has at most
 eight loads, the library's fanout limit, and the tree keeps clock slews
 under 0.3 ns at the slow corner, because the macro's hold grows with the
-slew at its inputs. Clock gates are ``sg13g2_slgcp_1`` cells behind the
+slew at its inputs. The tree builder aims only at the slew at register
+pins, so the ECO gives each inner net whose loads see more than 0.25 ns on
+the routed layout a size-16 driver, or splits its loads between two
+buffers. Clock gates are ``sg13g2_slgcp_1`` cells behind the
 ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
 
 The SRAM branches leave the trunk at its first repeater, and the north
