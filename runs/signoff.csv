@@ -16,16 +16,16 @@ hailstone_sched,bench_workload_accept_per_cycle,0.9998
 hailstone_sched,bench_workload_from_ns,2556
 hailstone_sched,bench_workload_issue_per_cycle,0.9998
 hailstone_sched,bench_workload_to_ns,31123
-hailstone_sched,cell_area_um2,803287
+hailstone_sched,cell_area_um2,832385
 hailstone_sched,core_area_um2,2.69308e+06
 hailstone_sched,die_area_um2,2.90983e+06
-hailstone_sched,excepted_endpoints,9544
+hailstone_sched,excepted_endpoints,9928
 hailstone_sched,exceptions,17
-hailstone_sched,hold_slack_ns,0.113156
+hailstone_sched,hold_slack_ns,0.119337
 hailstone_sched,max_delays_ns,7.14
 hailstone_sched,period_ns,7.14
-hailstone_sched,power_mw,116.126
-hailstone_sched,setup_slack_ns,0.15045
-hailstone_sched,synth_cells,30162
-hailstone_sched,timed_endpoints,74561
-hailstone_sched,wire_length_um,3.77134e+06
+hailstone_sched,power_mw,104.982
+hailstone_sched,setup_slack_ns,0.701499
+hailstone_sched,synth_cells,31360
+hailstone_sched,timed_endpoints,74945
+hailstone_sched,wire_length_um,3.85835e+06
