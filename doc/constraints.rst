@@ -53,9 +53,9 @@ word buses. Its worst path, from ``g_bank[2].u_queue.inflight_q[0]`` to
 from the bank's queue control towards its SRAM. Such an edge also slows
 the next stage and draws short-circuit current there. The flow repairs slews
 to a fifth under the limit, 0.6 ns, in every stage, as it repairs
-capacitance to a fifth under the library's. On the layout of release 1.1
-(run 17) no net is over 0.61 ns at the slow corner. The same flow without
-the limit left 1,070 nets over 0.75 ns, and its worst setup and hold were
+capacitance to a fifth under the library's. On the first build of run 17
+no net was over 0.61 ns at the slow corner. The same build without the
+limit left 1,070 nets over 0.75 ns, and its worst setup and hold were
 +0.576 and +0.091 ns against +0.756 and +0.119 ns with it, at 47.66 mW
 against 47.52 mW at the functional peak.
 

@@ -139,9 +139,9 @@ SPEF files are therefore sign-off's, and the flat session with the views' own
 parasitics gives the same figures as the table above.
 
 The views match sign-off's timing within |view_difference| at both corners,
-and by more than 20 ps in |view_differences_over| rows. The largest
-difference is at an input with a long wire inside the block, such as
-``sts_ready``. The view gives that wire to the chip's driver as one pin
+and by more than 20 ps in |view_differences_over| rows. On run 17 the
+largest difference is at ``sts_data[5]``. At an input with a long wire
+inside the block, such as ``sts_ready`` (15 ps on run 16), the view gives that wire to the chip's driver as one pin
 capacitance (the last column of the port budgets), while flat timing sees the
 wire's resistance shield part of it. The view is then pessimistic for setup
 and optimistic for hold at such a pin. At the slow corner the views' hold
@@ -312,6 +312,18 @@ The worst item at the BIST peak reaches |density_ratio| of its limit, on
 |density_layer|. On the bars, straps and top vias the worst items lie
 beside the taps, where each tap's current spreads into its bar. At the functional peak the
 worst item reaches |density_ratio_functional|.
+
+Spare cells
+-----------
+
+The block holds 34 groups of spare cells for fixes in the metal layers: two
+in each channel, three in each quarter of the band and three in each half of
+the spine, 442 cells with 170 tie cells. Each group has two scan flops,
+inverters, a buffer, NAND2, NOR2, AND-OR, OR-AND and XNOR gates, with every
+input tied and every output open. The spare flops take ``core_clk`` from
+the tree, so that no timer reports them as unclocked. Their kinds and places
+are given in *Hailstone-SCHED implementation plan*, section Spare cells, and
+``make check-spares`` counts them on a layout.
 
 Estimates and what was not run
 ------------------------------

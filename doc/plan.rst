@@ -302,6 +302,15 @@ on the RTL, over the 4,001 cycles of the ``workload`` window.
      - a load, or ``count_enable`` while the timer is above zero
      - 40.2% to 50.0%
 
+On the layout of release 1.1 (run 17) the clock gating report gives
+6,312 of the 7,002 registers behind one of the 243 gates (the 68 spare
+flops aside). The enables are high in 19.8% of the cycles of ``workload``
+on average over the gates and in 9.8% of those of ``bist``, and the gated
+registers are clocked in 19.2% and 12.6% of them. The 690 registers still
+ungated (the pick's order bits, part of each window, the tag unit's tables,
+the TAP, the BIST controller and the reset stages) and the spare flops hold
+their value in 92.8% of the cycles of ``workload``.
+
 Every gate also opens while its unit's reset is asserted, as the gates of
 the configuration registers do. The collar needs no clock outside a test,
 because the BIST controller holds its broadcasts low through the four

@@ -10,6 +10,43 @@ alone. Every trial below was judged on a routed layout with sign-off's
 power check alone (``--only power`` on the functional peak, each with its
 own output folder) and the roles of ``make clock-network``.
 
+Sign-off
+--------
+
+The whole sign-off was run on a clean checkout of commit bdba16d through
+``make signoff`` with ``--record``, and then with ``--release`` on commit
+51efa88, which adds only the recorded figures. The build from synthesis
+to views gave the same final netlist as the working tree's build of the
+same commit::
+
+    make signoff SIGNOFF_FLAGS=--record
+    PASS  drc          3 of 3 items passed, 2191 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       30 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hailstone_sched: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    signoff run signoff/hailstone_sched.toml --release --out build/signoff/release
+    PASS  drc          3 of 3 items passed, 627 s
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF PASS hailstone_sched: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks of ``make signoff`` passed on the same layout::
+
+    current_density PASS: worst 0.763 of the limit          (BIST peak)
+    current_density PASS: worst 0.329 of the limit          (functional peak)
+    clock_slew PASS: func slow_1p08V_125C: worst 0.80 of the limit   (0.240 ns)
+    outline_utilization PASS: 56.34% against 55.50 to 56.50%
+    spares_count PASS: 442 spare cells in 14 regions as listed in flow/spares.cfg
+    spares_ties PASS: 1054 inputs tied, active-low ones high and the rest low
+    xstate_reset PASS: 82 samples of the control outputs, none unknown
+    scan_shift PASS: 9 chains
+    bist_faults PASS: 6 runs, 20 faulted SRAMs flagged and no other flag set, 48 commands through
+
+The worst reset recovery slack in shift and capture is not among the paths
+that sign-off reports, so it was read in an OpenROAD session of each mode
+on sign-off's slow extraction. The same session gave run 16's +1.965 ns
+in shift, as sign-off did.
+
 Where the power went
 --------------------
 
@@ -73,9 +110,10 @@ Trials
        global route, all in the east corridor
    * - 17
      - as 17d with spare cells, balance tolerance 0.12 ns, leaf drivers
-       only where delay is needed, global routes by congestion alone
-     - 47.52
-     - 12.14
+       only where delay is needed, global routes by congestion alone, and
+       the ECO's clock slew repair
+     - 47.66
+     - 12.27
      - 473
      - kept; no overflow in the global route that detailed routing takes
 
@@ -119,16 +157,17 @@ those nets are long. Nothing bounded their edges but the library's
 and area together and left slower edges behind it. The constraints now
 hold data pins to 0.75 ns, every stage repairs to 0.6 ns, and the clock
 tree stage repairs the design rules again after setup repair and after
-regrouping. The same flow was run once without the limit (the repair
-margins of release 1.0), both with sign-off's extraction at the slow
-corner:
+regrouping. The first build of run 17 (commit 6bb1596, before the ECO's clock slew
+repair, which touches only clock nets) was run once more without the limit
+(the repair margins of release 1.0), both read with sign-off's extraction
+at the slow corner:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - without the limit
-     - with it (run 17)
+     - with it (first build of run 17)
    * - nets over 0.6 ns
      - 1,993
      - 1
@@ -166,10 +205,10 @@ and roles are ``make clock-network``'s.
      - run 17
    * - clock network cells
      - 3,289
-     - 2,811
+     - 2,817
    * - tree builder's buffers and inverters
      - 1,157 (8.97 mW)
-     - 1,926 (6.36 mW)
+     - 1,926 (6.27 mW)
    * - leaf balance cells
      - 1,587 (4.57 mW)
      - 473 (1.77 mW)
@@ -185,27 +224,30 @@ and roles are ``make clock-network``'s.
    * - delay stages in front of the taps
      - 55 (0.23 mW)
      - 25 (0.13 mW)
+   * - fanout splits and clock slew repairs
+     - 66 (0.07 mW)
+     - 13 (0.45 mW)
    * - hold buffers in the final netlist
      - 925
-     - 918
+     - 996
    * - mean register latency
      - 2.592 ns
-     - 1.876 ns
+     - 1.890 ns
    * - register skew
      - 0.305 ns
-     - 0.596 ns
+     - 0.640 ns
    * - port-register skew
      - 0.107 ns
-     - 0.181 ns
+     - 0.225 ns
    * - clock network power, functional peak
      - 17.32 of 56.41 mW (30.7%)
-     - 12.14 of 47.52 mW (25.6%)
+     - 12.27 of 47.66 mW (25.8%)
    * - register power, functional peak
      - 27.17 mW
      - 21.73 mW
    * - clock network power, BIST peak
      - 15.80 of 116.13 mW (13.6%)
-     - 10.34 of 104.79 mW (9.9%)
+     - 10.53 of 104.98 mW (10.0%)
    * - register power, BIST peak
      - 15.46 mW
      - 9.47 mW
@@ -214,10 +256,28 @@ and roles are ``make clock-network``'s.
      - 6,312 of 7,002 (90.1%)
    * - worst setup, every mode and corner
      - +0.150 ns
-     - +0.756 ns
+     - +0.701 ns
    * - worst hold, every mode and corner
      - +0.113 ns
      - +0.119 ns
+   * - worst reset recovery, slow corner
+     - +1.967 ns (func, bist), +1.965 ns (shift, capture)
+     - +4.281 ns (func, bist), +4.70 ns (shift, capture)
+   * - worst reset removal, fast corner
+     - +0.179 ns
+     - +0.161 ns
+   * - clock slew at any clock pin, slow corner
+     - 0.236 ns
+     - 0.240 ns
+   * - static drop, BIST and functional peaks
+     - 0.51% and 0.41%
+     - 0.44% and 0.38%
+   * - current density at 1.25 times the BIST peak
+     - 0.839 of the limit
+     - 0.763 of the limit
+   * - spare cells
+     - none
+     - 442 in 34 groups, with 170 tie cells
 
 The power figures of the leaf drivers of run 16 are under "other
 repeaters" in its own record, whose role list did not name them. The

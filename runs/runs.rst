@@ -180,7 +180,7 @@ synthesized standard-cell area.
      - 578,500
    * - 17 release 1.1: spares, global routes by congestion
      - sign-off
-     - +0.756
+     - +0.701
      - 0.000
      - +0.119
      - 0
