@@ -11,6 +11,8 @@ module cfg_regs
     input  logic [7:0]         write_data,
     input  logic [7:0]         read_tag,
     input  logic [15:0]        queue_full,
+    input  logic               bist_done,
+    input  logic [15:0]        bist_fail,
     output logic [15:0][5:0]   increment,
     output logic [7:0]         v_prescale_next,
     output timing_cfg_t        timing,
@@ -182,6 +184,8 @@ module cfg_regs
         ADDR_T_BURST: read_value = {13'd0, burst_gap_q};
         ADDR_STS_CTRL: read_value = {15'd0, sts_ctrl_q};
         ADDR_QUEUE_FULL: read_value = queue_full;
+        // the memory test's outcome reads 0 until done, like the TAP's flags
+        ADDR_BIST_STATUS: read_value = {14'd0, bist_done && bist_fail != 16'h0000, bist_done};
         ADDR_VERSION: read_value = VERSION;
         default: read_value = 16'd0;
       endcase

@@ -22,8 +22,9 @@ package hailstone_pkg;
   localparam logic [5:0] ADDR_T_BURST = 6'h18;
   localparam logic [5:0] ADDR_STS_CTRL = 6'h19;
   localparam logic [5:0] ADDR_QUEUE_FULL = 6'h1A;
+  localparam logic [5:0] ADDR_BIST_STATUS = 6'h1B;
   localparam logic [5:0] ADDR_VERSION = 6'h1F;
-  localparam logic [15:0] VERSION = 16'h5C01;
+  localparam logic [15:0] VERSION = 16'h5C02;
 
   // status word kinds
   localparam logic [1:0] STS_READBACK = 2'b01;

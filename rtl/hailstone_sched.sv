@@ -159,6 +159,8 @@ module hailstone_sched
       .write_data(head.row[7:0]),
       .read_tag(head.req_tag),
       .queue_full(queue_full),
+      .bist_done(mbist_done),
+      .bist_fail(mbist_fail),
       .increment(increment),
       .v_prescale_next(v_prescale_next),
       .timing(timing),

@@ -32,7 +32,7 @@ module jtag_tap (
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] MBIST = 4'b1000;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1A5C_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2A5C_0001;
 
   tap_state_t state_q;
   tap_state_t state_next;
