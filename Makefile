@@ -14,6 +14,7 @@ include tools/equiv.mk
 include tests/bist/bist.mk
 include tests/formal/formal.mk
 include scripts/handoff/handoff.mk
+include flow/release.mk
 
 .PHONY: help ci test-model model check-bench check-early check-floorplan signoff
 
@@ -22,6 +23,7 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make place      synthesis, floorplan, scan, placement"
 	@echo "make signoff    the whole rebuild to GDS and sign-off"
+	@echo "make base      a release's layout rebuilt from its commit and compared (RELEASE=1.1)"
 
 # reference model
 test-model:
@@ -42,7 +44,7 @@ check-early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
 
-ci: test-model check-bench check-bist-faults-rtl test-bist-faults check-gating-proofs test-gating-proofs place check-placed check-floorplan check-early check-equiv
+ci: test-model check-bench check-bist-faults-rtl test-bist-faults check-gating-proofs test-gating-proofs place check-placed check-floorplan check-early check-equiv test-base-check
 
 # whole rebuild to GDS, ECO and views, then sign-off with the BIST peak as
 # its power workload, the functional peak as a second configuration, and the

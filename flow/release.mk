@@ -1,0 +1,131 @@
+RELEASE_MK_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+RELEASE_ROOT := $(abspath $(RELEASE_MK_DIR)..)
+
+# release table
+BASE_TABLE = $(RELEASE_ROOT)/runs/releases/releases.txt
+BASE_ROW := $(if $(RELEASE),$(shell awk '$$1 == "$(RELEASE)"' $(BASE_TABLE)))
+BASE_COMMIT = $(word 2,$(BASE_ROW))
+BASE_MANIFEST = $(RELEASE_ROOT)/$(word 3,$(BASE_ROW))
+BASE_RELEASES = $(shell awk '!/^\#/ { print $$1 }' $(BASE_TABLE))
+
+# exported tree and its build folder
+BASE_REPOSITORY ?= $(RELEASE_ROOT)
+BASE_TREE ?= $(abspath $(BUILD))/releases/$(RELEASE)
+BASE_BUILD ?= $(BASE_TREE)/build
+BASE_THREADS ?=
+BASE_SIGNOFF_FLAGS ?=
+
+define base_guard
+@test -n "$(RELEASE)" || { echo "base: set RELEASE to one of: $(BASE_RELEASES)"; exit 1; }
+@test -n "$(BASE_COMMIT)" || { echo "base: release $(RELEASE) is not in $(BASE_TABLE)"; exit 1; }
+endef
+
+# The release's tree runs its own make with its own settings. Every variable
+# that this make took from its command line or makefiles is kept from it,
+# and so are the environment's build folder, sources and thread counts.
+# BASE_THREADS sets the thread counts of synthesis and layout instead of the
+# tree's own, which the release was built with.
+BASE_UNSET = MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL BUILD_DIR RTL_FILES FLOW_SDC SYNTH_THREADS PNR_THREADS \
+  $(foreach name,$(.VARIABLES),$(if $(filter file override command,$(origin $(name))),$(name)))
+base_make = env $(addprefix -u ,$(sort $(BASE_UNSET))) $(MAKE) --no-print-directory -C $(BASE_TREE) \
+  $(if $(BASE_THREADS),SYNTH_THREADS=$(BASE_THREADS) PNR_THREADS=$(BASE_THREADS))
+
+base_check = python3 $(RELEASE_ROOT)/scripts/release_manifest.py check --build $(BASE_BUILD) \
+  --manifest $(BASE_MANIFEST) --name $(RELEASE)
+base_tree_check = bash $(RELEASE_ROOT)/scripts/check_release_tree.sh $(BASE_REPOSITORY) $(BASE_COMMIT) $(BASE_TREE)
+
+.PHONY: base base-export base-check base-signoff test-base-check
+
+# The tree is exported once and then never edited. A tree that no longer
+# matches its commit stops every target but base-check, and must be removed
+# to be exported again.
+base-export:
+	$(base_guard)
+	@test "$$(git -C $(BASE_REPOSITORY) rev-parse --is-shallow-repository 2>/dev/null)" = false || { \
+	  echo "base: $(BASE_REPOSITORY) is a shallow clone or no git clone, and release $(RELEASE) needs commit $(BASE_COMMIT)"; \
+	  echo "base: run git fetch --unshallow there, or clone the whole history"; exit 1; }
+	@git -C $(BASE_REPOSITORY) cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "base: commit $(BASE_COMMIT) of release $(RELEASE) is not in $(BASE_REPOSITORY); fetch it first"; exit 1; }
+	@set -o pipefail; if [ ! -d $(BASE_TREE) ]; then \
+	  rm -rf $(BASE_TREE).export && mkdir -p $(BASE_TREE).export && \
+	  git -C $(BASE_REPOSITORY) archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_TREE).export && \
+	  mv $(BASE_TREE).export $(BASE_TREE) && \
+	  echo "base: release $(RELEASE), commit $(BASE_COMMIT), exported to $(BASE_TREE)"; \
+	fi
+	@$(base_tree_check)
+
+# rebuild to views in the tree's own build folder, then compare
+base: base-export
+	@start=$$(date +%s); \
+	$(base_make) views || exit 1; \
+	echo "base: release $(RELEASE) built to views in $$(( ($$(date +%s) - start) / 60 )) min"
+	@$(base_check)
+
+base-check:
+	$(base_guard)
+	@$(base_check)
+
+# the tree's own sign-off, on a layout that was first shown to be the release's
+base-signoff: base
+	$(base_make) signoff $(if $(BASE_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(BASE_SIGNOFF_FLAGS)")
+
+# bad inputs: a one-byte change to the DEF, a moved GDS corner, a cut GDS, a
+# missing LEF, a wrong manifest line, an unreadable line, a manifest without
+# its DEF, an edited tree and a shallow clone
+BASE_TESTS = $(abspath $(BUILD))/checks/tests/release
+test_manifest = python3 $(RELEASE_ROOT)/scripts/release_manifest.py check --build $(BASE_TESTS)/$(1) \
+  --manifest $(BASE_TESTS)/$(2).sha256 --name $(1) > $(BASE_TESTS)/$(1).$(2).log 2>&1
+
+test-base-check:
+	rm -rf $(BASE_TESTS)
+	mkdir -p $(BASE_TESTS)
+	python3 $(RELEASE_ROOT)/tests/cases/release/make_cases.py $(BASE_TESTS)
+	python3 $(RELEASE_ROOT)/scripts/release_manifest.py write --build $(BASE_TESTS)/good > $(BASE_TESTS)/good.sha256
+
+	$(call test_manifest,good,good)
+	grep '^base_check PASS: good: 4 of 4 files match' $(BASE_TESTS)/good.good.log
+	$(call test_manifest,redated,good)
+	grep '^base_check PASS: redated: 4 of 4 files match' $(BASE_TESTS)/redated.good.log
+
+	$(call test_manifest,def_byte,good); test $$? -eq 1
+	grep '^  DIFFERS .* flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.def' $(BASE_TESTS)/def_byte.good.log
+	grep '^base_check FAIL: def_byte: 1 of 4 files differ' $(BASE_TESTS)/def_byte.good.log
+	$(call test_manifest,gds_shape,good); test $$? -eq 1
+	grep '^base_check FAIL: gds_shape: 1 of 4 files differ' $(BASE_TESTS)/gds_shape.good.log
+	$(call test_manifest,gds_cut,good); test $$? -eq 1
+	grep '^  cannot read  flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.gds: .* ends without ENDLIB' \
+	  $(BASE_TESTS)/gds_cut.good.log
+	$(call test_manifest,no_lef,good); test $$? -eq 1
+	grep '^  cannot read  flow/views/hailstone_sched.lef' $(BASE_TESTS)/no_lef.good.log
+
+	awk '/6_final\.v$$/ { $$2 = (substr($$2, 1, 1) == "0" ? "1" : "0") substr($$2, 2) } 1' $(BASE_TESTS)/good.sha256 \
+	  > $(BASE_TESTS)/wrong.sha256
+	! cmp -s $(BASE_TESTS)/good.sha256 $(BASE_TESTS)/wrong.sha256
+	$(call test_manifest,good,wrong); test $$? -eq 1
+	grep '^  DIFFERS .* flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.v' $(BASE_TESTS)/good.wrong.log
+	{ cat $(BASE_TESTS)/good.sha256; echo "sha256 10f91e72 flow/views/hailstone_sched.lib"; } > $(BASE_TESTS)/unread.sha256
+	$(call test_manifest,good,unread); test $$? -eq 1
+	grep '^base_check FAIL: good: cannot run: .*:5: not a manifest line' $(BASE_TESTS)/good.unread.log
+	grep -v '6_final\.def$$' $(BASE_TESTS)/good.sha256 > $(BASE_TESTS)/no_def.sha256
+	$(call test_manifest,good,no_def); test $$? -eq 1
+	grep '^base_check FAIL: good: cannot run: .* does not list .*6_final.def' $(BASE_TESTS)/good.no_def.log
+
+	mkdir -p $(BASE_TESTS)/tree
+	git -C $(RELEASE_ROOT) archive HEAD | tar -x -C $(BASE_TESTS)/tree
+	mkdir -p $(BASE_TESTS)/tree/build && touch $(BASE_TESTS)/tree/build/ignored
+	bash $(RELEASE_ROOT)/scripts/check_release_tree.sh $(RELEASE_ROOT) HEAD $(BASE_TESTS)/tree > $(BASE_TESTS)/tree.log 2>&1
+	grep '^base_tree PASS' $(BASE_TESTS)/tree.log
+	sed -i '1 s/^/ /' $(BASE_TESTS)/tree/Makefile
+	touch $(BASE_TESTS)/tree/flow/added.tcl
+	bash $(RELEASE_ROOT)/scripts/check_release_tree.sh $(RELEASE_ROOT) HEAD $(BASE_TESTS)/tree > $(BASE_TESTS)/tree_edited.log 2>&1; \
+	  test $$? -eq 1
+	grep -P '^  M\tMakefile' $(BASE_TESTS)/tree_edited.log
+	grep '^  added  flow/added.tcl' $(BASE_TESTS)/tree_edited.log
+	grep '^base_tree FAIL' $(BASE_TESTS)/tree_edited.log
+
+	git clone -q --depth 1 file://$(RELEASE_ROOT) $(BASE_TESTS)/shallow
+	$(MAKE) --no-print-directory base-export RELEASE=1.1 BASE_REPOSITORY=$(BASE_TESTS)/shallow \
+	  BASE_TREE=$(BASE_TESTS)/shallow_tree > $(BASE_TESTS)/shallow.log 2>&1; test $$? -ne 0
+	grep '^base: .* is a shallow clone' $(BASE_TESTS)/shallow.log
+	test ! -e $(BASE_TESTS)/shallow_tree
+	@echo "test-base-check: every bad input failed, and the good ones passed"
