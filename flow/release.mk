@@ -95,8 +95,10 @@ test-base-check:
 	$(call test_manifest,gds_cut,good); test $$? -eq 1
 	grep '^  cannot read  flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.gds: .* ends without ENDLIB' \
 	  $(BASE_TESTS)/gds_cut.good.log
+	grep '^base_check FAIL: gds_cut: 1 of 4 files cannot be read' $(BASE_TESTS)/gds_cut.good.log
 	$(call test_manifest,no_lef,good); test $$? -eq 1
 	grep '^  cannot read  flow/views/hailstone_sched.lef' $(BASE_TESTS)/no_lef.good.log
+	grep '^base_check FAIL: no_lef: 1 of 4 files cannot be read' $(BASE_TESTS)/no_lef.good.log
 
 	awk '/6_final\.v$$/ { $$2 = (substr($$2, 1, 1) == "0" ? "1" : "0") substr($$2, 2) } 1' $(BASE_TESTS)/good.sha256 \
 	  > $(BASE_TESTS)/wrong.sha256

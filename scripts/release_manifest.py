@@ -100,13 +100,13 @@ def check(args):
         print(f"base_check FAIL: {label}cannot run: {error}")
         return 1
 
-    differ = 0
+    differ, unread = 0, 0
     for name, (method, expected) in entries.items():
         try:
             found = METHODS[method](build / name)
         except (CannotRun, OSError) as error:
             print(f"  cannot read  {name}: {error}")
-            differ += 1
+            unread += 1
             continue
         if found == expected:
             print(f"  same     {method:<12} {found[:16]}  {name}")
@@ -114,8 +114,13 @@ def check(args):
             print(f"  DIFFERS  {method:<12} {found[:16]}  {name} (manifest {expected[:16]})")
             differ += 1
 
-    if differ:
-        print(f"base_check FAIL: {label}{differ} of {len(entries)} files differ from {args.manifest}")
+    if differ or unread:
+        counts = []
+        if differ:
+            counts.append(f"{differ} of {len(entries)} files differ from {args.manifest}")
+        if unread:
+            counts.append(f"{unread} of {len(entries)} files cannot be read")
+        print(f"base_check FAIL: {label}{', '.join(counts)}")
         return 1
     print(f"base_check PASS: {label}{len(entries)} of {len(entries)} files match {args.manifest}")
     return 0
