@@ -38,14 +38,17 @@ base_tree_check = bash $(RELEASE_ROOT)/scripts/check_release_tree.sh $(BASE_REPO
 
 # The tree is exported once and then never edited. A tree that no longer
 # matches its commit stops every target but base-check, and must be removed
-# to be exported again.
+# to be exported again. Sign-off compares the limits with ../shared/lock
+# beside the project, so the tree gets a link to the one beside this checkout.
 base-export:
 	$(base_guard)
-	@test "$$(git -C $(BASE_REPOSITORY) rev-parse --is-shallow-repository 2>/dev/null)" = false || { \
-	  echo "base: $(BASE_REPOSITORY) is a shallow clone or no git clone, and release $(RELEASE) needs commit $(BASE_COMMIT)"; \
-	  echo "base: run git fetch --unshallow there, or clone the whole history"; exit 1; }
 	@git -C $(BASE_REPOSITORY) cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
-	  echo "base: commit $(BASE_COMMIT) of release $(RELEASE) is not in $(BASE_REPOSITORY); fetch it first"; exit 1; }
+	  if [ "$$(git -C $(BASE_REPOSITORY) rev-parse --is-shallow-repository 2>/dev/null)" = true ]; then \
+	    echo "base: $(BASE_REPOSITORY) is a shallow clone without commit $(BASE_COMMIT) of release $(RELEASE)"; \
+	    echo "base: git archive needs it; run git fetch --unshallow there, or clone the whole history"; \
+	  else \
+	    echo "base: commit $(BASE_COMMIT) of release $(RELEASE) is not in $(BASE_REPOSITORY), which must be a git clone with the release's history"; \
+	  fi; exit 1; }
 	@set -o pipefail; if [ ! -d $(BASE_TREE) ]; then \
 	  rm -rf $(BASE_TREE).export && mkdir -p $(BASE_TREE).export && \
 	  git -C $(BASE_REPOSITORY) archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_TREE).export && \
@@ -53,12 +56,16 @@ base-export:
 	  echo "base: release $(RELEASE), commit $(BASE_COMMIT), exported to $(BASE_TREE)"; \
 	fi
 	@$(base_tree_check)
+	@if [ -d $(RELEASE_ROOT)/../shared/lock ] && [ ! -e $(BASE_TREE)/../shared ]; then \
+	  ln -s $(abspath $(RELEASE_ROOT)/../shared) $(BASE_TREE)/../shared; fi
 
 # rebuild to views in the tree's own build folder, then compare
 base: base-export
+	@echo "base: release $(RELEASE), make views in $(BASE_TREE)"
 	@start=$$(date +%s); \
 	$(base_make) views || exit 1; \
-	echo "base: release $(RELEASE) built to views in $$(( ($$(date +%s) - start) / 60 )) min"
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "base: release $(RELEASE) built in $$(( seconds / 60 )) min $$(( seconds % 60 )) s"
 	@$(base_check)
 
 base-check:
@@ -67,7 +74,8 @@ base-check:
 
 # the tree's own sign-off, on a layout that was first shown to be the release's
 base-signoff: base
-	$(base_make) signoff $(if $(BASE_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(BASE_SIGNOFF_FLAGS)")
+	@echo "base: sign-off of release $(RELEASE) in $(BASE_TREE)"
+	@$(base_make) signoff $(if $(BASE_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(BASE_SIGNOFF_FLAGS)")
 
 # bad inputs: a one-byte change to the DEF, a moved GDS corner, a cut GDS, a
 # missing LEF, a wrong manifest line, an unreadable line, a manifest without
@@ -128,6 +136,6 @@ test-base-check:
 	git clone -q --depth 1 file://$(RELEASE_ROOT) $(BASE_TESTS)/shallow
 	$(MAKE) --no-print-directory base-export RELEASE=1.1 BASE_REPOSITORY=$(BASE_TESTS)/shallow \
 	  BASE_TREE=$(BASE_TESTS)/shallow_tree > $(BASE_TESTS)/shallow.log 2>&1; test $$? -ne 0
-	grep '^base: .* is a shallow clone' $(BASE_TESTS)/shallow.log
+	grep '^base: .* is a shallow clone without commit' $(BASE_TESTS)/shallow.log
 	test ! -e $(BASE_TESTS)/shallow_tree
 	@echo "test-base-check: every bad input failed, and the good ones passed"
