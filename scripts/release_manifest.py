@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Content of a release's final layout: write its manifest, or compare a build with it."""
+"""Writes the manifest of a release's final layout, or compares a build folder with one."""
 
 import argparse
 import hashlib
