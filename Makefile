@@ -50,8 +50,8 @@ ci: test-model check-bench check-bist-faults-rtl test-bist-faults check-gating-p
 # its power workload, the functional peak as a second configuration, and the
 # project's own checks on the final layout; every step runs even when an
 # earlier one fails
-FINAL_LAYOUT = FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
-  GDS=$(ECO_RESULTS)/6_final.gds SIGNOFF_DIR=$(abspath $(BUILD))/signoff/$(TOP)
+FINAL_LAYOUT = FINAL_DEF=$(FINAL_RESULTS)/6_final.def FINAL_NETLIST=$(FINAL_RESULTS)/6_final.v \
+  GDS=$(FINAL_RESULTS)/6_final.gds SIGNOFF_DIR=$(abspath $(BUILD))/signoff/$(TOP)
 FUNCTIONAL_POWER = -D power_run=test=workload -D power_from=workload_from_ns -D power_to=workload_to_ns
 
 SIGNOFF_FLAGS ?=

@@ -27,7 +27,18 @@ ORFS = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/eco
 ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/$(DESIGN)/eco
 VIEWS = $(FLOW_BUILD)/views
-FINAL_DEF_ECO = $(ECO_RESULTS)/6_final.def
+
+# The layout of record is a metal-only change on a released base layout,
+# which its own make target rebuilds from the release's commit.
+BASE_RELEASE ?= 1.1
+BASE_RESULTS ?= $(BUILD_DIR)/releases/$(BASE_RELEASE)/build/flow/results/ihp-sg13g2/$(DESIGN)/eco
+METAL_ECO_CHANGE ?= $(FLOW_MK_DIR)revision_b.tcl
+METAL_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/metal_eco
+METAL_ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/$(DESIGN)/metal_eco
+FINAL_VARIANT = metal_eco
+FINAL_RESULTS = $(METAL_ECO_RESULTS)
+FINAL_REPORTS = $(METAL_ECO_REPORTS)
+FINAL_DEF_ECO = $(FINAL_RESULTS)/6_final.def
 
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_MK_DIR),config.mk outline.tcl scan_replace.tcl tracks.tcl \
   fastroute.tcl macro_place.tcl pins.tcl rows.tcl tiles.tcl pdn.tcl supply_pins.tcl)
@@ -37,8 +48,10 @@ CTS_SCRIPTS = $(addprefix $(FLOW_MK_DIR),regions.tcl cts_pre.tcl cts_post.tcl cl
 GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),pre_global_route.tcl channel_nets.tcl post_global_route.tcl congestion_map.py images.tcl)
 ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl clock_lead.tcl regroup.tcl unique_names.tcl via_resistance.tcl)
 VIEW_SCRIPTS = $(addprefix $(FLOW_MK_DIR),views.tcl view_parasitics.tcl)
+METAL_ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),metal_eco.tcl spare_eco.tcl fastroute.tcl) $(METAL_ECO_CHANGE) \
+  $(PROJECT_DIR)/scripts/eco_picture.py
 
-.PHONY: synth floorplan place cts groute route final eco views picture FORCE
+.PHONY: synth floorplan place cts groute route final eco metal-eco views picture FORCE
 
 synth: $(NETLIST)
 floorplan: $(STAMPS)/floorplan.done
@@ -48,6 +61,7 @@ groute: $(STAMPS)/groute.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 eco: $(STAMPS)/eco.done
+metal-eco: $(STAMPS)/metal_eco.done
 views: $(STAMPS)/views.done
 
 # A stage runs again when the content of its inputs changes: each
@@ -67,7 +81,8 @@ INPUTS_groute = $(STAMPS)/cts.inputs $(GROUTE_SCRIPTS)
 INPUTS_route = $(STAMPS)/groute.inputs
 INPUTS_final = $(STAMPS)/route.inputs
 INPUTS_eco = $(STAMPS)/final.inputs $(ECO_SCRIPTS)
-INPUTS_views = $(STAMPS)/eco.inputs $(VIEW_SCRIPTS)
+INPUTS_metal_eco = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(METAL_ECO_SCRIPTS) $(TOOLS_DIR)tools.mk
+INPUTS_views = $(STAMPS)/metal_eco.inputs $(VIEW_SCRIPTS)
 
 $(STAMPS)/floorplan.inputs: $(NETLIST)
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.inputs
@@ -76,7 +91,8 @@ $(STAMPS)/groute.inputs: $(STAMPS)/cts.inputs
 $(STAMPS)/route.inputs: $(STAMPS)/groute.inputs
 $(STAMPS)/final.inputs: $(STAMPS)/route.inputs
 $(STAMPS)/eco.inputs: $(STAMPS)/final.inputs
-$(STAMPS)/views.inputs: $(STAMPS)/eco.inputs
+$(STAMPS)/metal_eco.inputs: $(BASE_RESULTS)/6_final.odb
+$(STAMPS)/views.inputs: $(STAMPS)/metal_eco.inputs
 
 # synthesis, counted without buffers as well
 $(NETLIST): $(STAMPS)/synth.inputs
@@ -142,33 +158,53 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/final.done
 	  IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_NAME=routed
 	touch $@
 
+# the base layout, rebuilt from its release's commit and compared with the
+# release's manifest
+$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc:
+	$(MAKE) --no-print-directory base RELEASE=$(BASE_RELEASE)
+
+# metal-only change on the base layout: spares carry the change, only the
+# nets whose pins changed are routed again, then the final database and GDS
+$(STAMPS)/metal_eco.done: $(STAMPS)/metal_eco.inputs
+	rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS)
+	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS)
+	$(ORFS) FLOW_VARIANT=metal_eco RESULTS_DIR=$(BASE_RESULTS) run RUN_SCRIPT=$(FLOW_MK_DIR)metal_eco.tcl \
+	  RUN_LOG_NAME_STEM=metal_eco METAL_ECO_CHANGE=$(METAL_ECO_CHANGE) \
+	  METAL_ECO_TO=$(METAL_ECO_RESULTS) METAL_ECO_REPORTS=$(METAL_ECO_REPORTS)
+	$(ORFS) FLOW_VARIANT=metal_eco do-6_report do-gds
+	python3 $(PROJECT_DIR)/scripts/eco_picture.py --def $(METAL_ECO_RESULTS)/6_final.def \
+	  --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --spares $(METAL_ECO_REPORTS)/spares.tsv \
+	  --nets $(METAL_ECO_REPORTS)/nets.txt --out $(METAL_ECO_REPORTS)/eco_nets.png
+	touch $@
+
 # the small picture of the final layout for the README and the run records,
 # drawn by the open tools and reduced to 64 colours
 PICTURE ?= $(BUILD_DIR)/picture/routed.png
 PICTURE_CONVERT ?= convert
-picture: $(STAMPS)/eco.done
+picture: $(STAMPS)/metal_eco.done
 	mkdir -p $(dir $(PICTURE))
-	$(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)images.tcl RUN_LOG_NAME_STEM=picture \
-	  IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_NAME=picture IMAGE_PIXELS=600
-	$(PICTURE_CONVERT) $(ECO_REPORTS)/picture.png -resize 900x -colors 64 PNG8:$(PICTURE)
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)images.tcl RUN_LOG_NAME_STEM=picture \
+	  IMAGE_DEF=$(FINAL_RESULTS)/6_final.def IMAGE_NAME=picture IMAGE_PIXELS=600
+	$(PICTURE_CONVERT) $(FINAL_REPORTS)/picture.png -resize 900x -colors 64 PNG8:$(PICTURE)
+	$(PICTURE_CONVERT) $(FINAL_REPORTS)/eco_nets.png -colors 64 PNG8:$(dir $(PICTURE))eco_nets.png
 
 # hand-off views of the final layout, one session for each corner, and the
 # constraints of each mode as sign-off reads them
 VIEW_MODES = func shift capture bist
 
-$(STAMPS)/views.done: $(STAMPS)/views.inputs $(STAMPS)/eco.done
+$(STAMPS)/views.done: $(STAMPS)/views.inputs $(STAMPS)/metal_eco.done
 	mkdir -p $(VIEWS)
 	rm -f $(VIEWS)/$(DESIGN).sdc $(VIEWS)/6_final.gds $(VIEWS)/6_final.v
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	$(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)view_parasitics.tcl \
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)view_parasitics.tcl \
 	  RUN_LOG_NAME_STEM=views_parasitics VIEW_DIR=$(VIEWS) VIEW_DEF=$(FINAL_DEF_ECO)
 	set -e; for corner in slow fast; do \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_MK_DIR)views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(FLOW_MK_DIR)views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(FLOW_SDC); \
 	done
 	set -e; for mode in $(VIEW_MODES); do \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_MK_DIR)views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	  $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(FLOW_MK_DIR)views.tcl RUN_LOG_NAME_STEM=views_$$mode \
 	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(VIEWS) VIEW_SDC=$(FLOW_SDC); \
 	done
 	set -e; for file in $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(foreach corner,slow fast,$(DESIGN)_$(corner).lib \

@@ -38,8 +38,7 @@ base_tree_check = bash $(RELEASE_ROOT)/scripts/check_release_tree.sh $(BASE_REPO
 
 # The tree is exported once and then never edited. A tree that no longer
 # matches its commit stops every target but base-check, and must be removed
-# to be exported again. Sign-off compares the limits with ../shared/lock
-# beside the project, so the tree gets a link to the one beside this checkout.
+# to be exported again.
 base-export:
 	$(base_guard)
 	@git -C $(BASE_REPOSITORY) cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
@@ -56,8 +55,6 @@ base-export:
 	  echo "base: release $(RELEASE), commit $(BASE_COMMIT), exported to $(BASE_TREE)"; \
 	fi
 	@$(base_tree_check)
-	@if [ -d $(RELEASE_ROOT)/../shared/lock ] && [ ! -e $(BASE_TREE)/../shared ]; then \
-	  ln -s $(abspath $(RELEASE_ROOT)/../shared) $(BASE_TREE)/../shared; fi
 
 # rebuild to views in the tree's own build folder, then compare
 base: base-export

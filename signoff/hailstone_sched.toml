@@ -9,10 +9,18 @@ power_run = "test=bist"
 power_from = "bist_from_ns"
 power_to = "bist_to_ns"
 
+# the layout of record is revision B made in the metal layers of release
+# 1.1's layout, and equivalence compares it with revision B's own synthesis
 [files]
 synth = "$build/synth/hailstone_sched.v"
-def = "$build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.def"
-gds = "$build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.gds"
+def = "$build/flow/results/ihp-sg13g2/hailstone_sched/metal_eco/6_final.def"
+gds = "$build/flow/results/ihp-sg13g2/hailstone_sched/metal_eco/6_final.gds"
+
+[frozen]
+start = "$build/releases/1.1/build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1"]
+reason = "revision B is carried by spare cells of release 1.1 in the signal metals alone, so every cell, the clock tree, the pins and the grid's own layers stay as released"
 
 # modes
 # the flow reads func.sdc without HOLD_TEST_INPUTS and so leaves scan_en and
