@@ -9,6 +9,7 @@ BUILD := build
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/eco.mk
 include tools/checks.mk
 include tools/equiv.mk
 include tests/bist/bist.mk

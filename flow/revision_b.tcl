@@ -28,13 +28,14 @@ eco_gate aoi21 {A1 bist_pass_low A2 bist_pass_high B1 bist_done_n} bist_done_fai
 eco_gate buf {A bist_done_fail} bist_done_fail_near
 eco_gate buf {A bist_done_fail_near} bist_done_fail_far
 
-# bit 0 flips at 0x1F (1 to 0) and at 0x1B when done (0 to 1)
+# Bit 0 flips at 0x1F (1 to 0) and at 0x1B when done (0 to 1). No spare lies
+# within 200 um of either register, so a buffer drives the last stretch.
 eco_gate oai21 {A1 q:u_cfg.pending_address_q[2] A2 bist_done_far B1 readback_1b_1f_far} readback_flip_0_n
-eco_flip u_cfg.sts_data_q[0] readback_flip_0_n
+eco_flip u_cfg.sts_data_q[0] readback_flip_0_n 1
 
 # bit 1 flips at 0x1F (0 to 1) and at 0x1B when done with a fail
 eco_gate oai21 {A1 q:u_cfg.pending_address_q[2] A2 bist_done_fail_far B1 readback_1b_1f_far} readback_flip_1_n
-eco_flip u_cfg.sts_data_q[1] readback_flip_1_n
+eco_flip u_cfg.sts_data_q[1] readback_flip_1_n 1
 
 eco_change idcode "IDCODE 0x1A5C0001 to 0x2A5C0001"
 

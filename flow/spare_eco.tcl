@@ -75,11 +75,47 @@ proc eco_existing { function sources name } {
   set ::existing($name) [lindex $found 0]
 }
 
-# a register whose next state is flipped while the active-low condition is low
-proc eco_flip { register condition } {
+# A register's next state is flipped while the active-low condition is low.
+# Where no spare lies near the register, a buffer can drive the flipped
+# state the last stretch.
+proc eco_flip { register condition { buffered 0 } } {
   set net "[regsub -all {[^A-Za-z0-9]+} $register _]next"
-  eco_gate xnor2 [list A d:$register B $condition] $net
+  if { $buffered } {
+    eco_gate xnor2 [list A d:$register B $condition] ${net}_near
+    eco_gate buf [list A ${net}_near] $net
+  } else {
+    eco_gate xnor2 [list A d:$register B $condition] $net
+  }
   lappend ::eco_redirects $register $net
+}
+
+# The next state is flipped ahead of the repeaters that carry it to the
+# register, so that they still drive its last stretch: the point walks back
+# through every buffer whose output feeds only the point.
+proc eco_flip_sink { register } {
+  if { [info exists ::flip_sink($register)] } {
+    return $::flip_sink($register)
+  }
+  set sink [[eco_register $register] findITerm D]
+  while { 1 } {
+    set net [$sink getNet]
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      } elseif { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $loads != 1 || $driver == "NULL" \
+      || ![regexp {^sg13g2_buf_[0-9]+$} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set sink [[$driver getInst] findITerm A]
+  }
+  set ::flip_sink($register) $sink
+  return $sink
 }
 
 # register instances keep the RTL name followed by the synthesis suffix
@@ -120,12 +156,21 @@ proc eco_existing_net { source } {
   if { $kind == "q" } {
     set net [[$inst findITerm Q] getNet]
   } else {
-    set net [[$inst findITerm D] getNet]
+    set net [[eco_flip_sink $register] getNet]
   }
   if { $net == "NULL" } {
     utl::error FLW 772 "eco: $source has no net"
   }
   return $net
+}
+
+proc eco_driver_iterm { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  utl::error FLW 784 "eco: net [$net getName] has no driver"
 }
 
 proc eco_driver_place { net } {
@@ -160,7 +205,7 @@ proc eco_neighbours { id } {
   }
   foreach { register net } $::eco_redirects {
     if { $net == $::gate($id,output) } {
-      lappend places [eco_center [eco_register $register]]
+      lappend places [eco_center [[eco_flip_sink $register] getInst]]
     }
   }
   return $places
@@ -347,7 +392,7 @@ proc eco_net_terminals {} {
     lappend ::gate_nets($id) $::gate($id,output)
   }
   foreach { register net } $::eco_redirects {
-    lappend ::terminals($net) [list fixed [eco_center [eco_register $register]]]
+    lappend ::terminals($net) [list fixed [eco_center [[eco_flip_sink $register] getInst]]]
   }
 }
 
@@ -367,13 +412,34 @@ proc eco_net_length { key } {
   return [ord::dbu_to_microns [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]]
 }
 
-# A size-1 spare holds the slew limit over about 250 um, so each um of a net
-# beyond that counts three times.
+# A size-1 XNOR gave a slew of 0.74 ns at the slow corner over 250 um between
+# the spares' places (limit 0.75 ns), and the other size-1 gates and cells are
+# little stronger, while a size-2 buffer drives over twice as far. Each um of
+# a net beyond its driver's reach counts three times.
+proc eco_reach { key } {
+  if { [string match {[qdx]:*} $key] } {
+    set source [lindex [split $key #] 0]
+    set master [[[eco_driver_iterm [eco_existing_net $source]] getInst] getMaster]
+    regexp {_([0-9]+)$} [$master getName] -> size
+    return [expr { min(400, 150 * $size) }]
+  }
+  foreach id $::eco_gates {
+    if { $::gate($id,output) == $key } {
+      switch $::gate($id,function) {
+        buf { return 400 }
+        xnor2 { return 60 }
+        default { return 150 }
+      }
+    }
+  }
+  return 150
+}
+
 proc eco_gate_cost { id } {
   set cost $::gate($id,penalty)
   foreach key [lsort -unique $::gate_nets($id)] {
     set length [eco_net_length $key]
-    set cost [expr { $cost + $length + 2 * max(0, $length - 250) }]
+    set cost [expr { $cost + $length + 2 * max(0, $length - [eco_reach $key]) }]
   }
   return $cost
 }
@@ -493,13 +559,13 @@ proc eco_connect { report } {
   }
 
   foreach { register net } $::eco_redirects {
-    set inst [eco_register $register]
-    set iterm [$inst findITerm D]
+    set iterm [eco_flip_sink $register]
+    set inst [$iterm getInst]
     set driver [eco_driver_place_or_gate [dict get $nets $net]]
     eco_move $iterm [dict get $nets $net]
-    puts $stream [join [list flip register $net [$inst getName] [[$inst getMaster] getName] \
-      [eco_um [lindex [eco_center $inst] 0]] [eco_um [lindex [eco_center $inst] 1]] D $net \
-      [eco_um [eco_distance [eco_center $inst] $driver]]] \t]
+    puts $stream [join [list flip $register $net [$inst getName] [[$inst getMaster] getName] \
+      [eco_um [lindex [eco_center $inst] 0]] [eco_um [lindex [eco_center $inst] 1]] \
+      [[$iterm getMTerm] getName] $net [eco_um [eco_distance [eco_center $inst] $driver]]] \t]
   }
   close $stream
 

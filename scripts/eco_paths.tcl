@@ -13,8 +13,8 @@ read_def $::env(ECO_DEF)
 read_spef $::env(ECO_SPEF)
 
 set ::clock_tree_built 1
-if { $mode == "func" } {
-  set ::env(HOLD_TEST_INPUTS) 1
+foreach { name value } $::env(ECO_VARS) {
+  set ::env($name) $value
 }
 source $::env(ECO_SDC)
 
