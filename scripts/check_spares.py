@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of a layout by region and kind, their tied inputs and their open outputs, from its DEF."""
+"""Spare cells of a layout by region and kind, free or used, their ties and clocks, from its DEF."""
 
 import argparse
 import re
@@ -11,7 +11,8 @@ TIE_LOW = "sg13g2_tielo"
 TIE_HIGH = "sg13g2_tiehi"
 TIE_FANOUT = 8
 CHANNEL_MARGIN = 10.0
-CHECKS = ("spares_count", "spares_ties", "spares_clock", "spares_outputs", "spares_tie_fanout")
+CHECKS = ("spares_count", "spares_ties", "spares_clock", "spares_outputs", "spares_tie_fanout", "spares_used")
+USED_COLUMNS = ("change", "spare", "pin")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 PLACED = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
@@ -22,7 +23,7 @@ class CannotRun(Exception):
 
 
 def read_settings(path):
-    group, patterns = {}, []
+    group, kinds, patterns = {}, {}, []
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.split("#")[0].split()
@@ -30,13 +31,41 @@ def read_settings(path):
                 continue
             if fields[0] == "cell" and len(fields) == 4 and fields[3].isdigit():
                 group[fields[1]] = int(fields[3])
+                kinds[fields[1]] = fields[2]
             elif fields[0] == "groups" and len(fields) == 3 and fields[2].isdigit():
                 patterns.append((fields[1], int(fields[2])))
             else:
                 raise CannotRun(f"{path}:{number}: cannot read '{line.strip()}'")
     if not group or not patterns:
         raise CannotRun(f"{path} lists no cells or no groups")
-    return group, patterns
+    return group, kinds, patterns
+
+
+def read_used(path):
+    """Spares that a change report lists as used, each with the inputs it took off their ties."""
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    if not lines:
+        raise CannotRun(f"{path} is empty")
+    header = lines[0].split("\t")
+    missing = [column for column in USED_COLUMNS if column not in header]
+    if missing:
+        raise CannotRun(f"{path} has no column {', '.join(missing)}")
+    used = defaultdict(set)
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise CannotRun(f"{path}:{number}: {len(fields)} fields, the header has {len(header)}")
+        row = dict(zip(header, fields))
+
+        # registers whose data input moved
+        if row["change"] == "flip":
+            continue
+
+        if not row["spare"] or not row["pin"]:
+            raise CannotRun(f"{path}:{number}: no spare or no pin")
+        used[row["spare"]].add(row["pin"])
+    return used
 
 
 def read_lef(paths):
@@ -199,20 +228,63 @@ def report(name, failures, passed):
     return 0
 
 
+def classify(name, master, macros, nets, net_of, driver, components):
+    """A spare's inputs as open, tied or on a signal net, and the loads on its outputs."""
+    inputs, outputs = {}, {}
+    for pin, (direction, use) in sorted(macros[master]["pins"].items()):
+        if use in ("POWER", "GROUND"):
+            continue
+        net = net_of.get((name, pin))
+        if direction == "OUTPUT":
+            outputs[pin] = (net, [c for c in nets.get(net, []) if c != (name, pin)])
+        elif pin == "CLK":
+            continue
+        elif net is None or net not in driver:
+            inputs[pin] = ("open", net, None)
+        elif driver[net][0] != "PIN" and components[driver[net][0]]["master"] in (TIE_LOW, TIE_HIGH):
+            inputs[pin] = ("tie", net, driver[net])
+        else:
+            inputs[pin] = ("signal", net, driver[net])
+    return inputs, outputs
+
+
+def table(floorplan, kinds, spares, state):
+    order = list(dict.fromkeys(kinds.values()))
+    counts = defaultdict(Counter)
+    for name, component in spares.items():
+        if component["box"] is None or state[name] not in ("used", "free"):
+            continue
+        x1, y1, x2, y2 = component["box"]
+        region = floorplan.region_of((x1 + x2) / 2, (y1 + y2) / 2)
+        kind = kinds.get(component["master"], component["master"])
+        counts[region][(kind, state[name])] += 1
+        counts["all"][(kind, state[name])] += 1
+    print("spares: used/left by region and kind")
+    print("spares: " + f"{'region':<12}" + "".join(f"{kind:>9}" for kind in order) + f"{'used':>6}{'left':>6}")
+    for region in floorplan.names() + ["all"]:
+        cells = "".join(f"{counts[region][(kind, 'used')]:>5}/{counts[region][(kind, 'free')]:<3}" for kind in order)
+        used = sum(count for (kind, which), count in counts[region].items() if which == "used")
+        left = sum(count for (kind, which), count in counts[region].items() if which == "free")
+        print(f"spares: {region:<12}{cells}{used:>6}{left:>6}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
     parser.add_argument("--settings", required=True, help="spare groups and their regions")
     parser.add_argument("--clock", default="core_clk", help="clock port of the spare flops")
+    parser.add_argument("--used", help="spares that a metal change used, as its report lists them (spares.tsv); "
+                                       "without it every spare must be free")
     args = parser.parse_args()
 
     try:
-        group, patterns = read_settings(args.settings)
+        group, kinds, patterns = read_settings(args.settings)
         macros, sites = read_lef(args.lef)
         for master in list(group) + [TIE_LOW, TIE_HIGH]:
             if master not in macros:
                 raise CannotRun(f"cell {master} is in no LEF file")
+        listed = read_used(args.used) if args.used else None
         core, channels, components, nets = read_def(args.def_file, macros, sites)
         floorplan = Floorplan(core, channels, components, macros)
         net_of, driver = connect(nets, components, macros)
@@ -221,10 +293,10 @@ def main():
             print(f"{name} FAIL: cannot run: {error}")
         return 1
 
-    spares, ties = {}, set()
+    spares, ties = {}, {}
     for name, component in components.items():
         if name.startswith(PREFIX) and component["master"] in (TIE_LOW, TIE_HIGH):
-            ties.add(name)
+            ties[name] = component
         elif name.startswith(PREFIX):
             spares[name] = component
 
@@ -254,56 +326,125 @@ def main():
     failed = report("spares_count", failures,
                     f"{total} spare cells in {len(expected)} regions as listed in {args.settings}")
 
-    # inputs: active-low ones on a tie-high cell, every other one on a tie-low
-    # cell, and the flops' clock pins on the clock tree
+    # free or used
+    # A free spare has every input on a tie cell and its output open. A used
+    # one drives at least one pin and takes at least one input from a signal
+    # net, and the change may keep its other inputs on ties of either kind.
     tie_failures, clock_failures, output_failures = [], [], []
     if not spares:
         tie_failures.append("no spare cell")
         output_failures.append("no spare cell")
-    tied = clocked = outputs = 0
-    loads = Counter()
+    state, signals, drives = {}, {}, {}
+    tied = kept = clocked = 0
     for name, component in sorted(spares.items()):
-        for pin, (direction, use) in sorted(macros[component["master"]]["pins"].items()):
-            if use in ("POWER", "GROUND"):
-                continue
-            net = net_of.get((name, pin))
-            others = [c for c in nets.get(net, []) if c != (name, pin)]
-            if direction == "OUTPUT":
-                outputs += 1
-                if others:
-                    output_failures.append(f"{name}/{pin} drives {len(others)} pins on {net}")
-                continue
-            if net is None or net not in driver:
-                (clock_failures if pin == "CLK" else tie_failures).append(f"{name}/{pin} is open")
-                continue
-            source = driver[net]
-            if pin == "CLK":
-                root = clock_root(net, driver, net_of, components)
-                if root != args.clock:
-                    clock_failures.append(f"{name}/CLK reaches {root}, not {args.clock}")
+        master = component["master"]
+        inputs, outputs = classify(name, master, macros, nets, net_of, driver, components)
+        signals[name] = {pin for pin, (kind, net, source) in inputs.items() if kind == "signal"}
+        loaded = {pin: (net, loads) for pin, (net, loads) in outputs.items() if loads}
+        drives[name] = ", ".join(net for pin, (net, loads) in sorted(loaded.items()))
+        for pin, (kind, net, source) in sorted(inputs.items()):
+            if kind == "open":
+                tie_failures.append(f"{name}/{pin} is open")
+        if loaded and signals[name]:
+            state[name] = "used"
+            kept += sum(1 for kind, net, source in inputs.values() if kind == "tie")
+        elif loaded:
+            state[name] = "constant"
+            output_failures.append(f"{name} drives {drives[name]} from tied inputs only")
+        elif signals[name]:
+            state[name] = "cut"
+            ends = ", ".join(f"{pin} on {net}" if net else f"{pin} open" for pin, (net, loads) in sorted(outputs.items()))
+            output_failures.append(f"{name} takes {', '.join(sorted(signals[name]))} from signal nets "
+                                   f"but drives nothing ({ends})")
+        elif all(kind == "tie" for kind, net, source in inputs.values()):
+            state[name] = "free"
+        else:
+            state[name] = "open"
+
+        # ties of a free spare as released
+        if state[name] == "free":
+            for pin, (kind, net, source) in sorted(inputs.items()):
+                wanted = TIE_HIGH if pin.endswith("_B") else TIE_LOW
+                if components[source[0]]["master"] != wanted:
+                    tie_failures.append(f"{name}/{pin} is driven by {source[0]} "
+                                        f"({components[source[0]]['master']}), not a {wanted}")
                 else:
-                    clocked += 1
-                continue
-            wanted = TIE_HIGH if pin.endswith("_B") else TIE_LOW
-            if source[0] == "PIN" or components[source[0]]["master"] != wanted:
-                what = source[1] if source[0] == "PIN" else f"{source[0]} ({components[source[0]]['master']})"
-                tie_failures.append(f"{name}/{pin} is driven by {what}, not a {wanted}")
-                continue
-            tied += 1
-            loads[source[0]] = len(nets[net]) - 1
-    failed += report("spares_ties", tie_failures, f"{tied} inputs tied, active-low ones high and the rest low")
+                    tied += 1
+
+        # clock of every spare flop
+        if "CLK" in macros[master]["pins"]:
+            net = net_of.get((name, "CLK"))
+            if net is None or net not in driver:
+                clock_failures.append(f"{name}/CLK is open")
+            elif clock_root(net, driver, net_of, components) != args.clock:
+                clock_failures.append(f"{name}/CLK reaches {clock_root(net, driver, net_of, components)}, "
+                                      f"not {args.clock}")
+            else:
+                clocked += 1
+    used = sorted(name for name in spares if state[name] == "used")
+    free = sorted(name for name in spares if state[name] == "free")
+
+    passed = f"{tied} inputs of the {len(free)} free spare cells tied, active-low ones high and the rest low"
+    if used:
+        passed += f", and {kept} inputs of the {len(used)} used ones still on ties"
+    failed += report("spares_ties", tie_failures, passed)
     flops = sum(1 for component in spares.values() if "CLK" in macros[component["master"]]["pins"])
     if flops == 0:
         clock_failures.append("no spare flop")
     failed += report("spares_clock", clock_failures, f"{clocked} spare flops clocked from {args.clock}")
-    failed += report("spares_outputs", output_failures, f"{outputs} outputs of {len(spares)} spare cells drive nothing")
+    failed += report("spares_outputs", output_failures,
+                     f"{len(free)} spare cells free with open outputs, {len(used)} used with loads on their outputs")
 
+    # tie cells
+    # The change can take every input off a tie cell and leave it without
+    # load, which is allowed.
+    loads, idle = {}, []
+    for name, component in sorted(ties.items()):
+        pin = next(pin for pin, (direction, use) in macros[component["master"]]["pins"].items()
+                   if direction == "OUTPUT")
+        net = net_of.get((name, pin))
+        loads[name] = len(nets.get(net, [])) - 1 if net else 0
+        if loads[name] <= 0:
+            idle.append(name)
     fanout_failures = [f"{name} drives {count} inputs" for name, count in sorted(loads.items()) if count > TIE_FANOUT]
-    if not loads:
+    if len(idle) == len(ties):
         fanout_failures.append("no spare input is tied")
-    most = max(loads.values(), default=0)
-    failed += report("spares_tie_fanout", fanout_failures,
-                     f"{len(loads)} tie cells drive the spares, at most {most} inputs each against {TIE_FANOUT}")
+    passed = (f"{len(ties) - len(idle)} tie cells drive the spares, at most {max(loads.values(), default=0)} "
+              f"inputs each against {TIE_FANOUT}")
+    if idle:
+        passed += f", and {len(idle)} have no load ({', '.join(idle)})"
+    failed += report("spares_tie_fanout", fanout_failures, passed)
+
+    table(floorplan, kinds, spares, state)
+    flops_used = sum(1 for name in used if "CLK" in macros[spares[name]["master"]]["pins"])
+    broken = len(spares) - len(used) - len(free)
+    print(f"spares: {len(used)} used and {len(free)} left of {len(spares)} spare cells"
+          + (f", {broken} neither used nor free" if broken else "")
+          + f", {flops_used} of {flops} flops used, {len(ties)} tie cells of which {len(idle)} have no load")
+
+    # used spares against the change's list
+    used_failures = []
+    if listed is None:
+        if used:
+            used_failures.append(f"{len(used)} spare cells are used and no list of used spares was given")
+        used_failures += [f"{name} drives {drives[name]}" for name in used]
+        passed = "no spare cell is used"
+    else:
+        for name in used:
+            if name not in listed:
+                used_failures.append(f"{name} drives {drives[name]} but is not in {args.used}, which counts it as free")
+            elif signals[name] != listed[name]:
+                used_failures.append(f"{name} takes {', '.join(sorted(signals[name]))} from signal nets, "
+                                     f"{args.used} lists {', '.join(sorted(listed[name]))}")
+        for name in sorted(set(listed) - set(used)):
+            if name not in spares:
+                used_failures.append(f"{name} is in {args.used} but is no spare cell of the layout")
+            elif state[name] == "free":
+                used_failures.append(f"{name} is in {args.used} but is free in the layout")
+            else:
+                used_failures.append(f"{name} is in {args.used} but drives nothing in the layout")
+        passed = f"the {len(used)} used spare cells are those in {args.used}, with the same inputs off their ties"
+    failed += report("spares_used", used_failures, passed)
     return 1 if failed else 0
 
 

@@ -95,13 +95,16 @@ check-outline:
 	  --utilization $(OUTLINE_UTILIZATION) --utilization-tolerance $(OUTLINE_UTILIZATION_TOLERANCE) \
 	  --aspect $(OUTLINE_ASPECT) --aspect-tolerance $(OUTLINE_ASPECT_TOLERANCE)
 
-# spare cells by region and kind, their ties and open outputs
+# spare cells by region and kind, free or used, their ties and clocks
+# With no list of used spares, as on the base layout, every spare must be
+# free. After a metal change SPARES_USED names its spares.tsv.
 SPARES_SETTINGS ?= $(CHECKS_ROOT)/flow/spares.cfg
+SPARES_USED ?=
 check_spares = $(CHECK_PYTHON) $(CHECKS_MK_DIR)check_spares.py --def $(1) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-  --settings $(SPARES_SETTINGS)
+  --settings $(SPARES_SETTINGS) $(if $(2),--used $(2))
 
 check-spares:
-	$(call check_spares,$(FINAL_DEF))
+	$(call check_spares,$(FINAL_DEF),$(SPARES_USED))
 
 # Each mode and corner runs in a session of its own. All of them run, and
 # the target fails after the last if any failed.
@@ -193,20 +196,39 @@ test-outline:
 	grep '^outline_utilization FAIL' $(CHECKS_BUILD)/tests/outline.log
 	grep '^outline_aspect FAIL' $(CHECKS_BUILD)/tests/outline.log
 
-# a copy of the final layout without one spare, and one with a spare's input
-# taken off its tie
+# A copy of the final layout without one spare, and one with a spare's input
+# taken off its tie. Then the used list of revision B without one of its
+# spares, the same list with a free spare added, and the layout checked with
+# no list. These last cases need the layout after the metal change, so the
+# target fails when SPARES_USED is empty.
 test-spares:
 	@mkdir -p $(CHECKS_BUILD)/tests/spares
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_def.py $(FINAL_DEF) $(CHECKS_BUILD)/tests/spares/removed.def \
 	  --remove spare_channel_3_nand_1
-	$(call check_spares,$(CHECKS_BUILD)/tests/spares/removed.def) > $(CHECKS_BUILD)/tests/spares/removed.log 2>&1; \
-	  test $$? -eq 1
+	$(call check_spares,$(CHECKS_BUILD)/tests/spares/removed.def,$(SPARES_USED)) \
+	  > $(CHECKS_BUILD)/tests/spares/removed.log 2>&1; test $$? -eq 1
 	grep '^spares_count FAIL: channel_3 has 3 sg13g2_nand2_1, 4 listed' $(CHECKS_BUILD)/tests/spares/removed.log
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_def.py $(FINAL_DEF) $(CHECKS_BUILD)/tests/spares/open.def \
 	  --open spare_band_2_aoi22_0/B1
-	$(call check_spares,$(CHECKS_BUILD)/tests/spares/open.def) > $(CHECKS_BUILD)/tests/spares/open.log 2>&1; \
-	  test $$? -eq 1
+	$(call check_spares,$(CHECKS_BUILD)/tests/spares/open.def,$(SPARES_USED)) \
+	  > $(CHECKS_BUILD)/tests/spares/open.log 2>&1; test $$? -eq 1
 	grep '^spares_ties FAIL: spare_band_2_aoi22_0/B1 is open' $(CHECKS_BUILD)/tests/spares/open.log
+	@test -n "$(SPARES_USED)" || { echo "test-spares: SPARES_USED names no list of used spares"; exit 1; }
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_used.py $(SPARES_USED) \
+	  $(CHECKS_BUILD)/tests/spares/dropped.tsv --drop spare_spine_south_nand_3
+	$(call check_spares,$(FINAL_DEF),$(CHECKS_BUILD)/tests/spares/dropped.tsv) \
+	  > $(CHECKS_BUILD)/tests/spares/dropped.log 2>&1; test $$? -eq 1
+	grep '^spares_used FAIL: spare_spine_south_nand_3 drives eco_capture_idcode_n but is not in .*/dropped.tsv, which counts it as free$$' \
+	  $(CHECKS_BUILD)/tests/spares/dropped.log
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_used.py $(SPARES_USED) \
+	  $(CHECKS_BUILD)/tests/spares/added.tsv --add spare_spine_north_nand_0/A
+	$(call check_spares,$(FINAL_DEF),$(CHECKS_BUILD)/tests/spares/added.tsv) \
+	  > $(CHECKS_BUILD)/tests/spares/added.log 2>&1; test $$? -eq 1
+	grep '^spares_used FAIL: spare_spine_north_nand_0 is in .*/added.tsv but is free in the layout$$' \
+	  $(CHECKS_BUILD)/tests/spares/added.log
+	$(call check_spares,$(FINAL_DEF)) > $(CHECKS_BUILD)/tests/spares/unlisted.log 2>&1; test $$? -eq 1
+	grep '^spares_used FAIL: [1-9][0-9]* spare cells are used and no list of used spares was given' \
+	  $(CHECKS_BUILD)/tests/spares/unlisted.log
 
 # placed design: macros, supplies, constraints
 CHECK_PLACED_DEF ?= $(PLACED_DEF)
