@@ -734,11 +734,22 @@ the flow's, which carries the constant through the gate.
 
 The logic cells and tie cells are kept from repair (``dont_touch``). The
 flops stay free, because the tree builder reconnects their clock pins and
-stops on a kept cell. ``make check-spares`` reads the final DEF and
-fails unless every region holds exactly the listed cells of each kind,
-every input is tied as above or, for a flop's clock, reaches
-``core_clk``, no output drives a pin, and no tie cell drives more than
-eight inputs.
+stops on a kept cell.
+
+``make check-spares`` reads the final DEF and classes every spare as free
+or used. A free spare has every input tied as above and its output open.
+A used spare drives at least one pin and takes at least one input from a
+signal net, and a metal change may keep its other inputs on tie cells of
+either kind. The check fails on any other spare and on an open input. It
+also fails unless every region holds the listed cells of each kind, every
+spare flop's clock reaches ``core_clk`` and no tie cell drives more than
+eight inputs. A tie cell that a change has left without load is reported
+and allowed. The used and free spares are printed by region and kind.
+
+On the base layout every spare must be free. After a metal change,
+``SPARES_USED`` names the change's list of spares (``spares.tsv``), and the
+used spares of the layout must be those the list gives, each with the
+same inputs taken off their ties.
 
 Timing budgets
 --------------
