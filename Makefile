@@ -52,12 +52,12 @@ ci: test-model check-bench check-bist-faults-rtl test-bist-faults check-gating-p
 # project's own checks on the final layout; every step runs even when an
 # earlier one fails
 FINAL_LAYOUT = FINAL_DEF=$(FINAL_RESULTS)/6_final.def FINAL_NETLIST=$(FINAL_RESULTS)/6_final.v \
-  GDS=$(FINAL_RESULTS)/6_final.gds SIGNOFF_DIR=$(abspath $(BUILD))/signoff/$(TOP)
+  GDS=$(FINAL_RESULTS)/6_final.gds SPARES_USED=$(FINAL_REPORTS)/spares.tsv SIGNOFF_DIR=$(abspath $(BUILD))/signoff/$(TOP)
 FUNCTIONAL_POWER = -D power_run=test=workload -D power_from=workload_from_ns -D power_to=workload_to_ns
 
 SIGNOFF_FLAGS ?=
 
-signoff: views
+signoff: views synth
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG) $(FUNCTIONAL_POWER) --only power,ir --out $(BUILD)/signoff/functional_power || status=1; \
@@ -65,4 +65,5 @@ signoff: views
 	$(MAKE) --no-print-directory check-current-density $(FINAL_LAYOUT) \
 	  SIGNOFF_DIR=$(abspath $(BUILD))/signoff/functional_power || status=1; \
 	$(MAKE) --no-print-directory clock-network $(FINAL_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory -j4 eco-paths $(FINAL_LAYOUT) || status=1; \
 	exit $$status

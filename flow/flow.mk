@@ -49,7 +49,8 @@ GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),pre_global_route.tcl channel_nets.tc
 ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl clock_lead.tcl regroup.tcl unique_names.tcl via_resistance.tcl)
 VIEW_SCRIPTS = $(addprefix $(FLOW_MK_DIR),views.tcl view_parasitics.tcl)
 METAL_ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),metal_eco.tcl spare_eco.tcl fastroute.tcl) $(METAL_ECO_CHANGE) \
-  $(PROJECT_DIR)/scripts/eco_picture.py
+  $(PROJECT_DIR)/scripts/eco_picture.py \
+  $(PROJECT_DIR)/scripts/eco_moved.py
 
 .PHONY: synth floorplan place cts groute route final eco metal-eco views picture FORCE
 
@@ -168,9 +169,16 @@ $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc:
 $(STAMPS)/metal_eco.done: $(STAMPS)/metal_eco.inputs
 	rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS)
 	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS)
-	$(ORFS) FLOW_VARIANT=metal_eco RESULTS_DIR=$(BASE_RESULTS) run RUN_SCRIPT=$(FLOW_MK_DIR)metal_eco.tcl \
-	  RUN_LOG_NAME_STEM=metal_eco METAL_ECO_CHANGE=$(METAL_ECO_CHANGE) \
-	  METAL_ECO_TO=$(METAL_ECO_RESULTS) METAL_ECO_REPORTS=$(METAL_ECO_REPORTS)
+	touch $(METAL_ECO_REPORTS)/avoid.txt
+	set -e; for pass in 1 2 3 4 5 6; do \
+	  $(ORFS) FLOW_VARIANT=metal_eco RESULTS_DIR=$(BASE_RESULTS) run RUN_SCRIPT=$(FLOW_MK_DIR)metal_eco.tcl \
+	    RUN_LOG_NAME_STEM=metal_eco_$$pass METAL_ECO_CHANGE=$(METAL_ECO_CHANGE) METAL_ECO_AVOID=$(METAL_ECO_REPORTS)/avoid.txt \
+	    METAL_ECO_TO=$(METAL_ECO_RESULTS) METAL_ECO_REPORTS=$(METAL_ECO_REPORTS); \
+	  if python3 $(PROJECT_DIR)/scripts/eco_moved.py --before $(BASE_RESULTS)/6_final.def \
+	    --after $(METAL_ECO_REPORTS)/routed.def --nets $(METAL_ECO_REPORTS)/nets.txt \
+	    --spares $(METAL_ECO_REPORTS)/spares.tsv --avoid $(METAL_ECO_REPORTS)/avoid.txt; then break; fi; \
+	  test $$pass -lt 6 || { echo "metal eco: nets outside the change still moved after pass $$pass"; exit 1; }; \
+	done
 	$(ORFS) FLOW_VARIANT=metal_eco do-6_report do-gds
 	python3 $(PROJECT_DIR)/scripts/eco_picture.py --def $(METAL_ECO_RESULTS)/6_final.def \
 	  --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --spares $(METAL_ECO_REPORTS)/spares.tsv \

@@ -6,8 +6,12 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
-# the change and its spares
+# the change and its spares, but those whose wiring moved other nets in an
+# earlier pass
 source $::env(METAL_ECO_CHANGE)
+set stream [open $::env(METAL_ECO_AVOID)]
+set ::eco_avoid [split [string trim [read $stream]]]
+close $stream
 eco_pick_spares
 global_route -start_incremental
 set touched [eco_connect $::env(METAL_ECO_REPORTS)/spares.tsv]
@@ -32,6 +36,7 @@ if { [llength [$block getInsts]] != $cells_before } {
 }
 puts "eco: [llength $::eco_gates] spares used of $::spares_free_before free, [llength $touched] nets routed again"
 
+write_def $::env(METAL_ECO_REPORTS)/routed.def
 write_db $::env(METAL_ECO_TO)/6_1_fill.odb
 write_sdc -no_timestamp $::env(METAL_ECO_TO)/6_1_fill.sdc
 file copy -force $::env(METAL_ECO_TO)/6_1_fill.sdc $::env(METAL_ECO_TO)/6_final.sdc

@@ -25,6 +25,7 @@ set ::spare_functions {
 
 set ::eco_gates {}
 set ::eco_redirects {}
+set ::eco_avoid {}
 set ::eco_changes {}
 
 proc eco_change { name text } {
@@ -251,6 +252,9 @@ proc eco_pick_spares {} {
 
   set free {}
   foreach inst [$block getInsts] {
+    if { [lsearch -exact $::eco_avoid [$inst getName]] >= 0 } {
+      continue
+    }
     if { [regexp {^spare_(.+)_(inverter|buffer|nand|nor|aoi21|aoi22|oai21|xnor)_[0-9]+$} [$inst getName] -> region kind] } {
       set output [eco_output_iterm $inst]
       if { [$output getNet] == "NULL" } {

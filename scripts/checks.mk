@@ -214,12 +214,14 @@ test-spares:
 	  > $(CHECKS_BUILD)/tests/spares/open.log 2>&1; test $$? -eq 1
 	grep '^spares_ties FAIL: spare_band_2_aoi22_0/B1 is open' $(CHECKS_BUILD)/tests/spares/open.log
 	@test -n "$(SPARES_USED)" || { echo "test-spares: SPARES_USED names no list of used spares"; exit 1; }
-	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_used.py $(SPARES_USED) \
-	  $(CHECKS_BUILD)/tests/spares/dropped.tsv --drop spare_spine_south_nand_3
-	$(call check_spares,$(FINAL_DEF),$(CHECKS_BUILD)/tests/spares/dropped.tsv) \
-	  > $(CHECKS_BUILD)/tests/spares/dropped.log 2>&1; test $$? -eq 1
-	grep '^spares_used FAIL: spare_spine_south_nand_3 drives eco_capture_idcode_n but is not in .*/dropped.tsv, which counts it as free$$' \
-	  $(CHECKS_BUILD)/tests/spares/dropped.log
+	spare=$$(awk -F'\t' '$$3 == "capture_idcode_n" { print $$4; exit }' $(SPARES_USED)); \
+	  test -n "$$spare" || { echo "test-spares: no spare carries capture_idcode_n in $(SPARES_USED)"; exit 1; }; \
+	  $(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_used.py $(SPARES_USED) \
+	    $(CHECKS_BUILD)/tests/spares/dropped.tsv --drop $$spare && \
+	  { $(call check_spares,$(FINAL_DEF),$(CHECKS_BUILD)/tests/spares/dropped.tsv) \
+	    > $(CHECKS_BUILD)/tests/spares/dropped.log 2>&1; test $$? -eq 1; } && \
+	  grep "^spares_used FAIL: $$spare drives eco_capture_idcode_n but is not in .*/dropped.tsv, which counts it as free$$" \
+	    $(CHECKS_BUILD)/tests/spares/dropped.log
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_used.py $(SPARES_USED) \
 	  $(CHECKS_BUILD)/tests/spares/added.tsv --add spare_spine_north_nand_0/A
 	$(call check_spares,$(FINAL_DEF),$(CHECKS_BUILD)/tests/spares/added.tsv) \
