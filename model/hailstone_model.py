@@ -27,8 +27,9 @@ REGISTERS = {
     0x19: ("STS_CTRL", 0x01, 1),
 }
 QUEUE_FULL_ADDRESS = 0x1A
+BIST_STATUS_ADDRESS = 0x1B
 VERSION_ADDRESS = 0x1F
-VERSION = 0x5C01
+VERSION = 0x5C02
 ADDRESS = {name: address for address, (name, _, _) in REGISTERS.items()}
 
 # broken variants, each used only by the test that shows its check can fail
@@ -46,6 +47,7 @@ FAULTS = frozenset({
     "lead_input_hold",       # a request over V + LEAD waits in the input register
     "start_sync_resets_low", # the start synchronizer resets to 0
     "flags_before_readback", # a pending queue-full word goes ahead of a read-back
+    "bist_fail_ungated",     # BIST_STATUS bit 1 shows the last flags while done is low
 })
 
 INPUT_DEFAULTS = {
@@ -204,6 +206,11 @@ class HailstoneModel:
             return self.registers[address]
         if address == QUEUE_FULL_ADDRESS:
             return flags
+        if address == BIST_STATUS_ADDRESS:
+            failed = self.bist_fail != 0
+            if "bist_fail_ungated" not in self.options.faults:
+                failed = failed and self.bist_done
+            return int(failed) << 1 | self.bist_done
         if address == VERSION_ADDRESS:
             return VERSION
         return 0
@@ -559,7 +566,6 @@ class HailstoneModel:
             self.start_seen_low = False
             self.bist_state = "waiting"
             self.bist_done = 0
-            self.bist_fail = 0
 
         if register_write is not None:
             self._write_register(*register_write)

@@ -10,6 +10,7 @@ from hailstone_model import (  # noqa: E402
     ADDRESS, CONFIG_READ, CONFIG_WRITE, QUEUE_DEPTH, READ, TAG_MASK, WRITE, HailstoneModel,
 )
 
+BIST_STATUS = 0x1B
 SPAN_BOUND = 1793
 HALF_SPACE_BOUND = 2047
 LATENCY = 7
@@ -555,7 +556,7 @@ def check_status(**options):
     bench.read_register(0x1C, tag=0x14)
     bench.run(30)
     words = [word for _, word in bench.words]
-    assert words == [0x4000_0000 | 0x11 << 22 | 0x1F << 16 | 0x5C01,
+    assert words == [0x4000_0000 | 0x11 << 22 | 0x1F << 16 | 0x5C02,
                      0x4000_0000 | 0x12 << 22 | 0x03 << 16 | 16,
                      0x4000_0000 | 0x13 << 22 | 0x03 << 16 | 0x15,
                      0x4000_0000 | 0x14 << 22 | 0x1C << 16], [hex(word) for word in words]
@@ -571,13 +572,59 @@ def check_status(**options):
     bench.run(10, cmd_ready=0)
     bench.run(300)
     words = [word for _, word in bench.words[count:]]
-    assert words == [0x4000_0000 | 0x15 << 22 | 0x1F << 16 | 0x5C01,
+    assert words == [0x4000_0000 | 0x15 << 22 | 0x1F << 16 | 0x5C02,
                      0x4000_0000 | 0x16 << 22 | 0x11 << 16 | 7,
                      0x8000_0000 | 1 << 6,
                      0x8000_0000], [hex(word) for word in words]
     bench.drain()
     check_scoreboard(bench)
     return True
+
+
+# BIST_STATUS: done and any fail of the memory test, read through the request channel
+
+def run_memory_test(bench, limit=2000, **pins):
+    bench.run(3, mbist_start=0, **pins)
+    for _ in range(limit):
+        bench.tick(mbist_start=1, **pins)
+        if bench.out["mbist_done"]:
+            return
+    raise AssertionError(f"memory test not done after {limit} cycles")
+
+
+def check_bist_status(**options):
+    bench = Bench(**options)
+    after = 0b11 if bench.model.options.bist_failing else 0b01
+    bench.read_register(BIST_STATUS, tag=1)
+    bench.pending.append(dict(req_op=CONFIG_WRITE, req_col=BIST_STATUS, req_row=0xFFFF))
+    bench.read_register(BIST_STATUS, tag=2)
+    bench.run(20)
+    run_memory_test(bench)
+    bench.read_register(BIST_STATUS, tag=3)
+    bench.pending.append(dict(req_op=CONFIG_WRITE, req_col=BIST_STATUS, req_row=0))
+    bench.read_register(BIST_STATUS, tag=4)
+    bench.run(20)
+
+    # a read held behind a stopped status channel leaves once the next test has started
+    bench.read_register(ADDRESS["STS_CTRL"], tag=5)
+    bench.read_register(BIST_STATUS, tag=6)
+    bench.run(20, sts_ready=0)
+    assert not bench.pending, "reads not accepted"
+    bench.run(3, sts_ready=0, mbist_start=0)
+    bench.run(20, sts_ready=0, mbist_start=1)
+    assert not bench.out["req_ready"] and not bench.out["mbist_done"], "second test not started"
+    run_memory_test(bench)
+    bench.read_register(BIST_STATUS, tag=7)
+    bench.run(20)
+
+    bench.run(4, core_rst_n=0)
+    bench.run(3)
+    bench.read_register(BIST_STATUS, tag=8)
+    bench.run(20)
+    values = {word >> 22 & 0xFF: word & 0xFFFF for _, word in bench.words if word >> 16 & 0x3F == BIST_STATUS}
+    expected = {1: 0, 2: 0, 3: after, 4: after, 6: 0, 7: after, 8: 0}
+    assert values == expected, f"BIST_STATUS read {values}, expected {expected}"
+    return values
 
 
 # R1: credits and the east buffer under random back pressure
@@ -829,6 +876,15 @@ class ModelTest(unittest.TestCase):
 
     def test_status_catches_fault(self):
         self.assert_caught(check_status, faults={"flags_before_readback"})
+
+    def test_bist_status(self):
+        check_bist_status()
+
+    def test_bist_status_with_a_failing_sram(self):
+        check_bist_status(bist_failing={5})
+
+    def test_bist_status_catches_fault(self):
+        self.assert_caught(check_bist_status, bist_failing={5}, faults={"bist_fail_ungated"})
 
     def test_r1_credits(self):
         check_credits()
