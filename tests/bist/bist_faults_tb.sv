@@ -8,7 +8,10 @@ module bist_faults_tb;
   localparam real TCK_PERIOD = 50.0;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST = 4'b1000;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1A5C_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2A5C_0001;
+  localparam logic [5:0] ADDR_BIST_STATUS = 6'h1B;
+  localparam logic [5:0] ADDR_VERSION = 6'h1F;
+  localparam logic [15:0] VERSION = 16'h5C02;
   localparam int REQUESTS_PER_BANK = 3;
   localparam int POLL_TCK = 20;
   localparam int POLL_LIMIT = 40;
@@ -69,6 +72,18 @@ module bist_faults_tb;
     if (cmd_valid === 1'b1 && cmd_ready === 1'b1) commands++;
   end
 
+  // read-backs by request tag
+  logic [15:0] readback[256];
+  bit readback_seen[256];
+  int next_tag = 0;
+
+  always @(posedge core_clk) begin
+    if (sts_valid === 1'b1 && sts_ready === 1'b1 && sts_data[31:30] == 2'b01) begin
+      readback[sts_data[29:22]] = sts_data[15:0];
+      readback_seen[sts_data[29:22]] = 1'b1;
+    end
+  end
+
   // test access port
   task automatic tck_step(logic mode, logic data);
     @(negedge tck);
@@ -116,6 +131,30 @@ module bist_faults_tb;
     req_valid = 1'b0;
   endtask
 
+  task automatic send_config_read(logic [5:0] address, output logic [7:0] tag);
+    tag = 8'(next_tag);
+    next_tag++;
+    readback_seen[tag] = 1'b0;
+    @(negedge core_clk);
+    req_valid = 1'b1;
+    req_op = 2'd3;
+    req_col = 10'(address);
+    req_tag = tag;
+    do @(posedge core_clk); while (req_ready !== 1'b1);
+    @(negedge core_clk);
+    req_valid = 1'b0;
+  endtask
+
+  task automatic wait_readback(logic [7:0] tag, output logic [15:0] value, output bit seen);
+    int waited = 0;
+    while (!readback_seen[tag] && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    seen = readback_seen[tag];
+    value = readback[tag];
+  endtask
+
   // elements w0, r0 w1, r1 w0, down r0 w1, down r1 w0, r0
   function automatic int element_of(int access);
     if (access < 64) return 0;
@@ -127,6 +166,15 @@ module bist_faults_tb;
   task automatic run_test(string name, fault_t chosen[BANKS], bit with_traffic);
     logic [31:0] captured;
     logic [15:0] expected = '0;
+    logic [7:0] version_tag;
+    logic [7:0] running_tag;
+    logic [7:0] after_tag;
+    logic [15:0] version;
+    logic [15:0] running;
+    logic [15:0] after;
+    bit version_seen;
+    bit running_seen;
+    bit after_seen;
     int polls = 0;
     int sent = 0;
     int commands_before = commands;
@@ -152,9 +200,20 @@ module bist_faults_tb;
       end
     end
 
+    // A read of BIST_STATUS waits behind a stopped status channel as the test
+    // starts and is served while it runs. It must read 0, although the
+    // controller still holds the flags of the last test.
+    sts_ready = 1'b0;
+    send_config_read(ADDR_VERSION, version_tag);
+    send_config_read(ADDR_BIST_STATUS, running_tag);
+
     tap_ir(IR_MBIST);
     tap_dr(18, 32'h0, captured);
     tap_dr(18, 32'h1, captured);
+    repeat (100) @(negedge core_clk);
+    sts_ready = 1'b1;
+    wait_readback(version_tag, version, version_seen);
+    wait_readback(running_tag, running, running_seen);
     if (with_traffic) begin
       repeat (200) @(negedge core_clk);
       cmd_ready = 1'b1;
@@ -165,6 +224,9 @@ module bist_faults_tb;
       tap_dr(18, 32'h1, captured);
       polls++;
     end while (captured[1] !== 1'b1 && polls < POLL_LIMIT);
+
+    send_config_read(ADDR_BIST_STATUS, after_tag);
+    wait_readback(after_tag, after, after_seen);
 
     if (captured[1] !== 1'b1) begin
       problem = "done never read as 1";
@@ -181,6 +243,18 @@ module bist_faults_tb;
         problem = $sformatf("bank %0d gave %s wrong read", bank, expected[bank] ? "no" : "a");
       end
     end
+    if (problem == "") begin
+      if (!version_seen || !running_seen || !after_seen) begin
+        problem = "a configuration read got no read-back";
+      end else if (version !== VERSION) begin
+        problem = $sformatf("VERSION read %04h", version);
+      end else if (running !== 16'h0000) begin
+        problem = $sformatf("BIST_STATUS read %04h while the test ran, expected 0000", running);
+      end else if (after !== {14'd0, expected != 16'h0000, 1'b1}) begin
+        problem = $sformatf("BIST_STATUS read %04h after the test, expected %04h", after,
+                            {14'd0, expected != 16'h0000, 1'b1});
+      end
+    end
 
     // the March element of the first wrong read, from the count of test accesses
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -193,7 +267,8 @@ module bist_faults_tb;
     runs++;
     faulted += $countones(expected);
     if (problem == "") begin
-      $display("bist_faults: %s: flags %04h as expected, after %0d polls", name, captured[17:2], polls);
+      $display("bist_faults: %s: flags %04h and BIST_STATUS %04h as expected, after %0d polls", name, captured[17:2],
+               after, polls);
     end else begin
       wrong_runs++;
       if (first_wrong == "") first_wrong = $sformatf("%s: %s", name, problem);
@@ -269,7 +344,7 @@ module bist_faults_tb;
     run_test("coupling", plan, 1'b0);
 
     if (wrong_runs == 0 && margin_errors == 0) begin
-      $display("bist_faults PASS: %0d runs, %0d faulted SRAMs flagged and no other flag set, %0d commands through",
+      $display("bist_faults PASS: %0d runs, %0d faulted SRAMs flagged and no other flag set, BIST_STATUS right during and after each run, %0d commands through",
                runs, faulted, commands);
     end else if (wrong_runs == 0) begin
       $error("bist_faults FAIL: %0d accesses within %0d cycles of a change of A_BIST_EN", margin_errors,
