@@ -235,3 +235,41 @@ a case for the testbench's ``review`` run.
      - low
      - The bound is restated as 1793 with the argument for D1.
      - model tests ``tag_span`` and ``stale_drain``
+
+Revision B
+----------
+
+Revision B of the specification changes two read-only values and adds
+one read-only register. No other behaviour changes. Each change is
+listed with the RTL that makes it and the runs and tests that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 18 40
+
+   * - id
+     - change
+     - RTL
+     - covered by
+   * - B1
+     - ``VERSION`` (0x1F) reads 0x5C02, where it read 0x5C01.
+     - ``hailstone_pkg``
+     - ``config`` (every address read back) and the read-back check in
+       every run; model test ``status``; ``check-bist-faults-rtl``
+   * - B2
+     - ``IDCODE`` reads 0x2A5C0001, where it read 0x1A5C0001. The
+       version field is 2, and part number and manufacturer are
+       unchanged.
+     - ``jtag_tap``
+     - ``tap`` (after ``trst_n``, after a reset by TMS and after a
+       second ``trst_n``), ``bist`` and ``resets``, with the TAP model
+       at every capture; ``check-bist-faults-rtl``
+   * - B3
+     - ``BIST_STATUS`` (0x1B), read only: bit 0 is the memory test's
+       done and bit 1 is 1 when any fail flag is set, both 0 until done.
+     - ``cfg_regs``, from the done and fail flags of ``mbist_ctrl``
+     - ``bist`` (0 before any test, 1 after a clean test and after a
+       write, 0 after a core reset), ``resets`` (0 while a test runs),
+       ``config`` (reset value, writes ignored); ``check-bist-faults-rtl``
+       (3 after each faulted test, 0 while the next one runs); model
+       test ``bist_status``

@@ -257,7 +257,7 @@ the behaviour of the ports around it are specified in
 the block bounds each by one core period from its pin.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
-boundary register. ``IDCODE`` (0001) reads 0x1A5C0001 and is selected by
+boundary register. ``IDCODE`` (0001) reads 0x2A5C0001 and is selected by
 Test-Logic-Reset. Memory BIST runs as follows:
 
 #. Load the instruction ``MBIST`` (1000).
@@ -271,6 +271,10 @@ Test-Logic-Reset. Memory BIST runs as follows:
 
 The register and the start rule are given in *Hailstone-SCHED
 interface*, section Memory built-in self-test and TAP.
+
+Software can read done and whether any SRAM failed without the TAP, with
+a configuration read of ``BIST_STATUS`` (0x1B). The flags of single SRAMs
+come only from the ``MBIST`` register.
 
 Scan has eight chains on ``core_clk`` and one on ``tck``. In shift
 ``scan_en`` and ``test_mode`` are held at 1 and ``core_clk`` runs at

@@ -409,10 +409,16 @@ ignore writes. Unused bits read as 0.
      - 15:0
      - 0
      - read only: queue-full flags, bit *b* for bank *b*
+   * - 0x1B
+     - ``BIST_STATUS``
+     - 1:0
+     - 0
+     - read only: bit 0 done, bit 1 any fail flag of the memory test
+       (see `Memory built-in self-test and TAP`_)
    * - 0x1F
      - ``VERSION``
      - 15:0
-     - 0x5C01
+     - 0x5C02
      - read only
 
 Status channel
@@ -491,7 +497,7 @@ captures 0101.
      - data register
    * - 0001
      - ``IDCODE`` (selected by Test-Logic-Reset)
-     - 32 bits, value 0x1A5C0001
+     - 32 bits, value 0x2A5C0001 (version 2)
    * - 1000
      - ``MBIST``
      - 18 bits, below
@@ -515,6 +521,13 @@ fail flag. At the end done rises, every queue is empty and ``req_ready``
 returns. Done and the flags hold until the next test starts or a core
 reset. A run takes about 700 cycles. Commands already in the east buffer
 leave as usual during the test.
+
+Done and the outcome can also be read on the request channel, with a
+configuration read of ``BIST_STATUS`` (0x1B) answered on the status
+channel. Bit 0 is done, and bit 1 is 1 when any fail flag is set. Like
+the flags of the ``MBIST`` register, both read 0 until done is 1, so they
+are 0 after a core reset and from the start of a test until its end. The
+flags of single SRAMs are read only through the TAP.
 
 Resets
 ------
