@@ -31,7 +31,10 @@ in every cycle:
 * the span of live tags, against 2047 and against the specification's
   1793;
 * ``req_ready``, ``cmd_valid`` and ``sts_valid`` levels and every status
-  word to the cycle where the specification fixes them.
+  word to the cycle where the specification fixes them;
+* every read-back of ``BIST_STATUS`` against the checker's own view of
+  done, which it takes from the start bit and from ``req_ready`` around a
+  test. The kit's SRAM models hold no fault, so bit 1 is expected at 0.
 
 A TAP model checks ``tdo`` at every ``tck`` edge.
 
@@ -64,7 +67,9 @@ figures of depth 1, and they fail at depth 2 as they should.
      - probes into empty, ready banks; prints ``latency_cycles``
    * - ``bist``
      - March C- on all SRAMs through the TAP, with requests queued at the
-       start, and one test per bank with words waiting in its SRAM
+       start, and one test per bank with words waiting in its SRAM;
+       ``BIST_STATUS`` read before any test, after a clean test, after a
+       write to it and after a core reset
    * - ``tap``
      - IDCODE after both resets, BYPASS, instruction capture, pause and
        exit states
@@ -80,7 +85,7 @@ figures of depth 1, and they fail at depth 2 as they should.
      - each reset alone in mid-traffic and both together at their
        minimum lengths, swept over the start and done crossings, with an
        access in the first cycle after each; a core reset with the start
-       bit left high
+       bit left high; a read of ``BIST_STATUS`` served while a test runs
    * - ``review``
      - the review cases R1 to R6 and S1 to S5; a timer reload written
        between two picks of one bank; a credit returned by a transfer and
@@ -138,42 +143,178 @@ checker follows the same rule, and a checker that took the slot as free
 in the pick cycle failed the ``review`` run with 11 errors, one of them
 in this case.
 
+Revision B
+~~~~~~~~~~
+
+The three changes of revision B (Design review, section Revision B) are
+checked as follows. The ``tap``, ``bist`` and ``resets`` runs compare
+``IDCODE`` with 0x2A5C0001, and the TAP model expects that value at every
+capture. Every read-back of ``VERSION`` must give 0x5C02. ``BIST_STATUS``
+is read in these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - run
+     - when
+     - expected
+   * - ``config``
+     - after reset, and after a random write to every address
+     - 0
+   * - ``bist``
+     - before any test, after a clean test, after a write of 0xFFFE to
+       it, and after a core reset
+     - 0, 1, 1 and 0
+   * - ``resets``
+     - while a test runs, then after it
+     - 0, then 1
+
+For the read during a test, a read of ``VERSION`` and one of
+``BIST_STATUS`` wait behind a stopped status channel while the test
+starts, and the channel runs again 100 cycles later. The bench compares
+each read of the table with its own expectation. The checker predicts
+done from the start bit that the TAP model gives it and from
+``req_ready``, which falls at the start of a test and rises at its end.
+It accepts either value of done within three cycles of each change that
+it sees and while a start may have reached the core. A read-back waits
+for the status register to be free, so its value is judged over the
+cycles from its acceptance, or from the transfer of the word ahead of it
+if that is later, to the cycle before it is offered.
+
+The bench cannot plant a memory fault, so it sees bit 1 only at 0. The
+memory test with planted faults reads ``BIST_STATUS`` after each of its
+six tests and while the next one runs (section Memory test with planted
+faults).
+
+The new reads leave every figure of the bench as it was. The reads of
+the ``bist`` run go ahead of traffic that the run sends anyway and are
+checked after it, so that run still takes 23,095 cycles (``bench_cycles``,
+taken from the power workload's run) and its power window is unchanged.
+The read during a test makes the ``resets`` run 1,238 cycles longer.
+
+Each edit below was applied to a copy of the RTL outside the project and
+run in the bench's 12 runs (built by Verilator as sign-off builds them)
+and in ``make check-bist-faults-rtl`` with ``RTL_FILES`` set to the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - edit
+     - bench
+     - memory test with planted faults
+   * - bit 1 without done (``bist_fail != 0``)
+     - passes: the kit's SRAMs never fail, so the flags stay 0
+     - fails, 4 of 6 tests: BIST_STATUS read 0002 while the test ran
+   * - bit 1 stuck at 0
+     - passes, for the same reason
+     - fails, 5 of 6 tests: BIST_STATUS read 0001 after the test,
+       expected 0003
+   * - done and fail swapped
+     - fails in ``bist`` and ``resets``: read 0002, expected 0001
+     - fails, 1 of 6 tests
+   * - bit 1 equal to done
+     - fails in ``bist`` and ``resets``: read 0003, expected 0001
+     - fails, 1 of 6 tests
+   * - fail compare inverted (``bist_fail == 0``)
+     - fails in ``bist`` and ``resets``: read 0003, expected 0001
+     - fails, 6 of 6 tests
+   * - bit 0 stuck at 0
+     - fails in ``bist`` and ``resets``: read 0000, expected 0001
+     - fails, 6 of 6 tests
+   * - ``ADDR_BIST_STATUS`` at 0x3B
+     - fails in ``bist`` and ``resets``: read 0000, expected 0001
+     - fails, 6 of 6 tests
+   * - ``VERSION`` 0x5C01
+     - fails in ``config``, ``backpressure``, ``resets`` and both
+       ``random`` runs
+     - fails, 6 of 6 tests
+   * - ``IDCODE_VALUE`` 0x1A5C0001
+     - fails in ``tap``, ``bist`` and ``resets``
+     - fails at its ``IDCODE`` check
+   * - done kept high at a start, in ``mbist_ctrl``
+     - fails in ``bist``, ``resets`` and ``review``, and in ``resets``
+       BIST_STATUS read 0001 while the test ran
+     - fails, 6 of 6 tests
+
+In each failing bench run the checker and the bench reported the wrong
+read independently, for example:
+
+.. code-block:: text
+
+   ERROR cycle 48075: read-back of BIST_STATUS gave 0001, expected 0000 in
+   cycles 48072 to 48074
+   ERROR 343262640 cycle 48076: register 1b read 0001 while a memory test
+   runs, expected 0000
+
+The two edits that pass the bench are caught only by the memory test with
+planted faults, which is not one of sign-off's benches. Sign-off's
+default draw holds no mutant on the new lines.
+
 Results
 -------
 
 Sign-off's bench, coverage and mutant checks, run on the RTL at depth 1
 (with the kept entry of finding D1) and the bench of the same text as this
-document. Every run also passed in the project's own simulator.
+document. The left column is the RTL of release 1.1, with the clock
+gates of the bank queues, timers and BIST collars (sign-off run
+``rtl_function``). The right column is the RTL of revision B (commit
+bcd0582) with the bench that checks it, in sign-off runs ``verif`` and
+``ci_function`` (``make check-bench``), which gave the same figures. In
+both, the 12 runs also passed in the project's own simulator.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 38 38
 
    * - check
-     - result
+     - release 1.1
+     - revision B
    * - bench, 12 runs
      - all pass; 7.8 s of simulation together
+     - all pass; 10.6 s and 7.5 s of simulation together
    * - random seeds 3 to 130
      - all pass (the project's own loop over ``+test=random +seed=N``)
+     - all pass, on the bench as sign-off builds it
    * - latency
      - 7 cycles (limit 10)
+     - 7 cycles
    * - throughput, 16 and 8 loaded banks
      - 4,096 commands and 4,096 requests in 4,096 cycles (1.0 and 1.0)
+     - the same
    * - throughput, 1, 2 and 4 loaded banks
      - 0.1667, 0.3333 and 0.6667 commands per cycle
+     - the same
    * - throughput, workload
      - 4,000 requests in 4,001 cycles, and as many commands (0.9998)
+     - the same
+   * - ``bist`` run, power window
+     - 23,095 cycles, 8,975 to 13,259 ns
+     - the same
    * - coverage
      - 99.2% of lines (604 of 609), 98.0% of branches (299 of 305)
+     - 99.2% of lines (605 of 610), 98.0% of branches (300 of 306)
    * - mutants, default draw
      - 29 of 30 caught (26 needed), 19 of 20 in control logic (14
        needed); 3 more proved equivalent and 1 set aside
+     - 30 of 30 caught, 18 of 20 in control logic; 4 more proved
+       equivalent
 
-The figures are those of the RTL with the clock gates of the bank queues,
-timers and BIST collars (sign-off run ``rtl_function``). The release 1.0
-RTL gave 605 of 610 lines, 301 of 306 branches and 18 of 20 mutants in
-control logic. The timers lost one covered branch when each got its own
-gate, and their hold arm is no longer reached, because the gate is closed
-in exactly those cycles (section Clock gates).
+The line and the branch that revision B adds are the ``BIST_STATUS``
+item of the read-back case in ``cfg_regs``, which ``config`` and ``bist``
+reach. The draw of revision B holds the mutants of release 1.1, none of
+them on the lines of revision B, and two verdicts of the analysis differ
+(section Surviving mutants). The select of bank 11, a survivor in release
+1.1, was proved equivalent, and the mutant drawn in its place (an
+in-flight count bit of bank 1 inverted) was caught. This drops the
+``STS_CTRL`` mutant of release 1.1 from the draw. Every other mutant that
+release 1.1 caught was caught again.
+
+The release 1.0 RTL gave 605 of 610 lines, 301 of 306 branches and 18 of
+20 mutants in control logic. The timers lost one covered branch when each
+got its own gate, and their hold arm is no longer reached, because the
+gate is closed in exactly those cycles (section Clock gates).
 
 Bank release
 ~~~~~~~~~~~~
@@ -220,6 +361,11 @@ The draw on the release 1.0 RTL left the same two kinds (the second in
 bank 2) and the read enable of the BIST collar of bank 13 without reset,
 which the memory test with planted faults answers. A timer's gate enable
 stuck at 1 is proved equivalent, as an open gate changes nothing.
+
+On the RTL of revision B (runs ``verif`` and ``ci_function``) the
+survivors are the flag of bank 8 and the bank 2 form of the second kind.
+In release 1.1 the analysis set that one aside, and in these runs it did
+not conclude. The bank 11 form was proved equivalent in these runs.
 
 Two survivors of the same draw before these cases were added are now
 caught by the ``review`` run, by the three refill cases near its end
@@ -284,6 +430,13 @@ Known weaknesses
   backlog. The specification promises one command per cycle for loaded
   banks only (Design review, finding D2), and depth 2 loses a cycle or two
   in the same case. The figure is printed and not judged.
+* The bench cannot plant a memory fault, so it sees bit 1 of
+  ``BIST_STATUS`` only at 0. A fail bit that ignores done, or one stuck at
+  0, passes the bench and would survive in sign-off's mutant runs. Only
+  the memory test with planted faults catches it.
+* The checker accepts either value of done within three cycles of each
+  change of done that it infers from the ports, so a ``BIST_STATUS`` whose
+  done moves by up to three cycles passes it.
 
 Memory test with planted faults
 -------------------------------
@@ -297,10 +450,16 @@ and in the final netlist. Each instance finds its bank in its instance
 path and can carry one fault. The testbench uses the block's ports alone.
 It resets the block, checks ``IDCODE``, starts March C- with the
 ``MBIST`` register, polls done and compares the 16 fail flags with the
-banks that carry a fault. Six tests run in one simulation, a clean one and
-one for each kind of fault, each with four SRAMs faulted, one in each
-column of each rank (banks 0 to 3 and 4 to 7 are the west and east
-columns of rank 0, banks 8 to 11 and 12 to 15 those of rank 1).
+banks that carry a fault. After each test it reads ``BIST_STATUS``
+through the request channel, which must give 3 after a faulted test and
+1 after the clean one. A read of ``VERSION`` and one of ``BIST_STATUS``
+wait behind a stopped status channel as each test starts and are served
+while it runs. ``BIST_STATUS`` must then read 0, although the controller
+still holds the flags of the test before. Six tests run in one
+simulation, a clean one and one for each kind of fault, each with four
+SRAMs faulted, one in each column of each rank (banks 0 to 3 and 4 to 7
+are the west and east columns of rank 0, banks 8 to 11 and 12 to 15 those
+of rank 1).
 
 .. list-table::
    :header-rows: 1
@@ -379,14 +538,25 @@ within four cycles of a change of ``A_BIST_EN``.
      - the RTL, at window depth 2 and at depth 1
      - pass: 6 tests, 20 faulted SRAMs flagged and no other flag, in
        0.7 s
+   * - ``check-bist-faults-rtl``
+     - the RTL of revision B
+     - pass: the same, and ``BIST_STATUS`` 1 after the clean test, 3
+       after each faulted one and 0 while each ran, in 1.0 s
    * - ``check-bist-faults``
      - the final netlist of the run 08 layout (window depth 2), and that
        of run 16 (depth 1) in ``make signoff``
      - pass, the same figures, in 1.5 s
+   * - ``check-bist-faults``
+     - the final netlist of run 17 (release 1.1), against the test of
+       revision B
+     - fails as it must: ``IDCODE 1a5c0001``
    * - ``test-bist-faults``
-     - the RTL with the collar comparing only bits 31 to 0
+     - the RTL with the collar comparing only bits 31 to 0, also of
+       revision B
      - fails as it must: 4 of 6 tests wrong, the seven faults in bits 33
-       to 63 unflagged
+       to 63 unflagged. The first wrong test is still stuck-at-0 with
+       its flags, because the test checks ``BIST_STATUS`` only after the
+       flags, so the message that the target expects is unchanged.
 
 The assertions ``a_select_idle_margin`` in ``mbist_ctrl`` and
 ``mbist_collar`` hold the RTL to the margin of four idle cycles around a
@@ -533,7 +703,11 @@ Gate-level runs on the final netlist
 
 The routed netlist of run 16, after the ECO, was simulated as follows.
 Sign-off's runs use the kit's SRAM model, and the memory test with planted
-faults uses its own.
+faults uses its own. These runs are of the RTL before revision B. No
+layout of revision B has been built, and a netlist of the earlier RTL
+fails the present bench and memory test, which expect the new
+``IDCODE``, ``VERSION`` and ``BIST_STATUS``, so the runs must be repeated
+on the next layout.
 
 .. list-table::
    :header-rows: 1
@@ -562,9 +736,10 @@ Reference model
 ---------------
 
 ``model/hailstone_model.py`` follows the specification cycle by cycle at
-the ports, with the open internal latencies as named parameters. Its 33
+the ports, with the open internal latencies as named parameters. Its 50
 tests (``make test-model``) cover the latency probe, throughput, order,
 the tag span with refill gaps, the sweep, timer spacing at the port, the
-anti-starvation rule and R1 to R6. Each test is shown to fail on a model
-with the rule removed. The model was not compared with the RTL cycle by
-cycle, and the TAP is a stub in it.
+anti-starvation rule, R1 to R6, and ``BIST_STATUS`` before, during and
+after a test, with and without a failing SRAM. Each test is shown to fail
+on a model with the rule removed. The model was not compared with the RTL
+cycle by cycle, and the TAP is a stub in it.
