@@ -8,10 +8,12 @@ import struct
 import sys
 from pathlib import Path
 
-# paths are relative to the build folder of a checkout
-LAYOUT = "flow/results/ihp-sg13g2/hailstone_sched/eco"
-REQUIRED = [f"{LAYOUT}/6_final.def", f"{LAYOUT}/6_final.v", f"{LAYOUT}/6_final.gds"]
-WRITTEN = REQUIRED + ["flow/views/hailstone_sched.lef"]
+# Paths are relative to the build folder of a checkout. A release's final
+# layout is the flow's ECO variant, or the metal-only change on a base
+# release from release 1.2 on.
+RESULTS = "flow/results/ihp-sg13g2/hailstone_sched"
+FINAL = ("6_final.def", "6_final.v", "6_final.gds")
+VIEWS = ["flow/views/hailstone_sched.lef"]
 
 # GDSII records that carry a modification and an access date (12 two-byte fields)
 DATED = {0x0102: "BGNLIB", 0x0502: "BGNSTR"}
@@ -77,7 +79,7 @@ def read_manifest(path):
             if fields[2] in entries:
                 raise CannotRun(f"{path}:{number}: {fields[2]} is listed twice")
             entries[fields[2]] = (fields[0], fields[1])
-    missing = [name for name in REQUIRED if name not in entries]
+    missing = [name for name in FINAL if not any(entry.endswith("/" + name) for entry in entries)]
     if missing:
         raise CannotRun(f"{path} does not list {', '.join(missing)}")
     return entries
@@ -85,7 +87,7 @@ def read_manifest(path):
 
 def write(args):
     build = Path(args.build)
-    for name in args.file or WRITTEN:
+    for name in args.file or [f"{RESULTS}/{args.layout}/{name}" for name in FINAL] + VIEWS:
         method = method_for(name)
         print(f"{method:<12} {METHODS[method](build / name)}  {name}")
     return 0
@@ -132,6 +134,7 @@ def main():
     writer = commands.add_parser("write", help="print the manifest lines of a build folder")
     writer.add_argument("--build", required=True, help="build folder of a checkout")
     writer.add_argument("--file", action="append", help="path in the build folder (default: the final layout and LEF)")
+    writer.add_argument("--layout", default="eco", help="the flow variant of the final layout (eco, or metal_eco)")
     checker = commands.add_parser("check", help="compare a build folder with a manifest")
     checker.add_argument("--build", required=True, help="build folder of a checkout")
     checker.add_argument("--manifest", required=True)
