@@ -329,6 +329,18 @@ the tree, so that no timer reports them as unclocked. Their kinds and places
 are given in *Hailstone-SCHED implementation plan*, section Spare cells, and
 ``make check-spares`` counts them on a layout.
 
+Revision B (release 1.2) is made on 37 of those spares, so 405 remain,
+none of the flops among the used ones. Its layout is release 1.1's with
+new wiring on Metal1 to Metal5 and Via1 to Via4. On Metal1 the change is
+only the landing of new Via1 cuts on cell pins, since signals are routed
+from Metal2 up. Every cell, its place and orientation, the fill, the clock
+tree, the pins and the grid's TopVia1 and TopMetal1 are as released, as
+sign-off's frozen check shows, and no wire of TopVia2 or TopMetal2 belongs
+to the block. A chip that carries release 1.1 therefore takes revision B
+with new Metal1 to Metal5 and Via1 to Via4 masks, and keeps every other
+mask. The pins and the abstract are unchanged. The method is described in
+*Hailstone-SCHED implementation plan*, section Metal-only changes.
+
 Estimates and what was not run
 ------------------------------
 

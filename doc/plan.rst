@@ -323,7 +323,9 @@ Synthesis of the gated RTL gives 31,360 cells, 29,103 without buffers,
 against 30,162 and 28,027 for release 1.0. Gating one unit alone changed
 the count by -51 (collars), +118 (queues) and +115 (timers). Most of the
 remainder appears only when the collars and timers are gated together
-(+1,154), and its cause was not traced.
+(+1,154). *Hailstone-SCHED synthesis of the gated RTL* traces it to the
+synthesis tool's default build, which lands in one of two mappings about
+950 cells apart. The gates themselves add about 250 cells.
 
 The pick reaches each timer's gate through one OR gate, beside the open
 row's gate that it already drives, and the timers' own inputs are
@@ -750,6 +752,55 @@ On the base layout every spare must be free. After a metal change,
 ``SPARES_USED`` names the change's list of spares (``spares.tsv``), and the
 used spares of the layout must be those the list gives, each with the
 same inputs taken off their ties.
+
+Metal-only changes
+------------------
+
+A revision after release is made on the spare cells, in the signal metals
+alone, on the released layout rebuilt from its commit (``make base``).
+``flow/metal_eco.tcl`` reads that layout's database and the change script,
+picks a spare for each gate of the change, connects it, routes the nets
+whose pins changed and writes the new layout as the flow variant
+``metal_eco``. No cell is added, moved, removed or resized. The change
+script (``flow/revision_b.tcl`` for revision B) is written in gates of a
+few functions joined by named nets, with the registers of the synthesized
+netlist as sources, and the procedures in ``flow/spare_eco.tcl`` do the
+rest.
+
+Each register whose next state changes keeps its old next-state logic. An
+XNOR flips that state while a condition of the change holds, and the
+register's data input (or the input of the repeaters that carry it there)
+moves to the XNOR's output. The synthesized netlist stores a register that
+resets to 1 as its complement, because the kit's flops reset only to 0, and
+the change script reads such registers as they are stored. Where a register
+output already drives eight inputs, the library's fanout limit, the script
+takes an existing gate of the base by its function and inputs instead.
+
+A spare can carry its own function or a substitute: a NAND2 on an AOI21,
+AOI22 or OAI21 with the spare inputs held, a NOR2 on an OAI21, AOI21 or
+AOI22 with the spare inputs on a tie-high cell of the group. The spares are
+first picked gate by gate, each the free one nearest the mean of the
+places its pins reach, and then moved or traded while that shortens the
+change's wiring. A net counts three times beyond its driver's reach, which
+is 150 um for a size-1 gate or register, 60 um for an XNOR and 400 um for a
+size-2 buffer. A size-1 XNOR gave 0.74 ns of slew at the slow corner over
+250 um between the spares' places, against the limit of 0.75 ns. Long hops
+of a change carry spare buffers.
+
+Only the new nets, the nets that gained or lost a pin and the tie nets
+that gave up an input lose their wires and are routed again. The router
+can still move other nets' wires to make way. After each pass
+``scripts/eco_moved.py`` compares the wiring with the base, and where
+another net moved, the spare nearest the spot is left out of the next
+pass. The stage fails if other nets still move after six passes.
+
+Sign-off's frozen check compares the layout with the base's DEF. It keeps
+the base layers, placement, clock tree, ports, pins, pin order and outline,
+and the grid's own layers (TopVia1 and TopMetal1). Equivalence compares the
+layout's netlist with the revision's own synthesis. ``make eco-paths``
+times every path through the change's nets in every mode and corner on
+sign-off's extraction, and ``make check-spares`` counts the spares used and
+left against the change's list.
 
 Timing budgets
 --------------

@@ -138,3 +138,29 @@ extra_rules = true
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# The metal-only change adds, removes, resizes and moves no cell, and the
+# record keeps these figures with the number of nets it routed again.
+[[goal]]
+figure = "metal_change_cells_added"
+value = "cells_added"
+max = 0
+
+[[goal]]
+figure = "metal_change_cells_removed"
+value = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "metal_change_cells_resized"
+value = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "metal_change_cells_moved"
+value = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "metal_change_nets"
+value = "nets_rerouted"
