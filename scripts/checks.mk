@@ -7,9 +7,9 @@ RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hailstone_sched/base
 REPORTS ?= $(CHECKS_ROOT)/build/flow/reports/ihp-sg13g2/hailstone_sched/base
 CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
 FLOORPLAN_DEF ?= $(RESULTS)/2_floorplan.def
-FINAL_DEF ?= $(RESULTS)/6_final.def
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
-GDS ?= $(RESULTS)/6_final.gds
+FINAL_DEF ?= $(or $(FINAL_RESULTS),$(RESULTS))/6_final.def
+FINAL_NETLIST ?= $(or $(FINAL_RESULTS),$(RESULTS))/6_final.v
+GDS ?= $(or $(FINAL_RESULTS),$(RESULTS))/6_final.gds
 GDS_TOP ?= hailstone_sched
 SIGNOFF_DIR ?= $(CHECKS_ROOT)/build/signoff/hailstone_sched
 SUPPLY_NETS ?= VDD VSS
@@ -99,7 +99,7 @@ check-outline:
 # With no list of used spares, as on the base layout, every spare must be
 # free. After a metal change SPARES_USED names its spares.tsv.
 SPARES_SETTINGS ?= $(CHECKS_ROOT)/flow/spares.cfg
-SPARES_USED ?=
+SPARES_USED ?= $(if $(FINAL_REPORTS),$(FINAL_REPORTS)/spares.tsv)
 check_spares = $(CHECK_PYTHON) $(CHECKS_MK_DIR)check_spares.py --def $(1) $(addprefix --lef ,$(LAYOUT_LEFS)) \
   --settings $(SPARES_SETTINGS) $(if $(2),--used $(2))
 
