@@ -10,6 +10,7 @@ eco_gate nor2 {A readback_pending_4_n B readback_3_1_n} readback_4_3_1
 eco_gate nand2 {A readback_4_3_1 B q:u_cfg.pending_address_q[0]} readback_4_3_1_0_n
 eco_gate nor2 {A readback_4_3_1_0_n B q:u_cfg.pending_address_q[5]} readback_1b_1f
 eco_gate buf {A readback_1b_1f} readback_1b_1f_far
+eco_gate buf {A q:u_cfg.pending_address_q[2]} readback_2_far
 
 # memory test done, and done with any fail flag set
 eco_gate buf {A q:u_mbist.done_q} bist_done_near
@@ -30,11 +31,11 @@ eco_gate buf {A bist_done_fail_near} bist_done_fail_far
 
 # Bit 0 flips at 0x1F (1 to 0) and at 0x1B when done (0 to 1). No spare lies
 # within 200 um of either register, so a buffer drives the last stretch.
-eco_gate oai21 {A1 q:u_cfg.pending_address_q[2] A2 bist_done_far B1 readback_1b_1f_far} readback_flip_0_n
+eco_gate oai21 {A1 readback_2_far A2 bist_done_far B1 readback_1b_1f_far} readback_flip_0_n
 eco_flip u_cfg.sts_data_q[0] readback_flip_0_n 1
 
 # bit 1 flips at 0x1F (0 to 1) and at 0x1B when done with a fail
-eco_gate oai21 {A1 q:u_cfg.pending_address_q[2] A2 bist_done_fail_far B1 readback_1b_1f_far} readback_flip_1_n
+eco_gate oai21 {A1 readback_2_far A2 bist_done_fail_far B1 readback_1b_1f_far} readback_flip_1_n
 eco_flip u_cfg.sts_data_q[1] readback_flip_1_n 1
 
 eco_change idcode "IDCODE 0x1A5C0001 to 0x2A5C0001"

@@ -443,7 +443,7 @@ proc eco_gate_cost { id } {
   set cost $::gate($id,penalty)
   foreach key [lsort -unique $::gate_nets($id)] {
     set length [eco_net_length $key]
-    set cost [expr { $cost + $length + 2 * max(0, $length - [eco_reach $key]) }]
+    set cost [expr { $cost + $length + 4 * max(0, $length - [eco_reach $key]) }]
   }
   return $cost
 }
