@@ -781,7 +781,7 @@ AOI22 or OAI21 with the spare inputs held, a NOR2 on an OAI21, AOI21 or
 AOI22 with the spare inputs on a tie-high cell of the group. The spares are
 first picked gate by gate, each the free one nearest the mean of the
 places its pins reach, and then moved or traded while that shortens the
-change's wiring. A net counts three times beyond its driver's reach, which
+change's wiring. A net counts five times beyond its driver's reach, which
 is 150 um for a size-1 gate or register, 60 um for an XNOR and 400 um for a
 size-2 buffer. A size-1 XNOR gave 0.74 ns of slew at the slow corner over
 250 um between the spares' places, against the limit of 0.75 ns. Long hops

@@ -419,7 +419,7 @@ proc eco_net_length { key } {
 # A size-1 XNOR gave a slew of 0.74 ns at the slow corner over 250 um between
 # the spares' places (limit 0.75 ns), and the other size-1 gates and cells are
 # little stronger, while a size-2 buffer drives over twice as far. Each um of
-# a net beyond its driver's reach counts three times.
+# a net beyond its driver's reach counts five times.
 proc eco_reach { key } {
   if { [string match {[qdx]:*} $key] } {
     set source [lindex [split $key #] 0]
