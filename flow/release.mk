@@ -27,7 +27,10 @@ endef
 # tree's own, which the release was built with.
 BASE_UNSET = MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL BUILD_DIR RTL_FILES FLOW_SDC SYNTH_THREADS PNR_THREADS \
   $(foreach name,$(.VARIABLES),$(if $(filter file override command,$(origin $(name))),$(name)))
+# An exported tree has no history, so the repository is passed on for the
+# base release that a later release rebuilds in turn.
 base_make = env $(addprefix -u ,$(sort $(BASE_UNSET))) $(MAKE) --no-print-directory -C $(BASE_TREE) \
+  BASE_REPOSITORY=$(abspath $(BASE_REPOSITORY)) \
   $(if $(BASE_THREADS),SYNTH_THREADS=$(BASE_THREADS) PNR_THREADS=$(BASE_THREADS))
 
 base_check = python3 $(RELEASE_ROOT)/scripts/release_manifest.py check --build $(BASE_BUILD) \

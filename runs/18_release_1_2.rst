@@ -32,7 +32,7 @@ differently:
      - read-back of 0x1F (both bits), of 0x1B with done (bit 0), of 0x1B
        with done and any of the 16 fail flags (bit 1)
      - address decode 5, fail flags OR 14, done and its AND 2, flips 2 OAI21
-       and 2 XNOR, buffers 7
+       and 2 XNOR, buffers 8
    * - ``IDCODE`` version field 1 to 2
      - ``u_tap.dr_shift_q[28]``, ``[29]``
      - Capture-DR with ``IDCODE`` selected
@@ -48,22 +48,23 @@ inputs, and the electrical check failed on fanout in every mode and corner.
 The change script now reads those registers as stored and takes the base's
 own NAND2 of bits 0 and 3, found by its function and inputs.
 
-37 spares carry the change and 405 are left; no spare flop was needed and
+38 spares carry the change and 404 are left. No spare flop was needed and
 no cell was retired, since every old next-state net still feeds its XNOR.
 ``runs/18_spares.rst`` lists each gate with its spare, its place and the
-distance to the driver of each input. The longest of those is 517 um (an
-OAI21's input from bit 2 of the read address register), and the registers'
-data inputs moved to new nets driven from 113 to 298 um away.
+distance to the driver of each input. Every input more than 300 um from
+its driver is driven by a spare buffer, the longest 542 um (the decode of
+0x1B and 0x1F into bit 1's OAI21). The registers' data inputs (or the
+inputs of the base's repeaters in front of them) moved to new nets driven
+from 113 to 310 um away.
 
 .. image:: eco_nets_run18.png
    :alt: run 18: the change's new nets in red, the nets that gained or lost a pin in blue, the spares used in green
 
-Two spares near the band were left out after the first pass, because the
-router moved twelve other nets beside a long net of the change to make
-way. The second pass routed only the change's 91 nets: 37 new nets, the
-register outputs and next-state nets that gained or lost a pin, and the
-tie nets that gave up inputs. Two tie cells lost their last load and keep
-an open net.
+The first pass routed only the change's 90 nets: the 38 new nets, 32
+existing nets that gained or lost a pin (register outputs, the two gates of
+the base that the change reads, and the four old next-state nets) and 20
+tie nets that gave up inputs. ``scripts/eco_moved.py`` found no other net
+moved. Two tie cells lost their last load and keep an open net.
 
 .. list-table::
    :header-rows: 1
@@ -71,17 +72,44 @@ an open net.
    * - layer
      - nets with changed wiring
    * - Metal1 (Via1 landings on cell pins)
-     - 91
+     - 90
    * - Metal2, Metal3
-     - 91, 86
+     - 90, 83
    * - Metal4, Metal5
-     - 42, 22
+     - 45, 21
    * - Via1, Via2, Via3, Via4
-     - 91, 86, 42, 22
+     - 90, 83, 45, 21
    * - TopVia1, TopMetal1, TopVia2, TopMetal2
      - none
 
 (``scripts/def_layer_diff.py`` on the base's DEF and run 18's.)
+
+Trials
+-------
+
+Each trial was judged with sign-off's ``--only`` run of the checks it
+touched, on a build of the same base in a scratch folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - outcome
+   * - registers read as true values, no fanout care
+     - equivalence failed on ``u_tap.dr_shift_q[28]`` and ``[29]``; fanout 9
+       of 8 on the TAP state's bits 0 and 3
+   * - polarity as stored, base gates by query
+     - every check passed; worst data slew 0.739 ns at a register's data
+       input, an XNOR driving 250 um
+   * - flips ahead of the repeaters, buffers after the XNORs, reach by driver
+     - 0.653 ns; the first pass moved twelve other nets beside a long net
+       of the change
+   * - a spare left out where other nets moved (two passes)
+     - only the change's nets routed; whole sign-off recorded (SIGNOFF PASS,
+       30 passed); worst data slew 0.720 ns at an XNOR's output, where the
+       second pass had parted the XNOR from its buffer
+   * - read address bit 2 buffered, reach excess counted five times (kept)
+     - 0.612 ns at a buffer's input; one pass, no other net moved
 
 Paths through the change
 ------------------------

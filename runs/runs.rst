@@ -186,9 +186,18 @@ synthesized standard-cell area.
      - 0
      - 0
      - 578,500
+   * - 18 release 1.2: revision B on 38 spares, metal layers only
+     - sign-off
+     - +0.701
+     - 0.000
+     - +0.119
+     - 0
+     - 0
+     - 578,500
 
 Runs 06 and 08 and the rows marked sign-off are from sign-off's own
-extraction; other rows are the flow's estimates at the stage reached.
+extraction; run 18 is run 17's layout with new wiring on 90 nets and keeps
+its synthesized area and global route; other rows are the flow's estimates at the stage reached.
 Runs 09 to 15 are laid out from the depth-1 netlist of the trial
 synthesis (run 09), before the RTL fix of review finding D1; run 13's
 ECO predates the ECO's routed second round, which mended the same miss in

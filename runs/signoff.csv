@@ -21,16 +21,16 @@ hailstone_sched,core_area_um2,2.69308e+06
 hailstone_sched,die_area_um2,2.90983e+06
 hailstone_sched,excepted_endpoints,9928
 hailstone_sched,exceptions,17
-hailstone_sched,hold_slack_ns,0.119136
+hailstone_sched,hold_slack_ns,0.119337
 hailstone_sched,max_delays_ns,7.14
 hailstone_sched,metal_change_cells_added,0
 hailstone_sched,metal_change_cells_moved,0
 hailstone_sched,metal_change_cells_removed,0
 hailstone_sched,metal_change_cells_resized,0
-hailstone_sched,metal_change_nets,91
+hailstone_sched,metal_change_nets,90
 hailstone_sched,period_ns,7.14
 hailstone_sched,power_mw,104.984
-hailstone_sched,setup_slack_ns,0.701497
+hailstone_sched,setup_slack_ns,0.701529
 hailstone_sched,synth_cells,30523
 hailstone_sched,timed_endpoints,74945
-hailstone_sched,wire_length_um,3.86779e+06
+hailstone_sched,wire_length_um,3.86782e+06
