@@ -6,6 +6,7 @@ ECO_MK_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 ECO_PATHS_OUT ?= $(CHECKS_BUILD)/eco_paths
 ECO_PATHS_MARGIN ?= 0.1
 ECO_PATHS_MAX_SLEW ?= 0.75
+ECO_PATHS_RUN ?= the final layout
 ECO_PATHS_RUNS = $(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),$(mode)_$(corner)))
 eco_mode = $(word 1,$(subst _, ,$(1)))
 eco_corner = $(patsubst $(call eco_mode,$(1))_%,%,$(1))
@@ -22,7 +23,8 @@ $(ECO_PATHS_OUT)/%.tsv: FORCE
 
 eco-paths: $(addprefix $(ECO_PATHS_OUT)/,$(addsuffix .tsv,$(ECO_PATHS_RUNS)))
 	$(CHECK_PYTHON) $(ECO_MK_DIR)eco_paths.py $^ --modes $(SLEW_MODES) --corners $(SLEW_CORNERS) \
-	  --margin $(ECO_PATHS_MARGIN) --max-slew $(ECO_PATHS_MAX_SLEW) --out $(ECO_PATHS_OUT)/paths.tsv
+	  --margin $(ECO_PATHS_MARGIN) --max-slew $(ECO_PATHS_MAX_SLEW) --out $(ECO_PATHS_OUT)/paths.tsv \
+	  --rst $(ECO_PATHS_OUT)/paths.rst --run "$(ECO_PATHS_RUN)"
 
 # a table that lacks one corner, and one whose hold falls below the margin
 test-eco-paths: eco-paths
