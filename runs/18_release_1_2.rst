@@ -118,19 +118,144 @@ Paths through the change
 and corner, on sign-off's extraction of run 18, one mode and corner a
 session:
 
-|eco_paths|
+::
+
+    mode     corner            paths  setup_ns  hold_ns  slew_ns
+    func     slow_1p08V_125C      61     1.573    1.084    0.612
+    func     typ_1p20V_25C        60     3.715    0.632    0.358
+    func     fast_1p32V_m40C      61     4.921    0.386    0.209
+    shift    slow_1p08V_125C      61    34.433    1.084    0.612
+    shift    fast_1p32V_m40C      61    37.781    0.386    0.209
+    capture  slow_1p08V_125C      61     1.573    1.084    0.612
+    bist     fast_1p32V_m40C      61     4.921    0.386    0.209
+    64 paths from start to end through the change; worst slew 0.612 ns at spare_spine_south_aoi21_2/Y in func at slow_1p08V_125C
+    eco_paths PASS: every path through the change keeps 0.1 ns of setup and hold, and every pin of its nets a slew within 0.75 ns
+
+``runs/18_paths.rst`` lists the 64 paths with both slacks. The least
+setup slack, +1.573 ns, is from bit 1 of the read address to
+``u_cfg.sts_data_q[0]`` at the slow corner, and the least hold slack,
++0.386 ns, is the TAP's shift from ``u_tap.dr_shift_q[30]`` into
+``[29]`` at the fast corner. No hold fix was needed. Capture and bist
+read as func, since the change's paths carry no test input.
 
 Sign-off
 --------
 
-|signoff_lines|
+The whole sign-off ran through ``make signoff`` with ``--record`` on the
+working tree at commit d954a8e, whose build had rebuilt release 1.1 from
+its commit, matched its manifest and made the change, and then with
+``--release`` on a clean checkout of commit dd36b93, which adds the
+recorded figures and documents. Sign-off's goals keep the metal change's
+cell counts at 0 and record its rerouted nets::
+
+    make signoff SIGNOFF_FLAGS=--record
+    PASS  frozen       9 of 9 items passed, 219 s
+    PASS  drc          3 of 3 items passed, 1525 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       35 figures were written to runs/signoff.csv, not compared
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=90
+    SIGNOFF PASS hailstone_sched: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release run rebuilt release 1.1 in its own build folder (2 min 35 s at
+the tree's 8 threads), matched its manifest and made the change with the
+same final DEF and netlist as the record run's build::
+
+    base_check PASS: 1.1: 4 of 4 files match runs/releases/1.1.sha256
+    eco_moved PASS: only the 90 nets of the change were routed again
+
+    make signoff SIGNOFF_FLAGS=--release
+    PASS  frozen       9 of 9 items passed, 212 s
+    PASS  lvs          10 of 10 items passed, 512 s
+    PASS  drc          3 of 3 items passed, 525 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS hailstone_sched: 31 passed; not applicable: rebuilt, levels, faults
+
+An earlier whole sign-off with ``--record`` on the fourth trial's layout
+(commit b3dc9ec) also passed (30 passed, frozen included). It wrote no
+figure of the frozen check, because no goal named one then; the goals were
+added and the kept layout was recorded afresh.
+
+The own checks of ``make signoff`` passed on the kept layout::
+
+    current_density PASS: worst 0.763 of the limit          (BIST peak)
+    current_density PASS: worst 0.329 of the limit          (functional peak)
+    clock_slew PASS: func slow_1p08V_125C: worst 0.80 of the limit   (0.240 ns)
+    outline_utilization PASS: 56.34% against 55.50 to 56.50%
+    spares_outputs PASS: 404 spare cells free with open outputs, 38 used with loads on their outputs
+    spares_used PASS: the 38 used spare cells are those in .../metal_eco/spares.tsv, with the same inputs off their ties
+    xstate_reset PASS: 82 samples of the control outputs, none unknown
+    scan_shift PASS: 9 chains
+    bist_faults PASS: 6 runs, 20 faulted SRAMs flagged and no other flag set, BIST_STATUS right during and after each run, 48 commands through
+    eco_paths PASS: every path through the change keeps 0.1 ns of setup and hold, and every pin of its nets a slew within 0.75 ns
 
 Run 17 and run 18
 -----------------
 
-|comparison|
+Run 17 figures are from the report of release 1.1's release run, run 18's
+from the record run above (the release run gave the same).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 18
+   * - worst setup, slow corner (func, capture, bist; shift)
+     - +0.701; +2.553 ns
+     - +0.702; +2.538 ns
+   * - worst hold, fast corner
+     - +0.119 ns
+     - +0.119 ns
+   * - clock slew, slow corner (own check)
+     - 0.240 ns
+     - 0.240 ns
+   * - worst data slew
+     - 0.607 ns
+     - 0.612 ns, at a spare buffer's input
+   * - DRC (main and extra rules), LVS
+     - clean
+     - clean
+   * - static drop, BIST and functional peaks
+     - 0.437% and 0.380%
+     - 0.437% and 0.380%
+   * - current density, BIST and functional peaks
+     - 0.763 and 0.329 of the limit
+     - 0.763 and 0.329 of the limit
+   * - power, BIST and functional peaks
+     - 104.98 and 47.66 mW
+     - 104.98 and 47.67 mW
+   * - port-register skew, register skew
+     - 0.225 and 0.640 ns
+     - 0.225 and 0.640 ns
+   * - wire length, vias
+     - 3,858,352 um, 359,173
+     - 3,867,822 um, 359,477
+   * - coverage, lines and branches
+     - 99.2% and 98.0%
+     - 99.2% and 98.0%
+   * - mutants caught, all and control logic
+     - 29 of 30, 19 of 20
+     - 30 of 30, 18 of 20
 
 What failed or was not run
 --------------------------
 
-|open_items|
+* The change needed no spare flop and retired no cell, and every item of
+  revision B fits the spares within reach, so nothing is left for a base
+  layer change.
+* Sign-off's mutants of the control logic caught 18 of 20 against 19 of 20
+  in release 1.1. No drawn mutant lies on revision B's lines. The bank-2
+  refill mutant stayed undecided and counts as a survivor
+  (*Hailstone-SCHED verification*, Known weaknesses).
+* Only the memory test with planted faults can set a fail flag, and it is
+  not one of sign-off's benches, so a mutant of ``BIST_STATUS`` bit 1
+  drawn by sign-off would survive. Hand edits of that bit were caught by
+  the memory test and listed in the verification document.
+* The SRAM clock lead and the global route are run 17's, since the clock
+  tree and base wiring are unchanged. The first global route's one edge
+  over capacity, port-register skew 0.225 ns against the 0.2 ns aim (one
+  attempt) and register skew 0.640 ns stay open from release 1.1, as does
+  throughput from empty queues (0.9998).
+* Not run: dynamic drop, electromigration of signal wires, chip-level
+  timing with the views.
