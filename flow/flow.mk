@@ -31,7 +31,10 @@ VIEWS = $(FLOW_BUILD)/views
 # The layout of record is a metal-only change on a released base layout,
 # which its own make target rebuilds from the release's commit.
 BASE_RELEASE ?= 1.1
-BASE_RESULTS ?= $(BUILD_DIR)/releases/$(BASE_RELEASE)/build/flow/results/ihp-sg13g2/$(DESIGN)/eco
+BASE_FLOW = $(BUILD_DIR)/releases/$(BASE_RELEASE)/build/flow
+BASE_RESULTS ?= $(BASE_FLOW)/results/ihp-sg13g2/$(DESIGN)/eco
+BASE_FLOORPLAN_DEF = $(BASE_FLOW)/results/ihp-sg13g2/$(DESIGN)/base/2_floorplan.def
+BASE_SCAN_REPORT = $(BASE_FLOW)/reports/ihp-sg13g2/$(DESIGN)/base/scan_chains.rpt
 METAL_ECO_CHANGE ?= $(FLOW_MK_DIR)revision_b.tcl
 METAL_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/metal_eco
 METAL_ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/$(DESIGN)/metal_eco
