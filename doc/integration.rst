@@ -329,7 +329,7 @@ the tree, so that no timer reports them as unclocked. Their kinds and places
 are given in *Hailstone-SCHED implementation plan*, section Spare cells, and
 ``make check-spares`` counts them on a layout.
 
-Revision B (release 1.2) is made on 37 of those spares, so 405 remain,
+Revision B (release 1.2) is made on 38 of those spares, so 404 remain,
 none of the flops among the used ones. Its layout is release 1.1's with
 new wiring on Metal1 to Metal5 and Via1 to Via4. On Metal1 the change is
 only the landing of new Via1 cuts on cell pins, since signals are routed
