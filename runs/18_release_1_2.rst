@@ -51,11 +51,14 @@ own NAND2 of bits 0 and 3, found by its function and inputs.
 38 spares carry the change and 404 are left. No spare flop was needed and
 no cell was retired, since every old next-state net still feeds its XNOR.
 ``runs/18_spares.rst`` lists each gate with its spare, its place and the
-distance to the driver of each input. Every input more than 300 um from
-its driver is driven by a spare buffer, the longest 542 um (the decode of
-0x1B and 0x1F into bit 1's OAI21). The registers' data inputs (or the
+distance to the driver of each input. Six inputs lie more than 300 um from
+their drivers, the longest 542 um (the decode of 0x1B and 0x1F into bit 1's
+OAI21). Five of those are driven by spare buffers. The sixth, 362 um from
+the AOI21 of done and any fail to its first buffer, has the layout's worst
+data slew, 0.612 ns at the slow corner. The registers' data inputs (or the
 inputs of the base's repeaters in front of them) moved to new nets driven
-from 113 to 310 um away.
+from 113 to 310 um away, by buffers for the read-back word and by the XNORs
+for the TAP.
 
 .. image:: eco_nets_run18.png
    :alt: run 18: the change's new nets in red, the nets that gained or lost a pin in blue, the spares used in green
