@@ -147,9 +147,10 @@ Sign-off
 The whole sign-off ran through ``make signoff`` with ``--record`` on the
 working tree at commit d954a8e, whose build had rebuilt release 1.1 from
 its commit, matched its manifest and made the change, and then with
-``--release`` on a clean checkout of commit dd36b93, which adds the
-recorded figures and documents. Sign-off's goals keep the metal change's
-cell counts at 0 and record its rerouted nets::
+``--release`` on a clean checkout of commit 8947283, which adds the
+recorded figures, documents and a fix of the own checks' inputs (below).
+Sign-off's goals keep the metal change's cell counts at 0 and record its
+rerouted nets::
 
     make signoff SIGNOFF_FLAGS=--record
     PASS  frozen       9 of 9 items passed, 219 s
@@ -159,7 +160,7 @@ cell counts at 0 and record its rerouted nets::
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=90
     SIGNOFF PASS hailstone_sched: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The release run rebuilt release 1.1 in its own build folder (2 min 35 s at
+The release run rebuilt release 1.1 in its own build folder (2 min 52 s at
 the tree's 8 threads), matched its manifest and made the change with the
 same final DEF and netlist as the record run's build::
 
@@ -167,12 +168,21 @@ same final DEF and netlist as the record run's build::
     eco_moved PASS: only the 90 nets of the change were routed again
 
     make signoff SIGNOFF_FLAGS=--release
-    PASS  frozen       9 of 9 items passed, 212 s
-    PASS  lvs          10 of 10 items passed, 512 s
-    PASS  drc          3 of 3 items passed, 525 s
+    PASS  frozen       9 of 9 items passed, 213 s
+    PASS  lvs          10 of 10 items passed, 479 s
+    PASS  drc          3 of 3 items passed, 491 s
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       37 of 37 items passed, 0 s
     SIGNOFF PASS hailstone_sched: 31 passed; not applicable: rebuilt, levels, faults
+
+A first release run on a clean checkout of commit dd36b93 gave the same
+sign-off verdict (31 passed), but its own checks stopped at the outline
+check, which read the floorplan of the full flow of the current RTL, a
+build that a clean checkout of release 1.2 does not make. In the record
+run's working tree that check had read run 17's floorplan, left in the
+build folder by release 1.1's own build, which is the base's. Commit
+8947283 points the outline and scan checks at the base release's floorplan
+and scan report, and the release was run again.
 
 An earlier whole sign-off with ``--record`` on the fourth trial's layout
 (commit b3dc9ec) also passed (30 passed, frozen included). It wrote no
