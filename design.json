@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.14, "target_ns": 7.14},
+    {"port": "core_clk", "period_ns": 6.25, "target_ns": 6.25},
     {"port": "tck", "period_ns": 50, "target_ns": 50}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

@@ -1,6 +1,6 @@
 set constraints [file dirname [file normalize [info script]]]
 
-set core_period 7.14
+set core_period 6.25
 source [file join $constraints clocks.sdc]
 
 # memory test runs with the test inputs low

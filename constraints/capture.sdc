@@ -1,6 +1,6 @@
 set constraints [file dirname [file normalize [info script]]]
 
-set core_period 7.14
+set core_period 6.25
 source [file join $constraints clocks.sdc]
 
 # scan capture runs the functional paths at speed with the reset bypass on

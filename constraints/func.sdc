@@ -5,7 +5,7 @@ if {![file exists [file join $constraints clocks.sdc]]} {
   set constraints [file normalize constraints]
 }
 
-set core_period 7.14
+set core_period 6.25
 source [file join $constraints clocks.sdc]
 
 # sign-off holds scan_en and test_mode low in this mode. The flow leaves both
@@ -14,14 +14,15 @@ if {[info exists ::HOLD_TEST_INPUTS]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # test_mode is static, so the flow bounds it like a reset rather than
-  # timing the whole reset network from it at speed
-  set_max_delay 7.14 -ignore_clock_latency -from [get_ports test_mode]
+  # test_mode changes only while core_clk stands, so the flow bounds it by
+  # the shift period rather than timing the whole reset network from it at
+  # speed; sign-off holds it in every mode
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports test_mode]
   set_false_path -hold -from [get_ports test_mode]
 
   # scan_en changes between shift and capture while core_clk runs at the
   # 40 ns shift period or stands, never at speed, so the flow bounds it by
-  # the shift period instead of timing its tree against 7.14 ns
+  # the shift period instead of timing its tree against the core period
   set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en]
 }
 
