@@ -12,6 +12,7 @@ module bank_sram
     input  request_word_t enq_word,
     output request_word_t refill_word,
     output logic          refill_valid,
+    output logic          refill_arrive,
     input  logic          hold_requests,
     input  logic          bist_enable,
     input  logic          bist_mem_enable,
@@ -35,6 +36,7 @@ module bank_sram
   logic read_q;
   logic capture_q;
   logic read_valid_q;
+  logic arrive_q;
   logic bist_capture_q;
   logic address_clk;
   logic write_clk;
@@ -91,12 +93,14 @@ module bank_sram
       read_q <= 1'b0;
       capture_q <= 1'b0;
       read_valid_q <= 1'b0;
+      arrive_q <= 1'b0;
       bist_capture_q <= 1'b0;
     end else begin
       write_q <= port_write;
       read_q <= port_read;
       capture_q <= read_q;
       read_valid_q <= capture_q;
+      arrive_q <= capture_q;
       bist_capture_q <= sram_bist_read;
     end
   end
@@ -116,7 +120,10 @@ module bank_sram
   end
 
   assign refill_word = read_data_q[WORD_BITS-1:0];
+  // The window and the queue each get their own copy of the valid flag. One
+  // register that drove both lay on a 2.4 ns repeater chain between them.
   assign refill_valid = read_valid_q;
+  assign refill_arrive = arrive_q;
 
   // macro and its test collar
   assign macro_din = {{(64 - WORD_BITS){1'b0}}, write_data_q};

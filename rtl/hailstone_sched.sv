@@ -186,6 +186,7 @@ module hailstone_sched
     logic staging_load;
     request_word_t refill_word;
     logic refill_valid;
+    logic refill_arrive;
     logic [15:0] open_row;
     logic row_valid;
     logic act_ready;
@@ -207,7 +208,7 @@ module hailstone_sched
         .pick(win[b]),
         .enq_valid(enq_select[b]),
         .window_count(window_count),
-        .refill_arrive(refill_valid),
+        .refill_arrive(refill_arrive),
         .full(bank_full[b]),
         .almost_full(bank_almost_full[b]),
         .empty(bank_empty[b]),
@@ -243,6 +244,7 @@ module hailstone_sched
         .enq_word(enq_word_column[b / 4]),
         .refill_word(refill_word),
         .refill_valid(refill_valid),
+        .refill_arrive(refill_arrive),
         .hold_requests(hold_requests),
         .bist_enable(bist_enable),
         .bist_mem_enable(bist_mem_enable),

@@ -35,6 +35,7 @@ module req_ingress
   logic head_can_leave;
   logic head_move;
   logic incoming_can_leave;
+  logic [15:0] bank_blocked;
   logic head_clk;
 
   assign incoming = {req_op, req_source, req_rank, req_bank, req_row, req_col, req_burst, req_tag};
@@ -55,11 +56,17 @@ module req_ingress
   // A request accepted now must be able to leave in its first cycle: its
   // bank is neither full nor one short with the head going to it. A read may
   // find the status register busy, so ready falls for a cycle after one.
+  // Each bank's flag is formed from registers alone, so that the request
+  // pins only select one of them.
+  for (genvar b = 0; b < 16; b++) begin : g_blocked
+    assign bank_blocked[b] = bank_full[b] || (bank_almost_full[b] && take_request && head_q.bank == 4'(b));
+  end
+
   always_comb begin
     case (incoming.op)
       OP_CFG_WRITE: incoming_can_leave = 1'b1;
       OP_CFG_READ: incoming_can_leave = 1'b0;
-      default: incoming_can_leave = !(bank_full[incoming.bank] || (bank_almost_full[incoming.bank] && take_request && head_q.bank == incoming.bank));
+      default: incoming_can_leave = !bank_blocked[incoming.bank];
     endcase
   end
 
