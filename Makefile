@@ -51,11 +51,10 @@ ci: test-model check-bench check-bist-faults-rtl test-bist-faults check-gating-p
 # its power workload, the functional peak as a second configuration, and the
 # project's own checks on the final layout; every step runs even when an
 # earlier one fails
-# The final layout is the metal change on the base release, whose own
-# floorplan and scan report the outline and scan checks read.
+# The final layout is a base layout, so every spare must be free.
 FINAL_LAYOUT = FINAL_DEF=$(FINAL_RESULTS)/6_final.def FINAL_NETLIST=$(FINAL_RESULTS)/6_final.v \
-  GDS=$(FINAL_RESULTS)/6_final.gds SPARES_USED=$(FINAL_REPORTS)/spares.tsv SIGNOFF_DIR=$(abspath $(BUILD))/signoff/$(TOP) \
-  FLOORPLAN_DEF=$(BASE_FLOORPLAN_DEF) SCAN_REPORT=$(BASE_SCAN_REPORT)
+  GDS=$(FINAL_RESULTS)/6_final.gds SPARES_USED= SIGNOFF_DIR=$(abspath $(BUILD))/signoff/$(TOP) \
+  FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def SCAN_REPORT=$(REPORTS)/scan_chains.rpt
 FUNCTIONAL_POWER = -D power_run=test=workload -D power_from=workload_from_ns -D power_to=workload_to_ns
 
 SIGNOFF_FLAGS ?=
@@ -68,5 +67,4 @@ signoff: views synth
 	$(MAKE) --no-print-directory check-current-density $(FINAL_LAYOUT) \
 	  SIGNOFF_DIR=$(abspath $(BUILD))/signoff/functional_power || status=1; \
 	$(MAKE) --no-print-directory clock-network $(FINAL_LAYOUT) || status=1; \
-	$(MAKE) --no-print-directory -j4 eco-paths $(FINAL_LAYOUT) || status=1; \
 	exit $$status

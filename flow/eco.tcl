@@ -10,10 +10,17 @@ source $::env(FLOW_DIR)/via_resistance.tcl
 # slow corner, 0.88 at the fast one), as sign-off extracts it: with one
 # nominal SPEF for both, this session read the tile-to-window wires up to
 # 0.23 ns better than sign-off (run 08).
+#
+# The extraction runs in OpenROAD on a DEF of the round, with the kit's via
+# resistance, as sign-off extracts it. The place and route tool's own
+# extraction read small nets up to 11% heavier (run 16).
 proc extract_for_timing {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set def $::env(ECO_TO)/6_eco_round.def
   set nominal $::env(ECO_TO)/6_eco.spef
-  write_spef $nominal
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$nominal $::env(EXTRACT_EXE) -no_splash -exit \
+    $::env(FLOW_DIR)/extract.tcl >> $::env(ECO_REPORTS)/extract.log 2>@1
+  file delete $def
   set stream [open $nominal]
   set text [read $stream]
   close $stream
@@ -156,6 +163,10 @@ proc repair_clock_slews { limit } {
     set ys [lmap load $loads { lindex $load 2 }]
     set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
     set loads [lsort -real -index $axis $loads]
+    if { [llength $loads] < 2 } {
+      puts "eco: clock net [$net getName] has one load and no larger driver, left as it is"
+      continue
+    }
     set half [expr { [llength $loads] / 2 }]
     set kept {}
     foreach load $loads {

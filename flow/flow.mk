@@ -38,18 +38,20 @@ BASE_SCAN_REPORT = $(BASE_FLOW)/reports/ihp-sg13g2/$(DESIGN)/base/scan_chains.rp
 METAL_ECO_CHANGE ?= $(FLOW_MK_DIR)revision_b.tcl
 METAL_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/metal_eco
 METAL_ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/$(DESIGN)/metal_eco
-FINAL_VARIANT = metal_eco
-FINAL_RESULTS = $(METAL_ECO_RESULTS)
-FINAL_REPORTS = $(METAL_ECO_REPORTS)
+# The layout of record is the routed base after its repair stage. The metal
+# change above stays for the next revision on spare cells.
+FINAL_VARIANT = eco
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_REPORTS = $(ECO_REPORTS)
 FINAL_DEF_ECO = $(FINAL_RESULTS)/6_final.def
 
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_MK_DIR),config.mk outline.tcl scan_replace.tcl tracks.tcl \
-  fastroute.tcl macro_place.tcl pins.tcl rows.tcl tiles.tcl pdn.tcl supply_pins.tcl)
+  fastroute.tcl macro_place.tcl pins.tcl rows.tcl tiles.tcl regions.tcl pdn.tcl supply_pins.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),scan_stitch.tcl spares.tcl spares.cfg regions.tcl control_nets.tcl \
   reset_tree.tcl regroup.tcl save_resized.tcl save_placed.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_MK_DIR),regions.tcl cts_pre.tcl cts_post.tcl clock_lead.tcl)
 GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),pre_global_route.tcl channel_nets.tcl post_global_route.tcl congestion_map.py images.tcl)
-ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl clock_lead.tcl regroup.tcl unique_names.tcl via_resistance.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl extract.tcl clock_lead.tcl regroup.tcl unique_names.tcl via_resistance.tcl)
 VIEW_SCRIPTS = $(addprefix $(FLOW_MK_DIR),views.tcl view_parasitics.tcl)
 METAL_ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),metal_eco.tcl spare_eco.tcl fastroute.tcl) $(METAL_ECO_CHANGE) \
   $(PROJECT_DIR)/scripts/eco_picture.py \
@@ -86,7 +88,7 @@ INPUTS_route = $(STAMPS)/groute.inputs
 INPUTS_final = $(STAMPS)/route.inputs
 INPUTS_eco = $(STAMPS)/final.inputs $(ECO_SCRIPTS)
 INPUTS_metal_eco = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(METAL_ECO_SCRIPTS) $(TOOLS_DIR)tools.mk
-INPUTS_views = $(STAMPS)/metal_eco.inputs $(VIEW_SCRIPTS)
+INPUTS_views = $(STAMPS)/eco.inputs $(VIEW_SCRIPTS)
 
 $(STAMPS)/floorplan.inputs: $(NETLIST)
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.inputs
@@ -96,7 +98,7 @@ $(STAMPS)/route.inputs: $(STAMPS)/groute.inputs
 $(STAMPS)/final.inputs: $(STAMPS)/route.inputs
 $(STAMPS)/eco.inputs: $(STAMPS)/final.inputs
 $(STAMPS)/metal_eco.inputs: $(BASE_RESULTS)/6_final.odb
-$(STAMPS)/views.inputs: $(STAMPS)/metal_eco.inputs
+$(STAMPS)/views.inputs: $(STAMPS)/eco.inputs
 
 # synthesis, counted without buffers as well
 $(NETLIST): $(STAMPS)/synth.inputs
@@ -156,7 +158,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/route.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/final.done
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_FROM=$(RESULTS) ECO_TO=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS)
+	  ECO_FROM=$(RESULTS) ECO_TO=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) EXTRACT_EXE=$(VIEW_EXE)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(ORFS) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)images.tcl RUN_LOG_NAME_STEM=images_routed \
 	  IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_NAME=routed
@@ -192,18 +194,18 @@ $(STAMPS)/metal_eco.done: $(STAMPS)/metal_eco.inputs
 # drawn by the open tools and reduced to 64 colours
 PICTURE ?= $(BUILD_DIR)/picture/routed.png
 PICTURE_CONVERT ?= convert
-picture: $(STAMPS)/metal_eco.done
+picture: $(STAMPS)/$(FINAL_VARIANT).done
 	mkdir -p $(dir $(PICTURE))
 	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(FLOW_MK_DIR)images.tcl RUN_LOG_NAME_STEM=picture \
 	  IMAGE_DEF=$(FINAL_RESULTS)/6_final.def IMAGE_NAME=picture IMAGE_PIXELS=600
 	$(PICTURE_CONVERT) $(FINAL_REPORTS)/picture.png -resize 900x -colors 64 PNG8:$(PICTURE)
-	$(PICTURE_CONVERT) $(FINAL_REPORTS)/eco_nets.png -colors 64 PNG8:$(dir $(PICTURE))eco_nets.png
+	$(PICTURE_CONVERT) $(REPORTS)/congestion.png -resize 900x -colors 64 PNG8:$(dir $(PICTURE))congestion.png
 
 # hand-off views of the final layout, one session for each corner, and the
 # constraints of each mode as sign-off reads them
 VIEW_MODES = func shift capture bist
 
-$(STAMPS)/views.done: $(STAMPS)/views.inputs $(STAMPS)/metal_eco.done
+$(STAMPS)/views.done: $(STAMPS)/views.inputs $(STAMPS)/$(FINAL_VARIANT).done
 	mkdir -p $(VIEWS)
 	rm -f $(VIEWS)/$(DESIGN).sdc $(VIEWS)/6_final.gds $(VIEWS)/6_final.v
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds

@@ -120,9 +120,13 @@ if { [llength $unclocked] > 0 } {
 
 # Core chains: one for each channel. A chain takes the flops fenced into its
 # channel (global placement may still leave them outside the fence) and
-# then an equal share of the rest, cut from a serpentine from south to
-# north, so that it crosses no SRAM strip within a stretch: it leaves its
-# channel once, through the mouth.
+# an equal share of the rest, cut from a serpentine from south to north, so
+# that it crosses no SRAM strip within a stretch. The channel's flops stand
+# in the middle of the chain, between the two halves of its share, so that
+# both ends of the chain are band flops: a tile flop at its start was the
+# port register furthest from the mean clock arrival, since the SRAM lead
+# delays the tiles (0.225 ns at the slow corner in release 1.2). The chain
+# enters and leaves its channel through the mouth.
 set chain_count 8
 set band [ord::microns_to_dbu 30.24]
 set channel_boxes {}
@@ -159,7 +163,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   if { $chain == $chain_count - 1 } {
     set share [expr { [llength $rest] - $taken }]
   }
-  lappend chains [concat $own [lrange $rest $taken [expr { $taken + $share - 1 }]]]
+  set shared [lrange $rest $taken [expr { $taken + $share - 1 }]]
+  set half [expr { [llength $shared] / 2 }]
+  lappend chains [concat [lrange $shared 0 [expr { $half - 1 }]] $own [lrange $shared $half end]]
   incr taken $share
 }
 

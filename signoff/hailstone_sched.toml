@@ -9,18 +9,16 @@ power_run = "test=bist"
 power_from = "bist_from_ns"
 power_to = "bist_to_ns"
 
-# the layout of record is revision B made in the metal layers of release
-# 1.1's layout, and equivalence compares it with revision B's own synthesis
+# the layout of record is the routed base after its repair stage
 [files]
 synth = "$build/synth/hailstone_sched.v"
-def = "$build/flow/results/ihp-sg13g2/hailstone_sched/metal_eco/6_final.def"
-gds = "$build/flow/results/ihp-sg13g2/hailstone_sched/metal_eco/6_final.gds"
+def = "$build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.def"
+gds = "$build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.gds"
 
 [frozen]
-start = "$build/releases/1.1/build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1"]
-reason = "revision B is carried by spare cells of release 1.1 in the signal metals alone, so every cell, the clock tree, the pins and the grid's own layers stay as released"
+start = "$build/releases/1.2/build/flow/results/ihp-sg13g2/hailstone_sched/metal_eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 160 MHz grade takes release 1.2's place in the chip, so its outline, pins and their order stay as released"
 
 # modes
 # the flow reads func.sdc without HOLD_TEST_INPUTS and so leaves scan_en and
@@ -139,28 +137,8 @@ workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# The metal-only change adds, removes, resizes and moves no cell, and the
-# record keeps these figures with the number of nets it routed again.
+# the 160 MHz grade: core_clk at 6.25 ns in the functional, capture and
+# memory test modes, shorter than the specification's longest period
 [[goal]]
-figure = "metal_change_cells_added"
-value = "cells_added"
-max = 0
-
-[[goal]]
-figure = "metal_change_cells_removed"
-value = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "metal_change_cells_resized"
-value = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "metal_change_cells_moved"
-value = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "metal_change_nets"
-value = "nets_rerouted"
+figure = "period_core_clk_ns"
+max = 6.25
