@@ -3,18 +3,35 @@ FORMAL_ROOT := $(abspath $(FORMAL_DIR)../..)
 FORMAL_BUILD ?= $(FORMAL_ROOT)/build/formal
 FORMAL_EXE ?= sby
 
-GATING_PROOFS = queue_gating timing_gating collar_gating
+GATING_PROOFS = queue_gating timing_gating timing_equivalence collar_gating
 
-.PHONY: check-gating-proofs test-gating-proofs
+# reference of the timers' equivalence: bank_timing of release 1.2, taken
+# from the history and renamed
+TIMING_RELEASE = 8947283
+FORMAL_RELEASE = $(FORMAL_BUILD)/release
+
+.PHONY: check-gating-proofs test-gating-proofs timing-release
+
+timing-release:
+	@mkdir -p $(FORMAL_RELEASE)
+	@command -v git > /dev/null || { echo "timing-release: git is needed to read release 1.2"; exit 1; }
+	@git -C $(FORMAL_ROOT) rev-parse --git-dir > /dev/null 2>&1 \
+	  || { echo "timing-release: $(FORMAL_ROOT) is not a git checkout"; exit 1; }
+	@git -C $(FORMAL_ROOT) cat-file -e $(TIMING_RELEASE):rtl/bank_timing.sv 2> /dev/null \
+	  || { echo "timing-release: commit $(TIMING_RELEASE) (release 1.2) is missing, a full clone is needed"; exit 1; }
+	git -C $(FORMAL_ROOT) show $(TIMING_RELEASE):rtl/bank_timing.sv \
+	  | sed 's/^module bank_timing$$/module bank_timing_release/' > $(FORMAL_RELEASE)/bank_timing_release.sv
+	@grep -q '^module bank_timing_release$$' $(FORMAL_RELEASE)/bank_timing_release.sv \
+	  || { echo "timing-release: the module of release 1.2 was not renamed"; exit 1; }
 
 # The prover exits 0 only when every task of a proof passes, so a failed or
 # undecided proof, or one that did not run, fails the target. It reads the
 # files of a proof from the folder it is started in.
-check-gating-proofs:
+check-gating-proofs: timing-release
 	@mkdir -p $(FORMAL_BUILD)
 	status=0; \
 	for proof in $(GATING_PROOFS); do \
-	  (cd $(FORMAL_DIR) && $(FORMAL_EXE) -f --prefix $(FORMAL_BUILD)/$$proof $$proof.sby) > $(FORMAL_BUILD)/$$proof.log 2>&1 \
+	  (cd $(FORMAL_DIR) && FORMAL_RELEASE=$(FORMAL_RELEASE) $(FORMAL_EXE) -f --prefix $(FORMAL_BUILD)/$$proof $$proof.sby) > $(FORMAL_BUILD)/$$proof.log 2>&1 \
 	    || { status=1; echo "$$proof FAIL, see $(FORMAL_BUILD)/$$proof.log"; }; \
 	  grep ' DONE ' $(FORMAL_BUILD)/$$proof.log || echo "$$proof: no verdict"; \
 	done; \
@@ -36,7 +53,7 @@ endef
 define run_broken
 sed -e 's|^\.\./\.\./rtl/$(2)\.sv|$(FORMAL_BROKEN)/$(2).sv|' -e 's|^\.\./\.\./|$(FORMAL_ROOT)/|' \
   -e 's|^\([a-z_]*\.sv\)$$|$(FORMAL_DIR)\1|' $(FORMAL_DIR)$(1).sby > $(FORMAL_BROKEN)/$(1)_$(2).sby
-$(FORMAL_EXE) -f --prefix $(FORMAL_BROKEN)/$(1)_$(2) $(FORMAL_BROKEN)/$(1)_$(2).sby $(3) \
+FORMAL_RELEASE=$(FORMAL_RELEASE) $(FORMAL_EXE) -f --prefix $(FORMAL_BROKEN)/$(1)_$(2) $(FORMAL_BROKEN)/$(1)_$(2).sby $(3) \
   > $(FORMAL_BROKEN)/$(1)_$(2)$(3).log 2>&1; test $$? -eq 2
 grep -F '$(4)' $(FORMAL_BROKEN)/$(1)_$(2)$(3).log
 endef
@@ -53,11 +70,12 @@ COLLAR_EDITED = .enable(bist_enable | !rst_n)
 CONTROL_EDIT = s/state_q == SETTLE_OUT \&\& wait_over) begin/state_q == LEAVE \&\& wait_over) begin/
 CONTROL_EDITED = if (state_q == LEAVE && wait_over) begin
 
-test-gating-proofs:
+test-gating-proofs: timing-release
 	$(call copy_broken,bank_queue,$(QUEUE_EDIT),$(QUEUE_EDITED))
 	$(call run_broken,queue_gating,bank_queue,,failed assertion bank_queue.queue_held0)
 	$(call copy_broken,bank_timing,$(TIMING_EDIT),$(TIMING_EDITED))
 	$(call run_broken,timing_gating,bank_timing,,failed assertion bank_timing.timer_held0)
+	$(call run_broken,timing_equivalence,bank_timing,,failed assertion timing_equivalence.outputs_equal0)
 	$(call copy_broken,mbist_collar,$(COLLAR_EDIT),$(COLLAR_EDITED))
 	$(call run_broken,collar_gating,mbist_collar,collar,failed assertion mbist_collar.collar_held0)
 	$(call copy_broken,mbist_ctrl,$(CONTROL_EDIT),$(CONTROL_EDITED))
