@@ -56,6 +56,8 @@ module bank_timing
 
   // zero and one flags are kept beside each timer, so the offer reads flops only
   // each timer is clocked while it loads or counts, and in reset
+  // only the gate holds a stopped or expired timer, because the update has no
+  // hold arm
   for (genvar k = 0; k < 4; k++) begin : g_timer
     logic timer_clk;
     logic [6:0] value_q;
@@ -78,7 +80,7 @@ module bank_timing
         value_q <= reload[k];
         zero_flag_q <= reload[k] == 7'd0;
         one_flag_q <= reload[k] == 7'd1;
-      end else if (count_enable && !zero_flag_q) begin
+      end else begin
         value_q <= value_q - 7'd1;
         zero_flag_q <= one_flag_q;
         one_flag_q <= value_q == 7'd2;

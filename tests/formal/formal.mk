@@ -3,7 +3,7 @@ FORMAL_ROOT := $(abspath $(FORMAL_DIR)../..)
 FORMAL_BUILD ?= $(FORMAL_ROOT)/build/formal
 FORMAL_EXE ?= sby
 
-GATING_PROOFS = queue_gating timing_gating timing_equivalence collar_gating
+GATING_PROOFS = queue_gating timing_equivalence collar_gating
 
 # reference of the timers' equivalence: bank_timing of release 1.2, taken
 # from the history and renamed
@@ -58,13 +58,13 @@ FORMAL_RELEASE=$(FORMAL_RELEASE) $(FORMAL_EXE) -f --prefix $(FORMAL_BROKEN)/$(1)
 grep -F '$(4)' $(FORMAL_BROKEN)/$(1)_$(2)$(3).log
 endef
 
-# the queue without refill_arrive, each timer without its load, the collar on
-# the select instead of hold_requests, and the controller's select dropped in
-# the last cycle of LEAVE
+# the queue without refill_arrive, each timer's gate open while it stands at
+# zero, the collar on the select instead of hold_requests, and the
+# controller's select dropped in the last cycle of LEAVE
 QUEUE_EDIT = s/ | refill_arrive | !rst_n)/ | !rst_n)/
 QUEUE_EDITED = .enable(accept | pick | port_write | port_read | !rst_n)
-TIMING_EDIT = s/.enable(load\[k\] | /.enable(/
-TIMING_EDITED = .enable((count_enable & !zero_flag_q) | !rst_n)
+TIMING_EDIT = s/(count_enable \& !zero_flag_q)/count_enable/
+TIMING_EDITED = .enable(load[k] | count_enable | !rst_n)
 COLLAR_EDIT = s/.enable(hold_requests | !rst_n)/.enable(bist_enable | !rst_n)/
 COLLAR_EDITED = .enable(bist_enable | !rst_n)
 CONTROL_EDIT = s/state_q == SETTLE_OUT \&\& wait_over) begin/state_q == LEAVE \&\& wait_over) begin/
@@ -74,7 +74,6 @@ test-gating-proofs: timing-release
 	$(call copy_broken,bank_queue,$(QUEUE_EDIT),$(QUEUE_EDITED))
 	$(call run_broken,queue_gating,bank_queue,,failed assertion bank_queue.queue_held0)
 	$(call copy_broken,bank_timing,$(TIMING_EDIT),$(TIMING_EDITED))
-	$(call run_broken,timing_gating,bank_timing,,failed assertion bank_timing.timer_held0)
 	$(call run_broken,timing_equivalence,bank_timing,,failed assertion timing_equivalence.outputs_equal0)
 	$(call copy_broken,mbist_collar,$(COLLAR_EDIT),$(COLLAR_EDITED))
 	$(call run_broken,collar_gating,mbist_collar,collar,failed assertion mbist_collar.collar_held0)
