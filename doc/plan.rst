@@ -315,9 +315,13 @@ Every gate also opens while its unit's reset is asserted, as the gates of
 the configuration registers do. The collar needs no clock outside a test,
 because the BIST controller holds its broadcasts low through the four
 cycles of LEAVE before ``hold_requests`` falls, and at the start of a test
-raises ``bist_clear`` in the same cycle as ``hold_requests``. The queue and timer registers keep their
-own hold logic, so an open gate changes nothing. The proofs that a closed
-gate loses no change are in the verification document.
+raises ``bist_clear`` in the same cycle as ``hold_requests``. The queue
+registers keep their own hold logic, so an open gate changes nothing there.
+The timers have none. A timer that is not loaded counts down at every edge
+that its gate passes, and the gate alone holds it while it is stopped or at
+zero, so its enable must stay exact. The verification document gives the
+proofs that a closed gate loses no change of a queue or collar and that
+the timers equal those of release 1.2.
 
 Synthesis of the gated RTL gives 31,360 cells, 29,103 without buffers,
 against 30,162 and 28,027 for release 1.0. Gating one unit alone changed
@@ -333,6 +337,8 @@ unchanged. The enables were kept exact rather than widened to the bank's
 candidacy (offer valid, not issued last cycle, bank free), which does not
 depend on the pick but would leave the gates open in 62% to 72% of the
 cycles (project's simulator, whole ``workload`` run on the release RTL).
+Without the timers' own hold, a wider enable would also change their
+count.
 In synthesis (slow corner, ideal clocks, no wires) the latest pick into a
 timer's gate keeps 3.60 ns of slack, against 3.26 ns at the timers' own
 inputs. A gate is clocked ahead of its registers, and its setup grows with

@@ -695,3 +695,85 @@ collars and timers gated. Effort 4, other synthesis goals and power
 figures were not tried. The repeat run and the 2-thread run were made on
 release 1.1 only. The open row bits were checked in 44 of the 117 seed
 runs.
+
+Timer hold removed
+------------------
+
+Commit 3daec31 makes the count arm of each timer a plain ``else``, as in
+the trial above, on the RTL of revision B. A gate now holds its timer
+alone. The change was proved equal to release 1.2 and passed the bench
+(*Hailstone-SCHED verification*, sections Results and Clock gates). Each run used ``make synth`` with ``SYNTH_THREADS=4`` and
+seed 0, in a build folder of its own, on ``rtl/`` of commit 8cac886 (the
+same as that of revision B) and of 3daec31. The 6.25 ns runs read a copy of
+the constraints in which ``core_period`` of ``func.sdc`` is 6.25 ns, the
+period that the block is moving to. That copy was not committed. The
+timers' column is ``g_bank[b].u_timing`` summed over the 16 banks, from
+``scripts/cell_units.py``, and its 880 registers and 80 gates are the same
+in every run.
+
+.. list-table:: Cells before and after, seed 0
+   :header-rows: 1
+
+   * - synthesis
+     - RTL
+     - cells
+     - without buffers
+     - area (um2)
+     - timers
+     - estimate, to spare
+   * - effort 2 (the default), 7.14 ns
+     - 8cac886
+     - 30,523
+     - 28,242
+     - 571,569
+     - 5,973
+     - 0.06 ns
+   * -
+     - 3daec31
+     - 29,834 (-689)
+     - 27,667 (-575)
+     - 565,672 (-5,897)
+     - 5,436 (-537)
+     - 0.000 ns
+   * - effort 3, 7.14 ns
+     - 8cac886
+     - 29,745
+     - 27,814
+     - 567,354
+     - 5,767
+     - 0.03 ns
+   * -
+     - 3daec31
+     - 29,613 (-132)
+     - 27,500 (-314)
+     - 565,064 (-2,290)
+     - 5,477 (-290)
+     - 0.02 ns
+   * - effort 3, 6.25 ns
+     - 8cac886
+     - 29,886
+     - 28,283
+     - 567,087
+     - 5,813
+     - 0.02 ns
+   * -
+     - 3daec31
+     - 29,516 (-370)
+     - 27,767 (-516)
+     - 563,642 (-3,445)
+     - 5,372 (-441)
+     - 0.007 ns
+
+The timers lose 290 to 537 cells, which matches the 511 of the trial (a
+median over 13 seeds, where these are seed 0 alone). The rest of the block
+moved by -152 cells at the default, +158 at effort 3 and +71 at 6.25 ns,
+within the spread between seeds. Every run met its clock by the synthesis
+estimate, the default after the change with no margin left. The latest
+path started in ``bank_timing`` in one run only, at effort 3 before the
+change, from ``waiting_q`` of bank 14 into the pick's order, a register
+that the change leaves alone. The counts before the change equal those of
+revision B in the tables above.
+
+No netlist of this section was placed, routed, checked for equivalence or
+simulated at gate level, and no seed other than 0 was run. The queues'
+and collars' own holds were left as they are.

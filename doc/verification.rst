@@ -316,6 +316,17 @@ The release 1.0 RTL gave 605 of 610 lines, 301 of 306 branches and 18 of
 got its own gate, and their hold arm is no longer reached, because the
 gate is closed in exactly those cycles (section Clock gates).
 
+Commit 3daec31 removes that arm. On its RTL the 12 runs pass in sign-off's
+simulator with the figures of revision B, and 605 of 610 lines and 300 of
+305 branches are covered (sign-off's checks as ``make check-bench`` runs
+them). The mutant check passed with 29 of 30 caught and 18 of 20 in
+control logic. One more mutant in each group was proved equivalent, and
+one in control logic was set aside by rule. The survivors are the flag of bank 8, the bank 11 form of the second kind,
+whose analysis did not conclude, and the zero flag of the write timer of
+bank 8 without reset, a mutant that the draw of revision B did not hold.
+The project's own simulator, the memory test with planted faults and the
+check from an unknown start were not run on this RTL.
+
 Bank release
 ~~~~~~~~~~~~
 
@@ -360,7 +371,10 @@ The default draw at depth 1 leaves two survivors.
 The draw on the release 1.0 RTL left the same two kinds (the second in
 bank 2) and the read enable of the BIST collar of bank 13 without reset,
 which the memory test with planted faults answers. A timer's gate enable
-stuck at 1 is proved equivalent, as an open gate changes nothing.
+stuck at 1 was proved equivalent, as an open gate changed nothing while
+the timers kept their own hold. Without it such a mutant lets an expired
+timer count on, and the ``tap`` run caught one in the draw on the RTL of
+commit 3daec31.
 
 On the RTL of revision B (runs ``verif`` and ``ci_function``) the
 survivors are the flag of bank 8 and the bank 2 form of the second kind.
@@ -629,14 +643,31 @@ Clock gates
 -----------
 
 The registers of the bank queues, the bank timers and the BIST collars are
-clocked through gates (Plan, section Clocking). Such a gate keeps the
-function when no register behind it would change at an edge where its
-enable is low. ``make check-gating-proofs`` proves this on each unit's own
-logic with SymbiYosys. The unit is read with a stand-in for
+clocked through gates (Plan, section Clocking). A queue or collar gate
+keeps the function when no register behind it would change at an edge
+where its enable is low. ``make check-gating-proofs`` proves this on each
+unit's own logic with SymbiYosys. The unit is read with a stand-in for
 ``clock_gate`` that passes every edge (``tests/formal/clock_gate_open.sv``),
 so the proof sees the ungated logic, and a bound module reads the gate's
 enable and the registers. Every input is free, and the proof starts in
 reset.
+
+The timers have no hold of their own (commit 3daec31), so with that
+stand-in a stopped or expired timer counts on and such a proof fails.
+Their proof, ``timing_equivalence``, is a miter of the current
+``bank_timing`` and that of release 1.2 (commit 8947283), which must agree
+at every output in every step, from reset, for every input sequence, with
+``scan_en`` tied low. A step is any change of the inputs, the clock
+included, so a clock cycle takes at least two. Both copies read a model of the gate cell
+(``tests/formal/clock_gate_latch.sv``, a latch open while the clock is low
+and an AND), and every clock is a free input (``multiclock on``), so a
+closed gate holds its registers as the cell does. With the stand-in that
+passes every edge the miter fails at step 3. The make targets take the
+reference with ``git show 8947283:rtl/bank_timing.sv`` into the build
+folder and rename its module ``bank_timing_release``, and stop with a
+message where git or that commit is missing, as in a shallow clone.
+Release 1.2's timers passed the gating proof on their own logic, so the
+current timers also equal that logic ungated.
 
 .. list-table::
    :header-rows: 1
@@ -650,11 +681,10 @@ reset.
      - the 30 of ``bank_queue``
      - k-induction, depth 6 (Z3)
      - none
-   * - ``timing_gating``
-     - each timer of ``bank_timing`` with its zero and one flags, against
-       its own gate
-     - k-induction, depth 6 (Z3)
-     - none
+   * - ``timing_equivalence``
+     - none; every output of ``bank_timing`` against release 1.2's
+     - PDR (ABC), 11 s
+     - both copies power up with the same open row, which has no reset
    * - ``collar_gating``, task ``collar``
      - the 19 of ``mbist_collar``
      - k-induction, depth 8 (Z3)
@@ -685,13 +715,19 @@ and each must end in a counterexample. The failures of the current RTL:
      - failure
    * - ``bank_queue`` without ``refill_arrive`` in the enable
      - ``failed assertion bank_queue.queue_held0 at step 2``
-   * - ``bank_timing`` without the load in each timer's enable
-     - ``failed assertion bank_timing.timer_held0 at step 2``
+   * - ``bank_timing`` with each timer's gate open while the timer is at
+       zero
+     - ``failed assertion timing_equivalence.outputs_equal0 at step 3``
    * - ``mbist_collar`` gated by ``bist_enable`` instead of
        ``hold_requests``
      - ``failed assertion mbist_collar.collar_held0 at step 2``
    * - ``mbist_ctrl`` clearing the select at the end of LEAVE
      - ``failed assertion mbist_ctrl.quiet_held0 at step 663``
+
+The timers' edit is harmless on release 1.2's RTL, whose timers still held
+at zero, and the equivalence of that RTL with itself so edited passes. The
+edit of the former timer proof, the load dropped from each timer's enable,
+fails the equivalence at step 3 on both.
 
 With the gates, the bench's 12 runs pass in sign-off's simulator and in
 the project's own, the memory test with planted faults flags its 20
