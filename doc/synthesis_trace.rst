@@ -774,6 +774,8 @@ change, from ``waiting_q`` of bank 14 into the pick's order, a register
 that the change leaves alone. The counts before the change equal those of
 revision B in the tables above.
 
-No netlist of this section was placed, routed, checked for equivalence or
-simulated at gate level, and no seed other than 0 was run. The queues'
-and collars' own holds were left as they are.
+No netlist of this section was placed, routed or checked for equivalence,
+and no seed other than 0 was run. Of gate-level simulation, only the check
+from an unknown start ran, on the default netlist after the change, and it
+found no unknown control output. The queues' and collars' own holds were
+left as they are.
