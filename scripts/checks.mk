@@ -45,10 +45,10 @@ SLEW_LIBS_fast_1p32V_m40C ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.
 SLEW_VARS_func ?= HOLD_TEST_INPUTS 1
 slew_sdc = $(or $(SLEW_SDC_$(1)),$(CHECKS_ROOT)/constraints/$(1).sdc)
 
-.PHONY: own-checks check-current-density check-tm2 check-clock-slew check-outline check-spares clock-network clock-gating
+.PHONY: own-checks check-current-density check-signal-em check-tm2 check-clock-slew check-outline check-spares clock-network clock-gating
 .PHONY: test-own-checks test-current-density test-tm2 test-clock-slew test-outline test-spares test-scan-trace test-clock-gating
 
-own-checks: check-current-density check-tm2 check-clock-slew check-outline check-spares check-xstate check-scan check-bist-faults
+own-checks: check-current-density check-signal-em check-tm2 check-clock-slew check-outline check-spares check-xstate check-scan check-bist-faults
 
 # clock network: cells by kind and role, and its power in both peak workloads
 FUNCTIONAL_SIGNOFF_DIR ?= $(CHECKS_ROOT)/build/signoff/functional_power
@@ -86,6 +86,27 @@ check-current-density:
 	$(CHECK_OPENROAD) -python -exit $(CHECKS_MK_DIR)check_current_density.py --def $(FINAL_DEF) \
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) --tech-lef $(TECH_LEF) \
 	  $(foreach net,$(SUPPLY_NETS),--current $(SIGNOFF_DIR)/ir/$(net).current.csv)
+
+# signal and clock wire current at both peak workloads
+# Sign-off's activity runs core_clk at 7.14 ns. It is judged at the 160 MHz
+# grade's period with the same toggles per cycle, on the typical extraction
+# and 1.2 V, as sign-off's power run.
+SIGNAL_EM_PERIOD ?= 6.25
+SIGNAL_EM_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+signal_em = $(CHECK_OPENROAD) -python -exit $(CHECKS_MK_DIR)check_signal_em.py --def $(1) \
+  $(addprefix --lef ,$(LAYOUT_LEFS)) --tech-lef $(TECH_LEF) $(addprefix --liberty ,$(SIGNAL_EM_LIBERTY)) \
+  --spef $(2) --ports $(3) --activity $(4)
+
+define signal_em_run
+$(call signal_em,$(FINAL_DEF),$(2)/parasitics/typ_1p20V_25C.spef,$(2)/power/ports.sdc,$(2)/activity/activity.tcl) --period $(SIGNAL_EM_PERIOD) \
+  --label $(1) > $(CHECKS_BUILD)/signal_em_$(1).txt 2>&1 || failed=1; \
+grep '^signal_em' $(CHECKS_BUILD)/signal_em_$(1).txt || echo "signal_em FAIL: $(1): no result in $(CHECKS_BUILD)/signal_em_$(1).txt";
+endef
+
+check-signal-em:
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=0; $(call signal_em_run,bist,$(SIGNOFF_DIR)) $(call signal_em_run,functional,$(FUNCTIONAL_SIGNOFF_DIR)) exit $$failed
 
 check-tm2:
 	$(KLAYOUT_PYTHON) $(CHECKS_MK_DIR)check_tm2_spacing.py $(GDS) --top $(GDS_TOP)
