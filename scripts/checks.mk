@@ -46,7 +46,7 @@ SLEW_VARS_func ?= HOLD_TEST_INPUTS 1
 slew_sdc = $(or $(SLEW_SDC_$(1)),$(CHECKS_ROOT)/constraints/$(1).sdc)
 
 .PHONY: own-checks check-current-density check-signal-em check-tm2 check-clock-slew check-outline check-spares clock-network clock-gating
-.PHONY: test-own-checks test-current-density test-tm2 test-clock-slew test-outline test-spares test-scan-trace test-clock-gating
+.PHONY: test-own-checks test-current-density test-signal-em test-tm2 test-clock-slew test-outline test-spares test-scan-trace test-clock-gating
 
 own-checks: check-current-density check-signal-em check-tm2 check-clock-slew check-outline check-spares check-xstate check-scan check-bist-faults
 
@@ -163,7 +163,7 @@ $(CHECKS_BUILD)/tests/scan_cut.v: $(SCAN_NETLIST) $(CHECKS_ROOT)/tests/cases/cut
 	@mkdir -p $(@D)
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/cut_netlist.py $< $@ --open SCD --nth 500
 
-test-own-checks: test-current-density test-tm2 test-clock-slew test-outline test-spares test-xstate test-scan test-scan-trace
+test-own-checks: test-current-density test-signal-em test-tm2 test-clock-slew test-outline test-spares test-xstate test-scan test-scan-trace
 
 test-scan-trace: $(CHECKS_BUILD)/tests/scan_cut.v
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/netlist/scan_chains.py $< --out $(CHECKS_BUILD)/tests/scan_cut.f \
@@ -181,6 +181,23 @@ test-current-density:
 	  --tech-lef $(TECH_LEF) --current $(CHECKS_ROOT)/tests/cases/current_density/over/VDD.current.csv \
 	  > $(CHECKS_BUILD)/tests/current_density_over.log 2>&1; test $$? -eq 1
 	grep '^current_density FAIL: 2 items over the limit' $(CHECKS_BUILD)/tests/current_density_over.log
+
+# a thin clock wire with too much load, then no activity, then activity for a pin the layout lacks
+SIGNAL_EM_CASE = $(CHECKS_ROOT)/tests/cases/signal_em
+signal_em_case = $(call signal_em,$(SIGNAL_EM_CASE)/sample.def,$(SIGNAL_EM_CASE)/$(1),$(SIGNAL_EM_CASE)/ports.sdc,$(2)) \
+  > $(CHECKS_BUILD)/tests/signal_em_$(3).log 2>&1
+
+test-signal-em:
+	@mkdir -p $(CHECKS_BUILD)/tests
+	$(call signal_em_case,sample.spef,$(SIGNAL_EM_CASE)/activity.tcl,good)
+	grep '^signal_em PASS' $(CHECKS_BUILD)/tests/signal_em_good.log
+	$(call signal_em_case,heavy.spef,$(SIGNAL_EM_CASE)/activity.tcl,heavy); test $$? -eq 1
+	grep '^signal_em FAIL: 10 items over the limit on 1 nets' $(CHECKS_BUILD)/tests/signal_em_heavy.log
+	$(call signal_em_case,sample.spef,$(SIGNAL_EM_CASE)/none/activity.tcl,missing); test $$? -eq 1
+	grep '^signal_em FAIL: cannot run: .*/none/activity.tcl does not exist' $(CHECKS_BUILD)/tests/signal_em_missing.log
+	$(call signal_em_case,sample.spef,$(SIGNAL_EM_CASE)/stray/activity.tcl,stray); test $$? -eq 1
+	grep '^signal_em FAIL: cannot run: 1 pins of the activity are not in the layout, first r2.Q' \
+	  $(CHECKS_BUILD)/tests/signal_em_stray.log
 
 test-tm2:
 	@mkdir -p $(CHECKS_BUILD)/tests/tm2

@@ -1,0 +1,1 @@
+set_load -pin_load 0.010 [get_ports {q}]
