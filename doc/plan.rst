@@ -627,6 +627,66 @@ prints its own estimate before it builds the grid: at 125 mA a rail,
 bar and 32 TopVia1 cuts at each tap. This is a hand estimate, not a
 measurement.
 
+Signal and clock wires
+----------------------
+
+Signal and clock nets route on Metal2 to Metal5 at 0.2 um, the clock
+tree's rule included, with one cut per via. Each transition moves the
+charge C * V of a net, so the average magnitude of its current is C * V
+times its transitions per second. ``make check-signal-em`` gives every
+segment and via of a net the charge of the whole net, although a segment
+carries only the charge of the part beyond it. C is the net's extracted
+capacitance at the typical corner, plus the largest Liberty capacitance of
+each input pin and the load that sign-off sets on an output port. The
+current is judged at 1.25 times against 70% of the kit's DC average limit,
+as for the grid. This is conservative, because a signal wire's current
+reverses at every transition and its DC current is zero, while the limit
+for current in one direction is the strictest that the kit gives. The kit
+gives no RMS or peak limit.
+
+The limit is 0.28 mA for a 0.2 um wire on Metal2 to Metal5 and 0.28 mA
+for one cut of Via1 to Via4, so a net that passes on one of them passes on
+the other. At 1.25 times and 1.2 V it is met by a clock net of up to
+0.58 pF at 160 MHz (0.32 transitions per ns) and by a data net of up to
+1.17 pF, since data changes at most once a cycle.
+
+The toggle rates are those of sign-off's power run, which gives each pin
+its transitions per second and the share of time it is high. ``core_clk``
+shows 2.80e8 transitions per second there, two per 7.14 ns, and half of C *
+V squared times the rate, summed over every driven net, gives the power
+report's switching power within 0.1% (6.607 against 6.606 mW at the BIST
+peak, 16.689 against 16.686 mW at the functional peak). The check keeps the
+toggles per cycle and judges them at 6.25 ns, the 160 MHz grade. Nets of
+``tck`` are scaled with the rest, although ``tck`` stays at 50 ns, so they
+are overstated by 14%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - at 7.14 ns
+     - at 6.25 ns
+     - worst net at 6.25 ns
+     - worst data net at 6.25 ns
+   * - BIST peak
+     - 0.454
+     - 0.519
+     - ``clock_root_clock25833``, 0.303 pF, 0.116 mA
+     - ``net19605``, 0.247
+   * - functional peak
+     - 0.459
+     - 0.525
+     - ``clknet_1_0_0__01164_``, 0.306 pF, 0.118 mA
+     - ``net23016``, 0.184
+
+The figures are fractions of the allowed 70%, on the layout after the
+metal change with sign-off's extraction and activity of that layout. The
+worst nets are the root net of the clock trunk and upper nets of the tree.
+Not judged are the 47,888 patches that the router adds for minimum area,
+because no current runs along a patch, and two spare tie nets of one pin
+each, which have no wire. The 404 outputs of free spare cells have
+activity but no net. Cut limits are read per cut, as for the grid.
+
 Spare cells
 -----------
 
