@@ -28,7 +28,7 @@ foreach folder $::env(SYNTH_SDC_DIRS) {
 }
 read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -seed $::env(SYNTH_SEED) -stages $out/stages
 
 write_netlist $out/$top.v
 write_register_record $out/registers.txt

@@ -3,7 +3,8 @@ TOOLS_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 # synthesis
 SYNTH_EXE ?= gatesyn
 SYNTH_THREADS ?= 8
-SYNTH_EFFORT ?= 3
+SYNTH_EFFORT ?= 2
+SYNTH_SEED ?= 0
 SYNTH_SCRIPT = $(TOOLS_DIR)synth.tcl
 SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
