@@ -107,12 +107,26 @@ $(NETLIST): $(STAMPS)/synth.inputs
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 	  SYNTH_SDC_DIRS="$(dir $(FLOW_SDC)) /opt/signoff" \
-	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SEED=$(SYNTH_SEED) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 $(FLOW_MK_DIR)cell_counts.py $@ $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef > $(SYNTH_DIR)/counts.txt
 	cat $(SYNTH_DIR)/counts.txt
+	$(call synth_mapping,$(SYNTH_DIR)/counts.txt,$(SYNTH_MAX_CELLS))
 	touch $@
+
+# Synthesis lands in one of two mappings about 950 cells apart (the
+# synthesis trace). The build stops in the larger one, so that the seed is
+# chosen again on purpose rather than taken.
+SYNTH_MAX_CELLS ?= 30400
+synth_mapping = awk -v limit=$(2) '$$1 == "standard" && $$2 == "cells" { found = 1; \
+  if ($$3 > limit) { printf "synthesis: %d cells, above the smaller mapping'"'"'s %d\n", $$3, limit; exit 1 } } \
+  END { if (!found) { print "synthesis: no cell count in $(1)"; exit 1 } }' $(1)
+
+.PHONY: test-synth-mapping
+test-synth-mapping: $(NETLIST)
+	$(call synth_mapping,$(SYNTH_DIR)/counts.txt,1000) > $(SYNTH_DIR)/mapping_test.log; test $$? -eq 1
+	grep -q '^synthesis: .* cells, above the smaller mapping' $(SYNTH_DIR)/mapping_test.log
 
 # floorplan, scan flops, SRAMs, pins and grid
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
