@@ -69,7 +69,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)save_placed.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
 export SRAM_CLOCK_LEAD = slow 1.0 fast 0.4
 # leaf balance: tolerance (ns) and the share of registers whose arrival sets the target
-export CLOCK_LEAF_BALANCE = 0.12 0.5
+# Balanced to the median, the late gated branches stood up to 0.32 ns behind
+# it and set the port register skew (0.234 ns); to the arrival of 90% of the
+# registers, 0.095 ns (run 19).
+export CLOCK_LEAF_BALANCE = 0.12 0.9
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -91,8 +91,8 @@ proc eco_round { round design } {
   global_connect
   check_placement
   extract_for_timing
-  puts [format "eco: after round %d, setup %.3f ns (total %.3f ns), hold %.3f ns" $round \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+  puts [format "eco: after round %d, setup %.3f ns (total %.3f ns), hold %.3f ns, %d slew misses" \
+    $round [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [design_misses]]
 }
 
 # Slow edges inside the clock tree. The tree builder aims at the slew at
@@ -201,15 +201,26 @@ proc repair_clock_slews { limit } {
 # routed (run 13). While the routed layout misses setup, or hold by less
 # than 0.1 ns, a round without the design repair mends it on the extracted
 # wires.
+#
+# A round's new buffers can also end on wires longer than the estimate that
+# placed them (1.4 ns edges at 6.25 ns, run 19), so a later round repairs
+# the design rules again on the extracted wires while any slew limit is
+# missed. Capacitance is left out of the count: the SRAMs' 1,024 read data
+# pins are over their own limit by their internal load alone.
+proc design_misses {} {
+  sta::max_slew_violation_count
+}
+
 eco_round 1 1
 for { set round 2 } { $round <= 3 } { incr round } {
-  if { [worst_slack -max] >= 0.05 && [worst_slack -min] >= 0.1 } {
+  set misses [design_misses]
+  if { [worst_slack -max] >= 0.05 && [worst_slack -min] >= 0.1 && $misses == 0 } {
     break
   }
-  eco_round $round 0
+  eco_round $round [expr { $misses > 0 }]
 }
-puts [format "eco: after, setup %.3f ns (total %.3f ns), hold %.3f ns" \
-  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+puts [format "eco: after, setup %.3f ns (total %.3f ns), hold %.3f ns, %d slew misses" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [design_misses]]
 report_clock_lead $::env(ECO_REPORTS)/6_clock_lead.rpt
 check_antennas -report_file $::env(ECO_REPORTS)/6_eco_antennas.log
 
