@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/eco.mk
+include scripts/study.mk
 include tools/checks.mk
 include tools/equiv.mk
 include tests/bist/bist.mk

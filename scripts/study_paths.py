@@ -68,6 +68,7 @@ def main():
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--macro-cell", default="RM_IHPSG13_1P_64x64_c2_bm_bist")
     parser.add_argument("--margin", type=float, default=0.1)
+    parser.add_argument("--classes", nargs="*", default=[], help="worst paths of named classes, by mode")
     parser.add_argument("--tsv")
     args = parser.parse_args()
 
@@ -106,6 +107,21 @@ def main():
         below = sum(1 for r in groups[key] if r["slack"] < args.margin)
         print(f"{key[0]}\t{key[1]}\t{len(groups[key])}\t{below}\t{worst['slack']:.3f}\t{worst['skew']:.3f}\t"
               f"{worst['wire']:.3f}\t{worst['repeaters']:.3f}\t{worst['hops']}\t{worst['logic']:.3f}")
+
+    if args.classes:
+        print("mode\tclass\tworst\tskew\twire\trepeaters\thops\tlogic\tstart\tend")
+    for report in args.classes:
+        mode = report.rsplit("/", 1)[-1].split("_")[0]
+        with open(report) as handle:
+            named = json.load(handle)
+        for name, found in named.items():
+            checks = found.get("checks")
+            if not checks:
+                print(f"study_paths FAIL: no path of {name} in {report}")
+                return 1
+            row = split(checks[0])
+            print(f"{mode}\t{name}\t{row['slack']:.3f}\t{row['skew']:.3f}\t{row['wire']:.3f}\t{row['repeaters']:.3f}\t"
+                  f"{row['hops']}\t{row['logic']:.3f}\t{checks[0]['startpoint']}\t{checks[0]['endpoint']}")
     return 0
 
 
