@@ -46,7 +46,7 @@ check-early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
 
-ci: test-model check-bench check-bist-faults-rtl test-bist-faults check-gating-proofs test-gating-proofs place check-placed check-floorplan check-early check-equiv test-base-check
+ci: test-model check-bench check-bist-faults-rtl test-bist-faults check-gating-proofs test-gating-proofs place test-synth-mapping check-placed check-floorplan check-early check-equiv test-base-check
 
 # whole rebuild to GDS, ECO and views, then sign-off with the BIST peak as
 # its power workload, the functional peak as a second configuration, and the
@@ -60,7 +60,7 @@ FUNCTIONAL_POWER = -D power_run=test=workload -D power_from=workload_from_ns -D 
 
 SIGNOFF_FLAGS ?=
 
-signoff: views synth
+signoff: views synth $(FROZEN_START)
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG) $(FUNCTIONAL_POWER) --only power,ir --out $(BUILD)/signoff/functional_power || status=1; \

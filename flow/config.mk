@@ -47,8 +47,6 @@ export TAPCELL_TCL = $(FLOW_DIR)rows.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)tiles.tcl
 export SRAM_KEEPOUT = 4
 export SRAM_PIN_KEEPOUT = 8
-# half the width of the pick's fence at the spine, in um
-export PICK_HALF_WIDTH = 150
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)pdn.tcl

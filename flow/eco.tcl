@@ -51,6 +51,52 @@ puts [format "eco: before, setup %.3f ns (total %.3f ns), hold %.3f ns" \
 # (a hold buffer of an SRAM address was put 350 um away). Cells placed
 # before the round stay where they are.
 source $::env(FLOW_DIR)/regroup.tcl
+
+# After the first round, a pin over its slew limit gets a larger driver of
+# the same function rather than new buffers. A later round's design repair
+# put buffers on wires that it could only estimate, and their own routes
+# then missed setup and slew again (run 19).
+proc size_for_slew {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set block [ord::get_db_block]
+  set sized [dict create]
+  foreach line [split $text \n] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if { $inst == "NULL" || [$inst isDoNotTouch] || [dict exists $sized $inst] } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind size] } {
+        continue
+      }
+      set larger {}
+      foreach cell [get_lib_cells -quiet */${kind}_*] {
+        set other [get_name $cell]
+        if { [regexp "^${kind}_(\\d+)\$" $other -> other_size] && $other_size > $size
+             && ($larger == {} || $other_size < [lindex $larger 1]) } {
+          set larger [list $other $other_size]
+        }
+      }
+      if { $larger != {} } {
+        replace_cell [get_full_name [get_cells -of_objects $driver]] [lindex $larger 0]
+        dict set sized $inst 1
+      }
+    }
+  }
+  puts "eco: [dict size $sized] drivers made larger for slew"
+}
 set setup_options [expr { [info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : "" }]
 set hold_options [expr { [info exists ::env(ECO_HOLD_REPAIR)] ? $::env(ECO_HOLD_REPAIR) : "" }]
 proc eco_round { round design } {
@@ -67,11 +113,14 @@ proc eco_round { round design } {
   }
   if { $design } {
     repair_design -cap_margin 25 -slew_margin 20
+  } else {
+    size_for_slew
   }
   repair_timing -setup -setup_margin 0.1 -skip_size_down {*}$setup_options -verbose
   # Sign-off read a scan shift path into a gated branch 0.074 ns worse
-  # than this session does (run 09), so hold is repaired to 0.12 ns here.
-  repair_timing -hold -hold_margin 0.12 {*}$hold_options -verbose
+  # than this session does (run 09), and a request pin's hold 0.02 ns worse
+  # (run 19), so hold is repaired to 0.14 ns here, for the grade's 0.1 ns.
+  repair_timing -hold -hold_margin 0.14 {*}$hold_options -verbose
   set new_cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![dict exists $old_cells $inst] } {
@@ -203,21 +252,20 @@ proc repair_clock_slews { limit } {
 # wires.
 #
 # A round's new buffers can also end on wires longer than the estimate that
-# placed them (1.4 ns edges at 6.25 ns, run 19), so a later round repairs
-# the design rules again on the extracted wires while any slew limit is
-# missed. Capacitance is left out of the count: the SRAMs' 1,024 read data
-# pins are over their own limit by their internal load alone.
+# placed them (1.4 ns edges at 6.25 ns, run 19), so a later round also runs
+# while any slew limit is missed, and sizes those drivers up. Capacitance is
+# left out of the count: the SRAMs' 1,024 read data pins are over their own
+# limit by their internal load alone.
 proc design_misses {} {
   sta::max_slew_violation_count
 }
 
 eco_round 1 1
 for { set round 2 } { $round <= 3 } { incr round } {
-  set misses [design_misses]
-  if { [worst_slack -max] >= 0.05 && [worst_slack -min] >= 0.1 && $misses == 0 } {
+  if { [worst_slack -max] >= 0.05 && [worst_slack -min] >= 0.12 && [design_misses] == 0 } {
     break
   }
-  eco_round $round [expr { $misses > 0 }]
+  eco_round $round 0
 }
 puts [format "eco: after, setup %.3f ns (total %.3f ns), hold %.3f ns, %d slew misses" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [design_misses]]

@@ -46,7 +46,7 @@ FINAL_REPORTS = $(ECO_REPORTS)
 FINAL_DEF_ECO = $(FINAL_RESULTS)/6_final.def
 
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_MK_DIR),config.mk outline.tcl scan_replace.tcl tracks.tcl \
-  fastroute.tcl macro_place.tcl pins.tcl rows.tcl tiles.tcl regions.tcl pdn.tcl supply_pins.tcl)
+  fastroute.tcl macro_place.tcl pins.tcl rows.tcl tiles.tcl pdn.tcl supply_pins.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),scan_stitch.tcl spares.tcl spares.cfg regions.tcl control_nets.tcl \
   reset_tree.tcl regroup.tcl save_resized.tcl save_placed.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_MK_DIR),regions.tcl cts_pre.tcl cts_post.tcl clock_lead.tcl)
@@ -182,6 +182,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/final.done
 # release's manifest
 $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc:
 	$(MAKE) --no-print-directory base RELEASE=$(BASE_RELEASE)
+
+# The grade takes release 1.2's place in the chip, so sign-off holds its
+# outline and pins to 1.2's final layout, rebuilt from that release's commit.
+FROZEN_RELEASE = 1.2
+FROZEN_START = $(BUILD_DIR)/releases/$(FROZEN_RELEASE)/build/flow/results/ihp-sg13g2/$(DESIGN)/metal_eco/6_final.def
+$(FROZEN_START):
+	$(MAKE) --no-print-directory base RELEASE=$(FROZEN_RELEASE)
 
 # metal-only change on the base layout: spares carry the change, only the
 # nets whose pins changed are routed again, then the final database and GDS

@@ -123,17 +123,3 @@ dict for {area wrappers} $channels {
 }
 
 puts "tiles: $tiles cells fenced into [dict size $channels] channels"
-
-# The pick reads an offer from each of the 16 windows along the spine and
-# sends its win back to their timers in the same cycle. Left to its pull,
-# it sat 450 um east of the spine towards the command buffer, and that loop
-# ran there and back (the study of release 1.2 at 6.25 ns). Its registers
-# and their input logic are fenced into the band at the spine.
-source $::env(FLOW_DIR)/regions.tcl
-find_regions
-set half_width $::env(PICK_HALF_WIDTH)
-set dbu [$block getDbUnitsPerMicron]
-set pick_box [list [expr { round(($::spine_middle - $half_width) * $dbu) }] [expr { round($::band_bottom * $dbu) }] \
-  [expr { round(($::spine_middle + $half_width) * $dbu) }] [expr { round($::band_top * $dbu) }]]
-set picked [fence pick_band [list $pick_box] [list u_pick.]]
-puts "tiles: $picked cells of the pick fenced into the band at the spine"
