@@ -2,8 +2,8 @@ Hailstone-SCHED implementation plan
 ===================================
 
 Hailstone-SCHED is the DRAM command scheduler of a real-time controller.
-It is one flat block in IHP SG13G2, clocked by ``core_clk`` at 140 MHz,
-with 16 single-port SRAMs of 64 words by 64 bits that hold the bank
+It is one flat block in IHP SG13G2, clocked by ``core_clk`` at 160 MHz
+in release 2.0 (140 MHz in releases 1.0 to 1.2), with 16 single-port SRAMs of 64 words by 64 bits that hold the bank
 queues. Requests from 16 sources arrive on the west edge, are tagged with
 a finish time on a virtual clock, wait in the queue of their bank, and
 leave as commands on the east edge, lowest eligible tag first. The status
@@ -105,7 +105,7 @@ Clocking
      - modes
      - clocks
    * - ``core_clk``
-     - 7.14 ns (40 ns in shift)
+     - 6.25 ns (40 ns in shift); 7.14 ns in releases 1.x
      - all
      - the scheduler, the SRAMs and their test ports, eight scan chains
    * - ``tck``
@@ -145,12 +145,27 @@ the 5.22 ns read path that time back. A full lead of the hold plus 0.15 ns
 below, every other register too, which raised the mean latency to 2.59 ns
 in release 1.0.
 
+The lead is kept at 1.0 and 0.4 ns at 6.25 ns. The read path then has
+6.25 + 1.0 - 0.2 = 7.05 ns for the macro's 5.22 ns, its 5% derate, the
+wire and the tile register's setup, and release 1.2 timed at 6.25 ns left
+it +1.05 ns (run 19's study). Without the lead it would keep about 0.1 ns,
+under the grade's margin. The address hold of up to 0.85 ns at the slow
+corner and 0.34 ns at the fast one needs a lead of about 0.65 and 0.35 ns
+after the tile register's clock to output, and the rest of the lead spares
+the hold buffers of about 400 SRAM inputs (run 17). The tile-to-SRAM
+inputs pay for it and keep +1.39 ns.
+
 Buffers in front of the band and spine taps bring their registers to the
 tiles' mean arrival. The tree builder balances each tap net and each gated
 net on its own, and gated branches of different sizes still arrive up to
 0.9 ns apart, so each leaf that arrives more than 0.12 ns before the
-median of all registers gets delay in front of its driver. Later leaves are
-left alone, and their hold is repaired on the data side. A leaf driver
+arrival that 90% of the registers reach gets delay in front of its
+driver. Later leaves are left alone, and their hold is repaired on the
+data side. Releases 1.1 and 1.2 balanced to the median arrival instead,
+which left the late gated branches up to 0.35 ns behind it. At 6.25 ns
+the balance to 90% takes 1,384 delay cells where the median took 568, and
+hold repair after the tree then inserts 293 buffers where it inserted 518
+(run 19). A leaf driver
 that also clocks gates gets a buffer of its own for its registers only if
 it needs delay, so that the gated branches below are not delayed with it.
 A delay cell never drives a leaf driver of size 8 or 16 directly: a small
@@ -467,7 +482,7 @@ chain.
    * - ``func``
      - 0
      - 0
-     - 7.14 ns
+     - 6.25 ns
      -
    * - ``shift``
      - 1
@@ -477,12 +492,12 @@ chain.
    * - ``capture``
      - 0
      - 1
-     - 7.14 ns
+     - 6.25 ns
      -
    * - ``bist``
      - 0
      - 0
-     - 7.14 ns
+     - 6.25 ns
      - BIST enable registers held at 1
 
 Floorplan
@@ -871,26 +886,65 @@ left against the change's list.
 Timing budgets
 --------------
 
+The budgets are those of the 160 MHz grade, 6.25 ns less 0.2 ns of setup
+uncertainty. The port delays stay as the specification gives them in ns,
+because they are wire and neighbour delays, so the ports lose the whole
+0.89 ns that the period gave up.
+
 .. list-table::
    :header-rows: 1
 
    * - path
      - budget at the slow corner
+     - release 1.x at 7.14 ns
    * - pick loop: registered offers, order bits, flags and credit to the
        winner and its timer, flag and credit update
-     - 5.5 ns placed, of the 6.94 ns left after uncertainty
+     - 4.8 ns placed, of the 6.05 ns left after uncertainty
+     - 5.5 ns of 6.94 ns
    * - SRAM read (5.22 ns clock to output) into the tile register
-     - clock at least 1.0 ns early, leaving about 2.2 ns for wire, setup
-       and derate
+     - clock 1.0 ns early, leaving about 1.3 ns for wire, setup and derate
+     - about 2.2 ns
    * - request port to the input register
+     - 2.45 ns
      - 3.34 ns
    * - output register to the command port
+     - 3.15 ns
      - 4.04 ns
    * - status ports
+     - 2.45 ns
      - 3.34 ns
    * - tile register to window (up to 1.3 mm)
      - one cycle
+     - one cycle
 
-Port delays count from the mean clock arrival at the registers, so the
-budgets above hold once the tree is built. The constraints document gives
-every port's budget by mode.
+The pick loop keeps the share of the cycle it had at 7.14 ns (79%). Port
+delays count from the mean clock arrival at the registers, so the budgets
+above hold once the tree is built. The constraints document gives every
+port's budget by mode.
+
+RTL changes for the grade
+-------------------------
+
+The RTL of release 2.0 is revision B with three changes, each with the
+report that called for it. RTL freeze was set again after them. None moves
+a stage or splits a unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - check
+   * - the tile's refill valid flag has two registers, ``refill_valid`` for
+       the window and ``refill_arrive`` for the queue
+     - run 19's study: one register for both lay on a 2.4 ns repeater
+       chain between them, -0.189 ns at 6.25 ns
+     - testbench; equivalence of the final netlist with this RTL
+   * - the request ready's bank flags are formed from registers, and the
+       request pins select one
+     - run 19's study: eight levels after ``req_bank``, -0.109 ns
+     - testbench; equivalence
+   * - the bank timers lose the hold arm that their clock gates made dead
+     - the synthesis trace: about 560 cells for nothing
+     - proof against release 1.2's timers at every output (Verification);
+       testbench

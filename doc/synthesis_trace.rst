@@ -779,3 +779,27 @@ and no seed other than 0 was run. Of gate-level simulation, only the check
 from an unknown start ran, on the default netlist after the change, and it
 found no unknown control output. The queues' and collars' own holds were
 left as they are.
+
+Mapping of release 2.0
+----------------------
+
+Release 2.0 is synthesized at effort 2 and seed 0, named in the build's
+settings (``SYNTH_SEED``), rather than at effort 3. Both builds of the
+release's RTL at 6.25 ns land in the smaller mapping, 29,738 cells at
+effort 3 and 29,746 at effort 2, well under 30,400, which lies between the
+two mappings. Laid out with the same flow, the two netlists came apart (run 19).
+Both layouts from the effort 3 netlist, with and without the pick's fence,
+missed setup by 2.15 and 2.29 ns before the repair stage. The one timed at
+sign-off (trial 19b) missed reset recovery by up to 2.17 ns on 240
+endpoints, with the core reset behind its planned tree rebuilt by the
+repair tool into chains of 20 and more buffers. Both layouts from the effort
+2 netlist, with and without the fence, met setup by +0.12 and +0.47 ns
+before the repair stage. The netlists drive the
+reset registers the same way (4,762 and 1,805 reset pins on the two main
+reset nets of each), and the cause in the effort 3 netlist was not traced
+further.
+
+The flow now stops when synthesis lands above 30,400 cells, so that the
+larger mapping is never taken by default. A change of the RTL that moves
+the build there needs a seed chosen again, and the choice recorded with
+its count.
