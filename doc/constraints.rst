@@ -22,16 +22,21 @@ Clocks
      - bist (ns)
    * - ``core_clk``
      - ``core_clk``
-     - 7.14
+     - 6.25
      - 40.0
-     - 7.14
-     - 7.14
+     - 6.25
+     - 6.25
    * - ``tck``
      - ``tck``
      - 50.0
      - 50.0
      - 50.0
      - 50.0
+
+Release 2.0 is the 160 MHz grade of the block, with ``core_clk`` at 6.25 ns
+in func, capture and bist, 40 ns (25 MHz) in shift and ``tck`` at 50 ns
+(20 MHz). Releases 1.0 to 1.2 were signed off with ``core_clk`` at 7.14 ns
+(140 MHz).
 
 Both clocks have a duty cycle of 50%, a setup uncertainty of 0.2 ns and a
 hold uncertainty of 0.05 ns. Every cell and net delay is derated by 5%, early
@@ -43,7 +48,7 @@ Design rules
 
 Clock pins are held to 0.3 ns of transition, which the tree meets at the
 slow corner, because the SRAM's input hold grows with the slew of its
-clock. Every other pin is held to 0.75 ns, about a tenth of the period.
+clock. Every other pin is held to 0.75 ns, about an eighth of the period.
 Without that limit the library's 2.5 ns was the only bound, and the
 release 1.0 layout (run 16) had 2,978 nets over 0.6 ns and 42 over 1.0 ns
 at the slow corner in sign-off's extraction, up to 1.23 ns on the enqueue
@@ -53,11 +58,11 @@ word buses. Its worst path, from ``g_bank[2].u_queue.inflight_q[0]`` to
 from the bank's queue control towards its SRAM. Such an edge also slows
 the next stage and draws short-circuit current there. The flow repairs slews
 to a fifth under the limit, 0.6 ns, in every stage, as it repairs
-capacitance to a fifth under the library's. On the first build of run 17
-no net was over 0.61 ns at the slow corner. The same build without the
-limit left 1,070 nets over 0.75 ns, and its worst setup and hold were
-+0.576 and +0.091 ns against +0.756 and +0.119 ns with it, at 47.66 mW
-against 47.52 mW at the functional peak.
+capacitance to a fifth under the library's. On the first build of
+release 1.1 (run 17) no net was over 0.61 ns at the slow corner. The same
+build without the limit left 1,070 nets over 0.75 ns, and its worst setup
+and hold were +0.576 and +0.091 ns against +0.756 and +0.119 ns with it, at
+47.66 mW against 47.52 mW at the functional peak.
 
 Modes
 -----
@@ -253,6 +258,12 @@ The budgets marked as the specification's are locked. The others are the
 block's own and stand in the sign-off configuration, where they are held to
 the SDC in every mode.
 
+The request inputs carry both requests and configuration packets. The
+specification gives requests 3.2 ns and configuration packets 3.6 ns, so
+every request input takes 3.6 ns. After the setup uncertainty, a request or
+status port leaves the block 6.25 - 3.6 - 0.2 = 2.45 ns between the pin and
+its register, and a command port 6.25 - 2.9 - 0.2 = 3.15 ns.
+
 Derivation of the block's own figures
 -------------------------------------
 
@@ -261,9 +272,9 @@ Channels in shift
 
 The neighbours' logic and wires take the same time at any clock period, so
 the functional figures of the request, command and status channels also
-hold in shift. At the shift period of 40 ns they leave the block 36.2 ns on
-the request and status ports and 36.9 ns on the command ports, after the
-setup uncertainty. At 7.14 ns the same figures leave 3.34 ns and 4.04 ns.
+hold in shift. At the shift period they leave the block 40 - 3.6 - 0.2 =
+36.2 ns on the request and status ports and 40 - 2.9 - 0.2 = 36.9 ns on the
+command ports.
 
 Clock ports
 ~~~~~~~~~~~
@@ -277,7 +288,7 @@ Resets
 ~~~~~~
 
 ``core_rst_n`` and ``trst_n`` are asynchronous, so they carry no port delay.
-Each gets a ``set_max_delay`` of one core period (7.14 ns) that ignores the
+Each gets a ``set_max_delay`` of one core period (6.25 ns) that ignores the
 clock latency, and its hold and removal checks are removed. In func and bist
 this bounds ``core_rst_n`` into the two stages of ``u_core_reset``. In shift
 and capture, where ``test_mode`` takes it past the synchronizer, the same
@@ -317,17 +328,25 @@ data ports are timed against the clock of their chain in every mode, because
 the check on the scan data input of the kit's scan flip-flops has no
 condition on the scan enable. A scan input therefore reaches a timed check at
 the functional period even with ``scan_en`` low, and its budget has to fit
-7.14 ns. The ports take the channel ports' 3.6 ns, input and output, with the
-chip's scan logic expected at the south edge like a channel neighbour. In
-shift this leaves the block 36.2 ns of the 40 ns period, and 46.2 ns of the
-50 ns period on chain 8. Drivers and loads are those of the west channel.
+6.25 ns. The ports take the channel ports' 3.6 ns, input and output, with the
+chip's scan logic expected at the south edge like a channel neighbour. This
+leaves the block 2.45 ns at speed and 36.2 ns in shift on chains 0 to 7, and
+50 - 3.6 - 0.2 = 46.2 ns on chain 8. Drivers and loads are those of the west
+channel.
 
 ``scan_en`` and ``test_mode`` are constant in every sign-off mode, and only
-the flow times them. ``scan_en`` takes the same 3.6 ns against ``core_clk``,
-so that the flow builds its buffer network to switch within a functional
-cycle. ``test_mode`` is set once when the chip enters test and never changes
-during a test. It gets the resets' bound of 7.14 ns and no hold check, which
-keeps it buffered without timing the whole reset network from it at speed.
+the flow times them. ``scan_en`` changes between shift and capture while
+``core_clk`` runs at the shift period or stands, never at speed. It keeps an
+input delay of 3.6 ns against ``core_clk``, and the flow bounds its paths
+by the 40 ns shift period with a ``set_max_delay 40.0`` that ignores the
+clock latency. Timing its tree at the functional period cost thousands of
+buffers for paths that never run at speed.
+
+``test_mode`` is set when the chip enters test and changes only while
+``core_clk`` stands. The flow bounds it by the same 40 ns and removes its
+hold check. With a bound of one core period, the flow's timing repair
+rebuilt the reset network from ``test_mode`` into long buffer chains, which
+left reset recovery up to 1.1 ns short at 6.25 ns in the trials of run 19.
 
 BIST port select
 ~~~~~~~~~~~~~~~~
@@ -388,7 +407,7 @@ Crossings and asynchronous inputs
      - every TAP register, released with ``tms`` high
      - other
 
-Every path from one clock to the other is held to 7.14 ns with
+Every path from one clock to the other is held to 6.25 ns with
 ``set_max_delay -ignore_clock_latency``, and its hold check is removed. The
 bound keeps the wire into each first synchronizer stage, and the fail flags'
 path into the TAP, well inside one core period. The clocks are never put in
@@ -417,10 +436,15 @@ Each exception has its reason in a comment beside it in the SDC.
    * - ``scan_en`` and ``test_mode`` at 0
      - func (sign-off only), bist
      - functional operation and memory test
-   * - ``set_max_delay 7.14`` and ``set_false_path -hold`` from
+   * - ``set_max_delay 40.0`` from ``scan_en``
+     - flow only
+     - changes only at the shift period or with ``core_clk`` stopped, held
+       in every sign-off mode
+   * - ``set_max_delay 40.0`` and ``set_false_path -hold`` from
        ``test_mode``
      - flow only
-     - static input, held in every sign-off mode
+     - static input that changes only with ``core_clk`` stopped, held in
+       every sign-off mode
    * - ``scan_en`` and ``test_mode`` at 1
      - shift
      - scan shift through every chain, reset synchronizer bypassed
@@ -435,15 +459,15 @@ Each exception has its reason in a comment beside it in the SDC.
        ``A_BIST_EN``, and func times those changes. Assertions
        ``a_select_idle_margin`` in ``mbist_ctrl`` and ``mbist_collar``
        hold the RTL to this.
-   * - ``set_max_delay 7.14`` and ``set_false_path -hold`` between
+   * - ``set_max_delay 6.25`` and ``set_false_path -hold`` between
        ``core_clk`` and ``tck``, both ways
      - all
      - asynchronous clocks, every crossing synchronized or qualified
-   * - ``set_max_delay 7.14`` and ``set_false_path -hold`` from
+   * - ``set_max_delay 6.25`` and ``set_false_path -hold`` from
        ``core_rst_n``
      - all
      - asynchronous reset
-   * - ``set_max_delay 7.14`` and ``set_false_path -hold`` from
+   * - ``set_max_delay 6.25`` and ``set_false_path -hold`` from
        ``trst_n``
      - all
      - asynchronous TAP reset
@@ -455,8 +479,8 @@ Use in the flow
 
 The flow reads ``func.sdc`` without ``HOLD_TEST_INPUTS``, so ``scan_en`` and
 ``test_mode`` are left free (see `Test ports`_). The flow then buffers both
-ports, builds the scan enable network to switch within a cycle, and bounds
-the reset bypass. Sign-off holds both inputs in each of its modes. Hold on
+ports and bounds the scan enable network and the reset bypass by the shift
+period. Sign-off holds both inputs in each of its modes. Hold on
 the scan paths is repaired either way, because the scan flip-flops' checks
 on their scan data inputs hold whatever the scan enable is.
 
