@@ -10,10 +10,20 @@ block does at its ports is specified in *Hailstone-SCHED interface*, and
 its structure, clocking and floorplan in *Hailstone-SCHED implementation
 plan*.
 
-Every figure in these notes comes from a table that a script generates
-from the layout of record and its sign-off run, and each table names that
-run (here |timing_run|). ``make handoff`` regenerates all of them, and
-``make views`` writes the views below.
+Release 2.0 is the 160 MHz grade of the block, with ``core_clk`` at
+6.25 ns. It has revision B's logic, register map and cycle behaviour, and
+release 1.2's outline, pins, pin order and supply taps, so it drops into a
+chip in place of release 1.2. It is a new base layout, with its own cells,
+placement, clock tree and wiring. A chip that carries release 1.2 therefore
+takes new masks for every layer of the block, and its timing views
+(Liberty), netlist and parasitics replace those of release 1.2.
+
+Release 2.0's slack and power are given in the release 2.0 table of the
+README, *Hailstone-SCHED*, section Targets and results. Every other figure
+in these notes comes from a table that a script generates from the layout
+of record and its sign-off run, and each table names that run (here
+|timing_run|). ``make handoff`` regenerates all of them, and ``make views``
+writes the views below.
 
 Views
 -----
@@ -46,8 +56,8 @@ Views
 The func constraints hold ``scan_en`` and ``test_mode`` low, as the
 chip's functional mode must. The timing views come from the flow's
 functional constraints, which leave both inputs free, so the views also
-carry their arcs (``scan_en`` bounded by the 40 ns shift period,
-``test_mode`` by one core period). The views describe no other mode.
+carry their arcs, both bounded by the 40 ns shift period. The views
+describe no other mode.
 
 Abstract
 --------
@@ -84,18 +94,20 @@ Clocks
 ------
 
 ``core_clk`` enters on Metal2 at the south end of the spine (see the
-signal pins) and is rooted in the centre of the band. ``tck`` clocks the TAP and scan chain 8, and is
-asynchronous to ``core_clk``. Sign-off timed both at a 50% duty cycle,
-``core_clk`` at 7.14 ns (40 ns in shift) and ``tck`` at 50 ns.
+signal pins) and is rooted in the centre of the band. ``tck`` clocks the
+TAP and scan chain 8, and is asynchronous to ``core_clk``. Sign-off times
+both at a 50% duty cycle, ``core_clk`` at 6.25 ns (160 MHz, and 40 ns in
+shift) and ``tck`` at 50 ns.
 
 .. include:: ../runs/handoff/clocks.rst
 
 The chip must deliver each clock with an edge no slower than the one in
 the table above (|core_clk_slew| at ``core_clk`` at the slow corner),
 because the block's tree was built and timed from it and holds every
-clock-path slew under 0.3 ns. The tightest pulse-width check in func
-passed by |pulse_slack_slow| at the slow corner, which leaves room for a
-duty cycle away from 50%. The falling edge of ``tck`` launches ``tdo``.
+clock-path slew under 0.3 ns. A duty cycle away from 50% must stay within
+the slack of the tightest pulse-width check in func at the slow corner,
+which the README's release 2.0 table gives. The falling edge of ``tck``
+launches ``tdo``.
 
 The SRAM clock pins lead their tile registers on purpose, by at least
 1.0 ns at the slow corner and 0.4 ns at the fast one, and hold repair pads
@@ -113,6 +125,14 @@ block's ``core_clk`` pin as a sink with this insertion delay. The
 request inputs share their pins with the configuration packets, whose
 3.6 ns binds over the requests' 3.2 ns, so the constraints give every
 request input 3.6 ns.
+
+The port delays are the specification's, in ns, and are those of release
+1.2, so the chip's logic and wires outside the block keep their budgets.
+The shorter period is taken from the block's side. After the 0.2 ns setup
+uncertainty, a request or status port leaves the block 6.25 - 3.6 - 0.2 =
+2.45 ns between the pin and its register, and a command port
+6.25 - 2.9 - 0.2 = 3.15 ns. *Timing constraints*, section Port budgets,
+gives every port's figures.
 
 .. include:: ../runs/handoff/budgets.rst
 
@@ -241,9 +261,10 @@ Timing in every mode
 
 .. include:: ../runs/handoff/timing_modes.rst
 
-The worst paths follow. The func, capture and bist modes share their
-worst paths, since their case analysis leaves the same paths timed at
-7.14 ns.
+Release 2.0's worst setup and hold slack are given in the README's
+release 2.0 table. The worst paths follow. The func, capture and bist modes
+share their worst paths, since their case analysis leaves the same paths
+timed at 6.25 ns.
 
 .. include:: ../runs/handoff/timing_paths.rst
 
@@ -254,7 +275,7 @@ Resets, TAP and test
 and ``trst_n`` for at least 2 cycles of ``tck``. Each reset's effect and
 the behaviour of the ports around it are specified in
 *Hailstone-SCHED interface*, section Resets. Both are asynchronous, and
-the block bounds each by one core period from its pin.
+the block bounds each by one core period (6.25 ns) from its pin.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
 boundary register. ``IDCODE`` (0001) reads 0x2A5C0001 and is selected by
@@ -289,8 +310,9 @@ Power and grid
 
 The grid was judged at the larger of the specification's two peak
 workloads, here the |larger_workload|. The BIST peak is memory BIST on
-all 16 SRAMs at once and draws |bist_power|. The functional peak, all 16
-sources at full rate with the queues loaded, draws |functional_power|.
+all 16 SRAMs at once, and the functional peak is all 16 sources at full
+rate with the queues loaded. The power of both at 6.25 ns is given in the
+README's release 2.0 table.
 
 .. include:: ../runs/handoff/power.rst
 
@@ -329,17 +351,13 @@ the tree, so that no timer reports them as unclocked. Their kinds and places
 are given in *Hailstone-SCHED implementation plan*, section Spare cells, and
 ``make check-spares`` counts them on a layout.
 
-Revision B (release 1.2) is made on 38 of those spares, so 404 remain,
-none of the flops among the used ones. Its layout is release 1.1's with
-new wiring on Metal1 to Metal5 and Via1 to Via4. On Metal1 the change is
-only the landing of new Via1 cuts on cell pins, since signals are routed
-from Metal2 up. Every cell, its place and orientation, the fill, the clock
-tree, the pins and the grid's TopVia1 and TopMetal1 are as released, as
-sign-off's frozen check shows, and no wire of TopVia2 or TopMetal2 belongs
-to the block. A chip that carries release 1.1 therefore takes revision B
-with new Metal1 to Metal5 and Via1 to Via4 masks, and keeps every other
-mask. The pins and the abstract are unchanged. The method is described in
-*Hailstone-SCHED implementation plan*, section Metal-only changes.
+Release 1.2 made revision B on 38 spares of release 1.1, in the metal
+layers alone. Release 2.0 carries revision B in its own synthesized logic
+on a new base, so every spare of its layout must be free, as the spare
+check requires of a base layout. A later change to release 2.0 can then
+be made on any of them with new Metal1 to Metal5 and Via1 to Via4 masks
+alone. The method is described in *Hailstone-SCHED implementation plan*,
+section Metal-only changes.
 
 Estimates and what was not run
 ------------------------------
