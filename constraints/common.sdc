@@ -2,8 +2,7 @@ source [file join $constraints boundary.sdc]
 
 # design rules
 # A weak gate on a band-to-tile wire left a 1.6 ns edge and took 1.3 ns on
-# the pick loop at the slow corner, so data pins are held to a tenth of the
-# period.
+# the pick loop at the slow corner, so data pins are held to 0.75 ns.
 set_max_transition 0.75 [current_design]
 
 # port budgets against the mean clock arrival at the registers
