@@ -3,7 +3,7 @@ HANDOFF_ROOT := $(abspath $(HANDOFF_MK_DIR)../..)
 
 # the layout of record, its views and its sign-off runs
 HANDOFF_RUN ?= run 08
-HANDOFF_LAYOUT ?= $(HANDOFF_ROOT)/build/flow/results/ihp-sg13g2/hailstone_sched/metal_eco
+HANDOFF_LAYOUT ?= $(HANDOFF_ROOT)/build/flow/results/ihp-sg13g2/hailstone_sched/eco
 HANDOFF_DEF ?= $(HANDOFF_LAYOUT)/6_final.def
 HANDOFF_NETLIST ?= $(HANDOFF_LAYOUT)/6_final.v
 HANDOFF_VIEWS ?= $(HANDOFF_ROOT)/build/flow/views
