@@ -163,9 +163,9 @@ arrival that 90% of the registers reach gets delay in front of its
 driver. Later leaves are left alone, and their hold is repaired on the
 data side. Releases 1.1 and 1.2 balanced to the median arrival instead,
 which left the late gated branches up to 0.35 ns behind it. At 6.25 ns
-the balance to 90% takes 1,384 delay cells where the median took 568, and
-hold repair after the tree then inserts 293 buffers where it inserted 518
-(run 19). A leaf driver
+the balance to 90% took 1,384 delay cells, and hold repair after the tree
+then inserted 293 buffers, where a trial balanced to the median took 568
+and 518 (run 19). A leaf driver
 that also clocks gates gets a buffer of its own for its registers only if
 it needs delay, so that the gated branches below are not delayed with it.
 A delay cell never drives a leaf driver of size 8 or 16 directly: a small
@@ -647,6 +647,15 @@ prints its own estimate before it builds the grid: at 125 mA a rail,
 21.8 mV along a bar and 2.1 mV along a TopMetal1 strap, 0.78 mA/um in a
 bar and 32 TopVia1 cuts at each tap. This is a hand estimate, not a
 measurement.
+
+At 160 MHz the BIST peak rises to about 120 mW and 1.25 times that is
+about 127 mA a rail, just over the current the grid was sized for. The
+grid is kept, because the drop it gives is a third of the limit and its
+current density stays within the aim of 0.90 (run 19). The functional
+peak gets a target of 58 mW and the clock network one of 17.5 mW: release
+1.2's 47.67 and 12.28 mW scaled by 160/140, plus about 3.5 mW for the 816
+more delay cells of the leaf balance (about 4.3 uW each at 160 MHz, from
+the 1.77 mW of release 1.2's 473).
 
 Signal and clock wires
 ----------------------

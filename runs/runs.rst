@@ -194,10 +194,68 @@ synthesized standard-cell area.
      - 0
      - 0
      - 578,500
+   * - 19 study: release 1.2 at 6.25 ns
+     - sign-off timing
+     - -0.188
+     - -0.420
+     - +0.119
+     - 0
+     - 0
+     - 578,500
+   * - 19a effort 3, pick fence, test_mode bound at one period (not kept)
+     - sign-off timing
+     - -1.389
+     - -13.95
+     - +0.112
+     - 543 edges
+     - 0
+     - 566,260
+   * - 19b test_mode at the shift period, timer hold dropped (not kept)
+     - sign-off timing
+     - -2.171
+     - -171.4
+     - +0.103
+     - 6 edges
+     - 0
+     - 564,338
+   * - 19c release 1.2's RTL and flow at 6.25 ns (reference)
+     - sign-off timing
+     - +0.276
+     - 0.000
+     - +0.119
+     - 0
+     - 0
+     - 568,546
+   * - 19e effort 2 (not kept)
+     - sign-off timing
+     - +0.121
+     - 0.000
+     - +0.119
+     - 7 edges
+     - 0
+     - 564,625
+   * - 19g leaves balanced to 90% (not kept)
+     - sign-off timing
+     - +0.157
+     - 0.000
+     - +0.100
+     - 1 edge
+     - 0
+     - 564,625
+   * - 19j no pick fence, repair rounds size for slew
+     - sign-off timing
+     - +0.474
+     - 0.000
+     - +0.140
+     - 1 edge
+     - 0
+     - 564,625
 
 Runs 06 and 08 and the rows marked sign-off are from sign-off's own
 extraction; run 18 is run 17's layout with new wiring on 90 nets and keeps
 its synthesized area and global route; other rows are the flow's estimates at the stage reached.
+In run 19 the TNS of 19b is its recovery misses, and the overflow is that
+of the last global route of the stage, which detailed routing takes.
 Runs 09 to 15 are laid out from the depth-1 netlist of the trial
 synthesis (run 09), before the RTL fix of review finding D1; run 13's
 ECO predates the ECO's routed second round, which mended the same miss in
