@@ -108,9 +108,7 @@ proc eco_round { round design } {
     dict set old_cells $inst 1
   }
   global_route -start_incremental
-  if { $round == 1 } {
-    repair_clock_slews 0.25
-  }
+  set ::clock_changes [repair_clock_slews 0.25]
   if { $design } {
     repair_design -cap_margin 25 -slew_margin 20
   } else {
@@ -224,10 +222,21 @@ proc repair_clock_slews { limit } {
         lappend kept [[lindex $load 0] getInst]
       }
     }
+    # Each buffer stands halfway between the driver and the middle of its
+    # half. At the middle itself, a tile tap's inverter drove both buffers
+    # over 270 and 320 um with 0.342 ns at their inputs (run 19).
+    lassign [$output getAvgXY] found driver_x driver_y
+    if { !$found } {
+      lassign [$inst getLocation] driver_x driver_y
+    }
+    set driver_x [ord::dbu_to_microns $driver_x]
+    set driver_y [ord::dbu_to_microns $driver_y]
     foreach members [list [lrange $loads 0 [expr { $half - 1 }]] [lrange $loads $half end]] {
       set names [lmap load $members { expr { "[get_name [[lindex $load 0] getInst]]/[[[lindex $load 0] getMTerm] getName]" } }]
       set x [expr { [tcl::mathop::+ {*}[lmap load $members { lindex $load 1 }]] / [llength $members] }]
       set y [expr { [tcl::mathop::+ {*}[lmap load $members { lindex $load 2 }]] / [llength $members] }]
+      set x [expr { ($x + $driver_x) / 2 }]
+      set y [expr { ($y + $driver_y) / 2 }]
       set buffer [insert_buffer -load_pins [get_pins $names] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
         -buffer_name clock_split -net_name clock_split_clock]
       set buffer [$block findInst [get_name $buffer]]
@@ -242,6 +251,7 @@ proc repair_clock_slews { limit } {
     incr halved
   }
   puts "eco: $resized clock drivers made size 16 and $halved clock nets split for their slew"
+  return [expr { $resized + $halved }]
 }
 
 # The first round's repairs time the nets they change by estimate. A net
@@ -260,9 +270,13 @@ proc design_misses {} {
   sta::max_slew_violation_count
 }
 
+# The clock nets are checked in every round, since a split's own new nets
+# are routed only after it: at 6.25 ns one of them still gave 0.329 ns at a
+# leaf driver (run 19). A round that changed the clock is followed by one
+# more.
 eco_round 1 1
-for { set round 2 } { $round <= 3 } { incr round } {
-  if { [worst_slack -max] >= 0.05 && [worst_slack -min] >= 0.12 && [design_misses] == 0 } {
+for { set round 2 } { $round <= 4 } { incr round } {
+  if { [worst_slack -max] >= 0.05 && [worst_slack -min] >= 0.12 && [design_misses] == 0 && $::clock_changes == 0 } {
     break
   }
   eco_round $round 0
