@@ -50,7 +50,12 @@ if { $view == "flat" } {
   read_verilog $::env(HANDOFF_WORK)/$top.v
   link_design $top
 
-  set core_period 7.14
+  # the functional period, as the functional constraints set it
+  set func_sdc [open $constraints/func.sdc]
+  if { ![regexp {set core_period ([0-9.]+)} [read $func_sdc] -> core_period] } {
+    error "port_timing: no core_period in $constraints/func.sdc"
+  }
+  close $func_sdc
   source $constraints/clocks.sdc
   set_propagated_clock [all_clocks]
   source $constraints/boundary.sdc
