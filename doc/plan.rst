@@ -681,41 +681,33 @@ the other. At 1.25 times and 1.2 V it is met by a clock net of up to
 1.17 pF, since data changes at most once a cycle.
 
 The toggle rates are those of sign-off's power run, which gives each pin
-its transitions per second and the share of time it is high. ``core_clk``
-shows 2.80e8 transitions per second there, two per 7.14 ns, and half of C *
-V squared times the rate, summed over every driven net, gives the power
-report's switching power within 0.1% (6.607 against 6.606 mW at the BIST
-peak, 16.689 against 16.686 mW at the functional peak). The check keeps the
-toggles per cycle and judges them at 6.25 ns, the 160 MHz grade. Nets of
-``tck`` are scaled with the rest, although ``tck`` stays at 50 ns, so they
-are overstated by 14%.
+its transitions per second and the share of time it is high, at the
+period that sign-off signs off. Half of C * V squared times the rate,
+summed over every driven net, gives the power report's switching power
+within 0.1% (checked on release 1.2's layout: 6.607 against 6.606 mW at
+the BIST peak, 16.689 against 16.686 mW at the functional peak).
 
-.. list-table::
+.. list-table:: Release 2.0 at 6.25 ns, fractions of the allowed 70%
    :header-rows: 1
 
    * - workload
-     - at 7.14 ns
-     - at 6.25 ns
-     - worst net at 6.25 ns
-     - worst data net at 6.25 ns
+     - worst net
+     - worst data net
    * - BIST peak
-     - 0.454
-     - 0.519
-     - ``clock_root_clock25833``, 0.303 pF, 0.116 mA
-     - ``net19605``, 0.247
+     - 0.546, ``band_tap_clock25130`` on Via4, 0.319 pF, 0.122 mA
+     - 0.311, ``net19373``, 0.425 pF
    * - functional peak
-     - 0.459
-     - 0.525
-     - ``clknet_1_0_0__01164_``, 0.306 pF, 0.118 mA
-     - ``net23016``, 0.184
+     - 0.586, ``clknet_1_0_0__01164_`` on Via4, 0.342 pF, 0.131 mA
+     - 0.184, ``net29192``, 0.215 pF
 
-The figures are fractions of the allowed 70%, on the layout after the
-metal change with sign-off's extraction and activity of that layout. The
-worst nets are the root net of the clock trunk and upper nets of the tree.
-Not judged are the 47,888 patches that the router adds for minimum area,
-because no current runs along a patch, and two spare tie nets of one pin
-each, which have no wire. The 404 outputs of free spare cells have
-activity but no net. Cut limits are read per cut, as for the grid.
+The worst nets are a band tap's net and the upper nets of the tree below
+it, each a single 0.2 um wire with one cut per via, so the ratio is the
+same on the wire and on the cuts. No wire or cut was widened or doubled.
+Not judged are the patches that the router adds for minimum area, because
+no current runs along a patch, and the outputs of the 442 free spare
+cells, which have activity but no net. Cut limits are read per cut, as for
+the grid. On release 1.2's layout, with its toggles per cycle judged at
+6.25 ns, the worst nets gave 0.519 and 0.525.
 
 Spare cells
 -----------

@@ -147,18 +147,19 @@ windows along the spine and the wins went back there. A fence for the
 pick in the band at the spine was tried first (run 19). It drew the
 windows' offer logic, whose loads all lay in the pick, to the spine as
 well, added 7% of wire and left 0.35 ns less setup, so it was removed. The
-pick loop is left to synthesis and placement at 6.25 ns, which build the
-compare and place the pick for that period.
+pick loop is left to synthesis and placement at 6.25 ns, and its worst
+path has +0.474 ns on the kept layout (run 19).
 
 The band-into-tile and pick-to-gate paths met with less than the grade's
 margin. They cross a channel's mouth, like the tile-to-band path, and were
-left to placement and repair at 6.25 ns without a change of their own.
+left to placement and repair at 6.25 ns without a change of their own,
+and have +0.619 ns on the kept layout.
 
 No class needed a stage moved or a unit split, so the design review was
-not called for. The skew was worked at its cause in the tree: the leaves
-are balanced to a later arrival so that late gated branches are no longer
-left behind, and the scan chains end on band registers rather than tile
-registers (run 19).
+not called for. The skew was worked in the tree: the leaves are balanced
+to a later arrival, so that fewer late gated branches are left to hold
+repair, and the scan chains end on band registers rather than tile
+registers. Run 19 gives what that gained and what it did not.
 
 The SRAM lead stays at 1.0 ns at the slow corner and 0.4 ns at the fast
 one. The read path has +1.046 ns with it, and about 0.1 ns without it. The

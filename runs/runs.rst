@@ -250,6 +250,14 @@ synthesized standard-cell area.
      - 1 edge
      - 0
      - 564,625
+   * - 19 release 2.0: new base at 6.25 ns, clock slews split each round
+     - sign-off
+     - +0.474
+     - 0.000
+     - +0.140
+     - 1 edge
+     - 0
+     - 564,625
 
 Runs 06 and 08 and the rows marked sign-off are from sign-off's own
 extraction; run 18 is run 17's layout with new wiring on 90 nets and keeps
