@@ -243,9 +243,29 @@ matched both to their manifests. It took 58 min 48 s::
     figures: ... power_mw=122.78 period_ns=6.25 setup_slack_ns=0.47389 hold_slack_ns=0.13997
     SIGNOFF PASS hailstone_sched: 30 passed; not applicable: rebuilt, levels, faults, record
 
+The release run then ran ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of commit e04b71b, which adds the recorded figures and the
+documents. Its build gave the record run's final DEF and netlist byte for
+byte, and it took 39 min 13 s::
+
+    base_check PASS: 1.2: 4 of 4 files match .../runs/releases/1.2.sha256
+
+    make signoff SIGNOFF_FLAGS=--release
+    PASS  slack        78 of 78 items passed, 194 s
+    PASS  frozen       4 of 4 items passed, 250 s
+    PASS  lvs          10 of 10 items passed, 635 s
+    PASS  drc          3 of 3 items passed, 654 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF PASS hailstone_sched: 31 passed; not applicable: rebuilt, levels, faults
+
+``runs/releases/2.0.sha256`` was written from that build, and ``make base
+RELEASE=2.0`` then rebuilt commit e04b71b from scratch in 7 min 0 s and
+matched all four lines.
+
 The goals hold ``period_core_clk_ns`` at 6.25 ns, and the frozen check
 holds the ports, pins, pin order and outline to release 1.2's final DEF.
-The project's own checks passed on the same layout::
+The project's own checks passed on the same layout in both runs::
 
     current_density PASS: worst 0.892 of the limit          (BIST peak)
     current_density PASS: worst 0.449 of the limit          (functional peak)
