@@ -72,10 +72,13 @@ set spine_needed [expr { $spine_wires / $track_limit / $spine_tracks_per_um }]
 # column therefore stands off the core edge by a corridor that carries
 # them north-south, and the die margin counts toward it. Without it, run 09
 # overflowed at both die edges, and a corridor for the enqueue bus alone
-# still overflowed beside the strips nearest the band (run 10).
+# still overflowed beside the strips nearest the band (run 10). Beside the
+# strip nearest the band the corridor carries the outer wires of both
+# channels of its field: sized for one channel's, it left gcell edges one
+# track over there in the first and the last global route of run 19.
 set die [$block getDieArea]
 set die_margin [expr { $core_llx - [ord::dbu_to_microns [$die xMin]] }]
-set corridor_wires [expr { $enqueue_wires + $bank_wires }]
+set corridor_wires [expr { $enqueue_wires + 2 * $bank_wires }]
 set corridor_needed [expr { $corridor_wires / $track_limit / $spine_tracks_per_um }]
 set corridor [expr { ceil(max(0.0, $corridor_needed - $die_margin) / 0.48) * 0.48 }]
 set spine_width [expr { $core_urx - $core_llx - 2 * $sram_width - 2 * $corridor }]
