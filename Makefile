@@ -46,7 +46,7 @@ check-early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
 
-ci: test-model check-bench check-bist-faults-rtl test-bist-faults check-gating-proofs test-gating-proofs place test-synth-mapping check-placed check-floorplan check-early check-equiv test-base-check
+ci: test-model test-route-overflow check-bench check-bist-faults-rtl test-bist-faults check-gating-proofs test-gating-proofs place test-synth-mapping check-placed check-floorplan check-early check-equiv test-base-check
 
 # whole rebuild to GDS, ECO and views, then sign-off with the BIST peak as
 # its power workload, the functional peak as a second configuration, and the
@@ -55,7 +55,7 @@ ci: test-model check-bench check-bist-faults-rtl test-bist-faults check-gating-p
 # The final layout is a base layout, so every spare must be free.
 FINAL_LAYOUT = FINAL_DEF=$(FINAL_RESULTS)/6_final.def FINAL_NETLIST=$(FINAL_RESULTS)/6_final.v \
   GDS=$(FINAL_RESULTS)/6_final.gds SPARES_USED= SIGNOFF_DIR=$(abspath $(BUILD))/signoff/$(TOP) \
-  FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def SCAN_REPORT=$(REPORTS)/scan_chains.rpt
+  FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def SCAN_REPORT=$(REPORTS)/scan_chains.rpt ROUTE_LOGS=$(LOGS)
 FUNCTIONAL_POWER = -D power_run=test=workload -D power_from=workload_from_ns -D power_to=workload_to_ns
 
 SIGNOFF_FLAGS ?=

@@ -2,6 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_lead.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(FLOW_DIR)/via_resistance.tcl
+source $::env(FLOW_DIR)/route_capacity.tcl
+source $::env(FLOW_DIR)/route_overflow.tcl
 
 # The timer sees an extraction only once it is written and read back as
 # SPEF. Without that it falls back to estimates from the placement, and the
@@ -131,7 +133,9 @@ proc eco_round { round design } {
     repair_design -cap_margin 25 -slew_margin 20
     detailed_placement
   }
+  clear_route_overflow
   global_route -end_incremental
+  report_route_overflow "repair round $round"
   puts "eco: round $round, [expr { [llength [[ord::get_db_block] getInsts]] - $before }] cells added"
   detailed_route -output_drc $::env(ECO_REPORTS)/6_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)

@@ -50,8 +50,8 @@ FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_MK_DIR),config.mk outline.tcl scan_replac
 PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),scan_stitch.tcl spares.tcl spares.cfg regions.tcl control_nets.tcl \
   reset_tree.tcl regroup.tcl save_resized.tcl save_placed.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_MK_DIR),regions.tcl cts_pre.tcl cts_post.tcl clock_lead.tcl)
-GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),pre_global_route.tcl channel_nets.tcl post_global_route.tcl congestion_map.py images.tcl)
-ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl extract.tcl clock_lead.tcl regroup.tcl unique_names.tcl via_resistance.tcl)
+GROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),pre_global_route.tcl route_capacity.tcl route_overflow.tcl channel_nets.tcl post_global_route.tcl congestion_map.py images.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),eco.tcl route_capacity.tcl route_overflow.tcl extract.tcl clock_lead.tcl regroup.tcl unique_names.tcl via_resistance.tcl)
 VIEW_SCRIPTS = $(addprefix $(FLOW_MK_DIR),views.tcl view_parasitics.tcl)
 METAL_ECO_SCRIPTS = $(addprefix $(FLOW_MK_DIR),metal_eco.tcl spare_eco.tcl fastroute.tcl) $(METAL_ECO_CHANGE) \
   $(PROJECT_DIR)/scripts/eco_picture.py \
@@ -147,7 +147,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# global route, congestion map and picture; an overflow stops the flow here
+# global route, congestion map and picture; a last route that still leaves
+# a gcell edge over after five updates stops the flow here
 $(STAMPS)/groute.done: $(STAMPS)/groute.inputs $(STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
 	python3 $(FLOW_MK_DIR)congestion_map.py --guides $(RESULTS)/route.guide --def $(RESULTS)/5_1_grt.def \

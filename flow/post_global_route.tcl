@@ -11,6 +11,18 @@ proc grt_slack { label } {
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 }
 
+# The first route after the tree, which the stage's repairs then follow,
+# left a gcell edge over only where the router wrote its congestion report,
+# one violation to an edge (the stage removes an old report before it).
+set first_report $::global_route_congestion_report
+set first_edges 0
+if { [file exists $first_report] } {
+  set stream [open $first_report]
+  set first_edges [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+}
+puts "route overflow: first route after the clock tree: $first_edges gcell edges"
+
 grt_slack "before the last repair"
 global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
@@ -21,7 +33,9 @@ global_route -end_incremental
 # congestion that the others leave, and the stage's repairs raised the
 # overflow from 2 edges after the first route to 33 (run 10). Every net is
 # routed again once the cells are final.
+clear_route_overflow
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+reroute_overflow "last route before detailed routing"
 grt_slack "after the last repair"
 
 write_def $::env(RESULTS_DIR)/5_1_grt.def

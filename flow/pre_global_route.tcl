@@ -1,18 +1,10 @@
-# No signal crosses an SRAM strip north or south: Metal2 and Metal3 are
-# closed over the macro, and its Metal4 supply pins and obstructions leave
-# gaps of 0.26 um, narrower than a wire with its spacing. The router would
-# count the tracks that fall in those gaps.
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] getType] != "BLOCK" } {
-    continue
-  }
-  set box [$inst getBBox]
-  set area [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-  foreach layer {Metal2 Metal4} {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
-  }
-}
+source $::env(FLOW_DIR)/route_capacity.tcl
+
+# The router writes the first route's congestion report only where that
+# route leaves a gcell edge over; a report left from an earlier run of the
+# stage is removed, so that the one found after the route is its own.
+file delete -force $::global_route_congestion_report
+source $::env(FLOW_DIR)/route_overflow.tcl
+clear_route_overflow
 
 source $::env(FLOW_DIR)/channel_nets.tcl
-

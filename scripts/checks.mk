@@ -45,10 +45,35 @@ SLEW_LIBS_fast_1p32V_m40C ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.
 SLEW_VARS_func ?= HOLD_TEST_INPUTS 1
 slew_sdc = $(or $(SLEW_SDC_$(1)),$(CHECKS_ROOT)/constraints/$(1).sdc)
 
-.PHONY: own-checks check-current-density check-signal-em check-tm2 check-clock-slew check-outline check-spares clock-network clock-gating
-.PHONY: test-own-checks test-current-density test-signal-em test-tm2 test-clock-slew test-outline test-spares test-scan-trace test-clock-gating
+.PHONY: own-checks check-route-overflow check-current-density check-signal-em check-tm2 check-clock-slew check-outline check-spares clock-network clock-gating
+.PHONY: test-own-checks test-route-overflow test-current-density test-signal-em test-tm2 test-clock-slew test-outline test-spares test-scan-trace test-clock-gating
 
-own-checks: check-current-density check-signal-em check-tm2 check-clock-slew check-outline check-spares check-xstate check-scan check-bist-faults
+own-checks: check-route-overflow check-current-density check-signal-em check-tm2 check-clock-slew check-outline check-spares check-xstate check-scan check-bist-faults
+
+# every global route that detailed routing follows, with no gcell edge over
+ROUTE_LOGS ?= $(CHECKS_ROOT)/build/flow/logs/ihp-sg13g2/hailstone_sched/base
+check-route-overflow:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) $(CHECKS_MK_DIR)check_route_overflow.py --groute-log $(ROUTE_LOGS)/5_1_grt.log \
+	  --eco-log $(ROUTE_LOGS)/6_eco.log | tee $(CHECKS_BUILD)/route_overflow.txt; test $${PIPESTATUS[0]} -eq 0
+
+# bad inputs: the first route with edges over, no report of the last route,
+# a repair round without one, and a missing log
+ROUTE_OVERFLOW_CASE = $(CHECKS_ROOT)/tests/cases/route_overflow
+route_overflow_case = $(CHECK_PYTHON) $(CHECKS_MK_DIR)check_route_overflow.py --groute-log $(ROUTE_OVERFLOW_CASE)/$(1) \
+  --eco-log $(ROUTE_OVERFLOW_CASE)/$(2) > $(CHECKS_BUILD)/tests/route_overflow_$(3).log 2>&1
+test-route-overflow:
+	@mkdir -p $(CHECKS_BUILD)/tests
+	$(call route_overflow_case,groute.log,eco.log,good)
+	grep -q '^route overflow: PASS, 4 routes' $(CHECKS_BUILD)/tests/route_overflow_good.log
+	$(call route_overflow_case,groute_first_over.log,eco.log,first); test $$? -eq 1
+	grep -q '^route overflow: the first route after the clock tree leaves gcell edges over' $(CHECKS_BUILD)/tests/route_overflow_first.log
+	$(call route_overflow_case,groute_no_last.log,eco.log,last); test $$? -eq 1
+	grep -q 'no report of the last route before detailed routing' $(CHECKS_BUILD)/tests/route_overflow_last.log
+	$(call route_overflow_case,groute.log,eco_round_missing.log,round); test $$? -eq 1
+	grep -q 'no report of the route of repair round 2' $(CHECKS_BUILD)/tests/route_overflow_round.log
+	$(call route_overflow_case,groute.log,none.log,missing); test $$? -eq 1
+	grep -q "none.log: can't be read" $(CHECKS_BUILD)/tests/route_overflow_missing.log
 
 # clock network: cells by kind and role, and its power in both peak workloads
 FUNCTIONAL_SIGNOFF_DIR ?= $(CHECKS_ROOT)/build/signoff/functional_power
@@ -163,7 +188,7 @@ $(CHECKS_BUILD)/tests/scan_cut.v: $(SCAN_NETLIST) $(CHECKS_ROOT)/tests/cases/cut
 	@mkdir -p $(@D)
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/cut_netlist.py $< $@ --open SCD --nth 500
 
-test-own-checks: test-current-density test-signal-em test-tm2 test-clock-slew test-outline test-spares test-xstate test-scan test-scan-trace
+test-own-checks: test-route-overflow test-current-density test-signal-em test-tm2 test-clock-slew test-outline test-spares test-xstate test-scan test-scan-trace
 
 test-scan-trace: $(CHECKS_BUILD)/tests/scan_cut.v
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/netlist/scan_chains.py $< --out $(CHECKS_BUILD)/tests/scan_cut.f \
