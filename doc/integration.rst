@@ -10,15 +10,19 @@ block does at its ports is specified in *Hailstone-SCHED interface*, and
 its structure, clocking and floorplan in *Hailstone-SCHED implementation
 plan*.
 
-Release 2.0 is the 160 MHz grade of the block, with ``core_clk`` at
+Release 2.1 is the 160 MHz grade of the block, with ``core_clk`` at
 6.25 ns. It has revision B's logic, register map and cycle behaviour, and
 release 1.2's outline, pins, pin order and supply taps, so it drops into a
 chip in place of release 1.2. It is a new base layout, with its own cells,
 placement, clock tree and wiring. A chip that carries release 1.2 therefore
 takes new masks for every layer of the block, and its timing views
-(Liberty), netlist and parasitics replace those of release 1.2.
+(Liberty), netlist and parasitics replace those of release 1.2. Release
+2.1 replaces release 2.0, the first layout of the grade: its SRAM strips
+stand 25.9 um further from the west and east edges, in wider edge
+corridors, so its masks, views and the abstract's obstructions differ from
+release 2.0's, and its pins do not.
 
-Release 2.0's slack and power are given in the release 2.0 table of the
+Release 2.1's slack and power are given in the release table of the
 README, *Hailstone-SCHED*, section Targets and results. Every other figure
 in these notes comes from a table that a script generates from the layout
 of record and its sign-off run, and each table names that run (here
@@ -106,7 +110,7 @@ the table above (|core_clk_slew| at ``core_clk`` at the slow corner),
 because the block's tree was built and timed from it and holds every
 clock-path slew under 0.3 ns. A duty cycle away from 50% must stay within
 the slack of the tightest pulse-width check in func at the slow corner,
-which the README's release 2.0 table gives. The falling edge of ``tck``
+which the README's release table gives. The falling edge of ``tck``
 launches ``tdo``.
 
 The SRAM clock pins lead their tile registers on purpose, by at least
@@ -261,8 +265,8 @@ Timing in every mode
 
 .. include:: ../runs/handoff/timing_modes.rst
 
-Release 2.0's worst setup and hold slack are given in the README's
-release 2.0 table. The worst paths follow. The func, capture and bist modes
+Release 2.1's worst setup and hold slack are given in the README's
+release table. The worst paths follow. The func, capture and bist modes
 share their worst paths, since their case analysis leaves the same paths
 timed at 6.25 ns.
 
@@ -312,7 +316,7 @@ The grid was judged at the larger of the specification's two peak
 workloads, here the |larger_workload|. The BIST peak is memory BIST on
 all 16 SRAMs at once, and the functional peak is all 16 sources at full
 rate with the queues loaded. The power of both at 6.25 ns is given in the
-README's release 2.0 table.
+README's release table.
 
 .. include:: ../runs/handoff/power.rst
 
@@ -352,9 +356,9 @@ are given in *Hailstone-SCHED implementation plan*, section Spare cells, and
 ``make check-spares`` counts them on a layout.
 
 Release 1.2 made revision B on 38 spares of release 1.1, in the metal
-layers alone. Release 2.0 carries revision B in its own synthesized logic
+layers alone. Release 2.1 carries revision B in its own synthesized logic
 on a new base, so every spare of its layout must be free, as the spare
-check requires of a base layout. A later change to release 2.0 can then
+check requires of a base layout. A later change to release 2.1 can then
 be made on any of them with new Metal1 to Metal5 and Via1 to Via4 masks
 alone. The method is described in *Hailstone-SCHED implementation plan*,
 section Metal-only changes.

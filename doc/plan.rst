@@ -572,15 +572,20 @@ on Metal2 and Metal4 and needs 257.8 um.
 
 Wires to the outer half of a channel are shorter round the strips' outer
 end than through the spine: the column's enqueue bus, which reaches along
-the whole channel, and half the wires of the channel's two banks (122
-wires). Each column therefore stands off its core edge by a corridor that
-carries them north-south on Metal2 and Metal4 at the same 70%, 47.8 um
-with the die margin, rounded up to 48.0 um. The corridors hold no rows
-beside the fields, so no cell and no rail via stack takes their tracks.
-With them the spine keeps 426.9 um, and the band takes the rest of the
-height, 385.6 um. Without corridors the global route overflowed at both
-die edges (run 09), and with rows in them under the TopMetal1 straps
-(run 11).
+the whole channel, and half the wires of the channel's two banks. Beside
+the strip nearest the band the corridor carries those of both channels of
+its field on their way to the band, 56 + 2 x 66 = 188 wires. Each column
+therefore stands off its core edge by a corridor that carries them
+north-south on Metal2 and Metal4 at the same 70%, 73.7 um with the die
+margin, rounded up to 73.9 um. The corridors hold no rows beside the
+fields, so no cell and no rail via stack takes their tracks. With them the
+spine keeps 375.0 um, and the band takes the rest of the height, 385.6 um.
+Without corridors the global route overflowed at both die edges (run 09),
+and with rows in them under the TopMetal1 straps (run 11). Corridors sized
+for one channel's wires (122, 48.0 um, releases 1.0 to 2.0) left gcell
+edges one track over beside the strips nearest the band in the global
+routes of run 19, where a count of the nets leaving each channel round
+its outer end gave 158 to 215 a field (run 20).
 
 The figures above are from the floorplan of the frozen RTL. A count of
 the nets that cross each channel's edge on the placed design of run 06
@@ -614,7 +619,7 @@ reason, and raise the starting utilization to 56.3%.
    * - starting utilization
      - 56.0%
    * - edge corridors (with the die margin)
-     - 48.0 um west and east
+     - 73.9 um west and east (48.0 um to release 2.0)
 
 Power grid
 ----------
@@ -651,7 +656,10 @@ measurement.
 At 160 MHz the BIST peak rises to about 120 mW and 1.25 times that is
 about 127 mA a rail, just over the current the grid was sized for. The
 grid is kept, because the drop it gives is a third of the limit and its
-current density stays within the aim of 0.90 (run 19). The functional
+current density stayed within the aim of 0.90 in run 19 (0.892). With the
+strips moved for the wider corridors it is 0.907 in run 20, just over the
+aim, on the Metal5 strap over bank 7's strip beside the south-east tap;
+the limit is met. The functional
 peak gets a target of 58 mW and the clock network one of 17.5 mW: release
 1.2's 47.67 and 12.28 mW scaled by 160/140, plus about 3.5 mW for the 816
 more delay cells of the leaf balance (about 4.3 uW each at 160 MHz, from
@@ -687,22 +695,23 @@ summed over every driven net, gives the power report's switching power
 within 0.1% (checked on release 1.2's layout: 6.607 against 6.606 mW at
 the BIST peak, 16.689 against 16.686 mW at the functional peak).
 
-.. list-table:: Release 2.0 at 6.25 ns, fractions of the allowed 70%
+.. list-table:: Release 2.1 at 6.25 ns (run 20), fractions of the allowed 70%
    :header-rows: 1
 
    * - workload
      - worst net
      - worst data net
    * - BIST peak
-     - 0.546, ``band_tap_clock25130`` on Via4, 0.319 pF, 0.122 mA
-     - 0.311, ``net19373``, 0.425 pF
+     - 0.538, ``clock_root_clock26553``, 0.314 pF, 0.121 mA
+     - 0.281, ``net19615``, 0.383 pF
    * - functional peak
-     - 0.586, ``clknet_1_0_0__01164_`` on Via4, 0.342 pF, 0.131 mA
-     - 0.184, ``net29192``, 0.215 pF
+     - 0.624, ``clknet_2_2__f__01164_``, 0.364 pF, 0.140 mA
+     - 0.186, ``net21518``, 0.217 pF
 
-The worst nets are a band tap's net and the upper nets of the tree below
-it, each a single 0.2 um wire with one cut per via, so the ratio is the
-same on the wire and on the cuts. No wire or cut was widened or doubled.
+The worst nets are the clock root's net and the upper nets of the
+functional clock's trees, each a single 0.2 um wire with one cut per via,
+so the ratio is the same on the wire and on the cuts. Release 2.0 (run
+19) gave 0.546 and 0.586 at a band tap's net and a tree's upper net. No wire or cut was widened or doubled.
 Not judged are the patches that the router adds for minimum area, because
 no current runs along a patch, and the outputs of the 442 free spare
 cells, which have activity but no net. Cut limits are read per cut, as for

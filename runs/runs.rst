@@ -258,12 +258,70 @@ synthesized standard-cell area.
      - 1 edge
      - 0
      - 564,625
+   * - 20a Metal2 whole outside the rows, by region cuts (not kept)
+     - global route
+     - +0.221
+     - 0.000
+     - +0.049
+     - 37 edges
+     -
+     - 564,625
+   * - 20b corridors for both channels' outer wires
+     - sign-off timing
+     - +0.285
+     - 0.000
+     - +0.140
+     - 0
+     - 0
+     - 564,625
+   * - 20c 20b, status gate kept out of the channels (not kept)
+     - sign-off timing
+     - +0.379
+     - 0.000
+     - +0.133
+     - 1 edge
+     - 0
+     - 564,625
+   * - 20d 20b, strip ends on gcell lines (not kept)
+     - sign-off timing
+     - +0.404
+     - 0.000
+     - +0.140
+     - 0; 2 edges in a repair round
+     - 0
+     - 564,625
+   * - 20f 20d, repair rounds' updates repeated (not kept)
+     - repair stage
+     - +0.387
+     - 0.000
+     - +0.140
+     - 0
+     -
+     - 564,625
+   * - 20i 20b, Metal5 straps over the strips 2.5 um wide (not kept)
+     - sign-off timing
+     - +0.406
+     - 0.000
+     - +0.140
+     - 0
+     -
+     - 564,625
+   * - 20 release 2.1: wider edge corridors, every global route reported
+     - sign-off
+     - +0.285
+     - 0.000
+     - +0.140
+     - 0
+     - 0
+     - 564,625
 
 Runs 06 and 08 and the rows marked sign-off are from sign-off's own
 extraction; run 18 is run 17's layout with new wiring on 90 nets and keeps
 its synthesized area and global route; other rows are the flow's estimates at the stage reached.
 In run 19 the TNS of 19b is its recovery misses, and the overflow is that
-of the last global route of the stage, which detailed routing takes.
+of the last global route of the stage, which detailed routing takes. In
+run 20 every row's repair rounds left no edge over unless the row says so;
+20e, stopped before its repair stage ended, has no row.
 Runs 09 to 15 are laid out from the depth-1 netlist of the trial
 synthesis (run 09), before the RTL fix of review finding D1; run 13's
 ECO predates the ECO's routed second round, which mended the same miss in
