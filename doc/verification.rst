@@ -384,7 +384,8 @@ In release 1.1 the analysis set that one aside, and in these runs it did
 not conclude. The bank 11 form was proved equivalent in these runs and
 in run 19's record and release runs. In run 20's record run its last
 proof step ended at 7.2 s without a verdict (11.6 s to the proof in run
-19), so it counted as surviving there, 29 of 30.
+19), so it counted as surviving there, 29 of 30; in run 20's release run
+it was proved equivalent again, 30 of 30.
 
 Two survivors of the same draw before these cases were added are now
 caught by the ``review`` run, by the three refill cases near its end

@@ -185,7 +185,29 @@ in the final DEF. It took 59 min 37 s::
     figures: ... power_mw=122.52 period_ns=6.25 setup_slack_ns=0.28456 hold_slack_ns=0.13993
     SIGNOFF PASS hailstone_sched: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The project's own checks passed on the same layout::
+The release run then ran ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of commit 3540b32, which adds the recorded figures and the
+documents. Its build gave the record run's final DEF and netlist byte for
+byte, and it took 31 min 12 s::
+
+    base_check PASS: 1.1: 4 of 4 files match .../releases/1.2/runs/releases/1.1.sha256
+    base_check PASS: 1.2: 4 of 4 files match .../runs/releases/1.2.sha256
+
+    make signoff SIGNOFF_FLAGS=--release
+    PASS  slack        78 of 78 items passed, 172 s
+    PASS  frozen       4 of 4 items passed, 209 s
+    PASS  mutants      2 of 2 items passed, 289 s
+    PASS  lvs          10 of 10 items passed, 528 s
+    PASS  drc          3 of 3 items passed, 544 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF PASS hailstone_sched: 31 passed; not applicable: rebuilt, levels, faults
+
+``runs/releases/2.1.sha256`` was written from that build, and ``make base
+RELEASE=2.1`` then rebuilt commit 3540b32 from scratch in 3 min 59 s and
+matched all four lines.
+
+The project's own checks passed on the same layout in both runs::
 
     route overflow: PASS, 4 routes with no gcell edge over
     current_density PASS: worst 0.907 of the limit          (BIST peak)
@@ -210,10 +232,11 @@ mA/um at 1.25 times. A trial with the straps over the strips 2.5 um wide
 wider strap drew the current of the paths beside it, and was not kept. It
 stays open with the limit met.
 
-Sign-off's mutant draw caught 29 of 30: the proof that bank 11's form of
-the stale-miss mutant is equivalent, which concluded in run 19's record
-and release runs, ended without a verdict (``doc/verification.rst``,
-Surviving mutants).
+Sign-off's mutant draw caught 30 of 30 in the release run (2 proved
+equivalent) and 29 of 30 in the record run, where the proof that bank
+11's form of the stale-miss mutant is equivalent, which concluded in run
+19's record and release runs and in this release run, ended without a
+verdict (``doc/verification.rst``, Surviving mutants).
 
 The hand-off views match flat timing at the channel ports within 7 ps
 (``runs/handoff/correlation.rst``).
