@@ -1,13 +1,15 @@
 module bank_sram
   import hailstone_pkg::*;
-(
+#(
+    parameter int QUEUE_DEPTH = 64
+) (
     input  logic          clk,
     input  logic          rst_n,
     input  logic          scan_en,
     input  logic          port_write,
     input  logic          port_write_staged,
     input  logic          port_read,
-    input  logic [5:0]    port_address,
+    input  logic [$clog2(QUEUE_DEPTH)-1:0] port_address,
     input  logic          staging_load,
     input  request_word_t enq_word,
     output request_word_t refill_word,
@@ -18,7 +20,7 @@ module bank_sram
     input  logic          bist_mem_enable,
     input  logic          bist_write,
     input  logic          bist_read,
-    input  logic [5:0]    bist_address,
+    input  logic [$clog2(QUEUE_DEPTH)-1:0] bist_address,
     input  logic          bist_data,
     input  logic          bist_compare,
     input  logic          bist_expect,
@@ -26,12 +28,13 @@ module bank_sram
     output logic          bist_fail
 );
 
+  localparam int ADDRESS_BITS = $clog2(QUEUE_DEPTH);
   localparam logic [63:0] WORD_MASK = {{(64 - WORD_BITS){1'b0}}, {WORD_BITS{1'b1}}};
 
   request_word_t staging_q;
   request_word_t write_data_q;
   logic [63:0] read_data_q;
-  logic [5:0] address_q;
+  logic [ADDRESS_BITS-1:0] address_q;
   logic write_q;
   logic read_q;
   logic capture_q;
@@ -48,7 +51,7 @@ module bank_sram
   logic sram_bist_mem_enable;
   logic sram_bist_write;
   logic sram_bist_read;
-  logic [5:0] sram_bist_address;
+  logic [ADDRESS_BITS-1:0] sram_bist_address;
   logic [63:0] sram_bist_data;
   logic [63:0] sram_bist_mask;
 
@@ -128,27 +131,51 @@ module bank_sram
   // macro and its test collar
   assign macro_din = {{(64 - WORD_BITS){1'b0}}, write_data_q};
 
-  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
-      .A_CLK(clk),
-      .A_MEN(write_q | read_q),
-      .A_WEN(write_q),
-      .A_REN(read_q),
-      .A_ADDR(address_q),
-      .A_DIN(macro_din),
-      .A_DLY(1'b1),
-      .A_DOUT(macro_dout),
-      .A_BM(WORD_MASK),
-      .A_BIST_CLK(clk),
-      .A_BIST_EN(sram_bist_enable),
-      .A_BIST_MEN(sram_bist_mem_enable),
-      .A_BIST_WEN(sram_bist_write),
-      .A_BIST_REN(sram_bist_read),
-      .A_BIST_ADDR(sram_bist_address),
-      .A_BIST_DIN(sram_bist_data),
-      .A_BIST_BM(sram_bist_mask)
-  );
+  if (QUEUE_DEPTH == 256) begin : g_macro
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK(clk),
+        .A_MEN(write_q | read_q),
+        .A_WEN(write_q),
+        .A_REN(read_q),
+        .A_ADDR(address_q),
+        .A_DIN(macro_din),
+        .A_DLY(1'b1),
+        .A_DOUT(macro_dout),
+        .A_BM(WORD_MASK),
+        .A_BIST_CLK(clk),
+        .A_BIST_EN(sram_bist_enable),
+        .A_BIST_MEN(sram_bist_mem_enable),
+        .A_BIST_WEN(sram_bist_write),
+        .A_BIST_REN(sram_bist_read),
+        .A_BIST_ADDR(sram_bist_address),
+        .A_BIST_DIN(sram_bist_data),
+        .A_BIST_BM(sram_bist_mask)
+    );
+  end else begin : g_macro
+    RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+        .A_CLK(clk),
+        .A_MEN(write_q | read_q),
+        .A_WEN(write_q),
+        .A_REN(read_q),
+        .A_ADDR(address_q),
+        .A_DIN(macro_din),
+        .A_DLY(1'b1),
+        .A_DOUT(macro_dout),
+        .A_BM(WORD_MASK),
+        .A_BIST_CLK(clk),
+        .A_BIST_EN(sram_bist_enable),
+        .A_BIST_MEN(sram_bist_mem_enable),
+        .A_BIST_WEN(sram_bist_write),
+        .A_BIST_REN(sram_bist_read),
+        .A_BIST_ADDR(sram_bist_address),
+        .A_BIST_DIN(sram_bist_data),
+        .A_BIST_BM(sram_bist_mask)
+    );
+  end
 
-  mbist_collar u_collar (
+  mbist_collar #(
+      .ADDRESS_BITS(ADDRESS_BITS)
+  ) u_collar (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),

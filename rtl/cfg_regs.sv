@@ -1,6 +1,8 @@
 module cfg_regs
   import hailstone_pkg::*;
-(
+#(
+    parameter int QUEUE_DEPTH = 64
+) (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
@@ -186,7 +188,7 @@ module cfg_regs
         ADDR_QUEUE_FULL: read_value = queue_full;
         // the memory test's outcome reads 0 until done, like the TAP's flags
         ADDR_BIST_STATUS: read_value = {14'd0, bist_done && bist_fail != 16'h0000, bist_done};
-        ADDR_VERSION: read_value = VERSION;
+        ADDR_VERSION: read_value = VERSION | {10'd0, depth_code(QUEUE_DEPTH), 4'd0};
         default: read_value = 16'd0;
       endcase
     end

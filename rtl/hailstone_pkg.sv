@@ -8,7 +8,6 @@ package hailstone_pkg;
   localparam logic [11:0] STALE_LAG = 12'd256;
   localparam logic [11:0] SWEEP_LAG = 12'd1024;
 
-  localparam logic [6:0] QUEUE_DEPTH = 7'd64;
   localparam logic [2:0] CREDITS = 3'd4;
 
   // request opcodes
@@ -25,6 +24,12 @@ package hailstone_pkg;
   localparam logic [5:0] ADDR_BIST_STATUS = 6'h1B;
   localparam logic [5:0] ADDR_VERSION = 6'h1F;
   localparam logic [15:0] VERSION = 16'h5C02;
+  localparam logic [31:0] IDCODE_BASE = 32'h2A5C_0001;
+
+  // bits 5:4 of VERSION and 13:12 of IDCODE: log2 of the queue depth over 64
+  function automatic logic [1:0] depth_code(input int depth);
+    return 2'($clog2(depth) - 6);
+  endfunction
 
   // status word kinds
   localparam logic [1:0] STS_READBACK = 2'b01;

@@ -1,7 +1,8 @@
 module hailstone_sched
   import hailstone_pkg::*;
 #(
-    parameter int WINDOW_DEPTH = 1
+    parameter int WINDOW_DEPTH = 1,
+    parameter int QUEUE_DEPTH = 64
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
@@ -87,7 +88,7 @@ module hailstone_sched
   logic bist_mem_enable;
   logic bist_write;
   logic bist_read;
-  logic [5:0] bist_address;
+  logic [$clog2(QUEUE_DEPTH)-1:0] bist_address;
   logic bist_data;
   logic bist_compare;
   logic bist_expect;
@@ -148,7 +149,9 @@ module hailstone_sched
       .busy(tag_busy)
   );
 
-  cfg_regs u_cfg (
+  cfg_regs #(
+      .QUEUE_DEPTH(QUEUE_DEPTH)
+  ) u_cfg (
       .clk(core_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
@@ -171,7 +174,7 @@ module hailstone_sched
   );
 
   // a queue counts from acceptance, so a request waiting in the input
-  // register completes a bank that holds 63
+  // register completes a bank that holds one entry less than its depth
   assign queue_full = bank_full | (bank_almost_full & (head_request ? 16'd1 << head.bank : 16'd0));
 
   // banks
@@ -182,7 +185,7 @@ module hailstone_sched
     logic port_write;
     logic port_write_staged;
     logic port_read;
-    logic [5:0] port_address;
+    logic [$clog2(QUEUE_DEPTH)-1:0] port_address;
     logic staging_load;
     request_word_t refill_word;
     logic refill_valid;
@@ -199,7 +202,8 @@ module hailstone_sched
     logic [2:0] offer_burst;
 
     bank_queue #(
-        .WINDOW_DEPTH(WINDOW_DEPTH)
+        .WINDOW_DEPTH(WINDOW_DEPTH),
+        .QUEUE_DEPTH(QUEUE_DEPTH)
     ) u_queue (
         .clk(core_clk),
         .rst_n(rst_n),
@@ -232,7 +236,9 @@ module hailstone_sched
         .rst_n_out(tile_rst_n)
     );
 
-    bank_sram u_sram (
+    bank_sram #(
+        .QUEUE_DEPTH(QUEUE_DEPTH)
+    ) u_sram (
         .clk(core_clk),
         .rst_n(tile_rst_n),
         .scan_en(scan_en),
@@ -354,7 +360,9 @@ module hailstone_sched
   // memory test
   assign queues_empty = &bank_empty && !ingress_busy && !tag_busy;
 
-  jtag_tap u_tap (
+  jtag_tap #(
+      .QUEUE_DEPTH(QUEUE_DEPTH)
+  ) u_tap (
       .tck(tck),
       .trst_n(trst_n),
       .tms(tms),
@@ -374,7 +382,9 @@ module hailstone_sched
       .q(mbist_start)
   );
 
-  mbist_ctrl u_mbist (
+  mbist_ctrl #(
+      .ADDRESS_BITS($clog2(QUEUE_DEPTH))
+  ) u_mbist (
       .clk(core_clk),
       .rst_n(rst_n),
       .start(mbist_start),

@@ -1,4 +1,8 @@
-module jtag_tap (
+module jtag_tap
+  import hailstone_pkg::*;
+#(
+    parameter int QUEUE_DEPTH = 64
+) (
     input  logic        tck,
     input  logic        trst_n,
     input  logic        tms,
@@ -32,7 +36,7 @@ module jtag_tap (
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] MBIST = 4'b1000;
-  localparam logic [31:0] IDCODE_VALUE = 32'h2A5C_0001;
+  localparam logic [31:0] IDCODE_VALUE = IDCODE_BASE | {18'd0, depth_code(QUEUE_DEPTH), 12'd0};
 
   tap_state_t state_q;
   tap_state_t state_next;

@@ -1,4 +1,6 @@
-module mbist_collar (
+module mbist_collar #(
+    parameter int ADDRESS_BITS = 6
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -7,7 +9,7 @@ module mbist_collar (
     input  logic        bist_mem_enable,
     input  logic        bist_write,
     input  logic        bist_read,
-    input  logic [5:0]  bist_address,
+    input  logic [ADDRESS_BITS-1:0] bist_address,
     input  logic        bist_data,
     input  logic        bist_compare,
     input  logic        bist_expect,
@@ -16,7 +18,7 @@ module mbist_collar (
     output logic        sram_bist_mem_enable,
     output logic        sram_bist_write,
     output logic        sram_bist_read,
-    output logic [5:0]  sram_bist_address,
+    output logic [ADDRESS_BITS-1:0] sram_bist_address,
     output logic [63:0] sram_bist_data,
     output logic [63:0] sram_bist_mask,
     input  logic [63:0] read_data,
@@ -27,7 +29,7 @@ module mbist_collar (
   logic mem_enable_q;
   logic write_q;
   logic read_q;
-  logic [5:0] address_q;
+  logic [ADDRESS_BITS-1:0] address_q;
   logic data_q;
   logic compare_q;
   logic expect_q;
@@ -58,7 +60,7 @@ module mbist_collar (
       mem_enable_q <= 1'b0;
       write_q <= 1'b0;
       read_q <= 1'b0;
-      address_q <= 6'd0;
+      address_q <= '0;
       data_q <= 1'b0;
       compare_q <= 1'b0;
       expect_q <= 1'b0;

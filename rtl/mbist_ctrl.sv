@@ -1,4 +1,6 @@
-module mbist_ctrl (
+module mbist_ctrl #(
+    parameter int ADDRESS_BITS = 6
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        start,
@@ -11,7 +13,7 @@ module mbist_ctrl (
     output logic        bist_mem_enable,
     output logic        bist_write,
     output logic        bist_read,
-    output logic [5:0]  bist_address,
+    output logic [ADDRESS_BITS-1:0] bist_address,
     output logic        bist_data,
     output logic        bist_compare,
     output logic        bist_expect,
@@ -39,7 +41,7 @@ module mbist_ctrl (
   logic second_op_q;
   logic [2:0] element_next;
   logic second_op_next;
-  logic [5:0] address_next;
+  logic [ADDRESS_BITS-1:0] address_next;
   logic paired;
   logic descending;
   logic address_last;
@@ -54,7 +56,7 @@ module mbist_ctrl (
   logic mem_enable_q;
   logic write_q;
   logic read_q;
-  logic [5:0] address_q;
+  logic [ADDRESS_BITS-1:0] address_q;
   logic data_q;
   logic expect_q;
   logic clear_q;
@@ -111,24 +113,24 @@ module mbist_ctrl (
   // march elements: w0, r0 w1, r1 w0, down r0 w1, down r1 w0, r0
   assign paired = element_q != 3'd0 && element_q != 3'd5;
   assign descending = element_q == 3'd3 || element_q == 3'd4;
-  assign address_last = descending ? address_q == 6'd0 : address_q == 6'd63;
+  assign address_last = descending ? address_q == '0 : address_q == '1;
   assign address_done = !paired || second_op_q;
   assign march_over = address_done && address_last && element_q == 3'd5;
 
   always_comb begin
     element_next = 3'd0;
     second_op_next = 1'b0;
-    address_next = 6'd0;
+    address_next = '0;
     if (state_q == MARCH) begin
       element_next = element_q;
       address_next = address_q;
       if (!address_done) begin
         second_op_next = 1'b1;
       end else if (!address_last) begin
-        address_next = descending ? address_q - 6'd1 : address_q + 6'd1;
+        address_next = descending ? address_q - ADDRESS_BITS'(1) : address_q + ADDRESS_BITS'(1);
       end else begin
         element_next = element_q + 3'd1;
-        address_next = element_q == 3'd2 || element_q == 3'd3 ? 6'd63 : 6'd0;
+        address_next = element_q == 3'd2 || element_q == 3'd3 ? '1 : '0;
       end
     end
   end
@@ -141,7 +143,7 @@ module mbist_ctrl (
     if (!rst_n) begin
       element_q <= 3'd0;
       second_op_q <= 1'b0;
-      address_q <= 6'd0;
+      address_q <= '0;
       mem_enable_q <= 1'b0;
       write_q <= 1'b0;
       read_q <= 1'b0;
