@@ -2,9 +2,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 export PYTHONDONTWRITEBYTECODE := 1
 
-TOP := hailstone_sched
+# the level: hailstone_sched (64-word queues) or hailstone_sched_q256
+TOP ?= hailstone_sched
 CONFIG := signoff/$(TOP).toml
-BUILD := build
+BUILD := $(if $(filter hailstone_sched_q256,$(TOP)),build/q256,build)
 
 include tools/tools.mk
 include flow/flow.mk

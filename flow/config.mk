@@ -1,25 +1,26 @@
-export DESIGN_NAME = hailstone_sched
-export DESIGN_NICKNAME = hailstone_sched
+export DESIGN_NAME ?= hailstone_sched
+export DESIGN_NICKNAME ?= $(DESIGN_NAME)
+export SRAM_MACRO ?= RM_IHPSG13_1P_64x64_c2_bm_bist
 export PLATFORM = ihp-sg13g2
 
 export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 
 # synthesis
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+  $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+  $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_MACRO).gds
 
 # floorplan
 export CORE_UTILIZATION = 56
 export DIE_ASPECT_RATIO = 1.5
 # the outline of the RTL freeze at window depth 1: core 2,083.20 x 1,292.76 um
-export OUTLINE_ROWS = 342
-export OUTLINE_SITES = 4340
+export OUTLINE_ROWS ?= 342
+export OUTLINE_SITES ?= 4340
 export SUPPLY_BAR_WIDTH = 20
 export SUPPLY_BAR_GAP = 4
 export SUPPLY_BAR_CLEARANCE = 2

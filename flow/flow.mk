@@ -1,10 +1,23 @@
 FLOW_MK_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_MK_DIR)..)
+
+# each level has its SRAM, its flow settings and a build folder of its own
+TOP ?= hailstone_sched
+ifeq ($(TOP),hailstone_sched_q256)
+SRAM_MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
+FLOW_CONFIG = $(FLOW_MK_DIR)config_q256.mk
+BUILD_DIR ?= $(PROJECT_DIR)/build/q256
+else
+SRAM_MACRO = RM_IHPSG13_1P_64x64_c2_bm_bist
+FLOW_CONFIG = $(FLOW_MK_DIR)config.mk
 BUILD_DIR ?= $(PROJECT_DIR)/build
+endif
+export SRAM_MACRO
+
 SYNTH_DIR = $(BUILD_DIR)/synth
 FLOW_BUILD = $(BUILD_DIR)/flow
 STAMPS = $(FLOW_BUILD)/stamps
-DESIGN = hailstone_sched
+DESIGN = $(TOP)
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/$(DESIGN)/base
 LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
@@ -20,7 +33,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # the stock flow, on the place and route tool, from the synthesized netlist
 ORFS = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_MK_DIR)config.mk WORK_HOME=$(FLOW_BUILD) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC) FLOW_SDC_FILE=$(FLOW_SDC)
 
@@ -45,7 +58,7 @@ FINAL_RESULTS = $(ECO_RESULTS)
 FINAL_REPORTS = $(ECO_REPORTS)
 FINAL_DEF_ECO = $(FINAL_RESULTS)/6_final.def
 
-FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_MK_DIR),config.mk outline.tcl scan_replace.tcl tracks.tcl \
+FLOORPLAN_SCRIPTS = $(FLOW_CONFIG) $(addprefix $(FLOW_MK_DIR),config.mk outline.tcl scan_replace.tcl tracks.tcl \
   fastroute.tcl macro_place.tcl pins.tcl rows.tcl tiles.tcl pdn.tcl supply_pins.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR),scan_stitch.tcl spares.tcl spares.cfg regions.tcl control_nets.tcl \
   reset_tree.tcl regroup.tcl save_resized.tcl save_placed.tcl)
@@ -105,12 +118,12 @@ $(NETLIST): $(STAMPS)/synth.inputs
 	@test -n "$(RTL_FILES)" || { echo "no RTL in $(PROJECT_DIR)/rtl"; exit 1; }
 	@test -f $(FLOW_SDC) || { echo "missing constraints $(FLOW_SDC)"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_TOP=$(DESIGN) SYNTH_MACROS=$(SRAM_MACRO) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 	  SYNTH_SDC_DIRS="$(dir $(FLOW_SDC)) /opt/signoff" \
 	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SEED=$(SYNTH_SEED) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 $(FLOW_MK_DIR)cell_counts.py $@ $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef > $(SYNTH_DIR)/counts.txt
+	  $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef > $(SYNTH_DIR)/counts.txt
 	cat $(SYNTH_DIR)/counts.txt
 	$(call synth_mapping,$(SYNTH_DIR)/counts.txt,$(SYNTH_MAX_CELLS))
 	touch $@
