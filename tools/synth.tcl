@@ -6,7 +6,9 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # libraries, slow corner, macros last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $::env(SYNTH_MACROS) {
+  read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib
+}
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
 
