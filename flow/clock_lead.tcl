@@ -17,7 +17,7 @@ proc report_clock_lead { file } {
     if { [[$inst getMaster] getType] != "BLOCK" } {
       continue
     }
-    set wrapper [regsub {[./][^./]+$} [$inst getName] ""]
+    set wrapper [regsub {([./]g_macro)?[./][^./]+$} [$inst getName] ""]
     set tile_pins {}
     foreach member [$block getInsts] {
       if { $member != $inst && [string first "$wrapper." [$member getName]] == 0
@@ -63,7 +63,7 @@ proc output_pin { net } {
 
 # registers of an SRAM's own tile, by the wrapper's name
 proc tile_registers { inst } {
-  set wrapper [regsub {[./][^./]+$} [$inst getName] ""]
+  set wrapper [regsub {([./]g_macro)?[./][^./]+$} [$inst getName] ""]
   set members {}
   foreach member [[ord::get_db_block] getInsts] {
     if { $member != $inst && [string first "$wrapper." [$member getName]] == 0

@@ -50,6 +50,8 @@ export SRAM_KEEPOUT = 4
 export SRAM_PIN_KEEPOUT = 8
 
 # power grid
+# one rail's current at 1.25 times the BIST peak
+export GRID_RAIL_CURRENT_MA ?= 125
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)supply_pins.tcl
 

@@ -26,7 +26,7 @@ def read_adjustment(path):
 
 def read_layout(path):
     die, macros, dbu = None, [], 1000
-    sizes = {"RM_IHPSG13_1P_64x64_c2_bm_bist": (784.48, 64.36)}
+    sizes = {"RM_IHPSG13_1P_64x64_c2_bm_bist": (784.48, 64.36), "RM_IHPSG13_1P_256x64_c2_bm_bist": (784.48, 118.78)}
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS"):

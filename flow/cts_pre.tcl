@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
       -buffer_name sram_clock_drive -net_name sram_clock]
     set driver [$block findInst [get_name $driver]]
     lappend sram_drivers $driver
-    set wrapper [regsub {[./][^./]+$} [$inst getName] ""]
+    set wrapper [regsub {([./]g_macro)?[./][^./]+$} [$inst getName] ""]
     dict set sram_wrappers $driver $wrapper
   }
 }
@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
   if { $group == "NULL" } {
     continue
   }
-  set wrapper [regsub {[./][^./]+$} [$inst getName] ""]
+  set wrapper [regsub {([./]g_macro)?[./][^./]+$} [$inst getName] ""]
   dict for {driver sram_wrapper} $sram_wrappers {
     if { $wrapper == $sram_wrapper && [$driver getGroup] == "NULL" } {
       $group addInst $driver

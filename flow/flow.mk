@@ -92,7 +92,7 @@ $(STAMPS)/%.inputs: FORCE
 	@sed -i 's| .*/| |' $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
-INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(FLOW_MK_DIR)cell_counts.py $(TOOLS_DIR)tools.mk
+INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(FLOW_MK_DIR)cell_counts.py $(FLOW_MK_DIR)sram_names.py $(TOOLS_DIR)tools.mk
 INPUTS_floorplan = $(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(TOOLS_DIR)tools.mk
 INPUTS_place = $(STAMPS)/floorplan.inputs $(PLACE_SCRIPTS)
 INPUTS_cts = $(STAMPS)/place.inputs $(CTS_SCRIPTS)
@@ -122,6 +122,7 @@ $(NETLIST): $(STAMPS)/synth.inputs
 	  SYNTH_SDC_DIRS="$(dir $(FLOW_SDC)) /opt/signoff" \
 	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SEED=$(SYNTH_SEED) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 $(FLOW_MK_DIR)sram_names.py $@
 	python3 $(FLOW_MK_DIR)cell_counts.py $@ $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef > $(SYNTH_DIR)/counts.txt
 	cat $(SYNTH_DIR)/counts.txt
@@ -131,7 +132,8 @@ $(NETLIST): $(STAMPS)/synth.inputs
 # Synthesis lands in one of two mappings about 950 cells apart (the
 # synthesis trace). The build stops in the larger one, so that the seed is
 # chosen again on purpose rather than taken.
-SYNTH_MAX_CELLS ?= 30400
+# The 256-word level lands at 30,714 to 30,981 cells with seeds 0 to 3.
+SYNTH_MAX_CELLS ?= $(if $(filter hailstone_sched_q256,$(DESIGN)),31400,30400)
 synth_mapping = awk -v limit=$(2) '$$1 == "standard" && $$2 == "cells" { found = 1; \
   if ($$3 > limit) { printf "synthesis: %d cells, above the smaller mapping'"'"'s %d\n", $$3, limit; exit 1 } } \
   END { if (!found) { print "synthesis: no cell count in $(1)"; exit 1 } }' $(1)

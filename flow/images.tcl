@@ -2,7 +2,7 @@
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+read_lef $platform/lef/$::env(SRAM_MACRO).lef
 read_def $::env(IMAGE_DEF)
 
 set pixels [expr { [info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1200 }]

@@ -9,7 +9,7 @@ set row_height 3.78
 # banks by query, index from the instance path (rank, then bank)
 set banks [dict create]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != "RM_IHPSG13_1P_64x64_c2_bm_bist" } {
+  if { [[$inst getMaster] getName] != $::env(SRAM_MACRO) } {
     continue
   }
   set name [$inst getName]
@@ -30,7 +30,7 @@ set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
 # tile cells: the wrapper's own cells sit in the channel at the SRAM's pins
 set tile_area 0.0
-set prefix [regsub {[./][^./]+$} [[dict get $banks 0] getName] ""]
+set prefix [regsub {([./]g_macro)?[./][^./]+$} [[dict get $banks 0] getName] ""]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] != "BLOCK" && [string first $prefix [$inst getName]] == 0 } {

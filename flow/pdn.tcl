@@ -28,7 +28,7 @@ proc row_middles { low high } {
   return $found
 }
 
-# sizing at 1.25 x peak, 125 mA a rail through four taps
+# sizing at 1.25 x peak through four taps
 # TopMetal1 strap pairs repeat a whole number of times between the taps at
 # W/4 and 3W/4, so that a pair stands on each tap site.
 set strap_width 10.0
@@ -53,7 +53,7 @@ set bars [list \
 # resistive estimate of one rail at 1.25 x peak (Metal5 0.103 and TopMetal1
 # 0.021 ohm per square): a tap sends half its current each way along its bar,
 # and a strap is fed from both ends
-set rail_current 0.125
+set rail_current [expr { $::env(GRID_RAIL_CURRENT_MA) / 1000.0 }]
 set tap_current [expr { $rail_current / 4 }]
 set strap_count [expr { 2 * round($tap_pitch / $strap_pitch) }]
 set strap_current [expr { $rail_current / $strap_count }]
@@ -61,7 +61,7 @@ set bar_resistance [expr { 0.103 * ($die_width / 4) / $bar_width }]
 set strap_resistance [expr { 0.021 * $die_height / $strap_width }]
 set bar_drop [expr { 1000 * $tap_current / 2 * $bar_resistance / 2 }]
 set strap_drop [expr { 1000 * $strap_current * $strap_resistance / 8 }]
-puts "grid: one rail at 1.25 x peak, 125 mA through four taps"
+puts "grid: one rail at 1.25 x peak, $::env(GRID_RAIL_CURRENT_MA) mA through four taps"
 puts [format "  %-40s %8s %8s" "item" "value" "limit"]
 puts [format "  %-40s %8.1f %8.1f" "drop along a bar alone (mV)" $bar_drop 24.0]
 puts [format "  %-40s %8.1f %8s" "drop along a TopMetal1 strap (mV)" $strap_drop ""]
@@ -81,7 +81,7 @@ puts [format "  %-40s %8.0f %8s" "TopVia1 cuts needed at a tap" [expr { ceil(100
 # pairs at a pitch, and the channels none, because their signals need every
 # Metal5 track.
 set metal5_width 2.0
-set sram_height 64.36
+set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster $::env(SRAM_MACRO)] getHeight]]
 set metal5 {}
 set strip_rows [dict create]
 set band_bottom $core_lly
@@ -102,7 +102,13 @@ foreach inst [$block getInsts] {
 }
 
 # local y ranges of the macro's supply pins and the preferred place of each strap
-set sram_pins {VDD 0.0 38.8 18.0 VSS 0.0 64.36 29.5 VSS 0.0 64.36 41.0 VDD 45.5 64.36 54.0}
+# The 256-word macro's VDDARRAY! pins reach 73 um up its strip, so they get
+# two straps, and VSS! three.
+set strap_plans [dict create \
+  RM_IHPSG13_1P_64x64_c2_bm_bist {VDD 0.0 38.8 18.0 VSS 0.0 64.36 29.5 VSS 0.0 64.36 41.0 VDD 45.5 64.36 54.0} \
+  RM_IHPSG13_1P_256x64_c2_bm_bist {VDD 0.0 38.8 18.0 VSS 0.0 118.78 30.0 VDD 45.5 118.78 52.0 VSS 0.0 118.78 72.0
+    VDD 45.5 118.78 92.0 VSS 0.0 118.78 108.0}]
+set sram_pins [dict get $strap_plans $::env(SRAM_MACRO)]
 dict for {bottom orient} $strip_rows {
   foreach {net low high aim} $sram_pins {
     if { $orient == "MX" } {
@@ -164,6 +170,6 @@ puts [format "grid: %d Metal5 straps, %d of them over the band from %.1f to %.1f
   [expr { [llength $metal5] / 2 }] $band_straps $band_bottom $band_top]
 
 # SRAM strips: the core's Metal5 straps and bars cross the macro's pins
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_64x64_c2_bm_bist -grid_over_boundary \
+define_pdn_grid -name sram -macro -cells $::env(SRAM_MACRO) -grid_over_boundary \
   -voltage_domains CORE -halo 0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

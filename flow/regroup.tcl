@@ -23,7 +23,7 @@ proc regroup { { only_into_srams 0 } { candidates {} } } {
   set wrapper_group [dict create]
   foreach group [$block getGroups] {
     foreach member [$group getInsts] {
-      set wrapper [regsub {[./][^./]+$} [$member getName] ""]
+      set wrapper [regsub {([./]g_macro)?[./][^./]+$} [$member getName] ""]
       if { ![dict exists $wrapper_group $wrapper] } {
         dict set wrapper_group $wrapper $group
       }
@@ -31,7 +31,7 @@ proc regroup { { only_into_srams 0 } { candidates {} } } {
   }
   set macro_group [dict create]
   foreach inst [$block getInsts] {
-    set wrapper [regsub {[./][^./]+$} [$inst getName] ""]
+    set wrapper [regsub {([./]g_macro)?[./][^./]+$} [$inst getName] ""]
     if { [[$inst getMaster] getType] == "BLOCK" && [dict exists $wrapper_group $wrapper] } {
       dict set macro_group $inst [dict get $wrapper_group $wrapper]
     }

@@ -175,7 +175,14 @@ proc stage_output { stage } {
 }
 
 # core reset, its port into the stages in test mode, and each tile's stage
-build_tree core_reset [stage_output u_core_reset]
+# the scheduler's instance path: empty at the top, u_sched. in a wrapper
+set scheduler ""
+foreach net [$block getNets] {
+  if { [regexp {^(.*\.)?u_core_reset\.second_q$} [$net getName] -> scheduler] } {
+    break
+  }
+}
+build_tree core_reset [stage_output ${scheduler}u_core_reset]
 
 set port_net [[$block findBTerm core_rst_n] getNet]
 set port_buffer [lindex [$port_net getITerms] 0]
@@ -185,9 +192,9 @@ if { [llength [$port_net getITerms]] != 1 || ![string match sg13g2_buf_* [[[$por
 build_tree port_reset [[[$port_buffer getInst] findITerm X] getNet]
 
 foreach bank [lsort -integer [lmap net [$block getNets] {
-    if { ![regexp {^g_bank\\\[(\d+)\\\]\.u_tile_reset\.second_q$} [$net getName] -> bank] } { continue }
+    if { ![regexp {^(.*\.)?g_bank\\\[(\d+)\\\]\.u_tile_reset\.second_q$} [$net getName] -> path bank] } { continue }
     set bank }]] {
-  build_tree tile_reset_$bank [stage_output "g_bank\\\[$bank\\\].u_tile_reset"]
+  build_tree tile_reset_$bank [stage_output "${scheduler}g_bank\\\[$bank\\\].u_tile_reset"]
 }
 # Buffers are kept only once every tree stands, since insert_buffer refuses
 # loads on a kept cell.

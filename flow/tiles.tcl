@@ -113,7 +113,7 @@ foreach inst $strips {
   }
   set low [expr { min($edge, [pin_edge [lindex $facing 0]]) }]
   set high [expr { max($edge, [pin_edge [lindex $facing 0]]) }]
-  set wrapper [regsub {[./][^./]+$} [$inst getName] ""]
+  set wrapper [regsub {([./]g_macro)?[./][^./]+$} [$inst getName] ""]
   dict lappend channels "[$box xMin] $low [$box xMax] $high" "$wrapper." "[regsub {[./][^./]+$} $wrapper ""].u_tile_reset."
 }
 

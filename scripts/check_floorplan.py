@@ -26,13 +26,17 @@ def glob_match(pattern, name):
     return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
     with open(path) as config:
         for line in config:
-            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+            include = re.match(r"\s*include\s+\S*?([\w.]+)\s*$", line)
+            if include:
+                read_config(os.path.join(os.path.dirname(path), include.group(1)), settings)
+                continue
+            match = re.match(r"\s*export\s+(\w+)\s*([:?]?)=\s*(.*?)\s*$", line)
+            if match and not (match.group(2) == "?" and match.group(1) in settings):
+                settings[match.group(1)] = match.group(3)
     return settings
 
 
@@ -434,6 +438,8 @@ def main():
             sys.exit(f"FAIL: cannot read {path}")
 
     settings = read_config(args.config)
+    global SRAM
+    SRAM = settings.get("SRAM_MACRO", SRAM)
     sizes, directions, pin_rows = read_lef([os.path.join(args.platform, "lef", name) for name in
                                             ("sg13g2_stdcell.lef", f"{SRAM}.lef")])
     placed = read_def(args.placed)
