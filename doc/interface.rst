@@ -9,6 +9,34 @@ document gives everything that can be seen at the block's ports and in its
 registers. All times are in cycles of ``core_clk`` unless stated otherwise,
 and cycle *n* is the cycle that follows rising edge *n*.
 
+Configurations
+--------------
+
+The block is built in two configurations, which differ only in the depth
+*D* of the bank queues and in how software identifies them. Everything
+else in this document holds for both, with *D* where a figure depends on
+the depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - bank queue depth *D*
+     - ``VERSION``
+     - ``IDCODE``
+   * - ``hailstone_sched``
+     - 64
+     - 0x5C02
+     - 0x2A5C0001
+   * - ``hailstone_sched_q256``
+     - 256
+     - 0x5C22
+     - 0x2A5C2001
+
+Bits 5:4 of ``VERSION`` and bits 13:12 of ``IDCODE`` (the low bits of the
+part number) hold log2(*D* / 64). The memory test runs over *D* words of
+every SRAM.
+
 Ports
 -----
 
@@ -117,7 +145,7 @@ cycle, and ``req_ready`` comes straight from a register. Requests and
 configuration packets take effect in the order of the channel.
 
 A read or write request joins the queue of bank *b*. A bank queue holds at
-most 64 requests, counted from the edge that moves a request out of the
+most *D* requests, counted from the edge that moves a request out of the
 input register (edge 1 of the request, see `Pipeline`_) to the edge that
 picks its command. A request for a full bank waits in the input register,
 and the requests behind it wait too. The block never drops a request.
@@ -126,7 +154,7 @@ and the requests behind it wait too. The block never drops a request.
 for one cycle after an edge at which the input register kept its word,
 and for one cycle after an edge that accepted a word that might not move
 on: a configuration read (the status register may be busy), or a request
-for a bank that held 64 requests, or 63 while the word leaving the input
+for a bank that held *D* requests, or *D* - 1 while the word leaving the input
 register at that edge went to the same bank. A request offered in a cycle
 with ``req_ready`` high is therefore always accepted at the next edge.
 
@@ -180,8 +208,10 @@ of *V* when a tag is formed:
 
 From 2 and 3, any two live tags lie within LEAD + (LEAD + H + 1). The
 kept entry is needed because a bank's window is empty for four cycles in
-every refill gap. Without it *V* would run on in each gap, up to 63 times
-for an entry at the back of a full queue, and the span would pass 2048.
+every refill gap. Without it *V* would run on in each gap, up to *D* - 1
+times for an entry at the back of a full queue, and the span would pass
+2048. The argument does not depend on *D*: step 3 holds for any number of
+refill gaps, so the span stays within 1,793 at 256 words too.
 The clip keeps every finish tag within LEAD above *V* whatever
 ``last[s]`` holds. The sweep serves fairness instead: it keeps
 ``last[s]`` within 1024 + 16 below *V*, so that max(last, V) is taken
@@ -418,7 +448,7 @@ ignore writes. Unused bits read as 0.
    * - 0x1F
      - ``VERSION``
      - 15:0
-     - 0x5C02
+     - 0x5C02 at 64 words, 0x5C22 at 256 words
      - read only
 
 Status channel
@@ -443,7 +473,7 @@ Status channel
      - 0
      - flag of bank *b* in bit *b*
 
-A bank's queue-full flag is 1 while its queue holds 64 requests, or 63
+A bank's queue-full flag is 1 while its queue holds *D* requests, or *D* - 1
 with a request for it in the input register. A
 queue-full word is sent when the flags differ from those in the last word
 sent (all zero after reset) and ``STS_CTRL`` is 1. It carries the flags of
@@ -497,7 +527,8 @@ captures 0101.
      - data register
    * - 0001
      - ``IDCODE`` (selected by Test-Logic-Reset)
-     - 32 bits, value 0x2A5C0001 (version 2)
+     - 32 bits, value 0x2A5C0001 at 64 words and 0x2A5C2001 at 256 words
+       (version 2)
    * - 1000
      - ``MBIST``
      - 18 bits, below
@@ -519,7 +550,7 @@ read 1 and write 0 upward, read 0 and write 1 downward, read 1 and write 0
 downward, read 0, on all 64 bits of every word. A mismatch sets the SRAM's
 fail flag. At the end done rises, every queue is empty and ``req_ready``
 returns. Done and the flags hold until the next test starts or a core
-reset. A run takes about 700 cycles. Commands already in the east buffer
+reset. A run takes about 700 cycles at 64 words and 2,600 at 256 words. Commands already in the east buffer
 leave as usual during the test.
 
 Done and the outcome can also be read on the request channel, with a
