@@ -1,5 +1,13 @@
 `timescale 1ns / 1ps
 
+// the level under test, 64-word by default
+`ifndef DUT_TOP
+`define DUT_TOP hailstone_sched
+`endif
+`ifndef SRAM_WORDS
+`define SRAM_WORDS 64
+`endif
+
 module bist_faults_tb;
 
   import bist_fault_pkg::*;
@@ -8,14 +16,18 @@ module bist_faults_tb;
   localparam real TCK_PERIOD = 50.0;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST = 4'b1000;
-  localparam logic [31:0] IDCODE_VALUE = 32'h2A5C_0001;
+  localparam int WORDS = `SRAM_WORDS;
+  localparam int LAST = WORDS - 1;
+  // log2 of the depth over 64, in IDCODE bits 13:12 and VERSION bits 5:4
+  localparam logic [1:0] DEPTH_CODE = 2'($clog2(WORDS) - 6);
+  localparam logic [31:0] IDCODE_VALUE = 32'h2A5C_0001 | {18'd0, DEPTH_CODE, 12'd0};
   localparam logic [5:0] ADDR_BIST_STATUS = 6'h1B;
   localparam logic [5:0] ADDR_VERSION = 6'h1F;
-  localparam logic [15:0] VERSION = 16'h5C02;
+  localparam logic [15:0] VERSION = 16'h5C02 | {10'd0, DEPTH_CODE, 4'd0};
   localparam int REQUESTS_PER_BANK = 3;
   localparam int POLL_TCK = 20;
   localparam int POLL_LIMIT = 40;
-  localparam int MARCH_ACCESSES = 64 * 10;
+  localparam int MARCH_ACCESSES = WORDS * 10;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -53,7 +65,7 @@ module bist_faults_tb;
   logic [8:0]  scan_in = '0;
   logic [8:0]  scan_out;
 
-  hailstone_sched dut (.*);
+  `DUT_TOP dut (.*);
 
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
 
@@ -157,9 +169,9 @@ module bist_faults_tb;
 
   // elements w0, r0 w1, r1 w0, down r0 w1, down r1 w0, r0
   function automatic int element_of(int access);
-    if (access < 64) return 0;
-    if (access >= 64 * 9) return 5;
-    return 1 + (access - 64) / 128;
+    if (access < WORDS) return 0;
+    if (access >= WORDS * 9) return 5;
+    return 1 + (access - WORDS) / (2 * WORDS);
   endfunction
 
   // one memory test with the faults given, and the fail flags checked
@@ -283,12 +295,21 @@ module bist_faults_tb;
   // must read it wrong.
   fault_t plan[BANKS];
 
+  // Address bits 7:6 of a planted fault at 256 words. The 64-word test plants
+  // the same faults at the low address alone.
+  function automatic int word_at(logic [1:0] upper, int low);
+    return WORDS > 64 ? 64 * int'(upper) + low : low;
+  endfunction
+
   task automatic clear_plan();
     for (int bank = 0; bank < BANKS; bank++) plan[bank] = clean();
   endtask
 
   initial begin
     logic [31:0] captured;
+
+    if (WORDS != 64 && WORDS != 256) $fatal(1, "bist_faults FAIL: no fault plan for %0d words", WORDS);
+    $display("bist_faults: March C- over %0d words", WORDS);
 
     clear_plan();
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -310,38 +331,50 @@ module bist_faults_tb;
 
     clear_plan();
     plan[0] = cell_fault(STUCK_AT_0, 0, 0);
-    plan[5] = cell_fault(STUCK_AT_0, 63, 63);
-    plan[10] = cell_fault(STUCK_AT_0, 17, 40);
-    plan[15] = cell_fault(STUCK_AT_0, 42, 5);
+    plan[5] = cell_fault(STUCK_AT_0, LAST, 63);
+    plan[10] = cell_fault(STUCK_AT_0, word_at(2'b01, 17), 40);
+    plan[15] = cell_fault(STUCK_AT_0, word_at(2'b10, 42), 5);
     run_test("stuck-at-0", plan, 1'b0);
 
     clear_plan();
-    plan[1] = cell_fault(STUCK_AT_1, 63, 0);
-    plan[6] = cell_fault(STUCK_AT_1, 0, 63);
-    plan[11] = cell_fault(STUCK_AT_1, 31, 22);
+    plan[1] = cell_fault(STUCK_AT_1, word_at(2'b01, 63), 0);
+    plan[6] = cell_fault(STUCK_AT_1, word_at(2'b10, 0), 63);
+    plan[11] = cell_fault(STUCK_AT_1, word_at(2'b11, 31), 22);
     plan[12] = cell_fault(STUCK_AT_1, 8, 57);
     run_test("stuck-at-1", plan, 1'b0);
 
     clear_plan();
-    plan[2] = cell_fault(NO_RISE, 5, 12);
-    plan[7] = cell_fault(NO_FALL, 60, 33);
-    plan[8] = cell_fault(NO_FALL, 0, 63);
-    plan[13] = cell_fault(NO_RISE, 63, 1);
+    plan[2] = cell_fault(NO_RISE, word_at(2'b10, 5), 12);
+    plan[7] = cell_fault(NO_FALL, word_at(2'b11, 60), 33);
+    plan[8] = cell_fault(NO_FALL, word_at(2'b01, 0), 63);
+    plan[13] = cell_fault(NO_RISE, LAST, 1);
     run_test("transition", plan, 1'b0);
 
     clear_plan();
-    plan[3] = address_fault(ADDRESS_ALIAS, 12, 40);
-    plan[4] = address_fault(ADDRESS_ALIAS, 50, 7);
+    plan[3] = address_fault(ADDRESS_ALIAS, word_at(2'b10, 12), 40);
+    plan[4] = address_fault(ADDRESS_ALIAS, word_at(2'b01, 50), word_at(2'b11, 7));
     plan[9] = address_fault(ADDRESS_NONE, 0, 0);
-    plan[14] = address_fault(ADDRESS_NONE, 63, 0);
+    plan[14] = address_fault(ADDRESS_NONE, LAST, 0);
     run_test("address", plan, 1'b0);
 
     clear_plan();
-    plan[1] = coupling_fault(COUPLING_INVERT, 10, 3, 1'b1, 20, 3);
-    plan[4] = coupling_fault(COUPLING_INVERT, 45, 60, 1'b1, 9, 61);
-    plan[11] = coupling_fault(COUPLING_FORCE, 2, 30, 1'b0, 50, 30, 1'b1);
-    plan[14] = coupling_fault(COUPLING_FORCE, 55, 7, 1'b1, 33, 8, 1'b0);
+    plan[1] = coupling_fault(COUPLING_INVERT, word_at(2'b10, 10), 3, 1'b1, 20, 3);
+    plan[4] = coupling_fault(COUPLING_INVERT, word_at(2'b01, 45), 60, 1'b1, word_at(2'b11, 9), 61);
+    plan[11] = coupling_fault(COUPLING_FORCE, word_at(2'b11, 2), 30, 1'b0, word_at(2'b01, 50), 30, 1'b1);
+    plan[14] = coupling_fault(COUPLING_FORCE, 55, 7, 1'b1, word_at(2'b10, 33), 8, 1'b0);
     run_test("coupling", plan, 1'b0);
+
+    // decoder faults of address bits 6 and 7, which only a test over more
+    // than 64 words can see: an address that loses bit 6, one with bit 7
+    // stuck high, one that loses both, and one that reaches no word
+    if (WORDS > 64) begin
+      clear_plan();
+      plan[0] = address_fault(ADDRESS_ALIAS, 64 + 5, 5);
+      plan[5] = address_fault(ADDRESS_ALIAS, 3, 128 + 3);
+      plan[10] = address_fault(ADDRESS_ALIAS, 192 + 8, 8);
+      plan[15] = address_fault(ADDRESS_NONE, 192, 0);
+      run_test("upper address", plan, 1'b0);
+    end
 
     if (wrong_runs == 0 && margin_errors == 0) begin
       $display("bist_faults PASS: %0d runs, %0d faulted SRAMs flagged and no other flag set, BIST_STATUS right during and after each run, %0d commands through",

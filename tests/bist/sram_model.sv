@@ -1,23 +1,26 @@
 `timescale 1ns / 1ps
 
-module RM_IHPSG13_1P_64x64_c2_bm_bist (
-    input  logic        A_CLK,
-    input  logic        A_MEN,
-    input  logic        A_WEN,
-    input  logic        A_REN,
-    input  logic [5:0]  A_ADDR,
-    input  logic [63:0] A_DIN,
-    input  logic        A_DLY,
-    output logic [63:0] A_DOUT,
-    input  logic [63:0] A_BM,
-    input  logic        A_BIST_CLK,
-    input  logic        A_BIST_EN,
-    input  logic        A_BIST_MEN,
-    input  logic        A_BIST_WEN,
-    input  logic        A_BIST_REN,
-    input  logic [5:0]  A_BIST_ADDR,
-    input  logic [63:0] A_BIST_DIN,
-    input  logic [63:0] A_BIST_BM
+module sram_fault_model #(
+    parameter int WORDS = 64,
+    parameter int ADDRESS_BITS = $clog2(WORDS)
+) (
+    input  logic                    A_CLK,
+    input  logic                    A_MEN,
+    input  logic                    A_WEN,
+    input  logic                    A_REN,
+    input  logic [ADDRESS_BITS-1:0] A_ADDR,
+    input  logic [63:0]             A_DIN,
+    input  logic                    A_DLY,
+    output logic [63:0]             A_DOUT,
+    input  logic [63:0]             A_BM,
+    input  logic                    A_BIST_CLK,
+    input  logic                    A_BIST_EN,
+    input  logic                    A_BIST_MEN,
+    input  logic                    A_BIST_WEN,
+    input  logic                    A_BIST_REN,
+    input  logic [ADDRESS_BITS-1:0] A_BIST_ADDR,
+    input  logic [63:0]             A_BIST_DIN,
+    input  logic [63:0]             A_BIST_BM
 );
 
   import bist_fault_pkg::*;
@@ -26,15 +29,15 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   // the same edge takes the old word in whatever order zero-delay events run.
   localparam real OUTPUT_DELAY = 1.0;
 
-  logic [63:0] memory[64];
-  logic [63:0] fault_free[64];
+  logic [63:0] memory[WORDS];
+  logic [63:0] fault_free[WORDS];
   int bank = -1;
   logic clock;
   logic select;
   logic enable;
   logic write;
   logic read;
-  logic [5:0] address;
+  logic [ADDRESS_BITS-1:0] address;
   logic [63:0] data;
   logic [63:0] mask;
   logic functional_enable;
@@ -169,5 +172,54 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
              SELECT_MARGIN, SELECT_MARGIN, select_seen);
     end
   end
+
+endmodule
+
+// the macros of both queue depths, each with the kit's pins
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+    input  logic        A_CLK,
+    input  logic        A_MEN,
+    input  logic        A_WEN,
+    input  logic        A_REN,
+    input  logic [5:0]  A_ADDR,
+    input  logic [63:0] A_DIN,
+    input  logic        A_DLY,
+    output logic [63:0] A_DOUT,
+    input  logic [63:0] A_BM,
+    input  logic        A_BIST_CLK,
+    input  logic        A_BIST_EN,
+    input  logic        A_BIST_MEN,
+    input  logic        A_BIST_WEN,
+    input  logic        A_BIST_REN,
+    input  logic [5:0]  A_BIST_ADDR,
+    input  logic [63:0] A_BIST_DIN,
+    input  logic [63:0] A_BIST_BM
+);
+
+  sram_fault_model #(.WORDS(64)) u_model (.*);
+
+endmodule
+
+module RM_IHPSG13_1P_256x64_c2_bm_bist (
+    input  logic        A_CLK,
+    input  logic        A_MEN,
+    input  logic        A_WEN,
+    input  logic        A_REN,
+    input  logic [7:0]  A_ADDR,
+    input  logic [63:0] A_DIN,
+    input  logic        A_DLY,
+    output logic [63:0] A_DOUT,
+    input  logic [63:0] A_BM,
+    input  logic        A_BIST_CLK,
+    input  logic        A_BIST_EN,
+    input  logic        A_BIST_MEN,
+    input  logic        A_BIST_WEN,
+    input  logic        A_BIST_REN,
+    input  logic [7:0]  A_BIST_ADDR,
+    input  logic [63:0] A_BIST_DIN,
+    input  logic [63:0] A_BIST_BM
+);
+
+  sram_fault_model #(.WORDS(256)) u_model (.*);
 
 endmodule

@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// the level under test, 64-word by default
+`ifndef DUT_TOP
+`define DUT_TOP hailstone_sched
+`endif
+
 module scan_flush_tb;
 
   localparam int CHAINS = 9;
@@ -44,7 +49,7 @@ module scan_flush_tb;
   logic [8:0]  scan_in = '0;
   logic [8:0]  scan_out;
 
-  hailstone_sched dut (.*);
+  `DUT_TOP dut (.*);
 
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #(TCK_PERIOD / 2) tck = ~tck;
