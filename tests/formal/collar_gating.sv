@@ -1,16 +1,18 @@
-module collar_gating (
-    input logic        clk,
-    input logic        rst_n,
-    input logic        enable,
-    input logic        hold_requests,
-    input logic        quiet,
-    input logic [18:0] registers
+module collar_gating #(
+    parameter int ADDRESS_BITS = 6
+) (
+    input logic                     clk,
+    input logic                     rst_n,
+    input logic                     enable,
+    input logic                     hold_requests,
+    input logic                     quiet,
+    input logic [ADDRESS_BITS+12:0] registers
 );
 
   logic started_q = 1'b0;
   logic closed_q;
   logic [2:0] quiet_q;
-  logic [18:0] registers_last_q;
+  logic [ADDRESS_BITS+12:0] registers_last_q;
   logic start_reset;
   logic quiet_assumed;
   logic quiet_held;
@@ -83,7 +85,7 @@ module control_quiet (
 
 endmodule
 
-bind mbist_collar collar_gating u_gating (
+bind mbist_collar collar_gating #(.ADDRESS_BITS(ADDRESS_BITS)) u_gating (
     .clk(clk),
     .rst_n(rst_n),
     .enable(u_gate.enable),

@@ -3,7 +3,9 @@ FORMAL_ROOT := $(abspath $(FORMAL_DIR)../..)
 FORMAL_BUILD ?= $(FORMAL_ROOT)/build/formal
 FORMAL_EXE ?= sby
 
-GATING_PROOFS = queue_gating timing_equivalence collar_gating
+# each proof, as file/task where a unit has a task for each queue depth
+GATING_PROOFS = queue_gating/q64 queue_gating/q256 timing_equivalence collar_gating/collar_q64 \
+  collar_gating/collar_q256 collar_gating/control_q64 collar_gating/control_q256
 
 # reference of the timers' equivalence: bank_timing of release 1.2, taken
 # from the history and renamed
@@ -24,16 +26,17 @@ timing-release:
 	@grep -q '^module bank_timing_release$$' $(FORMAL_RELEASE)/bank_timing_release.sv \
 	  || { echo "timing-release: the module of release 1.2 was not renamed"; exit 1; }
 
-# The prover exits 0 only when every task of a proof passes, so a failed or
-# undecided proof, or one that did not run, fails the target. It reads the
-# files of a proof from the folder it is started in.
+# The prover exits 0 only when the task passes, so a failed or undecided
+# proof, or one that did not run or names no task of its file, fails the
+# target. It reads the files of a proof from the folder it is started in.
 check-gating-proofs: timing-release
 	@mkdir -p $(FORMAL_BUILD)
 	status=0; \
 	for proof in $(GATING_PROOFS); do \
-	  (cd $(FORMAL_DIR) && FORMAL_RELEASE=$(FORMAL_RELEASE) $(FORMAL_EXE) -f --prefix $(FORMAL_BUILD)/$$proof $$proof.sby) > $(FORMAL_BUILD)/$$proof.log 2>&1 \
-	    || { status=1; echo "$$proof FAIL, see $(FORMAL_BUILD)/$$proof.log"; }; \
-	  grep ' DONE ' $(FORMAL_BUILD)/$$proof.log || echo "$$proof: no verdict"; \
+	  file=$${proof%%/*}; task=$${proof#$$file}; log=$(FORMAL_BUILD)/$$(echo $$proof | tr / _).log; \
+	  (cd $(FORMAL_DIR) && FORMAL_RELEASE=$(FORMAL_RELEASE) $(FORMAL_EXE) -f --prefix $(FORMAL_BUILD)/$$file $$file.sby \
+	    $${task#/}) > $$log 2>&1 || { status=1; echo "$$proof FAIL, see $$log"; }; \
+	  grep ' DONE ' $$log || echo "$$proof: no verdict"; \
 	done; \
 	exit $$status
 
@@ -54,8 +57,8 @@ define run_broken
 sed -e 's|^\.\./\.\./rtl/$(2)\.sv|$(FORMAL_BROKEN)/$(2).sv|' -e 's|^\.\./\.\./|$(FORMAL_ROOT)/|' \
   -e 's|^\([a-z_]*\.sv\)$$|$(FORMAL_DIR)\1|' $(FORMAL_DIR)$(1).sby > $(FORMAL_BROKEN)/$(1)_$(2).sby
 FORMAL_RELEASE=$(FORMAL_RELEASE) $(FORMAL_EXE) -f --prefix $(FORMAL_BROKEN)/$(1)_$(2) $(FORMAL_BROKEN)/$(1)_$(2).sby $(3) \
-  > $(FORMAL_BROKEN)/$(1)_$(2)$(3).log 2>&1; test $$? -eq 2
-grep -F '$(4)' $(FORMAL_BROKEN)/$(1)_$(2)$(3).log
+  > $(FORMAL_BROKEN)/$(1)_$(2)$(if $(3),_$(3)).log 2>&1; test $$? -eq 2
+grep -F '$(4)' $(FORMAL_BROKEN)/$(1)_$(2)$(if $(3),_$(3)).log
 endef
 
 # the queue without refill_arrive, each timer's gate open while it stands at
@@ -72,10 +75,13 @@ CONTROL_EDITED = if (state_q == LEAVE && wait_over) begin
 
 test-gating-proofs: timing-release
 	$(call copy_broken,bank_queue,$(QUEUE_EDIT),$(QUEUE_EDITED))
-	$(call run_broken,queue_gating,bank_queue,,failed assertion bank_queue.queue_held0)
+	$(call run_broken,queue_gating,bank_queue,q64,failed assertion bank_queue.queue_held0)
+	$(call run_broken,queue_gating,bank_queue,q256,failed assertion bank_queue.queue_held0)
 	$(call copy_broken,bank_timing,$(TIMING_EDIT),$(TIMING_EDITED))
 	$(call run_broken,timing_equivalence,bank_timing,,failed assertion timing_equivalence.outputs_equal0)
 	$(call copy_broken,mbist_collar,$(COLLAR_EDIT),$(COLLAR_EDITED))
-	$(call run_broken,collar_gating,mbist_collar,collar,failed assertion mbist_collar.collar_held0)
+	$(call run_broken,collar_gating,mbist_collar,collar_q64,failed assertion mbist_collar.collar_held0)
+	$(call run_broken,collar_gating,mbist_collar,collar_q256,failed assertion mbist_collar.collar_held0)
 	$(call copy_broken,mbist_ctrl,$(CONTROL_EDIT),$(CONTROL_EDITED))
-	$(call run_broken,collar_gating,mbist_ctrl,control,failed assertion mbist_ctrl.quiet_held0)
+	$(call run_broken,collar_gating,mbist_ctrl,control_q64,failed assertion mbist_ctrl.quiet_held0)
+	$(call run_broken,collar_gating,mbist_ctrl,control_q256,failed assertion mbist_ctrl.quiet_held0)

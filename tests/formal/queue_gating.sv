@@ -1,20 +1,24 @@
-module queue_gating (
-    input logic       clk,
-    input logic       rst_n,
-    input logic       enable,
-    input logic [6:0] count_q,
-    input logic       full_q,
-    input logic [6:0] stored_q,
-    input logic       staged_q,
-    input logic [1:0] inflight_q,
-    input logic [5:0] write_pointer_q,
-    input logic [5:0] read_pointer_q
+module queue_gating #(
+    parameter int ADDRESS_BITS = 6
+) (
+    input logic                    clk,
+    input logic                    rst_n,
+    input logic                    enable,
+    input logic [ADDRESS_BITS:0]   count_q,
+    input logic                    full_q,
+    input logic [ADDRESS_BITS:0]   stored_q,
+    input logic                    staged_q,
+    input logic [1:0]              inflight_q,
+    input logic [ADDRESS_BITS-1:0] write_pointer_q,
+    input logic [ADDRESS_BITS-1:0] read_pointer_q
 );
+
+  localparam int STATE_BITS = 4 * ADDRESS_BITS + 6;
 
   logic started_q = 1'b0;
   logic closed_q;
-  logic [29:0] state;
-  logic [29:0] state_last_q;
+  logic [STATE_BITS-1:0] state;
+  logic [STATE_BITS-1:0] state_last_q;
   logic start_reset;
   logic check_active;
   logic check_held;
@@ -36,7 +40,7 @@ module queue_gating (
 
 endmodule
 
-bind bank_queue queue_gating u_gating (
+bind bank_queue queue_gating #(.ADDRESS_BITS(ADDRESS_BITS)) u_gating (
     .clk(clk),
     .rst_n(rst_n),
     .enable(u_gate.enable),
