@@ -1,24 +1,30 @@
 CHECKS_MK_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 CHECKS_ROOT := $(abspath $(CHECKS_MK_DIR)..)
 
+# the level, from flow/flow.mk: its top, SRAM and build folder, the words
+# of its SRAM, and the prefix of its instance names
+CHECKS_BUILD_DIR = $(or $(BUILD_DIR),$(CHECKS_ROOT)/build)
+SRAM_WORDS = $(firstword $(subst x, ,$(patsubst RM_IHPSG13_1P_%,%,$(SRAM_MACRO))))
+INSTANCE_PREFIX = $(if $(filter hailstone_sched_q256,$(DESIGN)),u_sched.)
+
 # inputs, which the flow's targets may set
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hailstone_sched/base
-REPORTS ?= $(CHECKS_ROOT)/build/flow/reports/ihp-sg13g2/hailstone_sched/base
-CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
+RESULTS ?= $(CHECKS_BUILD_DIR)/flow/results/ihp-sg13g2/$(DESIGN)/base
+REPORTS ?= $(CHECKS_BUILD_DIR)/flow/reports/ihp-sg13g2/$(DESIGN)/base
+CHECKS_BUILD ?= $(CHECKS_BUILD_DIR)/checks
 FLOORPLAN_DEF ?= $(RESULTS)/2_floorplan.def
 FINAL_DEF ?= $(or $(FINAL_RESULTS),$(RESULTS))/6_final.def
 FINAL_NETLIST ?= $(or $(FINAL_RESULTS),$(RESULTS))/6_final.v
 GDS ?= $(or $(FINAL_RESULTS),$(RESULTS))/6_final.gds
-GDS_TOP ?= hailstone_sched
-SIGNOFF_DIR ?= $(CHECKS_ROOT)/build/signoff/hailstone_sched
+GDS_TOP ?= $(DESIGN)
+SIGNOFF_DIR ?= $(CHECKS_BUILD_DIR)/signoff/$(DESIGN)
 SUPPLY_NETS ?= VDD VSS
 SCAN_NETLIST ?= $(FINAL_NETLIST)
-SYNTH_NETLIST ?= $(or $(NETLIST),$(CHECKS_ROOT)/build/synth/hailstone_sched.v)
+SYNTH_NETLIST ?= $(or $(NETLIST),$(CHECKS_BUILD_DIR)/synth/$(DESIGN).v)
 SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
 TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 LAYOUT_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+  $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
 
 # open tools
 CHECK_THREADS ?= 4
@@ -26,21 +32,24 @@ CHECK_OPENROAD ?= openroad
 CHECK_PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# outline targets
-OUTLINE_UTILIZATION ?= 56
+# outline targets, as the level's flow settings give them with the settings
+# they include
+flow_setting = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(FLOW_CONFIG) --eval 'flow-setting: ; @echo $$($(1))' \
+  flow-setting 2> /dev/null)
+OUTLINE_UTILIZATION ?= $(call flow_setting,CORE_UTILIZATION)
 OUTLINE_UTILIZATION_TOLERANCE ?= 0.5
-OUTLINE_ASPECT ?= 1.5
+OUTLINE_ASPECT ?= $(call flow_setting,DIE_ASPECT_RATIO)
 OUTLINE_ASPECT_TOLERANCE ?= 0.05
 
 # clock slew: every mode at every corner, each with the SPEF that sign-off extracted
 SLEW_MODES ?= func shift capture bist
 SLEW_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SLEW_LIBS_slow_1p08V_125C ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+  $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
 SLEW_LIBS_typ_1p20V_25C ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+  $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_typ_1p20V_25C.lib
 SLEW_LIBS_fast_1p32V_m40C ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+  $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
 # sign-off holds the test inputs low in func, as its configuration says
 SLEW_VARS_func ?= HOLD_TEST_INPUTS 1
 slew_sdc = $(or $(SLEW_SDC_$(1)),$(CHECKS_ROOT)/constraints/$(1).sdc)
@@ -51,7 +60,7 @@ slew_sdc = $(or $(SLEW_SDC_$(1)),$(CHECKS_ROOT)/constraints/$(1).sdc)
 own-checks: check-route-overflow check-current-density check-signal-em check-tm2 check-clock-slew check-outline check-spares check-xstate check-scan check-bist-faults
 
 # every global route that detailed routing follows, with no gcell edge over
-ROUTE_LOGS ?= $(CHECKS_ROOT)/build/flow/logs/ihp-sg13g2/hailstone_sched/base
+ROUTE_LOGS ?= $(or $(LOGS),$(CHECKS_BUILD_DIR)/flow/logs/ihp-sg13g2/$(DESIGN)/base)
 check-route-overflow:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECK_PYTHON) $(CHECKS_MK_DIR)check_route_overflow.py --groute-log $(ROUTE_LOGS)/5_1_grt.log \
@@ -76,7 +85,7 @@ test-route-overflow:
 	grep -q "none.log: can't be read" $(CHECKS_BUILD)/tests/route_overflow_missing.log
 
 # clock network: cells by kind and role, and its power in both peak workloads
-FUNCTIONAL_SIGNOFF_DIR ?= $(CHECKS_ROOT)/build/signoff/functional_power
+FUNCTIONAL_SIGNOFF_DIR ?= $(CHECKS_BUILD_DIR)/signoff/functional_power
 clock-network:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECK_PYTHON) $(CHECKS_MK_DIR)clock_network.py $(FINAL_NETLIST) --clock core_clk --clock tck \
@@ -94,16 +103,20 @@ clock-gating:
 	  status=$$?; cat $(CHECKS_BUILD)/clock_gating.txt; exit $$status
 
 # one register without a clock, and one without activity
-test-clock-gating: $(CHECKS_BUILD)/tests/clock_cut.v
+test-clock-gating:
+	$(call cut_netlist,$(FINAL_NETLIST),clock_cut,--open CLK --nth 500)
 	@mkdir -p $(CHECKS_BUILD)/tests/gating_activity/activity
-	$(call gating_run,$<,$(FUNCTIONAL_SIGNOFF_DIR)) > $(CHECKS_BUILD)/tests/gating_open.log 2>&1; test $$? -eq 1
+	$(call gating_run,$(CHECKS_BUILD)/tests/clock_cut.v,$(FUNCTIONAL_SIGNOFF_DIR)) > $(CHECKS_BUILD)/tests/gating_open.log 2>&1; \
+	  test $$? -eq 1
 	grep '^clock_gating FAIL: the clock pin of the register .* is open' $(CHECKS_BUILD)/tests/gating_open.log
 	cp $(FUNCTIONAL_SIGNOFF_DIR)/activity/run.log.cmd $(CHECKS_BUILD)/tests/gating_activity/activity/
-	grep -v -F 'g_bank\[0\].u_queue.count_q\[0\]\$$_DFF_PP0_.CLK)' $(FUNCTIONAL_SIGNOFF_DIR)/activity/activity.tcl \
-	  > $(CHECKS_BUILD)/tests/gating_activity/activity/activity.tcl
+	grep -v -F '$(INSTANCE_PREFIX)g_bank\[0\].u_queue.count_q\[0\]\$$_DFF_PP0_.CLK)' \
+	  $(FUNCTIONAL_SIGNOFF_DIR)/activity/activity.tcl > $(CHECKS_BUILD)/tests/gating_activity/activity/activity.tcl
+	! cmp -s $(FUNCTIONAL_SIGNOFF_DIR)/activity/activity.tcl $(CHECKS_BUILD)/tests/gating_activity/activity/activity.tcl \
+	  || { echo "test-clock-gating: no activity line of $(INSTANCE_PREFIX)g_bank[0].u_queue.count_q[0] to remove"; exit 1; }
 	$(call gating_run,$(FINAL_NETLIST),$(CHECKS_BUILD)/tests/gating_activity) > $(CHECKS_BUILD)/tests/gating_activity.log 2>&1; \
 	  test $$? -eq 1
-	grep '^clock_gating FAIL: functional: no activity for the register g_bank\[0\].u_queue.count_q\[0\]' \
+	grep '^clock_gating FAIL: functional: no activity for the register $(INSTANCE_PREFIX)g_bank\[0\].u_queue.count_q\[0\]' \
 	  $(CHECKS_BUILD)/tests/gating_activity.log
 
 # power grid current density, from sign-off's static IR run
@@ -118,7 +131,7 @@ check-current-density:
 # and 1.2 V, as sign-off's power run.
 SIGNAL_EM_PERIOD ?= 6.25
 SIGNAL_EM_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+  $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_typ_1p20V_25C.lib
 signal_em = $(CHECK_OPENROAD) -python -exit $(CHECKS_MK_DIR)check_signal_em.py --def $(1) \
   $(addprefix --lef ,$(LAYOUT_LEFS)) --tech-lef $(TECH_LEF) $(addprefix --liberty ,$(SIGNAL_EM_LIBERTY)) \
   --spef $(2) --ports $(3) --activity $(4)
@@ -136,16 +149,22 @@ check-signal-em:
 check-tm2:
 	$(KLAYOUT_PYTHON) $(CHECKS_MK_DIR)check_tm2_spacing.py $(GDS) --top $(GDS_TOP)
 
+check_outline = $(CHECK_PYTHON) $(CHECKS_MK_DIR)check_outline.py --def $(1) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+  --utilization $(OUTLINE_UTILIZATION) --utilization-tolerance $(OUTLINE_UTILIZATION_TOLERANCE) \
+  --aspect $(OUTLINE_ASPECT) --aspect-tolerance $(OUTLINE_ASPECT_TOLERANCE)
+outline_targets = @test -n "$(OUTLINE_UTILIZATION)" -a -n "$(OUTLINE_ASPECT)" \
+  || { echo "outline FAIL: cannot run: $(FLOW_CONFIG) sets no CORE_UTILIZATION or DIE_ASPECT_RATIO"; exit 1; }
+
 check-outline:
-	$(CHECK_PYTHON) $(CHECKS_MK_DIR)check_outline.py --def $(FLOORPLAN_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	  --utilization $(OUTLINE_UTILIZATION) --utilization-tolerance $(OUTLINE_UTILIZATION_TOLERANCE) \
-	  --aspect $(OUTLINE_ASPECT) --aspect-tolerance $(OUTLINE_ASPECT_TOLERANCE)
+	$(outline_targets)
+	$(call check_outline,$(FLOORPLAN_DEF))
 
 # spare cells by region and kind, free or used, their ties and clocks
 # With no list of used spares, as on the base layout, every spare must be
-# free. After a metal change SPARES_USED names its spares.tsv.
+# free. After a metal change SPARES_USED names its spares.tsv, which only
+# the metal change writes.
 SPARES_SETTINGS ?= $(CHECKS_ROOT)/flow/spares.cfg
-SPARES_USED ?= $(if $(FINAL_REPORTS),$(FINAL_REPORTS)/spares.tsv)
+SPARES_USED ?= $(if $(FINAL_REPORTS),$(wildcard $(FINAL_REPORTS)/spares.tsv))
 check_spares = $(CHECK_PYTHON) $(CHECKS_MK_DIR)check_spares.py --def $(1) $(addprefix --lef ,$(LAYOUT_LEFS)) \
   --settings $(SPARES_SETTINGS) $(if $(2),--used $(2))
 
@@ -168,31 +187,38 @@ check-clock-slew:
 	@failed=0; $(foreach corner,$(SLEW_CORNERS),$(foreach mode,$(SLEW_MODES),$(call slew_run,$(mode),$(corner)))) exit $$failed
 
 # scan chain lengths, traced in the netlist
-$(CHECKS_BUILD)/scan/lengths.f: $(SCAN_NETLIST) $(CHECKS_ROOT)/tests/netlist/scan_chains.py
+# They are traced on every call, because the netlist may be another
+# layout's with an older date than the last trace.
+.PHONY: $(CHECKS_BUILD)/scan/lengths.f
+$(CHECKS_BUILD)/scan/lengths.f:
 	@mkdir -p $(@D)
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/netlist/scan_chains.py $(SCAN_NETLIST) --out $@ \
 	  $(if $(wildcard $(SCAN_REPORT)),--report $(SCAN_REPORT))
 
 # bad inputs
-# Each check must fail on one, and must say so in its own words. The
-# netlist faults are cut into copies at run time.
-$(CHECKS_BUILD)/tests/xstate_cut.v: $(SYNTH_NETLIST) $(CHECKS_ROOT)/tests/cases/cut_netlist.py
-	@mkdir -p $(@D)
-	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/cut_netlist.py $< $@ --tie "core_rst_n=1'b1"
+# Each check must fail on one, and must say so in its own words. The cases
+# of the first group are committed or made from the synthesized netlist, and
+# CI runs them. The second group cuts or edits the final layout, and every
+# sign-off runs it after the own checks.
+TESTS_CASES = test-route-overflow test-current-density test-signal-em test-tm2 test-clock-slew test-outline test-xstate
+TESTS_LAYOUT = test-spares test-xstate-final test-scan test-scan-trace
+.PHONY: test-own-checks-cases test-own-checks-layout test-xstate-final
 
-$(CHECKS_BUILD)/tests/clock_cut.v: $(FINAL_NETLIST) $(CHECKS_ROOT)/tests/cases/cut_netlist.py
-	@mkdir -p $(@D)
-	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/cut_netlist.py $< $@ --open CLK --nth 500
+test-own-checks-cases: $(TESTS_CASES)
+test-own-checks-layout: $(TESTS_LAYOUT)
+test-own-checks: test-own-checks-cases test-own-checks-layout
 
-$(CHECKS_BUILD)/tests/scan_cut.v: $(SCAN_NETLIST) $(CHECKS_ROOT)/tests/cases/cut_netlist.py
-	@mkdir -p $(@D)
-	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/cut_netlist.py $< $@ --open SCD --nth 500
+# A netlist fault is cut into a fresh copy on every call, and a cut that
+# finds nothing to cut stops the test.
+define cut_netlist
+@mkdir -p $(CHECKS_BUILD)/tests
+$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/cut_netlist.py $(1) $(CHECKS_BUILD)/tests/$(2).v $(3)
+endef
 
-test-own-checks: test-route-overflow test-current-density test-signal-em test-tm2 test-clock-slew test-outline test-spares test-xstate test-scan test-scan-trace
-
-test-scan-trace: $(CHECKS_BUILD)/tests/scan_cut.v
-	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/netlist/scan_chains.py $< --out $(CHECKS_BUILD)/tests/scan_cut.f \
-	  > $(CHECKS_BUILD)/tests/scan_trace.log 2>&1; test $$? -eq 1
+test-scan-trace:
+	$(call cut_netlist,$(SCAN_NETLIST),scan_cut,--open SCD --nth 500)
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/netlist/scan_chains.py $(CHECKS_BUILD)/tests/scan_cut.v \
+	  --out $(CHECKS_BUILD)/tests/scan_cut.f > $(CHECKS_BUILD)/tests/scan_trace.log 2>&1; test $$? -eq 1
 	grep 'chain [0-8] is broken after' $(CHECKS_BUILD)/tests/scan_trace.log
 
 test-current-density:
@@ -201,6 +227,7 @@ test-current-density:
 	  --def $(CHECKS_ROOT)/tests/cases/current_density/grid.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  --tech-lef $(TECH_LEF) --current $(CHECKS_ROOT)/tests/cases/current_density/VDD.current.csv \
 	  > $(CHECKS_BUILD)/tests/current_density_good.log 2>&1
+	grep '^current_density PASS' $(CHECKS_BUILD)/tests/current_density_good.log
 	$(CHECK_OPENROAD) -python -exit $(CHECKS_MK_DIR)check_current_density.py \
 	  --def $(CHECKS_ROOT)/tests/cases/current_density/grid.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  --tech-lef $(TECH_LEF) --current $(CHECKS_ROOT)/tests/cases/current_density/over/VDD.current.csv \
@@ -229,9 +256,12 @@ test-tm2:
 	$(KLAYOUT_PYTHON) $(CHECKS_ROOT)/tests/cases/tm2/make_cases.py $(CHECKS_BUILD)/tests/tm2
 	$(KLAYOUT_PYTHON) $(CHECKS_MK_DIR)check_tm2_spacing.py $(CHECKS_BUILD)/tests/tm2/clean.gds \
 	  > $(CHECKS_BUILD)/tests/tm2_clean.log 2>&1
+	grep '^tm2_spacing PASS' $(CHECKS_BUILD)/tests/tm2_clean.log
+	grep '^tm2_shapes PASS' $(CHECKS_BUILD)/tests/tm2_clean.log
 	$(KLAYOUT_PYTHON) $(CHECKS_MK_DIR)check_tm2_spacing.py $(CHECKS_BUILD)/tests/tm2/spaced.gds \
 	  > $(CHECKS_BUILD)/tests/tm2_spaced.log 2>&1; test $$? -eq 1
 	grep '^tm2_spacing PASS' $(CHECKS_BUILD)/tests/tm2_spaced.log
+	grep '^tm2_shapes FAIL: 6 TopMetal2 shapes' $(CHECKS_BUILD)/tests/tm2_spaced.log
 	$(KLAYOUT_PYTHON) $(CHECKS_MK_DIR)check_tm2_spacing.py $(CHECKS_BUILD)/tests/tm2/close.gds \
 	  > $(CHECKS_BUILD)/tests/tm2_close.log 2>&1; test $$? -eq 1
 	grep '^tm2_spacing FAIL: 2 places' $(CHECKS_BUILD)/tests/tm2_close.log
@@ -247,6 +277,7 @@ endef
 test-clock-slew:
 	@mkdir -p $(CHECKS_BUILD)/tests
 	$(call slew_case,loose)
+	grep '^clock_slew PASS: loose typ_1p20V_25C' $(CHECKS_BUILD)/tests/clock_slew_loose.log
 	$(call slew_case,tight); test $$? -eq 1
 	grep '^clock_slew FAIL: tight typ_1p20V_25C: 6 pin edges over the limit' $(CHECKS_BUILD)/tests/clock_slew_tight.log
 	$(call slew_case,unlimited); test $$? -eq 1
@@ -254,54 +285,56 @@ test-clock-slew:
 
 test-outline:
 	@mkdir -p $(CHECKS_BUILD)/tests
-	$(CHECK_PYTHON) $(CHECKS_MK_DIR)check_outline.py --def $(CHECKS_ROOT)/tests/cases/outline/square.def \
-	  $(addprefix --lef ,$(LAYOUT_LEFS)) > $(CHECKS_BUILD)/tests/outline.log 2>&1; test $$? -eq 1
+	$(outline_targets)
+	$(call check_outline,$(CHECKS_ROOT)/tests/cases/outline/square.def) > $(CHECKS_BUILD)/tests/outline.log 2>&1; \
+	  test $$? -eq 1
 	grep '^outline_utilization FAIL' $(CHECKS_BUILD)/tests/outline.log
 	grep '^outline_aspect FAIL' $(CHECKS_BUILD)/tests/outline.log
 
 # A copy of the final layout without one spare, and one with a spare's input
-# taken off its tie. Then the used list of revision B without one of its
-# spares, the same list with a free spare added, and the layout checked with
-# no list. These last cases need the layout after the metal change, so the
-# target fails when SPARES_USED is empty.
+# taken off its tie. Then a list of used spares without one that the layout
+# uses, a list with a free spare added, and a layout with used spares checked
+# with no list. After a metal change these start from its layout and its
+# SPARES_USED. A base layout uses no spare, so a copy of it gets one (a
+# buffer between the req_valid port and its load), and the lists start from
+# one that names no spare.
+SPARES_TEST = $(CHECKS_BUILD)/tests/spares
+SPARES_NONE = $(CHECKS_ROOT)/tests/cases/spares/none.tsv
+SPARES_PUT_TO_USE = spare_band_1_buffer_0
+SPARES_USED_DEF = $(if $(SPARES_USED),$(FINAL_DEF),$(SPARES_TEST)/used.def)
+edit_def = $(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_def.py
+edit_used = $(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_used.py
+
 test-spares:
-	@mkdir -p $(CHECKS_BUILD)/tests/spares
-	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_def.py $(FINAL_DEF) $(CHECKS_BUILD)/tests/spares/removed.def \
-	  --remove spare_channel_3_nand_1
-	$(call check_spares,$(CHECKS_BUILD)/tests/spares/removed.def,$(SPARES_USED)) \
-	  > $(CHECKS_BUILD)/tests/spares/removed.log 2>&1; test $$? -eq 1
-	grep '^spares_count FAIL: channel_3 has 3 sg13g2_nand2_1, 4 listed' $(CHECKS_BUILD)/tests/spares/removed.log
-	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_def.py $(FINAL_DEF) $(CHECKS_BUILD)/tests/spares/open.def \
-	  --open spare_band_2_aoi22_0/B1
-	$(call check_spares,$(CHECKS_BUILD)/tests/spares/open.def,$(SPARES_USED)) \
-	  > $(CHECKS_BUILD)/tests/spares/open.log 2>&1; test $$? -eq 1
-	grep '^spares_ties FAIL: spare_band_2_aoi22_0/B1 is open' $(CHECKS_BUILD)/tests/spares/open.log
-	@test -n "$(SPARES_USED)" || { echo "test-spares: SPARES_USED names no list of used spares"; exit 1; }
-	spare=$$(awk -F'\t' '$$3 == "capture_idcode_n" { print $$4; exit }' $(SPARES_USED)); \
+	@mkdir -p $(SPARES_TEST)
+	$(edit_def) $(FINAL_DEF) $(SPARES_TEST)/removed.def --remove spare_channel_3_nand_1
+	$(call check_spares,$(SPARES_TEST)/removed.def,$(SPARES_USED)) > $(SPARES_TEST)/removed.log 2>&1; test $$? -eq 1
+	grep '^spares_count FAIL: channel_3 has 3 sg13g2_nand2_1, 4 listed' $(SPARES_TEST)/removed.log
+	$(edit_def) $(FINAL_DEF) $(SPARES_TEST)/open.def --open spare_band_2_aoi22_0/B1
+	$(call check_spares,$(SPARES_TEST)/open.def,$(SPARES_USED)) > $(SPARES_TEST)/open.log 2>&1; test $$? -eq 1
+	grep '^spares_ties FAIL: spare_band_2_aoi22_0/B1 is open' $(SPARES_TEST)/open.log
+	$(if $(SPARES_USED),,$(edit_def) $(FINAL_DEF) $(SPARES_USED_DEF) --use $(SPARES_PUT_TO_USE)/A/X --on req_valid)
+	spare=$(if $(SPARES_USED),$$(awk -F'\t' '$$3 == "capture_idcode_n" { print $$4; exit }' $(SPARES_USED)),$(SPARES_PUT_TO_USE)); \
 	  test -n "$$spare" || { echo "test-spares: no spare carries capture_idcode_n in $(SPARES_USED)"; exit 1; }; \
-	  $(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_used.py $(SPARES_USED) \
-	    $(CHECKS_BUILD)/tests/spares/dropped.tsv --drop $$spare && \
-	  { $(call check_spares,$(FINAL_DEF),$(CHECKS_BUILD)/tests/spares/dropped.tsv) \
-	    > $(CHECKS_BUILD)/tests/spares/dropped.log 2>&1; test $$? -eq 1; } && \
-	  grep "^spares_used FAIL: $$spare drives eco_capture_idcode_n but is not in .*/dropped.tsv, which counts it as free$$" \
-	    $(CHECKS_BUILD)/tests/spares/dropped.log
-	$(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/spares/edit_used.py $(SPARES_USED) \
-	  $(CHECKS_BUILD)/tests/spares/added.tsv --add spare_spine_north_nand_0/A
-	$(call check_spares,$(FINAL_DEF),$(CHECKS_BUILD)/tests/spares/added.tsv) \
-	  > $(CHECKS_BUILD)/tests/spares/added.log 2>&1; test $$? -eq 1
-	grep '^spares_used FAIL: spare_spine_north_nand_0 is in .*/added.tsv but is free in the layout$$' \
-	  $(CHECKS_BUILD)/tests/spares/added.log
-	$(call check_spares,$(FINAL_DEF)) > $(CHECKS_BUILD)/tests/spares/unlisted.log 2>&1; test $$? -eq 1
+	  $(edit_used) $(or $(SPARES_USED),$(SPARES_NONE)) $(SPARES_TEST)/dropped.tsv $(if $(SPARES_USED),--drop $$spare) && \
+	  { $(call check_spares,$(SPARES_USED_DEF),$(SPARES_TEST)/dropped.tsv) > $(SPARES_TEST)/dropped.log 2>&1; \
+	    test $$? -eq 1; } && \
+	  grep "^spares_used FAIL: $$spare drives [^ ]* but is not in .*/dropped.tsv, which counts it as free$$" \
+	    $(SPARES_TEST)/dropped.log
+	$(edit_used) $(or $(SPARES_USED),$(SPARES_NONE)) $(SPARES_TEST)/added.tsv --add spare_spine_north_nand_0/A
+	$(call check_spares,$(FINAL_DEF),$(SPARES_TEST)/added.tsv) > $(SPARES_TEST)/added.log 2>&1; test $$? -eq 1
+	grep '^spares_used FAIL: spare_spine_north_nand_0 is in .*/added.tsv but is free in the layout$$' $(SPARES_TEST)/added.log
+	$(call check_spares,$(SPARES_USED_DEF)) > $(SPARES_TEST)/unlisted.log 2>&1; test $$? -eq 1
 	grep '^spares_used FAIL: [1-9][0-9]* spare cells are used and no list of used spares was given' \
-	  $(CHECKS_BUILD)/tests/spares/unlisted.log
+	  $(SPARES_TEST)/unlisted.log
 
 # placed design: macros, supplies, constraints
 CHECK_PLACED_DEF ?= $(PLACED_DEF)
 CHECK_PLACED_OUT = $(BUILD_DIR)/checks/placed
 CHECK_PLACED_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+  $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
 CHECK_PLACED_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+  $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
 
 .PHONY: check-placed test-check-placed
 check-placed: $(CHECK_PLACED_DEF)
@@ -313,6 +346,6 @@ check-placed: $(CHECK_PLACED_DEF)
 # the check must fail on a placed DEF with two SRAMs on top of each other
 test-check-placed: $(CHECK_PLACED_DEF)
 	mkdir -p $(CHECK_PLACED_OUT)/bad
-	python3 $(PROJECT_DIR)/tests/cases/placed/overlap_macros.py $(CHECK_PLACED_DEF) $(CHECK_PLACED_OUT)/bad/overlap.def
+	python3 $(PROJECT_DIR)/tests/cases/placed/overlap_macros.py $(CHECK_PLACED_DEF) $(CHECK_PLACED_OUT)/bad/overlap.def $(SRAM_MACRO)
 	! $(MAKE) --no-print-directory check-placed CHECK_PLACED_DEF=$(CHECK_PLACED_OUT)/bad/overlap.def \
 	  CHECK_PLACED_OUT=$(CHECK_PLACED_OUT)/bad

@@ -3,12 +3,12 @@
 import re
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
+source, target, macro = sys.argv[1], sys.argv[2], sys.argv[3]
 text = open(source).read()
-pattern = re.compile(r"(- \S+ RM_IHPSG13_1P_64x64_c2_bm_bist \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) \S+)")
+pattern = re.compile(rf"(- \S+ {re.escape(macro)} \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) \S+)")
 found = list(pattern.finditer(text))
 if len(found) < 2:
-    sys.exit("overlap_macros: fewer than two SRAMs found")
+    sys.exit(f"overlap_macros: fewer than two {macro} found")
 first, second = found[0], found[1]
 moved = second.group(1) + first.group(2) + " " + first.group(3) + second.group(4)
 text = text[:second.start()] + moved + text[second.end():]
