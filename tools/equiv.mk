@@ -6,7 +6,7 @@ EQUIV_EXE ?= eqcheck
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 1200
 EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+  $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
 
 .PHONY: check-equiv
 
