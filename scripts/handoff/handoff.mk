@@ -1,17 +1,20 @@
 HANDOFF_MK_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 HANDOFF_ROOT := $(abspath $(HANDOFF_MK_DIR)../..)
 
-# the layout of record, its views and its sign-off runs
+# the level (the 64-word one unless TOP names another), its layout of
+# record, its views and its sign-off runs
+HANDOFF_TOP ?= $(or $(DESIGN),$(TOP),hailstone_sched)
+HANDOFF_LEVEL = $(filter-out hailstone_sched,$(HANDOFF_TOP:hailstone_sched_%=%))
+HANDOFF_BUILD ?= $(HANDOFF_ROOT)/build$(addprefix /,$(HANDOFF_LEVEL))
 HANDOFF_RUN ?= run 08
-HANDOFF_LAYOUT ?= $(HANDOFF_ROOT)/build/flow/results/ihp-sg13g2/hailstone_sched/eco
+HANDOFF_LAYOUT ?= $(HANDOFF_BUILD)/flow/results/ihp-sg13g2/$(HANDOFF_TOP)/eco
 HANDOFF_DEF ?= $(HANDOFF_LAYOUT)/6_final.def
 HANDOFF_NETLIST ?= $(HANDOFF_LAYOUT)/6_final.v
-HANDOFF_VIEWS ?= $(HANDOFF_ROOT)/build/flow/views
-HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/hailstone_sched
-HANDOFF_FUNCTIONAL ?= $(HANDOFF_ROOT)/build/signoff/functional_power
-HANDOFF_WORK ?= $(HANDOFF_ROOT)/build/handoff
-HANDOFF_OUT ?= $(HANDOFF_ROOT)/runs/handoff
-HANDOFF_TOP ?= hailstone_sched
+HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/flow/views
+HANDOFF_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/$(HANDOFF_TOP)
+HANDOFF_FUNCTIONAL ?= $(HANDOFF_BUILD)/signoff/functional_power
+HANDOFF_WORK ?= $(HANDOFF_BUILD)/handoff
+HANDOFF_OUT ?= $(HANDOFF_ROOT)/runs/handoff$(addprefix _,$(HANDOFF_LEVEL))
 
 # open tools
 HANDOFF_THREADS ?= 4
@@ -22,7 +25,7 @@ HANDOFF_PYTHON ?= python3
 # kit files
 HANDOFF_PLATFORM ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/ihp-sg13g2)
 HANDOFF_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-HANDOFF_MACRO = RM_IHPSG13_1P_64x64_c2_bm_bist
+HANDOFF_MACRO = RM_IHPSG13_1P_$(or $(HANDOFF_LEVEL:q%=%),64)x64_c2_bm_bist
 HANDOFF_LEFS = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(HANDOFF_PLATFORM)/lef/$(HANDOFF_MACRO).lef
 HANDOFF_CELLS_slow = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -106,7 +109,8 @@ handoff-density: handoff-inputs
 test-handoff:
 	rm -rf $(HANDOFF_WORK)/test && mkdir -p $(HANDOFF_WORK)/test/functional
 	cp $(HANDOFF_FUNCTIONAL)/report.json $(HANDOFF_WORK)/test/functional/
-	! $(MAKE) --no-print-directory -f $(HANDOFF_MK_DIR)handoff.mk handoff HANDOFF_FUNCTIONAL=$(HANDOFF_WORK)/test/functional \
-	  HANDOFF_OUT=$(HANDOFF_WORK)/test/out HANDOFF_WORK=$(HANDOFF_WORK)/test/work > $(HANDOFF_WORK)/test/handoff.log 2>&1
+	! $(MAKE) --no-print-directory -f $(HANDOFF_MK_DIR)handoff.mk handoff HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_BUILD=$(HANDOFF_BUILD) \
+	  HANDOFF_FUNCTIONAL=$(HANDOFF_WORK)/test/functional HANDOFF_OUT=$(HANDOFF_WORK)/test/out HANDOFF_WORK=$(HANDOFF_WORK)/test/work \
+	  > $(HANDOFF_WORK)/test/handoff.log 2>&1
 	grep -q 'handoff FAIL: cannot run: .*/test/functional/ir/VDD.current.csv is missing' $(HANDOFF_WORK)/test/handoff.log
 	test ! -e $(HANDOFF_WORK)/test/out
