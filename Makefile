@@ -47,7 +47,7 @@ check-early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
 
-ci: test-model test-route-overflow check-bench check-bist-faults-rtl test-bist-faults check-gating-proofs test-gating-proofs place test-synth-mapping check-placed check-floorplan check-early check-equiv test-base-check
+ci: test-model test-own-checks-cases check-bench check-bist-faults-rtl test-bist-faults check-bist-faults-q256 check-gating-proofs test-gating-proofs place test-synth-mapping check-placed check-floorplan check-early check-equiv test-base-check
 
 # whole rebuild to GDS, ECO and views, then sign-off with the BIST peak as
 # its power workload, the functional peak as a second configuration, and the
@@ -65,8 +65,9 @@ signoff: views synth $(FROZEN_START)
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG) $(FUNCTIONAL_POWER) --only power,ir --out $(BUILD)/signoff/functional_power || status=1; \
-	$(MAKE) --no-print-directory own-checks $(FINAL_LAYOUT) || status=1; \
+	$(MAKE) -k --no-print-directory own-checks $(FINAL_LAYOUT) || status=1; \
 	$(MAKE) --no-print-directory check-current-density $(FINAL_LAYOUT) \
 	  SIGNOFF_DIR=$(abspath $(BUILD))/signoff/functional_power || status=1; \
+	$(MAKE) -k --no-print-directory test-own-checks-layout $(FINAL_LAYOUT) || status=1; \
 	$(MAKE) --no-print-directory clock-network $(FINAL_LAYOUT) || status=1; \
 	exit $$status
