@@ -455,3 +455,131 @@ proc balance_leaves { corner tolerance fraction } {
     [join [lmap {cell count} $cells { expr { "$count $cell" } }] ", "] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner]
 }
+
+# clock pins of the registers below a clock net, through the tree's buffers
+proc registers_below { net depth } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isSequential] && ![string match *lgcp* [$master getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+      lappend pins "[get_name $inst]/CLK"
+    } elseif { $depth > 0 && [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend pins {*}[registers_below [$output getNet] [expr { $depth - 1 }]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Late gated branches. A clock gate's clock pin is a sink of its tap's tree
+# and arrives with the registers beside it, so the gate and the tree below
+# it add to the leaf latency. Each gate whose registers arrive later than
+# the balance target by more than the tolerance takes its clock from the
+# net one buffer or two inverters up the tree, while that net has fewer
+# than eight loads and is not the trunk's; tree cells left without loads
+# are removed. This repeats up to three times a gate.
+proc raise_late_gates { corner tolerance fraction } {
+  set block [ord::get_db_block]
+  global clock_roots
+  array unset clock_roots
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isSequential] || [string match *lgcp* [$master getName]] } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" || [clock_root_net [$clock_pin getNet]] != "core_clk" } {
+      continue
+    }
+    dict lappend leaves [$clock_pin getNet] "[get_name $inst]/CLK"
+  }
+  set weighted {}
+  dict for {net pins} $leaves {
+    set mean [mean_arrival [lrange $pins 0 1] $corner]
+    if { $mean != "" } {
+      lappend weighted [list $mean [llength $pins]]
+    }
+  }
+  set target [share_target $weighted $fraction]
+  set moved 0
+  set removed 0
+  set kept [dict create]
+  for { set round 0 } { $round < 3 } { incr round } {
+    set moves 0
+    foreach gate [$block getInsts] {
+      if { ![string match *lgcp* [[$gate getMaster] getName]] } {
+        continue
+      }
+      set pins [registers_below [[$gate findITerm GCLK] getNet] 4]
+      set mean [mean_arrival [lrange $pins 0 3] $corner]
+      if { $mean == "" || $mean - $target <= $tolerance } {
+        continue
+      }
+      # one buffer, or two inverters, up the tree
+      set clock_pin [$gate findITerm CLK]
+      set net [$clock_pin getNet]
+      set stages {}
+      set upper $net
+      while { [llength $stages] < 2 } {
+        set driver [output_pin $upper]
+        if { $driver == "NULL" } {
+          break
+        }
+        set stage [$driver getInst]
+        if { [$stage isDoNotTouch] || ![regexp {^sg13g2_(buf|inv)_} [[$stage getMaster] getName] -> kind] } {
+          dict incr kept "[regsub {[0-9_]+$} [$stage getName] ""] [[$stage getMaster] getName]"
+          break
+        }
+        lappend stages $stage
+        set upper [[$stage findITerm A] getNet]
+        if { $kind == "buf" && [llength $stages] == 1 } {
+          break
+        }
+      }
+      set inverters 0
+      foreach stage $stages {
+        if { [string match sg13g2_inv_* [[$stage getMaster] getName]] } {
+          incr inverters
+        }
+      }
+      if { [llength $stages] == 0 || $inverters % 2 != 0 } {
+        continue
+      }
+      if { [llength [$upper getITerms]] > 8 } {
+        dict incr kept "full"
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      incr moves
+      # tree cells left without loads go, from the gate's old net up
+      foreach stage $stages {
+        set output [[$stage findITerm [expr { [$stage findITerm X] != "NULL" ? "X" : "Y" }]] getNet]
+        if { [llength [$output getITerms]] > 1 } {
+          break
+        }
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    }
+    incr moved $moves
+    if { $moves == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "clock gates: %d moves up the tree, %d tree cells removed, against a target of %.3f ns at %s" \
+    $moved $removed $target $corner]
+  dict for {reason count} $kept {
+    puts "  late gate left: $reason, $count"
+  }
+}

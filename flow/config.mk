@@ -47,6 +47,8 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)rows.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)tiles.tcl
 export SRAM_KEEPOUT = 4
+# share of a channel's free tracks that its wires may take
+export CHANNEL_TRACK_SHARE ?= 0.7
 export SRAM_PIN_KEEPOUT = 8
 
 # power grid
@@ -73,7 +75,7 @@ export SRAM_CLOCK_LEAD = slow 1.0 fast 0.4
 # Balanced to the median, the late gated branches stood up to 0.32 ns behind
 # it and set the port register skew (0.234 ns); to the arrival of 90% of the
 # registers, 0.095 ns (run 19).
-export CLOCK_LEAF_BALANCE = 0.12 0.9
+export CLOCK_LEAF_BALANCE ?= 0.12 0.9
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

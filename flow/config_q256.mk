@@ -7,8 +7,23 @@ export SRAM_MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
 export OUTLINE_ROWS = 417
 export OUTLINE_SITES = 5222
 
+# The band's logic fills the spine beside it, and nearly all of a channel's
+# wires leave through its mouth: 292 to 344 nets crossed a channel 18 um
+# from its mouth in trial 21b, against 210 to 276 in release 2.1, and at 70%
+# the north mouths were up to four tracks over (trials 21a and 21c).
+export CHANNEL_TRACK_SHARE = 0.65
+
+# Register skew aims at 0.30 ns. The latest leaves were gated branches of
+# the tiles' write and staging registers, whose gates sit in the middle of
+# a 784 um strip and drive four levels of tree below them; balanced to the
+# 90% arrival, sign-off gave 0.395 ns (trial 21d). Late gates take their
+# clock from higher up the tree, and early leaves are balanced to within
+# 0.06 ns of the target: 0.268 ns (trial 21g).
+export CLOCK_GATE_RAISE = 1
+export CLOCK_LEAF_BALANCE = 0.06 0.9
+
 # 16 x 256x64 at March C- and 160 MHz, with the logic of release 2.1's
-# BIST peak, 153 mW; 1.25 times that at 1.2 V
+# BIST peak, about 155 mW; 1.25 times that at 1.2 V
 export GRID_RAIL_CURRENT_MA = 160
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk

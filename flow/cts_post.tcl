@@ -79,6 +79,9 @@ estimate_parasitics -placement
 report_clock_lead $::env(REPORTS_DIR)/4_clock_lead_tree.rpt
 make_clock_lead $::env(SRAM_CLOCK_LEAD)
 balance_taps slow 0.1
+if { [info exists ::env(CLOCK_GATE_RAISE)] } {
+  raise_late_gates slow {*}$::env(CLOCK_LEAF_BALANCE)
+}
 balance_leaves slow {*}$::env(CLOCK_LEAF_BALANCE)
 detailed_placement
 estimate_parasitics -placement

@@ -159,7 +159,15 @@ set root [tap clock_root [concat $field_branches $band_branches] $spine_middle $
 set repeater [tap clock_repeater [list [input_of $root]] $spine_middle [expr { $band_bottom / 2 + $core_lly / 2 }] sg13g2_buf_16]
 lassign $sram_branches south_sram north_sram
 set sram_repeater [tap sram_repeater [list $north_sram] [expr { $spine_middle + 12 }] $band_middle sg13g2_buf_16]
-tap clock_repeater [list [input_of $repeater] $south_sram [input_of $sram_repeater]] $spine_middle [expr { $core_lly + 10 }] sg13g2_buf_16
+# On the taller 256-word die that wire from the port's repeater runs
+# 788 um, and the north SRAMs were clocked 0.44 ns after the south ones,
+# so a wire over 700 um gets one more repeater halfway (646 um at 64 words).
+set north_sram_input [input_of $sram_repeater]
+if { $band_middle - $core_lly > 700 } {
+  set north_sram_input [input_of [tap sram_repeater [list $north_sram_input] [expr { $spine_middle + 12 }] \
+    [expr { ($band_middle + $core_lly) / 2 }] sg13g2_buf_16]]
+}
+tap clock_repeater [list [input_of $repeater] $south_sram $north_sram_input] $spine_middle [expr { $core_lly + 10 }] sg13g2_buf_16
 
 set_dont_touch [concat $trunk $sram_drivers]
 detailed_placement

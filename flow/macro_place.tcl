@@ -46,9 +46,17 @@ foreach inst [$block getInsts] {
 # beside it is no help: a wire would have to reach it on Metal4 over the
 # macro, whose supply pins and obstructions leave no track there. The
 # spine takes a whole field on Metal2 and Metal4.
-set bank_wires 66
+# The bank and BIST counts hold six address bits each at 64 words, eight
+# at 256.
+set address_bits 0
+foreach mterm [$sram_master getMTerms] {
+  if { [string match {A_ADDR\[*} [$mterm getName]] } {
+    incr address_bits
+  }
+}
+set bank_wires [expr { 60 + $address_bits }]
 set enqueue_wires 56
-set bist_wires 74
+set bist_wires [expr { 68 + $address_bits }]
 set track_limit 0.7
 source $::env(FASTROUTE_TCL)
 set free [dict create Metal2 1.0 Metal3 1.0 Metal4 1.0 Metal5 1.0]
@@ -57,7 +65,7 @@ foreach {layer share} $::routing_adjustment {
 }
 set channel_wires [expr { 2 * $bank_wires + $enqueue_wires + $bist_wires }]
 set channel_tracks_per_um [expr { ([dict get $free Metal3] + [dict get $free Metal5]) / 0.42 }]
-set channel_by_tracks [expr { $channel_wires / $track_limit / $channel_tracks_per_um }]
+set channel_by_tracks [expr { $channel_wires / $::env(CHANNEL_TRACK_SHARE) / $channel_tracks_per_um }]
 set channel_by_cells [expr { 2 * $tile_area / $sram_width / $::env(PLACE_DENSITY) }]
 set channel_rows [expr { int(ceil(max(80.0, $channel_by_tracks, $channel_by_cells) / $row_height)) }]
 set channel_height [expr { $channel_rows * $row_height }]

@@ -185,9 +185,24 @@ foreach net [$block getNets] {
 build_tree core_reset [stage_output ${scheduler}u_core_reset]
 
 set port_net [[$block findBTerm core_rst_n] getNet]
-set port_buffer [lindex [$port_net getITerms] 0]
-if { [llength [$port_net getITerms]] != 1 || ![string match sg13g2_buf_* [[[$port_buffer getInst] getMaster] getName]] } {
+set port_buffer "NULL"
+foreach iterm [$port_net getITerms] {
+  if { [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+    set port_buffer $iterm
+    break
+  }
+}
+if { $port_buffer == "NULL" } {
   utl::error FLW 762 "reset tree: core_rst_n has no port buffer of its own"
+}
+
+# Timing-driven placement can move the reset stage's own loads ahead of the
+# port buffer; they go back behind it, so that the port's tree has one root.
+foreach iterm [$port_net getITerms] {
+  if { $iterm != $port_buffer } {
+    $iterm disconnect
+    $iterm connect [[[$port_buffer getInst] findITerm X] getNet]
+  }
 }
 build_tree port_reset [[[$port_buffer getInst] findITerm X] getNet]
 

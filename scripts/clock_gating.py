@@ -342,6 +342,9 @@ SHARED = {"u_core_reset": "reset stages", "u_start_sync": "reset stages", "g_ban
 
 def unit_of(name):
     parts = [re.sub(r"\[\d+\]", "[*]", part) for part in name.split(".")]
+    # the 256-word level's top wraps the scheduler as u_sched
+    if parts[0] == "u_sched" and len(parts) > 1:
+        parts = parts[1:]
     unit = ".".join(parts[:2]) if parts[0].startswith("g_") and len(parts) > 2 else parts[0]
     return SHARED.get(unit, unit)
 

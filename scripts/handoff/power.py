@@ -15,7 +15,6 @@ SCALE = 1.25
 # picture: um of the die per bin, and pixels per bin
 RESOLUTION = 8.0
 ZOOM = 2
-MACRO = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 
 def drops(signoff):
@@ -161,7 +160,7 @@ def main():
     text += substitution("drop_left", f"{DROP_LIMIT_PCT * (1 - worst_share):.2f}%")
 
     args.out.mkdir(parents=True, exist_ok=True)
-    layout = read_def(args.def_file, masters={MACRO})
+    layout = read_def(args.def_file, masters={args.macro_lef.stem})
     macro = read_lef_macro(args.macro_lef)
     scale_mv = max(drop["mv"] for drop in runs[larger]["drops"].values())
     scale_mv = max(1.0, float(int(scale_mv + 1)))
