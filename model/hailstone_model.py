@@ -29,7 +29,8 @@ REGISTERS = {
 QUEUE_FULL_ADDRESS = 0x1A
 BIST_STATUS_ADDRESS = 0x1B
 VERSION_ADDRESS = 0x1F
-VERSION = 0x5C02
+# bits 5:4 give log2 of the depth over 64
+VERSIONS = {64: 0x5C02, 256: 0x5C22}
 ADDRESS = {name: address for address, (name, _, _) in REGISTERS.items()}
 
 # broken variants, each used only by the test that shows its check can fail
@@ -77,6 +78,7 @@ def below_by_more(tag, v, distance):
 
 @dataclasses.dataclass
 class Options:
+    queue_depth: int = QUEUE_DEPTH
     window_depth: int = 1
     # A refill read decided in cycle r puts its entry in the window from cycle
     # r + refill_latency: tile address register, macro read, tile data register
@@ -97,7 +99,8 @@ class Options:
     stale_miss_scope: str = "free"
     east_depth: int = 4
     credits: int | None = None
-    bist_cycles: int = 644
+    # March C- takes ten accesses per word, and the stub four cycles more
+    bist_cycles: int | None = None
     bist_failing: frozenset = frozenset()
     faults: frozenset = frozenset()
 
@@ -106,8 +109,12 @@ class Options:
         unknown = self.faults - FAULTS
         if unknown:
             raise ValueError(f"unknown fault {sorted(unknown)}")
+        if self.queue_depth not in VERSIONS:
+            raise ValueError(f"queue depth {self.queue_depth}, not one of {sorted(VERSIONS)}")
         if self.credits is None:
             self.credits = self.east_depth
+        if self.bist_cycles is None:
+            self.bist_cycles = 10 * self.queue_depth + 4
         if self.stale_miss_scope not in ("free", "older", "window"):
             raise ValueError(f"unknown stale_miss_scope {self.stale_miss_scope}")
 
@@ -212,7 +219,7 @@ class HailstoneModel:
                 failed = failed and self.bist_done
             return int(failed) << 1 | self.bist_done
         if address == VERSION_ADDRESS:
-            return VERSION
+            return VERSIONS[self.options.queue_depth]
         return 0
 
     def _write_register(self, address, value):
@@ -220,10 +227,11 @@ class HailstoneModel:
             self.registers[address] = value & REGISTERS[address][1]
 
     def queue_full_flags(self):
+        depth = self.options.queue_depth
         head = self.input_register
         waiting = head.bank if head is not None and head.op in (READ, WRITE) else None
         return sum(1 << index for index, bank in enumerate(self.banks)
-                   if bank.count >= QUEUE_DEPTH or (bank.count == QUEUE_DEPTH - 1 and index == waiting))
+                   if bank.count >= depth or (bank.count == depth - 1 and index == waiting))
 
     # introspection for checks
 
@@ -466,7 +474,7 @@ class HailstoneModel:
                     address = head.col & 0x3F
                     status_load = (1 << 30) | (head.tag << 22) | (address << 16) | self._read_register(address, flags)
                     self.input_register = None
-            elif self.banks[head.bank].count < QUEUE_DEPTH and not ("lead_input_hold" in faults and self._over_lead(head)):
+            elif self.banks[head.bank].count < opt.queue_depth and not ("lead_input_hold" in faults and self._over_lead(head)):
                 self.banks[head.bank].count += 1
                 self.tag_stage = head
                 self.input_register = None
@@ -584,8 +592,8 @@ class HailstoneModel:
             self.req_ready = 0
         else:
             count = counts[incoming.bank]
-            self.req_ready = int(count < QUEUE_DEPTH
-                                 and not (count == QUEUE_DEPTH - 1 and moved_to == incoming.bank)
+            self.req_ready = int(count < opt.queue_depth
+                                 and not (count == opt.queue_depth - 1 and moved_to == incoming.bank)
                                  and not ("lead_input_hold" in faults and self._over_lead(incoming)))
 
         self.cycle += 1

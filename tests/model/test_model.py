@@ -7,9 +7,11 @@ from collections import defaultdict, deque
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 from hailstone_model import (  # noqa: E402
-    ADDRESS, CONFIG_READ, CONFIG_WRITE, QUEUE_DEPTH, READ, TAG_MASK, WRITE, HailstoneModel,
+    ADDRESS, CONFIG_READ, CONFIG_WRITE, READ, TAG_MASK, WRITE, HailstoneModel,
 )
 
+DEPTHS = (64, 256)
+VERSION = {64: 0x5C02, 256: 0x5C22}
 BIST_STATUS = 0x1B
 SPAN_BOUND = 1793
 HALF_SPACE_BOUND = 2047
@@ -37,6 +39,10 @@ class Bench:
     @property
     def edge(self):
         return self.model.cycle
+
+    @property
+    def depth(self):
+        return self.model.options.queue_depth
 
     def request(self, bank, source=0, op=READ, row=0, col=0, burst=0, tag=None):
         if tag is None:
@@ -242,9 +248,12 @@ def few_banks_rates(banks, **options):
     bench = Bench(**options)
     rng = random.Random(banks)
     minimum_timers(bench)
-    for index in range(32 * banks):
+    # fewer than six banks fill their queues, so these start 32 words short of full
+    # at any depth
+    load = (bench.depth - 32 if banks < REFILL_GAP else 32) * banks
+    for index in range(load):
         bench.request(index % banks, source=index % 16, op=index % 2, row=rng.randrange(4))
-    bench.run(32 * banks + 20, cmd_ready=0)
+    bench.run(load + 20, cmd_ready=0)
     accept, issue, _ = saturating_run(bench, rng, 200, 3000, lambda index: (index % 16, 0),
                                       lambda index: rng.randrange(banks))
     return accept, issue
@@ -370,7 +379,7 @@ def check_stale_drain(bound, **options):
     for bank in (8, 9, 10, 11):
         bench.request(bank, source=3, row=1)
     bench.request(5, source=1, burst=7)
-    for _ in range(QUEUE_DEPTH - 1):
+    for _ in range(bench.depth - 1):
         bench.request(5, source=2, row=0)
     bench.configure("V_PRESCALE", 0)
     bench.run(1300, cmd_ready=0)
@@ -381,7 +390,7 @@ def check_stale_drain(bound, **options):
     bench.track_span = True
     picks = 0
     burst_cycle = None
-    for cycle in range(2000):
+    for cycle in range(2000 + REFILL_GAP * (bench.depth - 64)):
         if burst_cycle is None and picks >= 21:
             burst_cycle = cycle + 1
         if cycle == burst_cycle:
@@ -556,23 +565,23 @@ def check_status(**options):
     bench.read_register(0x1C, tag=0x14)
     bench.run(30)
     words = [word for _, word in bench.words]
-    assert words == [0x4000_0000 | 0x11 << 22 | 0x1F << 16 | 0x5C02,
+    assert words == [0x4000_0000 | 0x11 << 22 | 0x1F << 16 | VERSION[bench.depth],
                      0x4000_0000 | 0x12 << 22 | 0x03 << 16 | 16,
                      0x4000_0000 | 0x13 << 22 | 0x03 << 16 | 0x15,
                      0x4000_0000 | 0x14 << 22 | 0x1C << 16], [hex(word) for word in words]
 
-    # a read-back holds the north side while bank 6 fills to exactly 64
+    # a read-back holds the north side while bank 6 fills to exactly its depth
     count = len(bench.words)
     bench.read_register(0x1F, tag=0x15)
-    for _ in range(QUEUE_DEPTH + 1):
+    for _ in range(bench.depth + 1):
         bench.request(6, source=1)
     bench.read_register(0x11, tag=0x16)
-    bench.run(120, cmd_ready=0, sts_ready=0)
+    bench.run(bench.depth + 56, cmd_ready=0, sts_ready=0)
     assert bench.model.queue_full_flags() == 1 << 6 and not bench.pending
     bench.run(10, cmd_ready=0)
     bench.run(300)
     words = [word for _, word in bench.words[count:]]
-    assert words == [0x4000_0000 | 0x15 << 22 | 0x1F << 16 | 0x5C02,
+    assert words == [0x4000_0000 | 0x15 << 22 | 0x1F << 16 | VERSION[bench.depth],
                      0x4000_0000 | 0x16 << 22 | 0x11 << 16 | 7,
                      0x8000_0000 | 1 << 6,
                      0x8000_0000], [hex(word) for word in words]
@@ -583,7 +592,13 @@ def check_status(**options):
 
 # BIST_STATUS: done and any fail of the memory test, read through the request channel
 
+def memory_test_wait(bench, cycles):
+    # a wait that must outlast memory tests, given at 64 words
+    return cycles * bench.depth // 64
+
+
 def run_memory_test(bench, limit=2000, **pins):
+    limit = memory_test_wait(bench, limit)
     bench.run(3, mbist_start=0, **pins)
     for _ in range(limit):
         bench.tick(mbist_start=1, **pins)
@@ -704,7 +719,7 @@ def check_reset_never_starts_test(**options):
 
     traffic(20, 0)
     traffic(5, 1, expect_ready=False)
-    for _ in range(2000):
+    for _ in range(memory_test_wait(bench, 2000)):
         bench.tick(mbist_start=1)
         if bench.out["mbist_done"]:
             break
@@ -713,12 +728,12 @@ def check_reset_never_starts_test(**options):
 
     bench.run(4, core_rst_n=0, mbist_start=1)
     bench.run(3, mbist_start=1)
-    traffic(1500, 1)
+    traffic(memory_test_wait(bench, 1500), 1)
     assert not bench.out["mbist_done"], "done survived a core reset"
 
-    traffic(1500, 0)
+    traffic(memory_test_wait(bench, 1500), 0)
     traffic(5, 1, expect_ready=False)
-    for _ in range(2000):
+    for _ in range(memory_test_wait(bench, 2000)):
         bench.tick(mbist_start=1)
         if bench.out["mbist_done"]:
             break
@@ -766,9 +781,14 @@ def check_reload_one(**options):
 
 
 class ModelTest(unittest.TestCase):
-    def assert_caught(self, check, **options):
+    def assert_caught(self, check, *args, **options):
         with self.assertRaises(AssertionError):
-            check(**options)
+            check(*args, **options)
+
+    def at_depths(self, check, *args, **options):
+        for depth in DEPTHS:
+            with self.subTest(queue_depth=depth):
+                check(*args, queue_depth=depth, **options)
 
     def test_latency_probe(self):
         check_latency()
@@ -789,10 +809,10 @@ class ModelTest(unittest.TestCase):
         self.assert_caught(check_throughput, east_depth=2)
 
     def test_few_banks(self):
-        check_few_banks()
+        self.at_depths(check_few_banks)
 
     def test_few_banks_catch_slow_refill(self):
-        self.assert_caught(check_few_banks, refill_latency=5)
+        self.at_depths(self.assert_caught, check_few_banks, refill_latency=5)
 
     def test_refill_timing(self):
         check_refill_timing()
@@ -801,19 +821,19 @@ class ModelTest(unittest.TestCase):
         self.assert_caught(check_refill_timing, refill_latency=5)
 
     def test_order_per_source_and_bank(self):
-        check_order()
+        self.at_depths(check_order)
 
     def test_order_catches_unsafe_bypass(self):
-        self.assert_caught(check_order, faults={"unsafe_bypass"})
+        self.at_depths(self.assert_caught, check_order, faults={"unsafe_bypass"})
 
     def test_order_catches_fault_at_depth_two(self):
         self.assert_caught(check_order, window_depth=2, faults={"no_source_order"})
 
     def test_tag_span(self):
-        check_span()
+        self.at_depths(check_span)
 
     def test_tag_span_catches_missing_hold(self):
-        self.assert_caught(check_span, faults={"no_v_hold"})
+        self.at_depths(self.assert_caught, check_span, faults={"no_v_hold"})
 
     def test_refill_gap_within_bound(self):
         check_refill_gap(SPAN_BOUND)
@@ -822,13 +842,13 @@ class ModelTest(unittest.TestCase):
         self.assert_caught(check_refill_gap, bound=SPAN_BOUND, faults={"no_hold_after_issue"})
 
     def test_stale_drain_within_bound(self):
-        check_stale_drain(SPAN_BOUND)
+        self.at_depths(check_stale_drain, SPAN_BOUND)
 
     def test_stale_drain_catches_missing_hold(self):
-        self.assert_caught(check_stale_drain, bound=SPAN_BOUND, faults={"no_hold_after_issue"})
+        self.at_depths(self.assert_caught, check_stale_drain, bound=SPAN_BOUND, faults={"no_hold_after_issue"})
 
     def test_stale_drain_without_hold_passes_half_space(self):
-        self.assert_caught(check_stale_drain, bound=HALF_SPACE_BOUND, faults={"no_hold_after_issue"})
+        self.at_depths(self.assert_caught, check_stale_drain, bound=HALF_SPACE_BOUND, faults={"no_hold_after_issue"})
 
     def test_sweep(self):
         check_sweep()
@@ -837,10 +857,10 @@ class ModelTest(unittest.TestCase):
         self.assert_caught(check_sweep, faults={"no_sweep"})
 
     def test_timer_spacing(self):
-        check_timer_spacing_run()
+        self.at_depths(check_timer_spacing_run)
 
     def test_timer_spacing_catches_fault(self):
-        self.assert_caught(check_timer_spacing_run, faults={"no_timer_hold"})
+        self.at_depths(self.assert_caught, check_timer_spacing_run, faults={"no_timer_hold"})
 
     def test_bank_order_at_depth_one(self):
         check_bank_order()
@@ -872,25 +892,25 @@ class ModelTest(unittest.TestCase):
         self.assert_caught(check_stale_miss_progress, window_depth=2, stale_miss_scope="window")
 
     def test_status(self):
-        check_status()
+        self.at_depths(check_status)
 
     def test_status_catches_fault(self):
-        self.assert_caught(check_status, faults={"flags_before_readback"})
+        self.at_depths(self.assert_caught, check_status, faults={"flags_before_readback"})
 
     def test_bist_status(self):
-        check_bist_status()
+        self.at_depths(check_bist_status)
 
     def test_bist_status_with_a_failing_sram(self):
-        check_bist_status(bist_failing={5})
+        self.at_depths(check_bist_status, bist_failing={5})
 
     def test_bist_status_catches_fault(self):
-        self.assert_caught(check_bist_status, bist_failing={5}, faults={"bist_fail_ungated"})
+        self.at_depths(self.assert_caught, check_bist_status, bist_failing={5}, faults={"bist_fail_ungated"})
 
     def test_r1_credits(self):
-        check_credits()
+        self.at_depths(check_credits)
 
     def test_r1_credits_catch_fault(self):
-        self.assert_caught(check_credits, credits=5)
+        self.at_depths(self.assert_caught, check_credits, credits=5)
 
     def test_r2_lowest_eligible_at_depth_two(self):
         check_lowest_eligible(window_depth=2)
@@ -905,10 +925,10 @@ class ModelTest(unittest.TestCase):
         self.assert_caught(check_bypass_order, faults={"unsafe_bypass"})
 
     def test_r4_reset_never_starts_test(self):
-        check_reset_never_starts_test()
+        self.at_depths(check_reset_never_starts_test)
 
     def test_r4_catches_fault(self):
-        self.assert_caught(check_reset_never_starts_test, faults={"start_sync_resets_low"})
+        self.at_depths(self.assert_caught, check_reset_never_starts_test, faults={"start_sync_resets_low"})
 
     def test_r5_over_rate_source(self):
         check_over_rate_source()
@@ -917,10 +937,10 @@ class ModelTest(unittest.TestCase):
         self.assert_caught(check_over_rate_source, faults={"lead_input_hold"})
 
     def test_r6_reload_one(self):
-        check_reload_one()
+        self.at_depths(check_reload_one)
 
     def test_r6_catches_fault(self):
-        self.assert_caught(check_reload_one, faults={"no_issued_last"})
+        self.at_depths(self.assert_caught, check_reload_one, faults={"no_issued_last"})
 
 
 if __name__ == "__main__":
