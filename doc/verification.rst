@@ -72,7 +72,8 @@ figures of depth 1, and they fail at depth 2 as they should.
        write to it and after a core reset
    * - ``tap``
      - IDCODE after both resets, BYPASS, instruction capture, pause and
-       exit states
+       exit states; a reset by TMS while a memory test runs, which must
+       clear the start bit
    * - ``config``
      - every register written and read back, queue-full words,
        ``sts_ready`` back-pressure, every bank full at once
@@ -90,7 +91,9 @@ figures of depth 1, and they fail at depth 2 as they should.
      - the review cases R1 to R6 and S1 to S5; a timer reload written
        between two picks of one bank; a credit returned by a transfer and
        used in the same cycle; the cases of the review of the depth
-       change below; three refills judged at the stale limit
+       change below; three refills judged at the stale limit, and one
+       whose held entry turns stale in each bank that the case leaves
+       free; the span at the back of a full queue (section Queue depth)
    * - ``random``, two seeds
      - mixed traffic, configuration and resets
 
@@ -104,21 +107,24 @@ asked for three cases.
 its final form. With ``cmd_ready`` low and
 ``V_PRESCALE`` at 255, source 1 raises its last tag in bank 12, source 3
 takes the other credits in banks 8 to 11, and bank 5 receives one entry of
-source 1 at the clip and 63 entries of source 2 at *V0*. ``V_PRESCALE``
+source 1 at the clip and 63 entries of source 2 at *V0* (255 at 256
+words). ``V_PRESCALE``
 returns to 0, and after 1,300 cycles the port restarts. Source 1 then
 sends requests at the clip to banks 0 to 3 without pause, and after bank
 5's 21st command source 4 sends 18 requests to bank 5 back to back. Every
 command must issue, bank 5 in channel order, and the span must stay
-within 1793. On a copy of the RTL without the kept entry this form passed,
-because no pick that the port shows depends on the wrapped order.
+within 1793. On a copy of the RTL without the kept entry this form passed
+at 64 words, because no pick that the port shows depends on the wrapped
+order.
 
 A second form of the same case puts the decision at one credit. Bank 0
-drains 63 entries of source 0 at the clip with entry *E* of tag *V0*
+drains 63 entries of source 0 at the clip (255 at 256 words) with entry
+*E* of tag *V0*
 behind them, and a stream of source 2 meets one refill. When the last
 entry of source 0 waits at the stopped port and fillers hold the other
 credits, source 3 sends two requests to banks 1 and 5, the second at the
 clip. The port restarts, and *E* must leave first. On the copy without
-the kept entry, *V* ran 256 steps further through the refill gaps (1,292
+the kept entry at 64 words, *V* ran 256 steps further through the refill gaps (1,292
 against 1,036), and the run failed with 21 requests still queued at its
 end:
 
@@ -149,7 +155,8 @@ Revision B
 The three changes of revision B (Design review, section Revision B) are
 checked as follows. The ``tap``, ``bist`` and ``resets`` runs compare
 ``IDCODE`` with 0x2A5C0001, and the TAP model expects that value at every
-capture. Every read-back of ``VERSION`` must give 0x5C02. ``BIST_STATUS``
+capture. Every read-back of ``VERSION`` must give 0x5C02. At 256 words the
+values are 0x2A5C2001 and 0x5C22 (section Queue depth). ``BIST_STATUS``
 is read in these runs:
 
 .. list-table::
@@ -251,6 +258,189 @@ read independently, for example:
 The two edits that pass the bench are caught only by the memory test with
 planted faults, which is not one of sign-off's benches. Sign-off's
 default draw holds no mutant on the new lines.
+
+Queue depth
+~~~~~~~~~~~
+
+The bench define ``QUEUE_DEPTH`` gives the depth that the bench expects
+and picks the top that stands as ``dut``: ``hailstone_sched`` at 64
+words, which is the value when the define is not given, and
+``hailstone_sched_q256`` at 256 words. ``design.json`` gives no define,
+and the bench section of ``design_q256.json`` gives ``QUEUE_DEPTH=256``.
+Any other value stops the build. The bench passes the depth to the
+checker as its parameter ``QUEUE_DEPTH`` and the expected ``IDCODE`` to
+the TAP model, so it reads no parameter of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - depth-specific value
+     - 64 words
+     - 256 words
+   * - ``VERSION`` in each read-back
+     - 0x5C02
+     - 0x5C22
+   * - ``IDCODE`` in the TAP model and in the compares of ``bist``,
+       ``tap`` and ``resets``
+     - 0x2A5C0001
+     - 0x2A5C2001
+   * - requests in a bank for its queue-full flag and for ``req_ready``
+       low, alone and with a request for it in the input register
+     - 64 and 63
+     - 256 and 255
+   * - cycles of a memory test from the empty queues to done, least and
+       most
+     - 640 and 1,600
+     - 2,560 and 3,520
+   * - requests sent to one bank to fill it past full (``config`` three
+       times, ``resets`` once)
+     - 66 to 72
+     - 258 to 264
+   * - requests to each bank to fill every bank at once (``config``)
+     - 66
+     - 258
+   * - entries at *V0* in ``review-depth-1``, and commands of bank 5
+     - 63 and 82
+     - 255 and 274
+   * - entries at the clip in ``review-depth-1`` at one credit
+     - 64
+     - 256
+   * - requests in bank 5 for the span at the back of a full queue
+     - 64
+     - 256
+   * - waits that must outlast a memory test (``bist``, ``resets`` and
+       ``review``)
+     - 900, 1,000 and 3,000 cycles
+     - 1,920 cycles more
+
+The waits for the fills are one cycle longer for each request added, and
+the drain after every bank is full may take 32 cycles more for each word
+of depth added. At 64 words each value is the one that the bench had
+before, and the port trace of each of the 12 runs, taken in every cycle
+with ``+trace_from=0``, is that of the former bench. The ``bist`` run
+only prints one line more, the length of its first memory test. The 12
+runs also pass on the RTL of release 2.1, and at both depths in the
+project's own simulator. The runs ``workload``, ``saturate``,
+``latency``, ``backpressure``, ``tagwrap`` and ``random`` do not depend
+on the depth and run unchanged at 256 words. None was shortened, because
+the 12 runs take 12 to 18 s of simulation at 256 words, against 10 to
+13 s at 64 words and the 40 s that sign-off allows.
+
+On a copy of the bench that builds the top of one depth with the
+expectations of the other, 9 of the 12 runs fail in both directions. The
+``config``, ``backpressure``, ``bist``, ``tap``, ``resets`` and ``random``
+runs fail on ``VERSION`` or ``IDCODE``, and ``saturate``, ``config``,
+``resets`` and ``review`` on the queue-full flags. ``workload``,
+``latency`` and ``tagwrap`` neither fill a bank nor read either value.
+
+The span at the back of a full queue (``span_full_queue``, at the end of
+``review``) fills bank 5 to its depth behind a stopped command channel,
+with one entry of source 1 at the clip ahead of depth - 1 entries of
+source 2 at *V0*, which are tagged while ``V_PRESCALE`` is 255. After
+1,300 cycles *V* has run until the entries at the clip are stale, to 1025
+above *V0*. The port restarts, and source 1 sends a request at the clip
+to banks 0 to 3 in every cycle. Each entry at *V0* must reach the port
+six cycles after the one ahead of it. The last but one is held at the
+stopped port for 30 cycles, and the last one, which has waited through
+depth - 1 refill gaps, must then take the credit that the held command
+returns ahead of a waiting clip entry. The bench also takes the span
+between the last entry and each tag formed before its pick from the
+checker's tags, and fails when it surely exceeds 1793. At 256 words this
+is the case of step 3 of the span argument (Hailstone-SCHED interface,
+section Span of live tags) with 255 refill gaps.
+
+On a copy of the RTL without the kept entry (``kept_d`` tied to 0 in
+``cand_window``) the probe fails at 256 words. Four clip entries were
+picked while the entry at the back was eligible with a lower tag, and it
+left after 8 commands. At 64 words the same copy passes the probe,
+because *V* runs about four steps in each of 63 refill gaps and the span
+stays under 2048, so no pick depends on the wrapped order.
+``review-depth-1`` at one credit fails on that copy at both depths.
+
+The figures below come from ``signoff run signoff/hailstone_sched.toml
+--only lock,design,bench,coverage,mutants`` and the same command with
+``signoff/hailstone_sched_q256.toml``, on the bench and RTL of this
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 64 words
+     - 256 words
+   * - bench, 12 runs
+     - all pass, 11.8 s of simulation
+     - all pass, 13.9 s of simulation
+   * - ``bench_cycles`` (the ``bist`` run)
+     - 24,339
+     - 61,011
+   * - memory test, from the empty queues to done
+     - 658 cycles
+     - 2,578 cycles
+   * - ``issue_per_cycle`` and ``accept_per_cycle``, 16 and 8 loaded
+       banks
+     - 1 and 1
+     - 1 and 1
+   * - ``bankN_issue_per_cycle``, 1, 2 and 4 loaded banks
+     - 0.1667, 0.3333 and 0.6667
+     - 0.1647, 0.333 and 0.6667
+   * - workload, issue and accept per cycle
+     - 0.9998 and 0.9998
+     - 0.9998 and 0.9998
+   * - from empty queues, issue and accept per cycle
+     - 0.9998 and 1
+     - 0.999 and 1
+   * - ``latency_cycles``
+     - 7
+     - 7
+   * - span at the back of a full queue, from the checker's tags
+     - 1,789 to 1,804
+     - 1,788 to 1,803
+   * - coverage
+     - 607 of 612 lines (99.2%), 300 of 305 branches (98.4%)
+     - the same
+   * - mutants, default draw
+     - 29 of 30 caught, 18 of 20 in control logic
+     - 28 of 30 caught, 17 of 20 in control logic
+
+With one loaded bank, the request sent to it in every cycle holds back
+its refills until its queue is full, as the specification allows. At 256
+words that takes 228 cycles from the restart of the port, 28 cycles into
+the 3,000-cycle window, and costs 6 of the 500 commands (0.1647), within
+the 0.005 that ``review-depth-2`` allows.
+
+The draw at 256 words differs from that at 64 words, since its instances
+lie under ``u_sched``. Two of its mutants first survived: the start bit
+not cleared in Test-Logic-Reset, because every TAP reset with the start
+bit high came from ``trst_n``, and the stale flag of a held window entry
+in bank 1 that no longer followed *V*. The ``tap`` run therefore ends with
+a reset by TMS during a memory test, and the ``review`` run with the
+held-entry form of the refill case in banks 1 to 4 and 12 to 15, and each
+now fails on its mutant. Of the five survivors left, bit 8 of bank 0's
+count stuck at 0 in its almost-full compare changes nothing, since a
+count with bit 8 set is 256 and never equals 255, but its proof did not
+end. The mismatch of bank 4's collar stuck at 0 needs a memory fault, and
+``test_mode`` stuck at 0 in a tile's reset synchronizer needs
+``test_mode`` high, which no functional run drives. The row compare of an
+arriving refill in bank 15 and ``depart_q`` of the command egress without
+reset are of the kinds that section Surviving mutants explains for banks
+11 and 8.
+
+The depth adds these weaknesses:
+
+* The checker knows *V* only within 6 or 7 cycles after the writes of
+  ``V_PRESCALE`` in the span probe, and the pick of the last entry only
+  within an interval after the stop. The probe's span is therefore a range
+  that contains 1793, and it fails only on a sure breach. The order at the
+  last entry is the exact part of the probe.
+* At 256 words ``saturate`` and ``config`` end with *V* known within 2,526
+  and 1,545 cycles (535 and 239 at 64 words). Long streams into deep
+  queues leave the refill cycles open, so the tag-order checks of these
+  runs are weaker at 256 words.
+* The memory test with planted faults has a model of the 64-word SRAM
+  only, so nothing shows that the 256-word test finds a memory fault.
 
 Results
 -------
