@@ -22,8 +22,13 @@ export CHANNEL_TRACK_SHARE = 0.65
 export CLOCK_GATE_RAISE = 1
 export CLOCK_LEAF_BALANCE = 0.06 0.9
 
-# 16 x 256x64 at March C- and 160 MHz, with the logic of release 2.1's
-# BIST peak, about 155 mW; 1.25 times that at 1.2 V
-export GRID_RAIL_CURRENT_MA = 160
+# the BIST peak of 16 x 256x64 at March C- and 160 MHz with release 2.1's
+# logic, about 155 mW (155.3 mW in trial 21h); 1.25 times that at 1.2 V
+export GRID_RAIL_CURRENT_MA = 162
+
+# Metal5 straps over a strip, where a tap's TopMetal1 strap meets them:
+# twice as wide for half a TopMetal1 pitch (96.7 um) on each side
+export GRID_TAP_METAL5_WIDTH = 4.0
+export GRID_TAP_METAL5_REACH = 48.0
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
