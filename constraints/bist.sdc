@@ -10,6 +10,6 @@ set_case_analysis 0 [get_ports test_mode]
 # the test port select in u_mbist and its copies in the collars, which drive
 # A_BIST_EN, stay high for a whole March run. They change only with idle
 # cycles around them, and the functional mode times those changes.
-set_case_analysis 1 [get_pins {u_mbist.bist_enable_q*/Q *.u_collar.bist_enable_q*/Q}]
+set_case_analysis 1 [get_pins {*u_mbist.bist_enable_q*/Q *.u_collar.bist_enable_q*/Q}]
 
 source [file join $constraints common.sdc]
