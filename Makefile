@@ -45,9 +45,15 @@ check-early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG)
 
-ci: test-model test-own-checks-cases check-bench check-bist-faults-rtl test-bist-faults check-bist-faults-q256 check-gating-proofs test-gating-proofs place test-synth-mapping check-placed check-floorplan check-early check-equiv test-base-check
+ci: test-model test-own-checks-cases check-bench check-bist-faults-rtl test-bist-faults check-bist-faults-q256 check-gating-proofs test-gating-proofs place test-synth-mapping check-placed check-floorplan check-early check-equiv test-base-check ci-q256
+
+# the 256-word level: its function, and its flow through placement with the
+# floorplan check and sign-off's early check on the placed design
+.PHONY: ci-q256
+ci-q256:
+	$(MAKE) --no-print-directory TOP=hailstone_sched_q256 check-bench place check-floorplan check-early
 
 # whole rebuild to GDS, ECO and views, then sign-off with the BIST peak as
 # its power workload, the functional peak as a second configuration, and the
@@ -63,7 +69,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: views synth $(FROZEN_START)
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	signoff run $(CONFIG) $(FUNCTIONAL_POWER) --only power,ir --out $(BUILD)/signoff/functional_power || status=1; \
 	$(MAKE) -k --no-print-directory own-checks $(FINAL_LAYOUT) || status=1; \
 	$(MAKE) --no-print-directory check-current-density $(FINAL_LAYOUT) \

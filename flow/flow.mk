@@ -201,10 +201,13 @@ $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc:
 
 # The grade takes release 1.2's place in the chip, so sign-off holds its
 # outline and pins to 1.2's final layout, rebuilt from that release's commit.
+# The 256-word level has a layout of its own and no frozen start.
+ifeq ($(DESIGN),hailstone_sched)
 FROZEN_RELEASE = 1.2
 FROZEN_START = $(BUILD_DIR)/releases/$(FROZEN_RELEASE)/build/flow/results/ihp-sg13g2/$(DESIGN)/metal_eco/6_final.def
 $(FROZEN_START):
 	$(MAKE) --no-print-directory base RELEASE=$(FROZEN_RELEASE)
+endif
 
 # metal-only change on the base layout: spares carry the change, only the
 # nets whose pins changed are routed again, then the final database and GDS

@@ -6,12 +6,14 @@ BASE_TABLE = $(RELEASE_ROOT)/runs/releases/releases.txt
 BASE_ROW := $(if $(RELEASE),$(shell awk '$$1 == "$(RELEASE)"' $(BASE_TABLE)))
 BASE_COMMIT = $(word 2,$(BASE_ROW))
 BASE_MANIFEST = $(RELEASE_ROOT)/$(word 3,$(BASE_ROW))
+# the level a release is of, when it is not the 64-word level
+BASE_LEVEL = $(or $(word 4,$(BASE_ROW)),hailstone_sched)
 BASE_RELEASES = $(shell awk '!/^\#/ { print $$1 }' $(BASE_TABLE))
 
 # exported tree and its build folder
 BASE_REPOSITORY ?= $(RELEASE_ROOT)
 BASE_TREE ?= $(abspath $(BUILD))/releases/$(RELEASE)
-BASE_BUILD ?= $(BASE_TREE)/build
+BASE_BUILD ?= $(BASE_TREE)/$(if $(filter hailstone_sched_q256,$(BASE_LEVEL)),build/q256,build)
 BASE_THREADS ?=
 BASE_SIGNOFF_FLAGS ?=
 
@@ -31,7 +33,8 @@ BASE_UNSET = MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL BUILD_DIR RTL_FILES FLOW_S
 # base release that a later release rebuilds in turn.
 base_make = env $(addprefix -u ,$(sort $(BASE_UNSET))) $(MAKE) --no-print-directory -C $(BASE_TREE) \
   BASE_REPOSITORY=$(abspath $(BASE_REPOSITORY)) \
-  $(if $(BASE_THREADS),SYNTH_THREADS=$(BASE_THREADS) PNR_THREADS=$(BASE_THREADS))
+  $(if $(BASE_THREADS),SYNTH_THREADS=$(BASE_THREADS) PNR_THREADS=$(BASE_THREADS)) \
+  $(if $(filter-out hailstone_sched,$(BASE_LEVEL)),TOP=$(BASE_LEVEL))
 
 base_check = python3 $(RELEASE_ROOT)/scripts/release_manifest.py check --build $(BASE_BUILD) \
   --manifest $(BASE_MANIFEST) --name $(RELEASE)

@@ -11,9 +11,9 @@ from pathlib import Path
 # Paths are relative to the build folder of a checkout. A release's final
 # layout is the flow's ECO variant, or the metal-only change on a base
 # release from release 1.2 on.
-RESULTS = "flow/results/ihp-sg13g2/hailstone_sched"
+RESULTS = "flow/results/ihp-sg13g2/{level}"
 FINAL = ("6_final.def", "6_final.v", "6_final.gds")
-VIEWS = ["flow/views/hailstone_sched.lef"]
+VIEWS = ["flow/views/{level}.lef"]
 
 # GDSII records that carry a modification and an access date (12 two-byte fields)
 DATED = {0x0102: "BGNLIB", 0x0502: "BGNSTR"}
@@ -87,7 +87,9 @@ def read_manifest(path):
 
 def write(args):
     build = Path(args.build)
-    for name in args.file or [f"{RESULTS}/{args.layout}/{name}" for name in FINAL] + VIEWS:
+    results = RESULTS.format(level=args.level)
+    views = [view.format(level=args.level) for view in VIEWS]
+    for name in args.file or [f"{results}/{args.layout}/{name}" for name in FINAL] + views:
         method = method_for(name)
         print(f"{method:<12} {METHODS[method](build / name)}  {name}")
     return 0
@@ -135,6 +137,7 @@ def main():
     writer.add_argument("--build", required=True, help="build folder of a checkout")
     writer.add_argument("--file", action="append", help="path in the build folder (default: the final layout and LEF)")
     writer.add_argument("--layout", default="eco", help="the flow variant of the final layout (eco, or metal_eco)")
+    writer.add_argument("--level", default="hailstone_sched", help="the level's top (hailstone_sched or hailstone_sched_q256)")
     checker = commands.add_parser("check", help="compare a build folder with a manifest")
     checker.add_argument("--build", required=True, help="build folder of a checkout")
     checker.add_argument("--manifest", required=True)
