@@ -118,13 +118,14 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# the kit's extra rules take about an hour on this die (57 minutes in
-# run 08), which sets the length of a whole run
+# the kit's extra rules take about an hour at the 64-word level (57 minutes
+# in run 08) and set the length of a whole run; this die is 45% larger
 [decks]
 extra_rules = true
 
-# the BIST peak (March C- on all SRAMs at once, 117 mW in run 08) draws more
-# than the functional peak (64 mW), so it is the main workload; the
+# the BIST peak (March C- on all SRAMs at once, 155.3 mW in trial 21h) draws
+# more than the functional peak (58.2 mW in trial 21g), so it is the main
+# workload; the
 # functional peak runs as a second configuration with
 # -D power_run=test=workload -D power_from=workload_from_ns -D power_to=workload_to_ns
 [power]
@@ -137,3 +138,9 @@ to_ns = "$power_to"
 [[goal]]
 figure = "period_core_clk_ns"
 max = 6.25
+
+# the outline of the RTL freeze at 56% and 1.5:1, 2,515.20 x 1,674.54 um;
+# the outline does not grow
+[[goal]]
+figure = "die_area_um2"
+max = 4211804
