@@ -30,7 +30,7 @@ def read_config(path, settings=None):
     settings = {} if settings is None else settings
     with open(path) as config:
         for line in config:
-            include = re.match(r"\s*include\s+\S*?([\w.]+)\s*$", line)
+            include = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
             if include:
                 read_config(os.path.join(os.path.dirname(path), include.group(1)), settings)
                 continue
