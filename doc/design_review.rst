@@ -273,3 +273,77 @@ listed with the RTL that makes it and the runs and tests that cover it.
        ``config`` (reset value, writes ignored); ``check-bist-faults-rtl``
        (3 after each faulted test, 0 while the next one runs); model
        test ``bist_status``
+
+256-word derivative
+-------------------
+
+The plan of the derivative with 256-word queues (implementation plan,
+section 256-word derivative) was reviewed by one reviewer who had only the
+requirements and that plan, and who read the two macros' Liberty and LEF
+to check its figures. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - One source sends a request every cycle to one bank at an
+       increment times burst of 8. The bank issues at most once every
+       six cycles and fills its 256 entries, so the source's live tags
+       would span 256 x 8 = 2,048, half the tag space, and an idle
+       bank's request would be ordered wrongly across the wrap.
+     - high as read; none under the specification
+     - The plan did not restate what bounds the span. Every finish tag is
+       clipped at *V* + 768 and *V* stands while a window holds an entry
+       more than 256 below it, so the span stays within 1,793 at any
+       depth. The plan now says so.
+     - ``review`` at both depths: the span probe at the back of a full
+       queue checks every two live tags within 1,793
+   * - Q2
+     - The plan turned power into current three ways. At 1.25 times
+       155 mW and 1.2 V a rail carries 161.5 mA and a tap 40.4 mA, which
+       32 TopVia1 cuts at a tap would carry at 1.26 mA a cut, over the
+       0.98 mA aim.
+     - high as read
+     - One rule, 1.25 times the peak at 1.2 V. The tap's cuts and the
+       straps that meet it are measured on the layout, not taken from
+       the estimate.
+     - ``make check-current-density`` on the derivative's layout
+       (TopVia1 and TopMetal1 at every tap), both peaks
+   * - Q3
+     - The grid script's estimate of the drop along a bar alone gives
+       33.9 mV at the derivative's current and width, over the 24 mV
+       limit, and the plan gave no figure.
+     - medium
+     - The estimate leaves out the Metal5 straps and TopMetal1 straps in
+       parallel, which carry most of the current. The plan gives the
+       estimate as such, and the measured drop decides.
+     - sign-off's ``ir`` check at both peaks on the derivative's layout
+   * - Q4
+     - Trial 21b counted 292 to 344 nets across a channel 18 um from its
+       mouth. At 98.28 um a channel holds 421 tracks, so the mouth runs
+       at 82%, above the 65% share the channel was sized at.
+     - medium
+     - Not changed further. The channel's share was cut from 70% to 65%,
+       and every global route that detailed routing follows is checked
+       for edges over. Regions that would send more wires round the
+       strips' outer ends were not tried.
+     - ``make check-route-overflow`` on every layout; the mouth counts
+       in the run record
+   * - Q5
+     - The band is 13.7% of the core height, not a sixth, and band and
+       spine give 1.62 mm2 of rows, not 1.69.
+     - low
+     - Figures corrected.
+     - the plan's floorplan table, from ``flow/macro_place.tcl``'s budget
+   * - Q6
+     - The longest tile-to-window wire is about 1.7 mm in the derivative,
+       not the 1.3 mm of the timing budget.
+     - low
+     - Restated in the plan; the path keeps its one cycle.
+     - sign-off's setup at every mode and corner

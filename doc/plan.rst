@@ -958,3 +958,194 @@ a stage or splits a unit.
      - the synthesis trace: about 560 cells for nothing
      - proof against release 1.2's timers at every output (Verification);
        testbench
+
+256-word derivative
+-------------------
+
+``hailstone_sched_q256`` is the same RTL with ``QUEUE_DEPTH`` = 256: each
+bank queue is one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 by 118.78 um,
+8 address bits, the signal pins on the same long edge and at the same
+places as the 64-word macro's, ``VDDARRAY!`` from 45.465 um to the top).
+The top is a wrapper with one instance ``u_sched`` of ``hailstone_sched``,
+so every instance name of the derivative starts with ``u_sched.``. It has
+its own outline, floorplan and layout at release 2.1's grade (6.25 ns in
+the functional, capture and memory test modes). Flow settings that differ
+stand in ``flow/config_q256.mk``; everything else is the 64-word level's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 64 words
+     - 256 words
+   * - queue pointers, SRAM and BIST address bits
+     - 6
+     - 8
+   * - count and stored counters
+     - 7 bits
+     - 9 bits
+   * - queue full at, almost full at
+     - 64, 63
+     - 256, 255
+   * - memory test (March C-, 10 operations a word)
+     - 640 operations, about 700 cycles
+     - 2,560 operations, about 2,600 cycles
+   * - ``VERSION``, ``IDCODE``
+     - 0x5C02, 0x2A5C0001
+     - 0x5C22, 0x2A5C2001
+   * - synthesized cells (effort 2, seed 0), flops
+     - 29,746, 7,018
+     - 30,981, 7,212
+   * - cell area without synthesis buffers
+     - 548,693 um2
+     - 565,973 um2
+   * - SRAMs
+     - 807,826 um2
+     - 1,490,889 um2
+
+The derivative's synthesis gave 30,714 to 30,981 cells with seeds 0 to 3,
+all in the smaller of the two mappings that the synthesis trace
+describes, and its mapping guard stands at 31,400. The locked ceiling is
+61,000.
+
+Outline
+~~~~~~~
+
+At 56% the core holds the cells (565,973 um2), their scan twins
+(+104,684), a tie cell for each tie load (+51,123) and the SRAMs, 2,212,669
+um2 in all, so it is 3,951,195 um2. Held at 1.5:1 with release 2.1's
+margins, the core is 2,506.56 by 1,576.26 um (417 rows of 5,222 sites) and
+the die 2,515.20 by 1,674.54 um (4.212 mm2, 1.502:1). The outline was
+fixed with the RTL of the derivative.
+
+The span of live tags does not grow with the queue. Every finish tag is
+clipped at *V* + LEAD, and *V* stands still while a window holds an entry
+more than *H* below it, so two live tags differ by at most 1,793 at any
+depth (interface document, Span of live tags). A source that fills one
+bank's 256 entries at its largest increment therefore gets clipped tags
+and a stalled *V*, not tags that run 256 increments ahead.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is release 2.1's: two columns of eight strips, four to a
+field, each pair of strips facing across a channel that holds both tiles,
+a corridor between each column and its core edge, the spine between the
+columns and the band across the middle. Three columns of 784.48 um strips
+would leave no spine, and strips turned on their side would not fit the
+height, so the strips keep their places and the taller macros take height
+from the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - wires
+     - needed
+     - given
+   * - channel (two banks of 68 wires, enqueue bus 56, BIST broadcast 76)
+     - 268
+     - 96.2 um at 65% of the tracks
+     - 98.28 um (26 rows)
+   * - channel by the tile cells at placement density
+     -
+     - 72.4 um
+     -
+   * - edge corridor (enqueue bus and both channels' outer wires), with the die margin
+     - 192
+     - 75.2 um
+     - 75.4 um
+   * - spine (a whole field)
+     - 676
+     - 264.9 um
+     - 795.5 um
+   * - field (four strips of 32 rows, two channels)
+     -
+     -
+     - 680.4 um
+   * - band
+     -
+     -
+     - 215.5 um
+
+A bank exchanges two more wires with the band than at 64 words (the
+SRAM address), and the BIST broadcast two more. The band is 13.7% of the
+core height instead of 30%. The band's logic, about 500,000 um2 at the
+64-word level, does not fit it at the placement density, and fills the
+spine beside it, which is 530 um wider than its wires need: band and spine
+together give 1.62 mm2 of rows, against 1.14 mm2 at 64 words. The longest
+wire from a tile register to its window runs round three strips and
+along a whole channel, about 1.7 mm against 1.3 mm at 64 words, and keeps
+its one cycle.
+
+With the band's logic in the spine, nearly all of a channel's wires leave
+through its mouth rather than round the strips' outer ends. On trial 21b
+292 to 344 nets crossed a channel 18 um from its mouth, against 210 to
+276 on release 2.1, and with channels sized at 70% of their tracks
+(90.72 um) the mouths of the north channels were up to four tracks over
+in the last global route of trials 21a and 21c. The derivative's channels
+are therefore held to 65% of their tracks (``CHANNEL_TRACK_SHARE``), one
+row pair wider each, which took the share of the die above the router's
+capacity from 2.4% to 0.2% (trial 21d).
+
+Clock
+~~~~~
+
+The trunk is release 2.1's. The north field's SRAM branch runs from the
+repeater at the clock port up the spine to its repeater beside the root,
+788 um on the taller die against 646 um at 64 words. Unrepeated, it
+clocked the north SRAMs 0.44 ns after the south ones (trial 21a), and the
+SRAM lead over the north tiles fell to 0.85 ns, so that hold repair put
+about 100 buffers in front of the SRAM data pins in each north channel. A
+trunk wire over 700 um now gets a repeater halfway, and the lead is 1.0 ns
+or more at the slow corner and 0.4 ns or more at the fast one. The macro's
+access time and hold are those of the 64-word macro within 5 ps, so the
+lead targets are unchanged.
+
+Register skew aims at 0.30 ns in the derivative. Balanced to the 90%
+arrival as at 64 words, sign-off gave 0.395 ns (trial 21d). The latest
+leaves were gated branches: the tiles' write and staging gates sit in the
+middle of registers that spread along a 784 um strip and drive four
+levels of tree below them, so their registers arrive up to 0.27 ns after
+the target. Each gate whose registers arrive more than the tolerance
+after the target now takes its clock from one buffer or two inverters
+higher up its tap's tree, while that net has fewer than eight loads, and
+early leaves are balanced to within 0.06 ns of the target instead of
+0.12 ns. Sign-off then gives 0.272 ns (trial 21h). Balancing every leaf
+to the latest one instead gave 0.283 ns with 3,253 delay cells and a
+mean latency of 2.415 ns (trial 21e), against 2,417 cells and 2.194 ns.
+
+Power grid
+~~~~~~~~~~
+
+The grid follows release 2.1's. The macro's Liberty gives 63.44 pJ a
+write and 49.63 pJ a read at the typical corner, against 50.50 and 39.05
+pJ for the 64-word macro. March C- writes and reads equally often, so the
+16 SRAMs draw about 145 mW at 160 MHz in the memory test, against 115 mW,
+and with release 2.1's 8 mW of logic and clock the BIST peak is about
+155 mW. The workload does about one write and one read a cycle, so its
+peak rises by about 4 mW to about 61 mW (58.2 mW measured in trial 21g).
+The grid is sized for 1.25 times the BIST peak at 1.2 V, 162 mA a rail and
+40.5 mA a tap. Each strip gets six Metal5 straps across its Metal4 pins
+instead of four: one over ``VDD!``, two over ``VDDARRAY!``, whose pins run
+73 um up the taller strip, and three over ``VSS!``, so that the array
+current of each strip divides between two straps.
+
+The grid script's estimate of the drop along a bar alone is 32 mV at this
+current and width, over the 24 mV limit at 1.25 times, but it leaves out
+the Metal5 and TopMetal1 straps in parallel, which carry most of the
+current: sign-off measured 0.685% (8.2 mV) at the BIST peak of 155.3 mW
+(trial 21h). The current leaves each tap along its TopMetal1 strap and
+enters the Metal5 straps over the strips through the TopVia1 arrays where
+they cross it. At 2 um the strap beside the south-east tap carried 1.42
+mA/um at 1.25 times, 1.015 of the current density limit (trial 21g).
+Sized from that current for the aim of 0.90, a strap needs 2.3 um there.
+Every Metal5 strap over a strip is therefore 4 um wide for half a
+TopMetal1 pitch (48 um) on each side of each tap strap, which gave 0.566
+on the strap and 0.635 at the worst TopVia1 array of a tap. The tap
+straps' TopMetal1 carries 0.226 of its limit and needs no change.
+
+The functional peak gets a target of 62 mW and the clock network one of
+22 mW: release 2.1's 58 and 17.5 mW, plus about 4 mW for the larger
+macros' access energy at one write and one read a cycle, and about 4.5 mW
+for the 1,057 more delay cells of the leaf balance at 4.3 uW each.

@@ -439,8 +439,8 @@ The depth adds these weaknesses:
   and 1,545 cycles (535 and 239 at 64 words). Long streams into deep
   queues leave the refill cycles open, so the tag-order checks of these
   runs are weaker at 256 words.
-* The memory test with planted faults has a model of the 64-word SRAM
-  only, so nothing shows that the 256-word test finds a memory fault.
+* The bench itself plants no memory fault at either depth. The memory
+  test with planted faults (below) shows the 256-word test finding them.
 
 Results
 -------
@@ -779,6 +779,17 @@ collars in this test, and the model's own check counted 192 accesses
 inside the margin. On a copy that enters the test without waiting for the
 queues to empty, only the controller's assertion can see the fault, and
 it failed 4 times.
+
+At 256 words (``make check-bist-faults-q256``, in CI) the model takes the
+depth from the level, the test expects ``IDCODE`` 0x2A5C2001 and
+``VERSION`` 0x5C22 and counts 2,560 test accesses a SRAM, and the faults
+of the six tests lie at the same bits in words whose address bits 7:6
+are set. A seventh test plants address faults on bits 6 and 7 alone
+(address 69 reaches word 5, 3 reaches 131, 200 reaches 8, and 192 reaches
+no word), which a 64-word test cannot reach. The test passed on the RTL
+and on the synthesized netlist (seven tests, 24 faulted SRAMs, each
+first read wrong where planned), and the collar that compares only the
+low half of each word leaves four of the seven tests wrong.
 
 Mutants of the test logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
