@@ -363,6 +363,56 @@ be made on any of them with new Metal1 to Metal5 and Via1 to Via4 masks
 alone. The method is described in *Hailstone-SCHED implementation plan*,
 section Metal-only changes.
 
+256-word derivative
+-------------------
+
+Release 3.0 is ``hailstone_sched_q256``, the same scheduler with bank
+queues of 256 words, for controllers that keep more requests in flight.
+It is a block of its own, with its own outline, layout and views, and no
+cell or file name in common with ``hailstone_sched`` but the kit's cells.
+Its ports, their names, widths and sides, its clocks, resets, modes and
+port budgets in ns are those of the 64-word block, so the two are
+interchangeable at the ports and differ only in size and power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hailstone_sched`` (release 2.1)
+     - ``hailstone_sched_q256`` (release 3.0)
+   * - die
+     - 2,091.84 x 1,391.04 um
+     - 2,515.20 x 1,674.54 um
+   * - SRAMs
+     - 16 x ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 16 x ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - views
+     - ``hailstone_sched.gds``, ``.lef``, ``.v``, ``_slow.lib`` ...
+     - ``hailstone_sched_q256.gds``, ``.lef``, ``.v``, ``_slow.lib`` ...
+   * - ``VERSION`` (0x1F), ``IDCODE``
+     - 0x5C02, 0x2A5C0001
+     - 0x5C22, 0x2A5C2001
+
+Software tells the two apart by ``VERSION`` or by the TAP's ``IDCODE``:
+bits 5:4 of ``VERSION`` and bits 13:12 of the ``IDCODE`` (the low bits of
+the part number) hold log2 of the queue depth over 64. Every other
+register, its address and reset value are the same. A bank's queue-full
+flag rises at 256 requests (255 with one for the bank in the input
+register), and the memory test takes about 2,600 cycles instead of 700.
+
+The pins follow the same rules on the larger outline: requests on the
+west edge, commands on the east, status on the north, and clocks,
+resets, TAP and scan at the south end of the spine. The supply taps stand
+at a quarter and three quarters of the width on the north and south
+edges, VDD and VSS side by side, as at 64 words. At 1.25 times the BIST
+peak a rail draws 162 mA and each tap about 40.5 mA, against 127 mA and
+32 mA at 64 words. The views are written the same way, one session for
+each corner (``make views TOP=hailstone_sched_q256``, into
+``build/q256/flow/views``), and the hand-off tables of the derivative
+(abstract, pins, taps, clocks, timing, power and drop) are generated into
+``runs/handoff_q256/`` by ``make handoff TOP=hailstone_sched_q256``. Its
+power and timing are given in the README's table of the two releases.
+
 Estimates and what was not run
 ------------------------------
 

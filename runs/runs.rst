@@ -314,6 +314,70 @@ synthesized standard-cell area.
      - 0
      - 0
      - 564,625
+   * - 21a 256-word level, release 2.1's flow, channels at 70%
+     - global route, stopped
+     - -0.876
+     - -1.126
+     - +0.015
+     - 400 edges
+     -
+     - 584,469
+   * - 21b 21a, trunk wires over 700 um repeated
+     - sign-off timing
+     - +0.301
+     - 0.000
+     - +0.130
+     - 0
+     - 0
+     - 584,469
+   * - 21c 21b, wire counts from the SRAM's address pins
+     - global route, stopped
+     - +0.467
+     - 0.000
+     - +0.100
+     - 27 edges
+     -
+     - 584,469
+   * - 21d 21c, channels at 65% of their tracks
+     - sign-off timing
+     - +0.391
+     - 0.000
+     - +0.140
+     - 0
+     - 0
+     - 584,469
+   * - 21e 21d, leaves balanced to the latest (not kept)
+     - sign-off timing
+     - +0.323
+     - 0.000
+     - +0.138
+     - 0
+     - 0
+     - 584,469
+   * - 21f 21d, late clock gates moved up the tree (not kept)
+     - sign-off timing
+     - +0.344
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 584,469
+   * - 21g 21f, leaves balanced to 0.06 ns
+     - sign-off timing
+     - +0.335
+     - 0.000
+     - +0.140
+     - 0
+     - 0
+     - 584,469
+   * - 21h 21g, Metal5 straps widened beside the taps
+     - sign-off timing
+     - +0.316
+     - 0.000
+     - +0.136
+     - 0
+     - 0
+     - 584,469
 
 Runs 06 and 08 and the rows marked sign-off are from sign-off's own
 extraction; run 18 is run 17's layout with new wiring on 90 nets and keeps
@@ -321,7 +385,10 @@ its synthesized area and global route; other rows are the flow's estimates at th
 In run 19 the TNS of 19b is its recovery misses, and the overflow is that
 of the last global route of the stage, which detailed routing takes. In
 run 20 every row's repair rounds left no edge over unless the row says so;
-20e, stopped before its repair stage ended, has no row.
+20e, stopped before its repair stage ended, has no row. Run 21 lays out
+the 256-word level, whose area is its own synthesis's; 21a and 21c
+stopped at the global route stage, where the last route left edges over,
+and give the flow's timing before the stage's last repair.
 Runs 09 to 15 are laid out from the depth-1 netlist of the trial
 synthesis (run 09), before the RTL fix of review finding D1; run 13's
 ECO predates the ECO's routed second round, which mended the same miss in
