@@ -404,14 +404,20 @@ The pins follow the same rules on the larger outline: requests on the
 west edge, commands on the east, status on the north, and clocks,
 resets, TAP and scan at the south end of the spine. The supply taps stand
 at a quarter and three quarters of the width on the north and south
-edges, VDD and VSS side by side, as at 64 words. At 1.25 times the BIST
-peak a rail draws 162 mA and each tap about 40.5 mA, against 127 mA and
-32 mA at 64 words. The views are written the same way, one session for
+edges, VDD and VSS side by side, as at 64 words (VDD at x = 621.80 and
+1,879.42 um). At 1.25 times the BIST peak of 155.3 mW a rail draws 162 mA
+and the busiest tap 41.0 mA, against 32 mA at 64 words. The block uses
+43% of the 2% drop at 1.25 times that power, which leaves 1.14% to the
+chip's grid, and its grid's worst item carries 0.635 of the current
+density limit (a TopVia1 array at a tap). The views are written the same way, one session for
 each corner (``make views TOP=hailstone_sched_q256``, into
 ``build/q256/flow/views``), and the hand-off tables of the derivative
 (abstract, pins, taps, clocks, timing, power and drop) are generated into
-``runs/handoff_q256/`` by ``make handoff TOP=hailstone_sched_q256``. Its
-power and timing are given in the README's table of the two releases.
+``runs/handoff_q256/`` by ``make handoff TOP=hailstone_sched_q256``
+(run 21). The views time the ports within 20 ps of the flat layout, and
+the SRAM clock pins lead their tiles by 1.15 ns at the slow corner and
+0.49 ns at the fast one. Its power and timing are given in the README's
+table of the two releases.
 
 Estimates and what was not run
 ------------------------------

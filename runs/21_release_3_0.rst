@@ -187,3 +187,60 @@ netlist with those names against the new RTL. A clean checkout of commit
 32755f1 built the 64-word level to its views in 3 min 59 s and matched all
 four lines of release 2.1's manifest, and ``make base RELEASE=2.1`` from
 it rebuilt commit 3540b32 and matched them in 3 min 56 s.
+
+Record and release
+------------------
+
+The record run (``make signoff TOP=hailstone_sched_q256
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit df7aa00, empty
+HOME, 72 min 33 s) rebuilt trial 21h's layout byte for byte and ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 468 s
+   PASS  lvs          10 of 10 items passed, 734 s
+   PASS  drc          3 of 3 items passed, 3249 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS hailstone_sched_q256: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``make signoff`` exited 0: the functional peak's power and drop (58.34 mW,
+0.525%), every own check on the final layout (three global routes with no
+edge over, current density 0.635 and 0.435, signal and clock wire current
+0.596 at both peaks, clock slew 0.277 ns at the slow corner against its
+0.3 ns limit, outline 56.00% and 1.502, 442 free spares, four-state, nine
+scan chains, the memory test with planted faults on the final netlist:
+seven tests, 24 faulted SRAMs), and then every own check on its bad input
+cut from that layout, which is the first run to show them in a sign-off:
+
+.. code-block:: text
+
+   spares_count FAIL: channel_3 has 3 sg13g2_nand2_1, 4 listed
+   spares_ties FAIL: spare_band_2_aoi22_0/B1 is open
+   spares_used FAIL: spare_band_1_buffer_0 drives spare_band_1_buffer_0_X but is not in .../dropped.tsv, which counts it as free
+
+The release run (``SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+873a621, which adds the recorded figures, empty HOME, 34 min 6 s) built the
+same DEF and netlist and ended ``SIGNOFF PASS hailstone_sched_q256: 30
+passed; not applicable: frozen, rebuilt, levels, faults``, with record 32
+of 32 and goals 5 of 5; ``make signoff`` exited 0 with every own check and
+every bad input as in the record run. ``runs/releases/3.0.sha256`` is
+taken from its build.
+
+The clock network takes 16.66 mW of the functional peak's 58.34 mW, in
+4,749 cells (2,220 of them leaf balance), against the plan's target of
+22 mW.
+
+Trial 21i
+~~~~~~~~~
+
+The record's clock slew, 0.277 ns, is over the derivative's 0.27 ns
+target. It lies at the input of the size-16 inverter below the first cell
+of bank 3's read gate tree, a size-1 inverter behind the size-1 gate; the
+repair stage leaves such a cell alone, since a size-16 cell there would
+load the gate, and cannot split a net of one load. Trial 21i sizes that
+cell up one step at a time while the slew at the gate's output stays
+under the limit. It resized 8 such cells and gave 0.224 ns, with sign-off
+setup +0.447 ns, hold +0.132 ns, port-register skew 0.086 ns and register
+skew 0.274 ns. It came after the record run, and a second record and
+release run would not have ended in time, so release 3.0 keeps run 21's
+layout and the change is not in the flow.

@@ -378,6 +378,22 @@ synthesized standard-cell area.
      - 0
      - 0
      - 584,469
+   * - 21h record and release runs (layout replaced by 21i)
+     - sign-off
+     - +0.316
+     - 0.000
+     - +0.136
+     - 0
+     - 0
+     - 584,469
+   * - 21i 21h, gated trees' first cells sized up
+     - sign-off timing
+     - +0.447
+     - 0.000
+     - +0.132
+     - 0
+     - 0
+     - 584,469
 
 Runs 06 and 08 and the rows marked sign-off are from sign-off's own
 extraction; run 18 is run 17's layout with new wiring on 90 nets and keeps
