@@ -214,38 +214,8 @@ proc repair_clock_slews { limit } {
     set ys [lmap load $loads { lindex $load 2 }]
     set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
     set loads [lsort -real -index $axis $loads]
-    # A gated tree's first cell drives one large cell. It is sized up one
-    # step at a time while its own input, the gate's edge, stays under the
-    # limit: at size 1 it left 0.277 ns at its load (trial 21h).
     if { [llength $loads] < 2 } {
-      set input_pin [get_pins "[get_name $inst]/A"]
-      set load_pin [get_pins [lmap load $loads { expr { "[get_name [[lindex $load 0] getInst]]/[[[lindex $load 0] getMTerm] getName]" } }]]
-      set fixed 0
-      if { $behind_gate && [regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] } {
-        foreach larger {2 4 8} {
-          if { $larger <= $size } {
-            continue
-          }
-          $inst setDoNotTouch 0
-          replace_cell [get_name $inst] sg13g2_${kind}_$larger
-          $inst setDoNotTouch 1
-          if { [get_property $input_pin slew_max] > $limit } {
-            $inst setDoNotTouch 0
-            replace_cell [get_name $inst] sg13g2_${kind}_$size
-            $inst setDoNotTouch 1
-            break
-          }
-          set size $larger
-          incr resized
-          if { [get_property $load_pin slew_max] <= $limit } {
-            set fixed 1
-            break
-          }
-        }
-      }
-      if { !$fixed } {
-        puts "eco: clock net [$net getName] has one load and no larger driver, left as it is"
-      }
+      puts "eco: clock net [$net getName] has one load and no larger driver, left as it is"
       continue
     }
     set half [expr { [llength $loads] / 2 }]
