@@ -230,17 +230,27 @@ The clock network takes 16.66 mW of the functional peak's 58.34 mW, in
 4,749 cells (2,220 of them leaf balance), against the plan's target of
 22 mW.
 
-Trial 21i
-~~~~~~~~~
+Trial 21i and its record run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The record's clock slew, 0.277 ns, is over the derivative's 0.27 ns
 target. It lies at the input of the size-16 inverter below the first cell
 of bank 3's read gate tree, a size-1 inverter behind the size-1 gate; the
 repair stage leaves such a cell alone, since a size-16 cell there would
-load the gate, and cannot split a net of one load. Trial 21i sizes that
-cell up one step at a time while the slew at the gate's output stays
+load the gate, and cannot split a net of one load. Trial 21i sized that
+cell up one step at a time while the slew at the gate's output stayed
 under the limit. It resized 8 such cells and gave 0.224 ns, with sign-off
 setup +0.447 ns, hold +0.132 ns, port-register skew 0.086 ns and register
-skew 0.274 ns. It came after the record run, and a second record and
-release run would not have ended in time, so release 3.0 keeps run 21's
-layout and the change is not in the flow.
+skew 0.274 ns.
+
+The change was committed (5532d88) and recorded on a clean checkout. That
+run passed sign-off (``SIGNOFF PASS hailstone_sched_q256: 29 passed``,
+72 min), but its layout was not the trial's: the clock slew was 0.234 ns,
+within the target, and the register skew 0.346 ns, over the 0.30 ns aim,
+with setup +0.322 ns and hold +0.138 ns. The resized cells speed up their
+gated branches after the leaves were balanced, so the change moves
+register skew in a way that the balance does not see; the cause of the
+difference between the two builds was not traced. The change and its
+recorded figures were taken back, and release 3.0 keeps run 21's first
+layout, which meets the skew aim and misses the slew target by 7 ps. A
+fix belongs in the clock tree stage, ahead of the balance.

@@ -378,19 +378,27 @@ synthesized standard-cell area.
      - 0
      - 0
      - 584,469
-   * - 21h record and release runs (layout replaced by 21i)
-     - sign-off
-     - +0.316
-     - 0.000
-     - +0.136
-     - 0
-     - 0
-     - 584,469
-   * - 21i 21h, gated trees' first cells sized up
+   * - 21i 21h, gated trees' first cells sized up (not kept)
      - sign-off timing
      - +0.447
      - 0.000
      - +0.132
+     - 0
+     - 0
+     - 584,469
+   * - 21i record run of commit 5532d88 (not kept)
+     - sign-off
+     - +0.322
+     - 0.000
+     - +0.138
+     - 0
+     - 0
+     - 584,469
+   * - 21 release 3.0: 21h's layout, record and release runs
+     - sign-off
+     - +0.316
+     - 0.000
+     - +0.136
      - 0
      - 0
      - 584,469
