@@ -583,3 +583,72 @@ proc raise_late_gates { corner tolerance fraction } {
     puts "  late gate left: $reason, $count"
   }
 }
+
+# The tree builder sizes a gated tree's first cell for the size-1 gate's
+# edge alone: behind bank 3's read gate, a size-1 inverter drove a size-16
+# one, whose input saw 0.277 ns at the slow corner once routed (run 21).
+# Each first cell whose loads see more than the target is sized up a step
+# at a time while the gate's own edge stays under it. This runs ahead of
+# the balance, which then sees the faster branches.
+proc size_gated_roots { target } {
+  set block [ord::get_db_block]
+  set resized 0
+  set left {}
+  foreach gate [$block getInsts] {
+    if { ![string match *lgcp* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set gclk [$gate findITerm GCLK]
+    if { $gclk == "NULL" || [$gclk getNet] == "NULL" } {
+      continue
+    }
+    set gate_pin [get_pins "[get_name $gate]/GCLK"]
+    foreach iterm [[$gclk getNet] getITerms] {
+      set inst [$iterm getInst]
+      if { $iterm == $gclk || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] } {
+        continue
+      }
+      set output [$inst findITerm [expr { $kind == "buf" ? "X" : "Y" }]]
+      if { $output == "NULL" || [$output getNet] == "NULL" } {
+        continue
+      }
+      set load_pins {}
+      foreach load [[$output getNet] getITerms] {
+        if { $load != $output } {
+          lappend load_pins [get_pins "[get_name [$load getInst]]/[[$load getMTerm] getName]"]
+        }
+      }
+      set worst [tcl::mathfunc::max 0.0 {*}[lmap pin $load_pins { get_property $pin slew_max }]]
+      if { $worst <= $target } {
+        continue
+      }
+      set first $worst
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      foreach larger {2 4 8 16} {
+        if { $larger <= $size } {
+          continue
+        }
+        replace_cell [get_name $inst] sg13g2_${kind}_$larger
+        if { [get_property $gate_pin slew_max] > $target } {
+          replace_cell [get_name $inst] sg13g2_${kind}_$size
+          break
+        }
+        set size $larger
+        incr resized
+        set worst [tcl::mathfunc::max 0.0 {*}[lmap pin $load_pins { get_property $pin slew_max }]]
+        if { $worst <= $target } {
+          break
+        }
+      }
+      $inst setDoNotTouch $touch
+      puts [format "clock gates: %s behind %s, %s, loads' slew %.3f to %.3f ns" \
+        [$inst getName] [$gate getName] [[$inst getMaster] getName] $first $worst]
+      if { $worst > $target } {
+        lappend left [$inst getName]
+      }
+    }
+  }
+  puts [format "clock gates: %d steps up in the gated trees' first cells against %.3f ns, %d left over it" \
+    $resized $target [llength $left]]
+}

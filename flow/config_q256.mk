@@ -22,6 +22,10 @@ export CHANNEL_TRACK_SHARE = 0.65
 export CLOCK_GATE_RAISE = 1
 export CLOCK_LEAF_BALANCE = 0.06 0.9
 
+# Clock slew aims at 0.27 ns at the slow corner once routed. A gated
+# tree's first cell is sized until its loads see at most this at placement.
+export CLOCK_GATE_ROOT_SLEW = 0.22
+
 # the BIST peak of 16 x 256x64 at March C- and 160 MHz with release 2.1's
 # logic, about 155 mW (155.3 mW in trial 21h); 1.25 times that at 1.2 V
 export GRID_RAIL_CURRENT_MA = 162

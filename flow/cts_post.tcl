@@ -76,6 +76,9 @@ puts "clock tree: $split buffers added under drivers of more than 8 loads"
 regroup
 detailed_placement
 estimate_parasitics -placement
+if { [info exists ::env(CLOCK_GATE_ROOT_SLEW)] } {
+  size_gated_roots $::env(CLOCK_GATE_ROOT_SLEW)
+}
 report_clock_lead $::env(REPORTS_DIR)/4_clock_lead_tree.rpt
 make_clock_lead $::env(SRAM_CLOCK_LEAD)
 balance_taps slow 0.1
