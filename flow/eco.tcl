@@ -135,6 +135,24 @@ proc eco_round { round design } {
   }
   clear_route_overflow
   global_route -end_incremental
+
+  # An incremental update can leave an edge over at a channel mouth, where
+  # repair chains between two tiles of a column pass twice: one edge at the
+  # top gcell row of a mouth stayed over in 50 passes and in five further
+  # updates (run 22). The round's wires then go, and every signal net is
+  # routed again from a full global route.
+  set edges [route_overflow]
+  if { $edges > 0 } {
+    puts "route overflow: repair round $round, before update 1, $edges gcell edges; every signal net is routed again"
+    puts "  at [route_overflow_places]"
+    foreach net [[ord::get_db_block] getNets] {
+      if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    clear_route_overflow
+    global_route
+  }
   report_route_overflow "repair round $round"
   puts "eco: round $round, [expr { [llength [[ord::get_db_block] getInsts]] - $before }] cells added"
   detailed_route -output_drc $::env(ECO_REPORTS)/6_eco_drc.rpt -verbose 1
