@@ -46,16 +46,16 @@ hailstone_sched_q256,bench_workload_accept_per_cycle,0.9998
 hailstone_sched_q256,bench_workload_from_ns,2269
 hailstone_sched_q256,bench_workload_issue_per_cycle,0.9998
 hailstone_sched_q256,bench_workload_to_ns,27275
-hailstone_sched_q256,cell_area_um2,871885
+hailstone_sched_q256,cell_area_um2,875003
 hailstone_sched_q256,core_area_um2,3.95099e+06
 hailstone_sched_q256,die_area_um2,4.2118e+06
 hailstone_sched_q256,excepted_endpoints,10640
 hailstone_sched_q256,exceptions,17
-hailstone_sched_q256,hold_slack_ns,0.136274
+hailstone_sched_q256,hold_slack_ns,0.128265
 hailstone_sched_q256,max_delays_ns,6.25
 hailstone_sched_q256,period_ns,6.25
-hailstone_sched_q256,power_mw,155.268
-hailstone_sched_q256,setup_slack_ns,0.316179
+hailstone_sched_q256,power_mw,155.362
+hailstone_sched_q256,setup_slack_ns,0.353887
 hailstone_sched_q256,synth_cells,30981
 hailstone_sched_q256,timed_endpoints,77593
-hailstone_sched_q256,wire_length_um,4.1117e+06
+hailstone_sched_q256,wire_length_um,4.14078e+06
