@@ -38,6 +38,15 @@ sdc = ["constraints/bist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# faulted memory tests and a core reset with test_mode high; the bench of
+# design.json has its twelve runs and may not reach inside the design, so
+# these runs stand here, and they do not count at a release
+[[extra_bench]]
+top = "hailstone_tb"
+files = ["tb/sched_checker.sv", "tb/tap_checker.sv", "tb/sram_faults.sv", "tb/hailstone_tb.sv"]
+defines = ["QUEUE_DEPTH=256", "SRAM_FAULTS"]
+plusargs = ["+test=bist_faults", "+test=reset_bypass"]
+
 # port budgets that the specification leaves open, derived in Timing
 # constraints, section Derivation of the block's own figures
 [[timing.port]]
