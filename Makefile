@@ -13,6 +13,7 @@ include scripts/checks.mk
 include scripts/eco.mk
 include scripts/study.mk
 include tools/checks.mk
+include tools/bench.mk
 include tools/equiv.mk
 include tests/bist/bist.mk
 include tests/formal/formal.mk
