@@ -34,9 +34,12 @@ in every cycle:
   word to the cycle where the specification fixes them;
 * every read-back of ``BIST_STATUS`` against the checker's own view of
   done, which it takes from the start bit and from ``req_ready`` around a
-  test. The kit's SRAM models hold no fault, so bit 1 is expected at 0.
+  test, and bit 1 against the banks that the bench faulted for the last
+  test that ended. The kit's SRAM models hold no fault, so in the twelve
+  runs of ``design.json`` bit 1 is expected at 0.
 
-A TAP model checks ``tdo`` at every ``tck`` edge.
+A TAP model checks ``tdo`` at every ``tck`` edge, with the fail flags of
+the faulted banks once done is 1.
 
 The bench cannot read the design's parameters, so the window depth is the
 bench parameter ``WINDOW_DEPTH`` of ``hailstone_tb``, which must equal the
@@ -96,6 +99,14 @@ figures of depth 1, and they fail at depth 2 as they should.
        free; the span at the back of a full queue (section Queue depth)
    * - ``random``, two seeds
      - mixed traffic, configuration and resets
+   * - ``bist_faults`` (extra bench)
+     - seven memory tests, five of them with stuck read data bits planted
+       in chosen SRAMs, with ``BIST_STATUS`` read before any test, while
+       each test runs, after each and after a core reset, and the flags
+       read through the TAP (section Memory faults and test mode)
+   * - ``reset_bypass`` (extra bench)
+     - a core reset in mid-traffic with ``test_mode`` low and then high,
+       with a request to every bank as soon as ``req_ready`` rises
 
 Cases of the review of the depth change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,10 +200,10 @@ for the status register to be free, so its value is judged over the
 cycles from its acceptance, or from the transfer of the word ahead of it
 if that is later, to the cycle before it is offered.
 
-The bench cannot plant a memory fault, so it sees bit 1 only at 0. The
-memory test with planted faults reads ``BIST_STATUS`` after each of its
-six tests and while the next one runs (section Memory test with planted
-faults).
+The twelve runs cannot plant a memory fault, so they see bit 1 only at 0.
+The ``bist_faults`` run of the extra bench (section Memory faults and test
+mode) and the memory test with planted faults (section Memory test with
+planted faults) read it after faulted tests and while the next test runs.
 
 The new reads leave every figure of the bench as it was. The reads of
 the ``bist`` run go ahead of traffic that the run sends anyway and are
@@ -255,9 +266,193 @@ read independently, for example:
    ERROR 343262640 cycle 48076: register 1b read 0001 while a memory test
    runs, expected 0000
 
-The two edits that pass the bench are caught only by the memory test with
-planted faults, which is not one of sign-off's benches. Sign-off's
+The two edits that pass the twelve runs also fail the ``bist_faults`` run
+of the extra bench (section Memory faults and test mode). Sign-off's
 default draw holds no mutant on the new lines.
+
+Memory faults and test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two runs stand in an extra bench, which sign-off's coverage and mutant
+checks run beside the twelve runs of ``design.json`` (``[[extra_bench]]``
+in ``signoff/hailstone_sched.toml`` and
+``signoff/hailstone_sched_q256.toml``). They cannot join those twelve.
+Sign-off allows a bench at most twelve runs, and a bench of
+``design.json`` may not reach inside the design, which planting a fault
+needs. The extra bench is the same ``hailstone_tb`` built with the define
+``SRAM_FAULTS``, which adds ``tb/sram_faults.sv`` and the run
+``bist_faults``. At a release sign-off counts the bench of ``design.json``
+alone, so the mutants that only these runs catch count as survivors
+there. ``make check-bench-faults`` runs both in the project's own
+simulator at the level ``TOP``.
+
+``bist_faults`` forces one read data pin (``A_DOUT``) of the macro of
+each faulted bank to a constant while a test runs, and releases it once
+the outcome is read. Bank *b* has bit (29 *b* + 63) mod 64, so the bits
+span 4 to 63. The force comes from a module that is bound into the
+macro and finds its bank in its own instance path. A force by the path
+``g_bank[b].u_sram.g_macro.u_macro`` would not build in sign-off's
+mutant runs, which flatten the design down to its macros and clock gate
+cells and keep that path as one escaped name. March C- reads every bit
+at 0 and at 1, so a stuck bit is a failing SRAM at either value. The run
+holds these tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - faulted banks
+     - stuck at
+     - fail flags (``MBIST``)
+     - ``BIST_STATUS`` after
+   * - 4
+     - 0
+     - 0x0010
+     - 3
+   * - 0, 1, 6, 7, 8, 10, 13, 15
+     - 1
+     - 0xA5C3
+     - 3
+   * - none
+     -
+     - 0
+     - 1
+   * - 2 to 5, 9, 11, 12, 14
+     - 0
+     - 0x5A3C
+     - 3
+   * - all 16
+     - 1
+     - 0xFFFF
+     - 3
+   * - 0 and 15
+     - 0
+     - 0x8001
+     - 3
+   * - none, after a core reset
+     -
+     - 0
+     - 1
+
+Every bank is faulted in some test and clean in another. ``BIST_STATUS``
+must read 0 before the first test and after the core reset, which must
+also leave done and every flag of the ``MBIST`` register at 0. For each
+test a read of ``VERSION`` and one of ``BIST_STATUS`` wait behind a
+stopped status channel as it starts, as in the ``resets`` run, so that
+``BIST_STATUS`` is read while the test runs and must give 0 although the
+controller still holds the flags of the test before. The checker and the
+TAP model take the faulted banks as the flags of each test as it ends,
+and judge every read-back and every capture with them. The bench
+compares the flags of each test with its faulted banks.
+
+``reset_bypass`` applies a core reset of four cycles in mid-traffic,
+first with ``test_mode`` low and then with it high, released half a
+cycle before an edge. With ``test_mode`` low ``req_ready`` must rise at
+the third edge after the pin rises (Resets in the interface
+specification). The specification defines ``test_mode`` high as the
+core reset bypassing its two-stage synchronizer, and the run takes that
+to mean that both stages leave the path: ``req_ready`` must rise at the
+first edge, two edges earlier, and the checker then takes the scheduler
+as out of reset from the release. A request to every bank follows at
+once, and all must issue. The specification does not say whether the
+bypass is meant for a running ``core_clk`` (the crossing note of
+sign-off's configuration has the tester change the reset only while the
+clock is stopped), nor the exact cycle. A design that left reset at the
+second edge would fail the run on the reading above.
+
+The checker keeps its rule that ``scan_en`` and ``test_mode`` are low in
+every cycle of the other runs.
+
+Each edit below was applied to a copy of the RTL outside the project and
+run with the bench built by Verilator as sign-off builds it (at 64 words
+all 14 runs with seed 1, at 256 words ``bist_faults``, ``reset_bypass``,
+``bist``, ``tap`` and ``resets``). The results are the same at both
+depths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - edit
+     - runs of ``design.json``
+     - extra bench
+   * - ``BIST_STATUS`` bit 1 stuck at 0
+     - pass
+     - ``bist_faults`` fails, 5 checker and 5 bench errors: read 0001,
+       expected 0003
+   * - ``BIST_STATUS`` bit 1 without done (``bist_fail != 0``)
+     - pass
+     - ``bist_faults`` fails, 4 checker and 4 bench errors: read 0002,
+       expected 0000 while a test runs
+   * - mismatch of bank 4's collar stuck at 0
+     - pass
+     - ``bist_faults`` fails: the TAP model and the bench see flag 4
+       missing, and the checker sees ``BIST_STATUS`` read 0001 after the
+       test of bank 4 alone
+   * - ``test_mode`` stuck at 0 in the core's reset synchronizer
+     - pass
+     - ``reset_bypass`` fails: ``req_ready`` high at edge 3 with
+       ``test_mode`` high, expected 1
+   * - ``test_mode`` stuck at 0 in the reset synchronizer of tile 0, or of
+       every tile
+     - pass
+     - pass, see below
+
+A tile's reset stage releases two edges after the core's reset in
+functional use, and the design places it so that this lag ends before a
+request can reach the tile's SRAM port. With the tile's ``test_mode``
+stuck at 0 the same lag appears in test mode, and it still ends before the
+first enqueue: ``req_ready`` rises at the first edge, a request is accepted
+at the second at the earliest, and it reaches the SRAM port registers at
+the third, when the tile has left reset. No port shows the difference, so
+the mutant survives the new run too.
+
+The figures below come from ``signoff run signoff/hailstone_sched.toml
+--only lock,design,bench,coverage,mutants -j 4`` and the same command with
+``signoff/hailstone_sched_q256.toml``. The output of each of the twelve
+runs, compared line by line, is that of the bench before these runs (at
+64 words against the former bench built the same way, at 256 words
+against the logs of a sign-off run of it), so ``bench_cycles`` (24,339
+and 61,011), the power window of the ``bist`` run and every throughput
+and latency figure are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 64 words
+     - 256 words
+   * - bench, 12 runs
+     - all pass, 11.1 s of simulation
+     - all pass, 18.4 s of simulation
+   * - ``bist_faults`` and ``reset_bypass``
+     - pass, 13,840 and 930 cycles
+     - pass, 27,280 and 930 cycles
+   * - coverage, both benches
+     - 609 of 612 lines (99.5%), 302 of 305 branches (99.0%)
+     - the same
+   * - coverage, the bench of ``design.json`` alone
+     - 99.2% of lines, 98.4% of branches
+     - the same
+   * - mutants, default draw
+     - 29 of 30 caught, 18 of 20 in control logic
+     - 29 of 30 caught, 17 of 20 in control logic
+   * - mutants, the bench of ``design.json`` alone
+     - 29 of 30, 18 of 20
+     - 28 of 30, 17 of 20
+
+At 64 words the default draw holds none of the mutants above. Its
+survivors are the select of bank 11 in its hit offer, and the
+issued-last-cycle flag and the write timer's zero flag of bank 8 without
+reset (section Surviving mutants). At 256 words the mismatch of bank 4's
+collar is now caught by ``bist_faults``, and at a release, where only the
+bench of ``design.json`` counts, it survives again. The survivors are bit
+8 of bank 0's count in its almost-full compare, ``test_mode`` of tile 0's
+reset stage, the row compare of an arriving refill in bank 15 and
+``depart_q`` of the command egress without reset. ``make
+check-bench-faults`` passed both runs in the project's own simulator at
+both depths.
 
 Queue depth
 ~~~~~~~~~~~
@@ -421,9 +616,12 @@ held-entry form of the refill case in banks 1 to 4 and 12 to 15, and each
 now fails on its mutant. Of the five survivors left, bit 8 of bank 0's
 count stuck at 0 in its almost-full compare changes nothing, since a
 count with bit 8 set is 256 and never equals 255, but its proof did not
-end. The mismatch of bank 4's collar stuck at 0 needs a memory fault, and
-``test_mode`` stuck at 0 in a tile's reset synchronizer needs
-``test_mode`` high, which no functional run drives. The row compare of an
+end. The mismatch of bank 4's collar stuck at 0 needed a memory fault,
+and the ``bist_faults`` run of the extra bench now catches it (section
+Memory faults and test mode). ``test_mode`` stuck at 0 in a tile's reset
+synchronizer needed ``test_mode`` high. The ``reset_bypass`` run drives
+it high, but the mutant changes no port, as that section explains. The
+row compare of an
 arriving refill in bank 15 and ``depart_q`` of the command egress without
 reset are of the kinds that section Surviving mutants explains for banks
 11 and 8.
@@ -439,8 +637,9 @@ The depth adds these weaknesses:
   and 1,545 cycles (535 and 239 at 64 words). Long streams into deep
   queues leave the refill cycles open, so the tag-order checks of these
   runs are weaker at 256 words.
-* The bench itself plants no memory fault at either depth. The memory
-  test with planted faults (below) shows the 256-word test finding them.
+* The twelve runs plant no memory fault at either depth. The extra
+  bench's ``bist_faults`` run plants stuck bits at both depths, and the
+  memory test with planted faults (below) covers the other fault kinds.
 
 Results
 -------
@@ -598,6 +797,13 @@ mutant on a copy of the RTL (both compares of the tag bit were tried):
    ERROR ... refill at the stale limit in bank 13: the tie at tag 516 went
    to the higher bank
 
+At 256 words the default draw holds four more kinds (section Queue
+depth). The mismatch of bank 4's collar stuck at 0 is caught by the
+``bist_faults`` run of the extra bench. ``test_mode`` stuck at 0 in tile
+0's reset stage survives, because no port shows it (section Memory faults
+and test mode). ``test_mode`` stuck at 0 in the core's reset stage, which
+no draw has held, fails ``reset_bypass``.
+
 The depth-2 survivor of a same-source miss arriving in bank 1's second
 slot has no counterpart at depth 1, which has one slot. The same holds for
 the withdrawal of a hit's offer by an arriving refill. Mutants inside the collar's
@@ -640,10 +846,20 @@ Known weaknesses
   backlog. The specification promises one command per cycle for loaded
   banks only (Design review, finding D2), and depth 2 loses a cycle or two
   in the same case. The figure is printed and not judged.
-* The bench cannot plant a memory fault, so it sees bit 1 of
-  ``BIST_STATUS`` only at 0. A fail bit that ignores done, or one stuck at
-  0, passes the bench and would survive in sign-off's mutant runs. Only
-  the memory test with planted faults catches it.
+* The bench of ``design.json`` cannot plant a memory fault, so its twelve
+  runs see bit 1 of ``BIST_STATUS`` only at 0. A fail bit that ignores
+  done, or one stuck at 0, fails only the ``bist_faults`` run of the extra
+  bench and the memory test with planted faults. Sign-off counts the extra
+  bench in its mutant check but not at a release, where such a mutant
+  would survive.
+* ``bist_faults`` plants stuck read data bits only, one bit a bank. Other
+  fault kinds, and the compare of single bits, are left to the memory
+  test with planted faults.
+* ``reset_bypass`` reads the bypass of the interface specification as
+  both synchronizer stages leaving the reset path, which the
+  specification implies but does not state as a cycle. It does not show
+  ``test_mode`` stuck at 0 in a tile's reset synchronizer, which changes
+  no port.
 * The checker accepts either value of done within three cycles of each
   change of done that it infers from the ports, so a ``BIST_STATUS`` whose
   done moves by up to three cycles passes it.
