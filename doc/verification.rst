@@ -454,6 +454,13 @@ reset stage, the row compare of an arriving refill in bank 15 and
 check-bench-faults`` passed both runs in the project's own simulator at
 both depths.
 
+``make check-bench`` at both levels (with ``-j 4`` added to ``CONFIG``)
+repeated these figures, but for 17 of 20 in control logic at 64 words.
+In that run the mutant of bank 2's refill block (``refill_behind &&
+!refill_hit``), which the first run had set aside, did not conclude and
+counted as a survivor, as in the runs of revision B (section Surviving
+mutants).
+
 Queue depth
 ~~~~~~~~~~~
 
