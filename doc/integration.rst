@@ -366,20 +366,23 @@ section Metal-only changes.
 256-word derivative
 -------------------
 
-Release 3.0 is ``hailstone_sched_q256``, the same scheduler with bank
+Release 3.1 is ``hailstone_sched_q256``, the same scheduler with bank
 queues of 256 words, for controllers that keep more requests in flight.
 It is a block of its own, with its own outline, layout and views, and no
 cell or file name in common with ``hailstone_sched`` but the kit's cells.
 Its ports, their names, widths and sides, its clocks, resets, modes and
 port budgets in ns are those of the 64-word block, so the two are
 interchangeable at the ports and differ only in size and power.
+Release 3.1 replaces release 3.0 with the same RTL, outline, pins and
+taps, and a new layout inside, whose clock tree meets the derivative's
+clock slew target.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``hailstone_sched`` (release 2.1)
-     - ``hailstone_sched_q256`` (release 3.0)
+     - ``hailstone_sched_q256`` (release 3.1)
    * - die
      - 2,091.84 x 1,391.04 um
      - 2,515.20 x 1,674.54 um
@@ -405,7 +408,7 @@ west edge, commands on the east, status on the north, and clocks,
 resets, TAP and scan at the south end of the spine. The supply taps stand
 at a quarter and three quarters of the width on the north and south
 edges, VDD and VSS side by side, as at 64 words (VDD at x = 621.80 and
-1,879.42 um). At 1.25 times the BIST peak of 155.3 mW a rail draws 162 mA
+1,879.42 um). At 1.25 times the BIST peak of 155.4 mW a rail draws 162 mA
 and the busiest tap 41.0 mA, against 32 mA at 64 words. The block uses
 43% of the 2% drop at 1.25 times that power, which leaves 1.14% to the
 chip's grid, and its grid's worst item carries 0.635 of the current
@@ -414,9 +417,9 @@ each corner (``make views TOP=hailstone_sched_q256``, into
 ``build/q256/flow/views``), and the hand-off tables of the derivative
 (abstract, pins, taps, clocks, timing, power and drop) are generated into
 ``runs/handoff_q256/`` by ``make handoff TOP=hailstone_sched_q256``
-(run 21). The views time the ports within 20 ps of the flat layout, and
-the SRAM clock pins lead their tiles by 1.15 ns at the slow corner and
-0.49 ns at the fast one. Its power and timing are given in the README's
+(run 22). The views time the ports within 26 ps of the flat layout, and
+the SRAM clock pins lead their tiles by 1.14 ns at the slow corner and
+0.48 ns at the fast one. Its power and timing are given in the README's
 table of the two releases.
 
 Estimates and what was not run

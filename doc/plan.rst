@@ -1088,6 +1088,14 @@ are therefore held to 65% of their tracks (``CHANNEL_TRACK_SHARE``), one
 row pair wider each, which took the share of the die above the router's
 capacity from 2.4% to 0.2% (trial 21d).
 
+The mouths still run close to their capacity, and repair chains that join
+two tiles of one column pass through two of them. In run 22 the repair
+stage's incremental route left one edge at the top gcell row of bank 6's
+mouth one track over, and neither the router's own passes nor further
+updates cleared it. A round whose update leaves an edge over therefore
+takes the wires off every signal net and routes them again from a full
+global route, which left no edge over (trial 22b).
+
 Clock
 ~~~~~
 
@@ -1114,6 +1122,17 @@ early leaves are balanced to within 0.06 ns of the target instead of
 0.12 ns. Sign-off then gives 0.272 ns (trial 21h). Balancing every leaf
 to the latest one instead gave 0.283 ns with 3,253 delay cells and a
 mean latency of 2.415 ns (trial 21e), against 2,417 cells and 2.194 ns.
+
+Clock slew is held to 0.27 ns at the slow corner in the derivative. The
+tree builder sizes the first cell behind each clock gate for the size-1
+gate's own edge alone, and behind bank 3's read gate a size-1 inverter
+drove a size-16 one whose input saw 0.277 ns once routed (release 3.0).
+The clock tree stage now sizes each such first cell up one step at a time,
+ahead of the leaf balance, until its loads see at most 0.22 ns at
+placement (``CLOCK_GATE_ROOT_SLEW``) or the gate's edge would exceed that.
+In run 22 this took 14 steps in 14 cells, the worst clock slew fell to
+0.230 ns (on the TAP clock's tree), and register skew to 0.235 ns, since
+the balance sees the faster branches.
 
 Power grid
 ~~~~~~~~~~

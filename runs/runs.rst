@@ -402,6 +402,31 @@ synthesized standard-cell area.
      - 0
      - 0
      - 584,469
+   * - 22a release 3.0's netlist, first cells behind the clock gates sized
+     - sign-off timing
+     - +0.368
+     - 0.000
+     - +0.139
+     - 1
+     - 0
+     - 584,469
+   * - 22a record run of commit 82599d2 (not kept)
+     - sign-off
+     - +0.368
+     - 0.000
+     - +0.139
+     - 1
+     - 0
+     - 584,469
+   * - 22 release 3.1: 22b, the repair round routed in full, record and
+       release runs
+     - sign-off
+     - +0.354
+     - 0.000
+     - +0.128
+     - 0
+     - 0
+     - 584,469
 
 Runs 06 and 08 and the rows marked sign-off are from sign-off's own
 extraction; run 18 is run 17's layout with new wiring on 90 nets and keeps
@@ -413,6 +438,8 @@ run 20 every row's repair rounds left no edge over unless the row says so;
 the 256-word level, whose area is its own synthesis's; 21a and 21c
 stopped at the global route stage, where the last route left edges over,
 and give the flow's timing before the stage's last repair.
+In run 22 the overflow of 22a is that of the repair round's update,
+which detailed routing followed; in 22 the round was routed again in full.
 Runs 09 to 15 are laid out from the depth-1 netlist of the trial
 synthesis (run 09), before the RTL fix of review finding D1; run 13's
 ECO predates the ECO's routed second round, which mended the same miss in
