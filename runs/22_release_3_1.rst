@@ -88,12 +88,12 @@ Route of the repair round
 
 Trial 22a's repair round added 875 cells, and its incremental route left
 one edge over at the top gcell row of the west mouth of bank 6's channel,
-a row that lies mostly under the macro and has three horizontal tracks:
+a row that lies mostly under the macro and has three horizontal tracks.
+The router's own passes had brought the update's overflow from three to
+one (its messages are in the tools' log excerpts):
 
 .. code-block:: text
 
-   [INFO GRT-0752] Incremental routing of 1866 nets left an overflow of 3. Rerouting them with the nets around the congestion, in up to 50 passes.
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
    route overflow: repair round 1: 1 gcell edges
      at (1670.4 266.4 1677.6 273.6)
 
