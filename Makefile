@@ -48,12 +48,26 @@ check-early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG)
 
-ci: test-model test-own-checks-cases check-bench check-bist-faults-rtl test-bist-faults check-bist-faults-q256 check-gating-proofs test-gating-proofs place test-synth-mapping check-placed check-floorplan check-early check-equiv test-base-check ci-q256
+# The two levels run side by side, each in its own build folder, and the
+# 256-word level's output follows the other's. One after the other they took
+# 15 min 45 s once the extra bench had joined the mutant runs.
+ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-q256 > $(BUILD)/ci_q256.log 2>&1 & level=$$!; \
+	$(MAKE) --no-print-directory ci-64; status=$$?; \
+	wait $$level; level_status=$$?; \
+	echo "ci-q256 (its output from $(BUILD)/ci_q256.log):"; cat $(BUILD)/ci_q256.log; \
+	test $$level_status -eq 0 || echo "ci: ci-q256 failed"; \
+	test $$status -eq 0 -a $$level_status -eq 0
 
-# the 256-word level: its function, and its flow through placement with the
-# floorplan check and sign-off's early check on the placed design
+.PHONY: ci-64
+ci-64: test-model test-own-checks-cases check-bench check-bist-faults-rtl test-bist-faults check-gating-proofs test-gating-proofs place test-synth-mapping check-placed check-floorplan check-early check-equiv test-base-check
+
+# the 256-word level: its function, its memory test with planted faults, and
+# its flow through placement with the floorplan check and sign-off's early
+# check on the placed design
 .PHONY: ci-q256
-ci-q256:
+ci-q256: check-bist-faults-q256
 	$(MAKE) --no-print-directory TOP=hailstone_sched_q256 check-bench place check-floorplan check-early
 
 # whole rebuild to GDS, ECO and views, then sign-off with the BIST peak as
