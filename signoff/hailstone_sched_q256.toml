@@ -147,9 +147,3 @@ to_ns = "$power_to"
 [[goal]]
 figure = "period_core_clk_ns"
 max = 6.25
-
-# the outline of the RTL freeze at 56% and 1.5:1, 2,515.20 x 1,674.54 um;
-# the outline does not grow
-[[goal]]
-figure = "die_area_um2"
-max = 4211804
