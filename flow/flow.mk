@@ -199,12 +199,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/final.done
 $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc:
 	$(MAKE) --no-print-directory base RELEASE=$(BASE_RELEASE)
 
-# The grade takes release 1.2's place in the chip, so sign-off holds its
-# outline and pins to 1.2's final layout, rebuilt from that release's commit.
+# The layout takes release 2.1's place in the chip, so sign-off holds its
+# outline and pins to 2.1's final layout, rebuilt from that release's commit.
 # The 256-word level has a layout of its own and no frozen start.
 ifeq ($(DESIGN),hailstone_sched)
-FROZEN_RELEASE = 1.2
-FROZEN_START = $(BUILD_DIR)/releases/$(FROZEN_RELEASE)/build/flow/results/ihp-sg13g2/$(DESIGN)/metal_eco/6_final.def
+FROZEN_RELEASE = 2.1
+FROZEN_START = $(BUILD_DIR)/releases/$(FROZEN_RELEASE)/build/flow/results/ihp-sg13g2/$(DESIGN)/eco/6_final.def
 $(FROZEN_START):
 	$(MAKE) --no-print-directory base RELEASE=$(FROZEN_RELEASE)
 endif
