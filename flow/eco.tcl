@@ -39,6 +39,23 @@ proc extract_for_timing {} {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+# A level may hold data slew to a target inside the constraints' limit: its
+# repairs then aim at the target, and a round ends only with every pin
+# within it.
+set slew_target [expr { [info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : "" }]
+if { $slew_target != "" } {
+  set_max_transition $slew_target [current_design]
+}
+# Setup is repaired to a margin of 0.1 ns, and a further round follows
+# while the layout is less than 0.05 ns from failing. A level may set its
+# own margin, and a round then follows while setup is more than 0.05 ns
+# short of it.
+set setup_margin 0.1
+set setup_floor 0.05
+if { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) != "" } {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+  set setup_floor [expr { $setup_margin - 0.05 }]
+}
 define_process_corner -ext_model_index 0 X
 extract_for_timing
 puts [format "eco: before, setup %.3f ns (total %.3f ns), hold %.3f ns" \
@@ -102,7 +119,8 @@ proc size_for_slew {} {
 set setup_options [expr { [info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : "" }]
 set hold_options [expr { [info exists ::env(ECO_HOLD_REPAIR)] ? $::env(ECO_HOLD_REPAIR) : "" }]
 proc eco_round { round design } {
-  global setup_options hold_options
+  global setup_options hold_options slew_target setup_margin
+  set ::full_route_misses 0
   remove_fillers
   set before [llength [[ord::get_db_block] getInsts]]
   set old_cells [dict create]
@@ -116,7 +134,7 @@ proc eco_round { round design } {
   } else {
     size_for_slew
   }
-  repair_timing -setup -setup_margin 0.1 -skip_size_down {*}$setup_options -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_size_down {*}$setup_options -verbose
   # Sign-off read a scan shift path into a gated branch 0.074 ns worse
   # than this session does (run 09), and a request pin's hold 0.02 ns worse
   # (run 19), so hold is repaired to 0.14 ns here, for the grade's 0.1 ns.
@@ -152,6 +170,17 @@ proc eco_round { round design } {
     }
     clear_route_overflow
     global_route
+    # Rerouted in full, the round's nets have new wires that its repairs
+    # never saw: at release 3.1 one such round ended 8 ps inside the slew
+    # limit. With a slew target, they are timed on their global routes
+    # before detailed routing, and a pin over the target brings a further
+    # round.
+    if { $slew_target != "" } {
+      estimate_parasitics -global_routing
+      set ::full_route_misses [design_misses]
+      puts [format "eco: round %d, full route on its global wires: setup %.3f ns, hold %.3f ns, %d pins over the %s ns slew target" \
+        $round [worst_slack -max] [worst_slack -min] $::full_route_misses $slew_target]
+    }
   }
   report_route_overflow "repair round $round"
   puts "eco: round $round, [expr { [llength [[ord::get_db_block] getInsts]] - $before }] cells added"
@@ -298,7 +327,8 @@ proc design_misses {} {
 # more.
 eco_round 1 1
 for { set round 2 } { $round <= 4 } { incr round } {
-  if { [worst_slack -max] >= 0.05 && [worst_slack -min] >= 0.12 && [design_misses] == 0 && $::clock_changes == 0 } {
+  if { [worst_slack -max] >= $setup_floor && [worst_slack -min] >= 0.12 && [design_misses] == 0 && $::clock_changes == 0
+       && $::full_route_misses == 0 } {
     break
   }
   eco_round $round 0
