@@ -190,7 +190,11 @@ proc make_clock_lead { targets } {
 # (run 06). Each band or spine tap whose registers arrive earlier than
 # the tiles' mean by more than the tolerance gets one more delay stage
 # in front, until none does.
-proc balance_taps { corner tolerance } {
+# With tiles set to mean, the tile taps are balanced too, against the
+# same mean, and with latest, all taps against the latest tile tap: each
+# tile tap feeds about 30 leaves, so one delay stage in front of an early
+# tap replaces a delay cell at each of its leaves.
+proc balance_taps { corner tolerance { tiles "" } } {
   set block [ord::get_db_block]
   set groups [dict create]
   foreach inst [$block getInsts] {
@@ -221,9 +225,18 @@ proc balance_taps { corner tolerance } {
       }
     }
     set target [mean_arrival $tile_pins $corner]
+    if { $tiles == "latest" } {
+      set tile_means {}
+      dict for {tap pins} $sample {
+        if { [string match tile_tap* [$tap getName]] } {
+          lappend tile_means [mean_arrival $pins $corner]
+        }
+      }
+      set target [tcl::mathfunc::max {*}$tile_means]
+    }
     set early {}
     dict for {tap pins} $sample {
-      if { [string match tile_tap* [$tap getName]] } {
+      if { [string match tile_tap* [$tap getName]] && $tiles == "" } {
         continue
       }
       set mean [mean_arrival $pins $corner]
@@ -247,7 +260,7 @@ proc balance_taps { corner tolerance } {
   dict for {tap pins} $sample {
     puts [format "clock balance: %-24s mean %.3f ns at %s" [$tap getName] [mean_arrival $pins $corner] $corner]
   }
-  puts "clock balance: $added delay stages in front of the band and spine taps"
+  puts "clock balance: $added delay stages in front of the [expr { $tiles != "" ? {tile, } : {} }]band and spine taps"
 }
 
 # the port net at the root of a clock net, up through buffers, inverters

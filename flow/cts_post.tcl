@@ -81,7 +81,12 @@ if { [info exists ::env(CLOCK_GATE_ROOT_SLEW)] } {
 }
 report_clock_lead $::env(REPORTS_DIR)/4_clock_lead_tree.rpt
 make_clock_lead $::env(SRAM_CLOCK_LEAD)
-balance_taps slow 0.1
+# tap balance: tolerance (ns), and whether the tile taps join it (mean or latest)
+set tap_balance 0.1
+if { [info exists ::env(CLOCK_TAP_BALANCE)] && $::env(CLOCK_TAP_BALANCE) != "" } {
+  set tap_balance $::env(CLOCK_TAP_BALANCE)
+}
+balance_taps slow {*}$tap_balance
 if { [info exists ::env(CLOCK_GATE_RAISE)] } {
   raise_late_gates slow {*}$::env(CLOCK_LEAF_BALANCE)
 }
