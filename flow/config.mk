@@ -39,6 +39,11 @@ export CAP_MARGIN = 20
 # Repair aims a fifth under the data slew limit for the same reason.
 export SLEW_MARGIN = 20
 export SKIP_LAST_GASP = 1
+# The repair stage holds data slew to 0.73 ns, 20 ps inside the limit, and
+# repairs setup to 0.3 ns: it had stopped at its stock 0.1 ns margin with
+# +0.237 ns on one layout (trial 23f), under the 0.25 ns aim.
+export ECO_SLEW_TARGET ?= 0.73
+export ECO_SETUP_MARGIN ?= 0.3
 
 # macros and pins
 export MACRO_PLACE_HALO = 0 0
@@ -54,6 +59,12 @@ export SRAM_PIN_KEEPOUT = 8
 # power grid
 # one rail's current at 1.25 times the BIST peak
 export GRID_RAIL_CURRENT_MA ?= 125
+# The south-east VDD tap's TopVia1 array fed a 2 um Metal5 strap over
+# bank 7's strip at 0.907 of the current density limit at the BIST peak
+# (release 2.1): the straps beside each tap are 4 um wide for 48 um on
+# each side, as at the 256-word level.
+export GRID_TAP_METAL5_WIDTH ?= 4.0
+export GRID_TAP_METAL5_REACH ?= 48.0
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)supply_pins.tcl
 
@@ -75,7 +86,21 @@ export SRAM_CLOCK_LEAD = slow 1.0 fast 0.4
 # Balanced to the median, the late gated branches stood up to 0.32 ns behind
 # it and set the port register skew (0.234 ns); to the arrival of 90% of the
 # registers, 0.095 ns (run 19).
-export CLOCK_LEAF_BALANCE ?= 0.12 0.9
+# Release 2.1's register skew (0.462 ns) came from late gated branches
+# four levels deep behind size-1 gates hung from leaves (bank 15's queue,
+# 2.406 ns), and early leaves left 0.12 ns short of the target (u_cfg,
+# 1.944 ns). Late gates now take their clock from higher up the tree, the
+# first cell behind each gate is sized for 0.22 ns, and early leaves are
+# balanced to within 0.07 ns. Within 0.06 ns, the balance's 1,935 cells
+# took the functional peak to 58.03 mW (trial 23d); within 0.08 ns,
+# register skew read 0.298 ns (trial 23g).
+export CLOCK_LEAF_BALANCE ?= 0.07 0.9
+export CLOCK_GATE_RAISE ?= 1
+export CLOCK_GATE_ROOT_SLEW ?= 0.22
+# Tap balance: the tile taps spread from 1.88 to 2.17 ns at placement, and
+# each early one now gets delay stages up to within 0.1 ns of the tiles'
+# mean, one cell where the leaf balance would put one at each of its leaves.
+export CLOCK_TAP_BALANCE ?= 0.1 mean
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

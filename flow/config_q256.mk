@@ -26,6 +26,12 @@ export CLOCK_LEAF_BALANCE = 0.06 0.9
 # tree's first cell is sized until its loads see at most this at placement.
 export CLOCK_GATE_ROOT_SLEW = 0.22
 
+# Release 3.1 was built without a data slew target or a setup margin of
+# its own in the repair stage, and without the tile taps' own balance.
+export ECO_SLEW_TARGET =
+export ECO_SETUP_MARGIN =
+export CLOCK_TAP_BALANCE =
+
 # the BIST peak of 16 x 256x64 at March C- and 160 MHz with release 2.1's
 # logic, about 155 mW (155.3 mW in trial 21h); 1.25 times that at 1.2 V
 export GRID_RAIL_CURRENT_MA = 162
