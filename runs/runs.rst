@@ -427,6 +427,86 @@ synthesized standard-cell area.
      - 0
      - 0
      - 584,469
+   * - 23a 64-word level with the derivative's clock and grid settings
+     - sign-off timing
+     - +0.390
+     - 0.000
+     - +0.139
+     - 0
+     - 0
+     - 564,625
+   * - 23b 23a with the repair stage's data slew target
+     - sign-off timing
+     - +0.390
+     - 0.000
+     - +0.139
+     - 0
+     - 0
+     - 564,625
+   * - 23c 23b with every tap balanced to the latest tile tap
+     - sign-off timing
+     - +0.116
+     - 0.000
+     - +0.136
+     - 0
+     - 0
+     - 564,625
+   * - 23d 23b with the tile taps balanced to the tiles' mean
+     - sign-off timing
+     - +0.568
+     - 0.000
+     - +0.120
+     - 0
+     - 0
+     - 564,625
+   * - 23e 23d with the tap balance to 0.05 ns
+     - repair stage
+     - +0.146
+     - 0.000
+     - +0.136
+     - 0
+     - 0
+     - 564,625
+   * - 23f 23d with leaves balanced to 0.08 ns
+     - sign-off timing
+     - +0.237
+     - 0.000
+     - +0.110
+     - 0
+     - 0
+     - 564,625
+   * - 23g 23f with the repair stage's setup margin at 0.3 ns
+     - sign-off timing
+     - +0.316
+     - 0.000
+     - +0.125
+     - 0
+     - 0
+     - 564,625
+   * - 23h 23g with leaves balanced to 0.07 ns
+     - sign-off timing
+     - +0.533
+     - 0.000
+     - +0.137
+     - 0
+     - 0
+     - 564,625
+   * - 23q 256-word level, release 3.1's build with the slew target (not kept)
+     - sign-off timing
+     - +0.275
+     - 0.000
+     - +0.125
+     - 0
+     - 0
+     - 584,469
+   * - 23 release 2.2: 23h, record and release runs
+     - sign-off
+     - +0.533
+     - 0.000
+     - +0.137
+     - 0
+     - 0
+     - 564,625
 
 Runs 06 and 08 and the rows marked sign-off are from sign-off's own
 extraction; run 18 is run 17's layout with new wiring on 90 nets and keeps
@@ -440,6 +520,9 @@ stopped at the global route stage, where the last route left edges over,
 and give the flow's timing before the stage's last repair.
 In run 22 the overflow of 22a is that of the repair round's update,
 which detailed routing followed; in 22 the round was routed again in full.
+In run 23 the repair rounds of 23d, 23f and 23q left one edge over after
+their updates and were routed again in full, with no edge over; 23e was
+stopped after its repair stage and gives the stage's own timing.
 Runs 09 to 15 are laid out from the depth-1 netlist of the trial
 synthesis (run 09), before the RTL fix of review finding D1; run 13's
 ECO predates the ECO's routed second round, which mended the same miss in
