@@ -10,19 +10,32 @@ block does at its ports is specified in *Hailstone-SCHED interface*, and
 its structure, clocking and floorplan in *Hailstone-SCHED implementation
 plan*.
 
-Release 2.1 is the 160 MHz grade of the block, with ``core_clk`` at
-6.25 ns. It has revision B's logic, register map and cycle behaviour, and
-release 1.2's outline, pins, pin order and supply taps, so it drops into a
-chip in place of release 1.2. It is a new base layout, with its own cells,
-placement, clock tree and wiring. A chip that carries release 1.2 therefore
-takes new masks for every layer of the block, and its timing views
-(Liberty), netlist and parasitics replace those of release 1.2. Release
-2.1 replaces release 2.0, the first layout of the grade: its SRAM strips
-stand 25.9 um further from the west and east edges, in wider edge
-corridors, so its masks, views and the abstract's obstructions differ from
-release 2.0's, and its pins do not.
+Release 2.2 is the 160 MHz grade of the block, with ``core_clk`` at
+6.25 ns. It has release 2.1's RTL, synthesized netlist, constraints,
+outline, pins, pin order and supply taps, which are release 1.2's, so it
+drops into a chip in place of release 2.1 (or 1.2) with no change at the
+block's edge. What changes for the chip is inside the outline and in the
+timing views:
 
-Release 2.1's slack and power are given in the release table of the
+* A new layout with its own placement, clock tree, grid straps beside
+  the taps and wiring, so a chip that carries release 2.1 takes new masks
+  for every layer of the block.
+* New timing views (Liberty at both corners), netlist, parasitics and
+  SDC, which replace release 2.1's. The ports' arcs, their pins and
+  clocks are of the same kinds, but their figures differ, as do the
+  registers' clock arrivals (section Clocks), so the chip's timing is run
+  again with the new views.
+* The abstract's pins, outline, supply taps and obstructions are release
+  2.1's; only the antenna figures of the pins (the partial metal and cut
+  areas that the block's own wires give) differ.
+
+Sign-off's frozen check compares the final layout's ports, pins, pin
+order and outline with release 2.1's final layout, rebuilt from its
+commit, and the supply taps are the same TopMetal1 pin shapes. Release
+2.1 replaced release 2.0, whose SRAM strips stood 25.9 um further from the
+west and east edges; its pins were the same.
+
+Release 2.2's slack and power are given in the release table of the
 README, *Hailstone-SCHED*, section Targets and results. Every other figure
 in these notes comes from a table that a script generates from the layout
 of record and its sign-off run, and each table names that run (here
@@ -265,7 +278,7 @@ Timing in every mode
 
 .. include:: ../runs/handoff/timing_modes.rst
 
-Release 2.1's worst setup and hold slack are given in the README's
+Release 2.2's worst setup and hold slack are given in the README's
 release table. The worst paths follow. The func, capture and bist modes
 share their worst paths, since their case analysis leaves the same paths
 timed at 6.25 ns.
@@ -356,9 +369,10 @@ are given in *Hailstone-SCHED implementation plan*, section Spare cells, and
 ``make check-spares`` counts them on a layout.
 
 Release 1.2 made revision B on 38 spares of release 1.1, in the metal
-layers alone. Release 2.1 carries revision B in its own synthesized logic
-on a new base, so every spare of its layout must be free, as the spare
-check requires of a base layout. A later change to release 2.1 can then
+layers alone. Releases 2.1 and 2.2 carry revision B in their own
+synthesized logic on a new base, so every spare of their layouts must be
+free, as the spare check requires of a base layout. A later change to
+release 2.2 can then
 be made on any of them with new Metal1 to Metal5 and Via1 to Via4 masks
 alone. The method is described in *Hailstone-SCHED implementation plan*,
 section Metal-only changes.
@@ -381,7 +395,7 @@ clock slew target.
    :header-rows: 1
 
    * - figure
-     - ``hailstone_sched`` (release 2.1)
+     - ``hailstone_sched`` (release 2.2)
      - ``hailstone_sched_q256`` (release 3.1)
    * - die
      - 2,091.84 x 1,391.04 um

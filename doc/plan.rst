@@ -171,6 +171,23 @@ it needs delay, so that the gated branches below are not delayed with it.
 A delay cell never drives a leaf driver of size 8 or 16 directly: a small
 buffer stands between, since such a pair gave the clock's worst slew.
 
+Release 2.2 takes the derivative's clock methods to the 64-word level
+(run 23). In release 2.1 the latest registers were bank 15's queue, behind
+a size-1 gate on a band leaf with four tree levels below it (2.406 ns),
+and the earliest the configuration port's (1.944 ns): register skew 0.462
+ns. Late gates now take their clock from higher up the tree, the first
+cell behind each gate is sized until its loads see 0.22 ns at placement,
+and early leaves are balanced to within 0.07 ns of the 90% arrival. The
+tile taps, whose means spread from 1.88 to 2.17 ns at placement, are now
+balanced too, each early one to within 0.1 ns of the tiles' mean, so that
+one delay stage in front of a tap stands where the leaf balance would put
+a cell at each of its leaves. Register skew is 0.278 ns and port-register
+skew 0.151 ns (trial 23h). The tolerance of 0.07 ns weighs skew against
+power: 0.06 ns took 1,935 delay cells and the functional peak to 58.03 mW,
+and 0.08 ns left register skew at 0.298 ns. Balanced against the latest
+tile tap, the tiles launched late against the band's registers and setup
+fell to +0.116 ns.
+
 In release 1.0 the tree balanced every leaf to the arrival that 85% of the
 registers reach, behind gates that each had a ``sg13g2_buf_8`` driver, and
 ahead of that a tree with one clone of a gate for every eight registers was
@@ -659,7 +676,10 @@ grid is kept, because the drop it gives is a third of the limit and its
 current density stayed within the aim of 0.90 in run 19 (0.892). With the
 strips moved for the wider corridors it is 0.907 in run 20, just over the
 aim, on the Metal5 strap over bank 7's strip beside the south-east tap;
-the limit is met. The functional
+the limit is met. Release 2.2 widens the Metal5 straps over the strips to
+4 um for 48 um on each side of each tap strap, as the derivative does:
+the strap beside the south-east tap then carries 0.508 of the limit, and
+the worst item is the tap's TopVia1 array at 0.570 (trial 23h). The functional
 peak gets a target of 58 mW and the clock network one of 17.5 mW: release
 1.2's 47.67 and 12.28 mW scaled by 160/140, plus about 3.5 mW for the 816
 more delay cells of the leaf balance (about 4.3 uW each at 160 MHz, from
@@ -931,6 +951,17 @@ The pick loop keeps the share of the cycle it had at 7.14 ns (79%). Port
 delays count from the mean clock arrival at the registers, so the budgets
 above hold once the tree is built. The constraints document gives every
 port's budget by mode.
+
+The routed layout's repair stage aims inside the sign-off margins at the
+64-word level from release 2.2 on: its repairs hold data slew to 0.73 ns,
+20 ps inside the 0.75 ns limit, and setup to 0.3 ns, over the 0.25 ns
+that release 2.2 aims at, and a further round follows while a pin is over
+the slew target or setup is more than 0.05 ns short of 0.3 ns. A round
+whose update leaves a gcell edge over is routed again in full, as at
+release 3.1, and is then timed on its new global wires before detailed
+routing; a pin over the slew target there brings a further round (trial
+23d). The 256-word level leaves both settings off, and release 3.1 is
+unchanged.
 
 RTL changes for the grade
 -------------------------

@@ -783,6 +783,18 @@ proof step ended at 7.2 s without a verdict (11.6 s to the proof in run
 19), so it counted as surviving there, 29 of 30; in run 20's release run
 it was proved equivalent again, 30 of 30.
 
+In run 23 (release 2.2, sign-off 1.6d) the draw on the same RTL and bench
+gave 29 of 30 and 17 of 20, in the record and release runs and in CI's
+own run alike.
+The survivors were bank 11's window select stuck at 0 in ``select &
+hit_q``, in the logic of its offer (all logic); bank 8's issued-last-cycle
+flag without reset, as before; bank 8's ``g_timer[3].zero_flag_q``
+without reset; and bank 9's ``refill_hit`` stuck at 0 in the record run,
+where the release run and CI's run had the bank 2 form of the refill
+mutant instead (control logic). Why the timer's zero flag and bank 9's form of the refill
+mutant survive was not analysed in run 23. The testbench was locked for
+release 2.2, so no case was added, and both stay listed as weaknesses.
+
 Two survivors of the same draw before these cases were added are now
 caught by the ``review`` run, by the three refill cases near its end
 (``refill_at_limit`` in the bench). In bank 13, bit 1 of an arriving
