@@ -89,15 +89,23 @@ module jtag_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift_q <= IR_CAPTURE;
+    end else if (state_q == CAPTURE_IR) begin
+      ir_shift_q <= IR_CAPTURE;
+    end else if (state_q == SHIFT_IR) begin
+      ir_shift_q <= {tdi, ir_shift_q[3:1]};
+    end
+  end
+
+  // updates take the falling edge inside Update-IR, Update-DR and
+  // Test-Logic-Reset, as IEEE 1149.1 requires, so they also happen when tck
+  // stops low in that state
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction_q <= IDCODE;
-    end else begin
-      case (state_q)
-        TEST_LOGIC_RESET: instruction_q <= IDCODE;
-        CAPTURE_IR:       ir_shift_q <= IR_CAPTURE;
-        SHIFT_IR:         ir_shift_q <= {tdi, ir_shift_q[3:1]};
-        UPDATE_IR:        instruction_q <= ir_shift_q;
-        default:          ;
-      endcase
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      instruction_q <= IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      instruction_q <= ir_shift_q;
     end
   end
 
@@ -140,7 +148,7 @@ module jtag_tap
   end
 
   // start bit
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_q <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin

@@ -175,13 +175,10 @@ module mbist_ctrl #(
   end
 
   // status
-  // fail_q is loaded only as done rises, because the tap may still capture
-  // the flags for a few tck cycles after done falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_q <= 1'b0;
       done_q <= 1'b0;
-      fail_q <= 16'h0000;
       clear_q <= 1'b0;
     end else begin
       hold_q <= state_next != IDLE;
@@ -191,9 +188,16 @@ module mbist_ctrl #(
       end else if (finish) begin
         done_q <= 1'b1;
       end
-      if (finish) begin
-        fail_q <= fail_in;
-      end
+    end
+  end
+
+  // The fail flags have no reset and change only as done rises. The TAP's
+  // synchronized done stays high for up to two tck edges after done falls,
+  // at a core reset too, and the flags must hold still while it does. Both
+  // readers gate them with done.
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      fail_q <= fail_in;
     end
   end
 
