@@ -64,20 +64,6 @@ proc collect { net parity } {
   }
 }
 
-# sources: nets driven by a cell other than a repeater, the port buffers
-# among them
-set roots {}
-foreach net [$block getNets] {
-  if { [$net getSigType] != "SIGNAL" } {
-    continue
-  }
-  set driver [output_of_net $net]
-  if { $driver == "NULL" || [is_repeater [$driver getInst]] || [llength [$net getBTerms]] > 0 } {
-    continue
-  }
-  lappend roots $net
-}
-
 # A channel's buffer stands at its mouth and joins the channel's fence, so
 # that the net above it reaches every channel along the spine. At the middle
 # of the loads, the router would have to take that net round the strips.
@@ -152,7 +138,23 @@ proc flatten { net } {
   return $inverted_net
 }
 
+# The reset trees come first, since building them removes repeaters and
+# their nets, the output of a second buffer on the reset port among them.
 source $::env(FLOW_DIR)/reset_tree.tcl
+
+# sources: nets driven by a cell other than a repeater, the port buffers
+# among them
+set roots {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set driver [output_of_net $net]
+  if { $driver == "NULL" || [is_repeater [$driver getInst]] || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  lappend roots $net
+}
 
 set rebuilt 0
 foreach net $roots {
