@@ -1,6 +1,9 @@
 # core_clk and tck are asynchronous. Every path between them ends on a
 # synchronizer or on data that a synchronized flag qualifies, so it is bounded
-# to one core period and its hold check is removed.
+# to one core period and its hold check is removed. The start bit leaves on
+# the falling edge of tck. The fail flags change only as done rises and keep
+# their value through a core reset, so they are still whenever the TAP's
+# synchronized done is high.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]

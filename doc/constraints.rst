@@ -381,7 +381,7 @@ Crossings and asynchronous inputs
      - structure
      - sign-off scheme
    * - start bit (``u_tap.start_q``)
-     - ``tck``
+     - ``tck``, falling edge
      - ``core_clk``
      - ``u_start_sync``, two stages reset to 1
      - synchroniser
@@ -393,8 +393,8 @@ Crossings and asynchronous inputs
    * - fail flags (``u_mbist.fail_q``)
      - ``core_clk``
      - ``tck``
-     - held from done onwards, captured only when the synchronized done is
-       high
+     - no reset, loaded only at the edge at which done rises, captured
+       only when the synchronized done is high
      - qualified
    * - ``core_rst_n``
      - port
@@ -410,7 +410,10 @@ Crossings and asynchronous inputs
 Every path from one clock to the other is held to 6.25 ns with
 ``set_max_delay -ignore_clock_latency``, and its hold check is removed. The
 bound keeps the wire into each first synchronizer stage, and the fail flags'
-path into the TAP, well inside one core period. The clocks are never put in
+path into the TAP, well inside one core period. The flags' qualification
+rests on their changing only at the edge at which done rises: a core reset
+clears done but not the flags, so they stay still while the TAP's
+synchronized done falls after it. The clocks are never put in
 clock groups and no path between them is made fully false, so a crossing
 that the design gains later is still bounded and shows up in the crossing
 check.

@@ -300,10 +300,10 @@ Test-Logic-Reset. Memory BIST runs as follows:
 
 #. Load the instruction ``MBIST`` (1000).
 #. Shift the 18-bit ``MBIST`` register with bit 0 at 0 and update it,
-   then shift it again with bit 0 at 1 and update. The scheduler starts
-   when it sees the start bit rise.
-#. Wait for the test. It takes about 700 cycles of ``core_clk``, during
-   which ``req_ready`` is low.
+   then shift it again with bit 0 at 1 and update. The start bit changes
+   on the falling edge of ``tck`` in Update-DR, so ``tck`` may stop low
+   there. The scheduler starts when it sees the start bit rise.
+#. Wait for the test, during which ``req_ready`` is low.
 #. Capture and shift out the register. Bit 1 is done, and bits 17 to 2
    are the fail flags of SRAMs 15 to 0. The flags read 0 until done is 1.
 

@@ -539,8 +539,11 @@ captures 0101.
 The ``MBIST`` register shifts bit 0 first. At Capture-DR it loads bit 0
 with the start bit, bit 1 with done, and bits 17:2 with the fail flags of
 SRAMs 15 to 0 (bit 2 is bank 0). The fail flags read as 0 until done is 1.
-At Update-DR the start bit takes bit 0 of the shifted value. The start bit
-is cleared by ``trst_n`` and in Test-Logic-Reset.
+On the falling edge of ``tck`` in Update-DR the start bit takes bit 0 of
+the shifted value, and on the falling edge in Update-IR the instruction
+takes the shifted one, as IEEE 1149.1 requires, so an update takes effect
+even when ``tck`` stops low in that state. The start bit is cleared by
+``trst_n`` and on the falling edge of ``tck`` in Test-Logic-Reset.
 
 The scheduler starts a test when it sees the start bit rise after having
 seen it low since its own reset. It then holds ``req_ready`` low, waits
@@ -575,8 +578,8 @@ Resets
      - every queue, window, timer, open row (every bank's first command
        after it is a row miss), tag table, *V*, configuration register,
        the east buffer, the status channel, a running test and its done
-       and fail flags
-     - the TAP, its instruction and its start bit
+     - the TAP, its instruction and its start bit, and the fail flags,
+       which read 0 while done is 0
    * - ``trst_n``
      - 2 cycles of ``tck``
      - the TAP (Test-Logic-Reset, ``IDCODE``) and the start bit

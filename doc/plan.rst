@@ -115,9 +115,12 @@ Clocking
 
 The two clocks are asynchronous. The only crossings are the BIST start
 bit into the core and BIST done into the TAP, each through a two-stage
-synchronizer, and the fail flags, which are held stable and qualified by
-the synchronized done. The constraints bound each crossing by one core
-period.
+synchronizer, and the fail flags, which are qualified by the synchronized
+done. The start bit and the instruction are updated on the falling edge of
+``tck``, as IEEE 1149.1 requires. The fail flags have no reset and are
+loaded only as done rises, so they hold still for the two ``tck`` edges
+in which the synchronized done can stay high after done falls, at a core
+reset too. The constraints bound each crossing by one core period.
 
 ``core_clk`` enters at the south end of the spine and is rooted in the
 centre of the band. A hand-placed trunk of ``sg13g2_buf_16`` cells carries
@@ -485,8 +488,8 @@ Scan is inserted in the layout. Flops are swapped for scan flops after
 the floorplan and stitched by location after the first global placement
 into eight chains on ``core_clk`` and one on ``tck``, on the ports
 ``scan_in[8:0]`` and ``scan_out[8:0]``. No chain ends on a synchronizer's
-first stage. The falling-edge ``tdo`` flop comes first on the ``tck``
-chain.
+first stage. The falling-edge flops of the TAP (``tdo``, the start
+bit and the instruction) come first on the ``tck`` chain.
 
 .. list-table::
    :header-rows: 1

@@ -76,7 +76,9 @@ figures of depth 1, and they fail at depth 2 as they should.
    * - ``tap``
      - IDCODE after both resets, BYPASS, instruction capture, pause and
        exit states; a reset by TMS while a memory test runs, which must
-       clear the start bit
+       clear the start bit; the start bit's update edge with ``tck`` at
+       50 ns and 200 ns, stopped low in Update-DR, and with ``trst_n``
+       falling 15 ns after the update (section TAP update edge)
    * - ``config``
      - every register written and read back, queue-full words,
        ``sts_ready`` back-pressure, every bank full at once
@@ -100,10 +102,11 @@ figures of depth 1, and they fail at depth 2 as they should.
    * - ``random``, two seeds
      - mixed traffic, configuration and resets
    * - ``bist_faults`` (extra bench)
-     - seven memory tests, five of them with stuck read data bits planted
+     - eight memory tests, six of them with stuck read data bits planted
        in chosen SRAMs, with ``BIST_STATUS`` read before any test, while
-       each test runs, after each and after a core reset, and the flags
-       read through the TAP (section Memory faults and test mode)
+       each test runs, after each and after a core reset, the flags read
+       through the TAP, and a capture just after a core reset (section
+       Memory faults and test mode)
    * - ``reset_bypass`` (extra bench)
      - a core reset in mid-traffic with ``test_mode`` low and then high,
        with a request to every bank as soon as ``req_ready`` rises
@@ -270,6 +273,24 @@ The two edits that pass the twelve runs also fail the ``bist_faults`` run
 of the extra bench (section Memory faults and test mode). Sign-off's
 default draw holds no mutant on the new lines.
 
+TAP update edge
+~~~~~~~~~~~~~~~
+
+The ``tap`` run ends with four memory tests started from an idle block,
+each by a scan that shifts bit 0 at 1 and goes to Update-DR. From the
+falling edge of ``tck`` in Update-DR the bench counts ``core_clk`` edges
+until ``req_ready`` reads low after one, which must be the fourth or the
+fifth, and then waits for the test to end and done to read 1. ``tck``
+runs at 50 ns and at 200 ns, stops low after that falling edge for 20
+core cycles, and in the last test runs at 50 ns with ``trst_n`` pulled
+low 15 ns after the edge, which must not cancel the start. The four
+tests give the fourth edge at both depths.
+
+Each of the four cases fails on a copy of the RTL that loads the start
+bit on the rising edge of ``tck`` that leaves Update-DR, and the capture
+after a core reset of the ``bist_faults`` run (below) fails on a copy
+that clears the fail flags at a core reset (``runs/24_tap_update.rst``).
+
 Memory faults and test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -329,10 +350,23 @@ holds these tests:
      - 0
      - 0x8001
      - 3
+   * - 4, then a core reset at a capture
+     - 1
+     - 0x0010, then 0
+     - 3, then 0
    * - none, after a core reset
      -
      - 0
      - 1
+
+After the test of bank 4 stuck at 1, the bench steps the TAP to the
+``tck`` edge that enters Capture-DR and pulls ``core_rst_n`` low 5 ns
+later for four core cycles, which end before the capture edge 50 ns after
+that edge. The capture must read the last outcome (done 1, flags 0x0010)
+or the cleared state (done 0, flags 0), and the next capture the cleared
+state. The TAP model alone accepts either value of done and of the flags
+of the faulted banks while done is unsettled, so it does not see a done
+of 1 with flags that the test did not give.
 
 Every bank is faulted in some test and clean in another. ``BIST_STATUS``
 must read 0 before the first test and after the core reset, which must

@@ -92,7 +92,7 @@ load_ff = 20
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sched.u_tap.start_q"]
-reason = "the TAP's start bit enters core_clk through u_sched.u_start_sync, whose stages reset to 1"
+reason = "the TAP's start bit, loaded on the falling edge of tck in Update-DR, enters core_clk through u_sched.u_start_sync, whose stages reset to 1"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -102,7 +102,7 @@ reason = "BIST done enters tck through u_sched.u_tap.u_done_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_sched.u_mbist.fail_q"]
-reason = "the fail flags hold still while done is high, and the TAP captures them only when the synchronized done is high"
+reason = "the fail flags have no reset and change only at the edge at which done rises, so they hold still while the TAP's synchronized done is high, at a core reset too; the TAP captures them only when that done is high"
 
 [[crossing]]
 scheme = "reset"
