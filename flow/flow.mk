@@ -199,15 +199,18 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/final.done
 $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc:
 	$(MAKE) --no-print-directory base RELEASE=$(BASE_RELEASE)
 
-# The layout takes release 2.1's place in the chip, so sign-off holds its
-# outline and pins to 2.1's final layout, rebuilt from that release's commit.
-# The 256-word level has a layout of its own and no frozen start.
+# Each level's layout takes the place of its last release in the chip, so
+# sign-off holds its outline and pins to that release's final layout,
+# rebuilt from the release's commit.
 ifeq ($(DESIGN),hailstone_sched)
-FROZEN_RELEASE = 2.1
+FROZEN_RELEASE = 2.2
 FROZEN_START = $(BUILD_DIR)/releases/$(FROZEN_RELEASE)/build/flow/results/ihp-sg13g2/$(DESIGN)/eco/6_final.def
+else
+FROZEN_RELEASE = 3.1
+FROZEN_START = $(BUILD_DIR)/releases/$(FROZEN_RELEASE)/build/q256/flow/results/ihp-sg13g2/$(DESIGN)/eco/6_final.def
+endif
 $(FROZEN_START):
 	$(MAKE) --no-print-directory base RELEASE=$(FROZEN_RELEASE)
-endif
 
 # metal-only change on the base layout: spares carry the change, only the
 # nets whose pins changed are routed again, then the final database and GDS

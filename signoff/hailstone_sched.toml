@@ -16,9 +16,9 @@ def = "$build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.def"
 gds = "$build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.gds"
 
 [frozen]
-start = "$build/releases/2.1/build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.def"
+start = "$build/releases/2.2/build/flow/results/ihp-sg13g2/hailstone_sched/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the layout takes release 2.1's place in the chip, so its outline, pins, supply taps and their order stay as released"
+reason = "the layout takes release 2.2's place in the chip, so its outline, pins, supply taps and their order stay as released"
 
 # modes
 # the flow reads func.sdc without HOLD_TEST_INPUTS and so leaves scan_en and

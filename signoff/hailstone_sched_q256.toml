@@ -15,6 +15,11 @@ synth = "$build/synth/hailstone_sched_q256.v"
 def = "$build/flow/results/ihp-sg13g2/hailstone_sched_q256/eco/6_final.def"
 gds = "$build/flow/results/ihp-sg13g2/hailstone_sched_q256/eco/6_final.gds"
 
+[frozen]
+start = "$build/releases/3.1/build/q256/flow/results/ihp-sg13g2/hailstone_sched_q256/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the layout takes release 3.1's place in the chip, so its outline, pins, supply taps and their order stay as released"
+
 # modes
 # the flow reads func.sdc without HOLD_TEST_INPUTS and so leaves scan_en and
 # test_mode free, while sign-off holds them in every mode
