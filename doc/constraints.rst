@@ -33,7 +33,7 @@ Clocks
      - 50.0
      - 50.0
 
-Releases 2.0 and 2.1 are the 160 MHz grade of the block, with ``core_clk`` at 6.25 ns
+Releases 2.x (64 words) and 3.x (256 words) are the 160 MHz grade of the block, with ``core_clk`` at 6.25 ns
 in func, capture and bist, 40 ns (25 MHz) in shift and ``tck`` at 50 ns
 (20 MHz). Releases 1.0 to 1.2 were signed off with ``core_clk`` at 7.14 ns
 (140 MHz).

@@ -51,7 +51,7 @@ Ports
    * - ``core_clk``
      - in
      - 1
-     - scheduler clock, 160 MHz in releases 2.0 and 2.1 (140 MHz in releases 1.x)
+     - scheduler clock, 160 MHz in releases 2.x and 3.x (140 MHz in releases 1.x)
    * - ``core_rst_n``
      - in
      - 1

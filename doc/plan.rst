@@ -3,7 +3,7 @@ Hailstone-SCHED implementation plan
 
 Hailstone-SCHED is the DRAM command scheduler of a real-time controller.
 It is one flat block in IHP SG13G2, clocked by ``core_clk`` at 160 MHz
-in release 2.0 (140 MHz in releases 1.0 to 1.2), with 16 single-port SRAMs of 64 words by 64 bits that hold the bank
+in releases 2.x and 3.x (140 MHz in releases 1.0 to 1.2), with 16 single-port SRAMs of 64 words by 64 bits that hold the bank
 queues. Requests from 16 sources arrive on the west edge, are tagged with
 a finish time on a virtual clock, wait in the queue of their bank, and
 leave as commands on the east edge, lowest eligible tag first. The status
