@@ -271,7 +271,10 @@ entry is also ineligible while an older entry of its own source is in the
 window, a row hit is also ineligible while the window holds a row miss
 whose tag is more than *H* below *V* and that is free of older entries of
 its own source, and ties within a bank go to the older entry. At a depth
-of 1 these conditions never apply.
+of 1 these conditions never apply. Above it a bank's window holds several
+entries, so requests of different sources to one bank may leave out of
+channel order, and a bank fed from its queue can issue more often than
+once in six cycles.
 
 Bank timers
 ~~~~~~~~~~~
@@ -496,7 +499,8 @@ Where requests meet
    * - requests of one source to different banks
      - order free, by tag and bank timing
    * - requests of different sources to one bank
-     - channel order
+     - channel order at window depth 1; above it, by the rules of
+       Candidate windows and eligibility
    * - equal tags in different banks, both eligible
      - lower bank number first
    * - configuration write and a later request
