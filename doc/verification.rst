@@ -625,9 +625,6 @@ section.
    * - workload, issue and accept per cycle
      - 0.9998 and 0.9998
      - 0.9998 and 0.9998
-   * - from empty queues, issue and accept per cycle
-     - 0.9998 and 1
-     - 0.999 and 1
    * - ``latency_cycles``
      - 7
      - 7
@@ -890,15 +887,26 @@ Known weaknesses
 * After back-pressure a pick's cycle is known only within an interval,
   and the reload check then accepts every reload value in force over
   that interval.
-* From empty queues, with one request per cycle to banks drawn from all
-  16, the block issues slightly less than one command per cycle: 4,093
-  and 4,095 of 4,096 in two measurements at depth 1, and 4,095 and 4,094
-  at depth 2 (``issue_per_cycle_from_empty``). While the backlog builds, a
-  cycle can find every loaded bank in its refill gap, and because
-  requests keep arriving at one per cycle the lost cycle stays as
-  backlog. The specification promises one command per cycle for loaded
-  banks only (Design review, finding D2), and depth 2 loses a cycle or two
-  in the same case. The figure is printed and not judged.
+* From empty queues the block issues slightly less than one command per
+  cycle. In the ``saturate`` run (one request per cycle, sources in
+  rotation, reads and writes alternating, banks drawn from all 16, random
+  rows, every reload at its minimum and ``cmd_ready`` high), counted over
+  the 4,096 cycles after the first 400, it issued 4,092 to 4,095 commands
+  at 64 words and 4,091 to 4,096 at 256 words with seeds 1 to 11
+  (``issue_per_cycle_from_empty``), depending on the random banks. While
+  the backlog builds, a cycle can find every loaded bank in its refill
+  gap, and because requests keep arriving at one per cycle the lost cycle
+  stays as backlog. The queue depth does not change this. At window depth
+  2 two measurements gave 4,095 and 4,094. The specification promises one
+  command per cycle for loaded banks only (Design review, finding D2). The
+  figure is printed and not judged.
+* The ``saturate`` run's check that 1, 2 and 4 loaded banks issue *N* / 6
+  commands per cycle (within 0.005) passes with its default seed. With
+  seeds 3 and 5 at 64 words the four banks issued 0.6537 per cycle and
+  the run failed; seeds 1, 2 and 4 to 11, and every seed from 1 to 11 at
+  256 words, passed. Its stimulus sends each request to a random bank of
+  the *N* and so does not keep every bank loaded. The cause was not
+  analysed further, and the check was not changed.
 * The bench of ``design.json`` cannot plant a memory fault, so its twelve
   runs see bit 1 of ``BIST_STATUS`` only at 0. A fail bit that ignores
   done, or one stuck at 0, fails only the ``bist_faults`` run of the extra
