@@ -415,7 +415,7 @@ bits 5:4 of ``VERSION`` and bits 13:12 of the ``IDCODE`` (the low bits of
 the part number) hold log2 of the queue depth over 64. Every other
 register, its address and reset value are the same. A bank's queue-full
 flag rises at 256 requests (255 with one for the bank in the input
-register), and the memory test takes about 2,600 cycles instead of 700.
+register), and the memory test runs over 256 words instead of 64.
 
 The pins follow the same rules on the larger outline: requests on the
 west edge, commands on the east, status on the north, and clocks,

@@ -155,7 +155,10 @@ for one cycle after an edge at which the input register kept its word,
 and for one cycle after an edge that accepted a word that might not move
 on: a configuration read (the status register may be busy), or a request
 for a bank that held *D* requests, or *D* - 1 while the word leaving the input
-register at that edge went to the same bank. A request offered in a cycle
+register at that edge went to the same bank. The count is the one held
+before that edge, whatever the edge picks, and a request waiting for a
+full bank moves at the edge after the one that picks a request of its
+bank. A request offered in a cycle
 with ``req_ready`` high is therefore always accepted at the next edge.
 
 Finish tags and virtual time
@@ -178,9 +181,13 @@ cycles are tagged as if one followed the other in the table.
 
 *V* starts at 0 after reset. It advances by one every ``V_PRESCALE`` + 1
 cycles, except in a cycle in which any candidate window (see below) holds
-an entry whose tag is more than *H* = 256 below *V*. For this test, an
+an entry whose tag is more than *H* = 256 below *V*. The prescaler counts
+on through a held cycle, whose step is lost. A write of ``V_PRESCALE``
+does not restart it, and *V* next advances when the count reaches the new
+value or more. For this test, an
 entry that issues and leaves its window empty while its bank still holds
-a request is kept until the bank's next entry enters the window. A sweep
+a request (one that joins the bank at the edge of the pick counts) is
+kept until the bank's next entry enters the window. A sweep
 visits one source per cycle, in turn from 0 to 15, and sets ``last[s]`` to
 *V* - 1024 when ``last[s]`` lies more than 1024 below *V*. When a request
 of the visited source is tagged in the same cycle, the tag wins.
@@ -234,8 +241,10 @@ staged write takes the port and the refill waits. A stream of requests to
 one bank in every cycle therefore holds its refills back until the stream
 pauses (at the latest when the bank is full). A refill whose slot is
 freed by a pick in cycle *t* is in the window from cycle *t* + 5 and can
-be picked from cycle *t* + 6. Each enqueue to the same bank that writes a
-staged word in the meantime delays it by one more cycle.
+be picked from cycle *t* + 6. It reads the SRAM in cycle *t* + 1, or in
+the first later cycle in which no staged write takes the port, and is in
+the window four cycles after that read. Each enqueue to the same bank that
+writes a staged word in the meantime delays it by one more cycle.
 
 A bank whose next request comes from its SRAM queue therefore issues at
 most once every six cycles, and with every reload at its minimum exactly
@@ -370,7 +379,8 @@ register at address ``req_col[5:0]``. It takes effect for every request
 after it on the channel. A timer reload or ``T_BURST`` written by a
 configuration write accepted at edge *a* is used by every command picked
 in cycle *a* + 1 or later, and a command picked in cycle *a* still loads
-the old value. A configuration read (``req_op`` = 3) returns the
+the old value. A write of ``V_PRESCALE`` or ``STS_CTRL`` accepted at edge
+*a* acts from cycle *a* + 1. A configuration read (``req_op`` = 3) returns the
 register's value on the status channel. Unlisted addresses read as 0 and
 ignore writes. Unused bits read as 0.
 
@@ -485,6 +495,12 @@ while the channel is blocked can merge into one word. A read-back waits
 for the status register to be free, and a pending read-back goes before a
 pending queue-full word. A configuration read that finds the status
 register busy waits in the input register and holds the request channel.
+A configuration read leaves the input register at the first edge at which
+the status register holds no word and no read-back is pending, and its
+read-back is offered from the next edge. A queue-full word is loaded at
+the first edge at which the flags differ from the last word sent, the
+status register is empty or its word transfers, and no read waits in the
+input register or for its read-back.
 
 Where requests meet
 -------------------
@@ -550,15 +566,23 @@ even when ``tck`` stops low in that state. The start bit is cleared by
 ``trst_n`` and on the falling edge of ``tck`` in Test-Logic-Reset.
 
 The scheduler starts a test when it sees the start bit rise after having
-seen it low since its own reset. It then holds ``req_ready`` low, waits
-until every bank queue is empty, and runs March C- on all 16 SRAMs at
-once through their test ports: write 0 upward, read 0 and write 1 upward,
-read 1 and write 0 upward, read 0 and write 1 downward, read 1 and write 0
-downward, read 0, on all 64 bits of every word. A mismatch sets the SRAM's
-fail flag. At the end done rises, every queue is empty and ``req_ready``
-returns. Done and the flags hold until the next test starts or a core
-reset. A run takes about 700 cycles at 64 words and 2,600 at 256 words. Commands already in the east buffer
-leave as usual during the test.
+seen it low since its own reset. It then holds ``req_ready`` low, from the
+fourth ``core_clk`` edge after the start bit rises, or the fifth where the
+synchronizer's first stage misses the change. It waits until every bank
+queue is empty, and runs March C- on all 16 SRAMs at once through their
+test ports: write 0 upward, read 0 and write 1 upward, read 1 and write 0
+upward, read 0 and write 1 downward, read 1 and write 0 downward, read 0,
+on all 64 bits of every word. A mismatch sets the SRAM's fail flag. At the
+end done rises, every queue is empty and ``req_ready`` returns, 10 x *D* +
+18 to 10 x *D* + 21 cycles after the first cycle in which every queue is
+empty (658 to 661 at 64 words, 2,578 to 2,581 at 256 words), the longer
+where the queues are already empty as the test starts. Done and the flags
+hold until the next test starts or a core reset. A rise of the start bit
+during a test is ignored. A word already in the input register when the
+test starts takes effect first: a request is queued and issues before the
+test, and a configuration read is answered. Commands already in the east
+buffer leave as usual during the test. A test leaves the open rows as
+they were.
 
 Done and the outcome can also be read on the request channel, with a
 configuration read of ``BIST_STATUS`` (0x1B) answered on the status
@@ -609,7 +633,9 @@ Scan and test modes
 -------------------
 
 With ``test_mode`` high the core reset bypasses its synchronizer, so that
-scan has direct control of it. With ``scan_en`` high every scan flip-flop
+scan has direct control of it. The scheduler then leaves reset as
+``core_rst_n`` rises, and ``req_ready`` is high from the first ``core_clk``
+edge after. With ``scan_en`` high every scan flip-flop
 shifts from ``scan_in`` to ``scan_out`` on its chain's clock, and every
 clock gate passes the clock. Scan is inserted in the layout. The RTL ties
 ``scan_out`` low.

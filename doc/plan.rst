@@ -1022,8 +1022,8 @@ stand in ``flow/config_q256.mk``; everything else is the 64-word level's.
      - 64, 63
      - 256, 255
    * - memory test (March C-, 10 operations a word)
-     - 640 operations, about 700 cycles
-     - 2,560 operations, about 2,600 cycles
+     - 640 operations
+     - 2,560 operations
    * - ``VERSION``, ``IDCODE``
      - 0x5C02, 0x2A5C0001
      - 0x5C22, 0x2A5C2001
