@@ -153,9 +153,12 @@ gives every port's figures.
 
 .. include:: ../runs/handoff/budgets.rst
 
-The register skew is the distance of each port's own register from the
-mean arrival. Over every port, the scan and TAP ports included, sign-off
-measured |port_skew| at the slow corner.
+The path register column names, for each group, the register at the end
+of a worst setup or hold path that lies furthest from the mean arrival.
+Clock gates on port paths, such as those of the east buffer behind
+``cmd_ready``, are not registers and do not count. Sign-off's port-register
+skew takes every register on a path from or to a port, the scan and TAP
+ports included, and was |port_skew| at the slow corner (section Clocks).
 
 Liberty views
 ~~~~~~~~~~~~~

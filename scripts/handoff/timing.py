@@ -16,6 +16,7 @@ EARLY = {"hold", "output hold", "removal"}
 GROUPS = [("req_", "input", "request inputs"), ("req_", "output", "req_ready"),
           ("cmd_", "input", "cmd_ready"), ("cmd_", "output", "command outputs"),
           ("sts_", "input", "sts_ready"), ("sts_", "output", "status outputs")]
+SIDES = {"max": "setup", "min": "hold"}
 # differences beyond this are explained in the integration notes
 NOTED = 0.020
 
@@ -115,6 +116,41 @@ def timing_modes(signoff, run_name):
     return text, excerpts
 
 
+def signoff_port_registers(signoff, full):
+    """Sign-off's port-register skew at one corner: every register on a path from or to a port, against the mean
+    arrival of all core_clk registers. Clock gates are not among sign-off's registers and do not count."""
+    folder = signoff / "timing" / "func" / full
+    sinks = {row[2]: float(row[3]) for row in read_tsv(folder / "sta.tsv") if row[0] == "sink" and row[1] == "core_clk"}
+    if not sinks:
+        raise Missing(f"no core_clk register in sign-off's timing table at {full}")
+    mean = sum(sinks.values()) / len(sinks)
+    pins = [row[1] for row in read_tsv(folder / "audit.tsv") if row[0] == "port_register"]
+    registers = {pin: sinks[pin] for pin in pins if pin in sinks}
+    if not registers:
+        raise Missing(f"no port register in sign-off's audit table at {full}")
+    worst = max(registers, key=lambda pin: abs(registers[pin] - mean))
+    return mean, len(registers), len(pins) - len(registers), worst, abs(registers[worst] - mean)
+
+
+def is_clock_gate(pin):
+    """A clock gate's enable or test enable pin, the end of some port paths."""
+    return pin.rsplit("/", 1)[-1] in ("GATE", "SCE")
+
+
+def path_registers(work, corner):
+    """The register at the other end of each port's worst setup and hold path, with its distance from the mean
+    arrival of the flat session. Every row counts; a path that ends on a clock gate has no register."""
+    data = read_tsv(work / f"flat_{corner}.tsv")
+    mean = next(float(row[2]) for row in data if row[0] == "mean")
+    found = []
+    for row in data:
+        if row[0] == "port" and len(row) > 7 and row[7] and not is_clock_gate(row[6]):
+            found.append({"port": row[1], "side": row[3], "register": row[6], "distance": abs(float(row[7]) - mean)})
+    if not found:
+        raise Missing(f"no port register in flat_{corner}.tsv")
+    return found
+
+
 def clocks(signoff, flat, run_name):
     report = json.loads(need(signoff / "report.json").read_text())
     figures = report["figures"]
@@ -160,24 +196,26 @@ def clocks(signoff, flat, run_name):
     text += substitution("port_skew", f"{figures['port_skew_ns']:.3f} ns")
 
     leads, skews = [], []
-    for corner in CORNERS:
+    for corner, full in CORNERS.items():
         data = read_tsv(flat / f"flat_{corner}.tsv")
         lead = [(float(row[4]), row[1], float(row[2]), float(row[3])) for row in data if row[0] == "lead"]
         if len(lead) != 16:
             raise Missing(f"{len(lead)} SRAM leads in flat_{corner}.tsv, 16 expected")
         least = min(lead)
         leads.append([corner, f"{least[0]:.3f}", f"``{least[1]}``", f"{max(lead)[0]:.3f}", f"{least[3]:.3f}", f"{least[2]:.3f}"])
-        mean = next(float(row[2]) for row in data if row[0] == "mean")
-        offsets = {row[1]: abs(float(row[7]) - mean) for row in data if row[0] == "port" and len(row) > 7 and row[7]}
-        skews.append((corner, max(offsets.values()), len(offsets)))
+        mean, count, gates, worst, distance = signoff_port_registers(signoff, full)
+        skews.append([corner, f"{distance:.3f}", f"``{worst}``", f"{mean:.3f}", count, gates])
+    if abs(float(skews[0][1]) - figures["port_skew_ns"]) > 0.0005:
+        raise ValueError(f"port-register skew {skews[0][1]} ns read from the tables, {figures['port_skew_ns']} in the report")
     text += "\nSRAM clock lead over the mean arrival at the registers of its own tile, on the flat layout with sign-off's extraction "
     text += f"({run_name}).\n\n"
     text += table(["corner", "least lead (ns)", "SRAM", "largest lead (ns)", "its SRAM clock (ns)", "its tile (ns)"], leads)
     text += substitution("sram_lead_slow", f"{float(leads[0][1]):.2f} ns")
     text += substitution("sram_lead_fast", f"{float(leads[1][1]):.2f} ns")
-    text += "\nPort-register skew: the largest distance of a channel port's register from the mean arrival.\n\n"
-    text += table(["corner", "largest (ns)", "ports"], [[corner, f"{value:.3f}", count] for corner, value, count in skews])
-    text += substitution("channel_port_skew", f"{skews[0][1]:.3f} ns")
+    text += "\nPort-register skew, sign-off's: the largest distance from the mean arrival of every ``core_clk`` register "
+    text += "of a register on a path from or to a port, the scan and TAP ports included. The clock gates on port paths "
+    text += "are not registers and do not count.\n\n"
+    text += table(["corner", "largest (ns)", "register", "mean (ns)", "registers", "clock gates left out"], skews)
     return text
 
 
@@ -281,13 +319,9 @@ def budgets(signoff, work, liberty, run_name):
             delays[port].add(float(row[2]))
     flat = {corner: port_rows(work / f"flat_{corner}.tsv") for corner in CORNERS}
     capacitance = pin_capacitance(liberty)
-    registers = {}
-    for corner in CORNERS:
-        data = read_tsv(work / f"flat_{corner}.tsv")
-        mean = next(float(row[2]) for row in data if row[0] == "mean")
-        for row in data:
-            if row[0] == "port" and len(row) > 7 and row[7]:
-                registers[(corner, row[1])] = max(registers.get((corner, row[1]), 0.0), abs(float(row[7]) - mean))
+    registers = defaultdict(list)
+    for found in path_registers(work, "slow"):
+        registers[found["port"]].append(found)
     rows = []
     for prefix, direction, label in GROUPS:
         ports = sorted({key[0] for key in flat["slow"] if key[0].startswith(prefix) and flat["slow"][key]["direction"] == direction})
@@ -296,17 +330,24 @@ def budgets(signoff, work, liberty, run_name):
             raise Missing(f"sign-off's constraints give no delay at {label}")
         setup = min(flat["slow"][(port, "max")]["slack"] for port in ports)
         hold = min(flat[corner][(port, "min")]["slack"] for port in ports for corner in CORNERS)
-        skew = max(registers.get(("slow", port), 0.0) for port in ports)
+        ends = [found for port in ports for found in registers[port]]
+        if ends:
+            worst = max(ends, key=lambda found: found["distance"])
+            skew = f"{worst['distance']:.3f} (``{worst['register'].rsplit('/', 1)[0]}``, {SIDES[worst['side']]})"
+        else:
+            skew = "no register"
         load = max(capacitance.get(port, 0.0) for port in ports) if direction == "input" else None
         rows.append([label, len(ports), REQUIRED[label], ", ".join(f"{value:g}" for value in used), signed(setup), signed(hold),
-                     f"{skew:.3f}", f"{load:.1f}" if load is not None else ""])
+                     skew, f"{load:.1f}" if load is not None else ""])
     text = header("timing.py", [signoff / "timing", work])
     text += f"Channel port budgets in func, {run_name}, on the flat layout with sign-off's extraction. Delays count from the "
-    text += "mean clock arrival at the block's registers. Setup is at the slow corner, hold the worse of slow and fast, and "
-    text += "the skew is the largest distance of a port's register from that mean, at the slow corner. The capacitance is "
-    text += "the largest that the slow Liberty view gives an input pin of the group.\n\n"
-    text += table(["ports", "count", "specification (ns)", "constraint (ns)", "setup (ns)", "hold (ns)", "register skew (ns)",
-                   "pin capacitance (fF)"], rows, [16, 6, 18, 11, 9, 9, 11, 11])
+    text += "mean clock arrival at the block's registers. Setup is at the slow corner, hold the worse of slow and fast. "
+    text += "The path register column gives, at the slow corner, the largest distance from that mean of the registers at "
+    text += "the other end of each port's worst setup and hold paths, and names it. A path that ends on a clock gate has "
+    text += "no register there and does not count. The capacitance is the largest that the slow Liberty view gives an "
+    text += "input pin of the group.\n\n"
+    text += table(["ports", "count", "specification (ns)", "constraint (ns)", "setup (ns)", "hold (ns)", "path register (ns)",
+                   "pin capacitance (fF)"], rows, [14, 5, 15, 10, 8, 8, 30, 10])
     return text
 
 
