@@ -44,6 +44,11 @@ export SKIP_LAST_GASP = 1
 # +0.237 ns on one layout (trial 23f), under the 0.25 ns aim.
 export ECO_SLEW_TARGET ?= 0.73
 export ECO_SETUP_MARGIN ?= 0.3
+# Register skew aims at 0.30 ns. The tree stage's leaf balance left 0.409
+# ns at sign-off on run 24's first layout, whose leaf means it had put
+# within 0.23 ns by estimate, so the repair stage holds the registers to
+# a spread of 0.26 ns on the routed layout.
+export ECO_CLOCK_SPREAD ?= 0.26
 
 # macros and pins
 export MACRO_PLACE_HALO = 0 0

@@ -26,10 +26,14 @@ export CLOCK_LEAF_BALANCE = 0.06 0.9
 # tree's first cell is sized until its loads see at most this at placement.
 export CLOCK_GATE_ROOT_SLEW = 0.22
 
-# Release 3.1 was built without a data slew target or a setup margin of
-# its own in the repair stage, and without the tile taps' own balance.
-export ECO_SLEW_TARGET =
+# Data slew aims at 0.73 ns. Without a target in the repair stage the
+# round's full route left 0.742 ns at rebuffer12684/A (run 22), and with
+# this one 0.714 ns at +0.275 ns of setup (trial 23q). The setup margin,
+# the register spread and the tile taps' own balance of the 64-word level
+# were not tried here.
+export ECO_SLEW_TARGET = 0.73
 export ECO_SETUP_MARGIN =
+export ECO_CLOCK_SPREAD =
 export CLOCK_TAP_BALANCE =
 
 # the BIST peak of 16 x 256x64 at March C- and 160 MHz with release 2.1's

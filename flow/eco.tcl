@@ -56,6 +56,8 @@ if { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) != "" } {
   set setup_margin $::env(ECO_SETUP_MARGIN)
   set setup_floor [expr { $setup_margin - 0.05 }]
 }
+# the largest spread of register clock arrivals that a level aims at
+set clock_spread [expr { [info exists ::env(ECO_CLOCK_SPREAD)] ? $::env(ECO_CLOCK_SPREAD) : "" }]
 define_process_corner -ext_model_index 0 X
 extract_for_timing
 puts [format "eco: before, setup %.3f ns (total %.3f ns), hold %.3f ns" \
@@ -119,7 +121,7 @@ proc size_for_slew {} {
 set setup_options [expr { [info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : "" }]
 set hold_options [expr { [info exists ::env(ECO_HOLD_REPAIR)] ? $::env(ECO_HOLD_REPAIR) : "" }]
 proc eco_round { round design } {
-  global setup_options hold_options slew_target setup_margin
+  global setup_options hold_options slew_target setup_margin clock_spread
   set ::full_route_misses 0
   remove_fillers
   set before [llength [[ord::get_db_block] getInsts]]
@@ -128,7 +130,11 @@ proc eco_round { round design } {
     dict set old_cells $inst 1
   }
   global_route -start_incremental
-  set ::clock_changes [repair_clock_slews 0.25]
+  set ::clock_changes 0
+  if { $clock_spread != "" } {
+    set ::clock_changes [trim_leaves $clock_spread]
+  }
+  incr ::clock_changes [repair_clock_slews 0.25]
   if { $design } {
     repair_design -cap_margin 25 -slew_margin 20
   } else {
@@ -170,6 +176,16 @@ proc eco_round { round design } {
     }
     clear_route_overflow
     global_route
+    # The full route can still leave an edge over where the round added
+    # many cells (one edge north of the band in a trial of run 24), and
+    # updates without edits then take the nets round it.
+    for { set pass 2 } { [route_overflow] > 0 && $pass <= 6 } { incr pass } {
+      puts "route overflow: repair round $round, before update $pass, [route_overflow] gcell edges; the nets round them are routed again"
+      puts "  at [route_overflow_places]"
+      clear_route_overflow
+      global_route -start_incremental
+      global_route -end_incremental
+    }
     # Rerouted in full, the round's nets have new wires that its repairs
     # never saw: at release 3.1 one such round ended 8 ps inside the slew
     # limit. With a slew target, they are timed on their global routes
@@ -303,6 +319,233 @@ proc repair_clock_slews { limit } {
   }
   puts "eco: $resized clock drivers made size 16 and $halved clock nets split for their slew"
   return [expr { $resized + $halved }]
+}
+
+# Register skew on the routed layout. The tree stage balances leaves on
+# placement estimates, which put the leaf means within 0.23 ns of each other
+# where sign-off read 0.41 ns on the same layout (run 24): the estimate's
+# error varies by 0.05 ns from register to register. The latest registers
+# were those behind the balance's own delay cells, and the earliest those
+# it had left short. A level may give the largest spread of register clock
+# arrivals at the slow corner that this stage leaves. The latest register
+# behind no delay cell sets the top of that spread. A delay cell with a
+# register over it goes, and the registers of a leaf under the spread then
+# get a buffer of their own, with a delay cell in front of it where they
+# lack more than a buffer gives.
+proc leaf_registers {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isSequential] || [string match *lgcp* [$master getName]] } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if { [clock_root_net $net] != "core_clk" } {
+      continue
+    }
+    dict lappend leaves $net $clock_pin
+  }
+  return $leaves
+}
+
+# the leaf balance's delay cells between a leaf net and the clock root
+proc balance_delays { net } {
+  set found {}
+  for { set level 0 } { $level < 40 && $net != "NULL" } { incr level } {
+    set driver [output_pin $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [string match leaf_delay* [$inst getName]] } {
+      lappend found $inst
+    }
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      set input [$inst findITerm CLK]
+    }
+    if { $input == "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $found
+}
+
+# A delay cell goes: its loads move to its input net, whose wire is routed
+# again.
+proc remove_delay { inst } {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] != $inst } {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input_net
+      $load setDoNotTouch $kept
+    }
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  if { [$input_net getWire] != "NULL" } {
+    odb::dbWire_destroy [$input_net getWire]
+  }
+}
+
+# arrival of the clock's rising edge at the slow corner, at a pin inside the
+# tree, where that edge may be falling
+proc edge_arrival { pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  if { [regexp {\(core_clk \^\) (?:[rf] ---:--- )?[rf] (-?[0-9]+\.[0-9]+):(-?[0-9]+\.[0-9]+)} $text -> early late] } {
+    return [expr { ($early + $late) / 2 }]
+  }
+  utl::error FLW 790 "no arrival of core_clk at [get_full_name $pin]"
+}
+
+proc trim_leaves { spread } {
+  set block [ord::get_db_block]
+  set leaves [leaf_registers]
+  set arrivals [dict create]
+  set delays_of [dict create]
+  set top ""
+  set latest ""
+  dict for {net pins} $leaves {
+    set delays [balance_delays $net]
+    dict set delays_of $net $delays
+    foreach pin $pins {
+      set arrival [clock_arrival [get_pins "[get_name [$pin getInst]]/CLK"] slow]
+      if { $arrival == "" } {
+        continue
+      }
+      dict set arrivals $pin $arrival
+      if { $latest == "" || $arrival > $latest } {
+        set latest $arrival
+      }
+      if { [llength $delays] == 0 && ($top == "" || $arrival > $top) } {
+        set top $arrival
+      }
+    }
+  }
+  if { $top == "" } {
+    set top $latest
+  }
+  set first_top $top
+  set floor [expr { $top - $spread }]
+
+  # delay cells over late registers, each with the leaves below it
+  set below [dict create]
+  dict for {net delays} $delays_of {
+    foreach inst $delays {
+      dict lappend below $inst $net
+    }
+  }
+  set removed 0
+  set lowered [dict create]
+  dict for {inst nets} $below {
+    set pins [concat {*}[lmap net $nets { dict get $leaves $net }]]
+    set values [lmap pin $pins { expr { [dict exists $arrivals $pin] ? [dict get $arrivals $pin] : $top } }]
+    if { [tcl::mathfunc::max {*}$values] <= $top + 0.01 } {
+      continue
+    }
+    set taken 0
+    foreach net $nets {
+      if { [dict exists $lowered $net] } {
+        set taken 1
+      }
+    }
+    set delay [expr { [edge_arrival [get_pins "[get_name $inst]/X"]] - [edge_arrival [get_pins "[get_name $inst]/A"]] }]
+    if { $taken } {
+      continue
+    }
+    foreach net $nets {
+      dict set lowered $net 1
+      foreach pin [dict get $leaves $net] {
+        if { [dict exists $arrivals $pin] } {
+          dict set arrivals $pin [expr { [dict get $arrivals $pin] - $delay }]
+        }
+      }
+    }
+    remove_delay $inst
+    incr removed
+  }
+
+  # Registers whose delay could not go keep the spread's top where they
+  # are, and the floor follows it.
+  set top [tcl::mathfunc::max $top {*}[dict values $arrivals]]
+  set floor [expr { $top - $spread }]
+
+  # early registers, by leaf
+  set trimmed 0
+  set registers 0
+  dict for {net pins} $leaves {
+    set early {}
+    set earliest ""
+    foreach pin $pins {
+      if { [dict exists $arrivals $pin] && [dict get $arrivals $pin] < $floor } {
+        lappend early $pin
+        set arrival [dict get $arrivals $pin]
+        if { $earliest == "" || $arrival < $earliest } {
+          set earliest $arrival
+        }
+      }
+    }
+    if { [llength $early] == 0 } {
+      continue
+    }
+    set lack [expr { $floor - $earliest }]
+    set stages [list sg13g2_buf_2]
+    if { $lack > 0.3 } {
+      set stages [list sg13g2_dlygate4sd2_1 sg13g2_buf_2]
+    } elseif { $lack > 0.15 } {
+      set stages [list sg13g2_dlygate4sd1_1 sg13g2_buf_2]
+    }
+    set kept {}
+    foreach pin $early {
+      if { [[$pin getInst] isDoNotTouch] } {
+        [$pin getInst] setDoNotTouch 0
+        lappend kept [$pin getInst]
+      }
+    }
+    lassign [[lindex $early 0] getAvgXY] found x y
+    if { !$found } {
+      lassign [[[lindex $early 0] getInst] getLocation] x y
+    }
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set names [lmap pin $early { expr { "[get_name [$pin getInst]]/CLK" } }]
+    set head [insert_buffer -load_pins [get_pins $names] -buffer_cell [lindex $stages end] -location [list $x $y] \
+      -buffer_name leaf_trim -net_name leaf_trim_clock]
+    set head [$block findInst [get_name $head]]
+    set added [list $head]
+    if { [llength $stages] > 1 } {
+      set delay [insert_buffer -load_pins [get_pins "[get_name $head]/A"] -buffer_cell [lindex $stages 0] \
+        -location [list $x [expr { $y - 3.78 }]] -buffer_name leaf_trim -net_name leaf_trim_clock]
+      lappend added [$block findInst [get_name $delay]]
+    }
+    set group [[[lindex $early 0] getInst] getGroup]
+    foreach inst $added {
+      if { $group != "NULL" } {
+        $group addInst $inst
+      }
+      $inst setDoNotTouch 1
+    }
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+    }
+    incr trimmed
+    incr registers [llength $early]
+  }
+  puts [format "eco: register clock at slow: latest %.3f ns, latest behind no balance delay %.3f ns; %d balance delays removed over it, latest then %.3f ns, %d registers of %d leaves under %.3f ns given delay" \
+    $latest $first_top $removed $top $registers $trimmed $floor]
+  return [expr { $removed + $trimmed }]
 }
 
 # The first round's repairs time the nets they change by estimate. A net

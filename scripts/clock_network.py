@@ -20,6 +20,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 ROLES = [
     ("delay stage in front of a tap", re.compile(r"^(tile|band|spine)_lead")),
     ("leaf balance", re.compile(r"^leaf_delay")),
+    ("leaf trim on the routed layout", re.compile(r"^leaf_trim")),
     ("leaf drivers", re.compile(r"^leaf_drive\d")),
     ("SRAM clock drivers", re.compile(r"^sram_clock_drive")),
     ("trunk and taps", re.compile(r"^(clock_root|clock_repeater|tile_tap|band_tap|spine_tap|sram_tap|tile_branch|band_branch|sram_branch|trunk)")),
