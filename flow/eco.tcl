@@ -130,8 +130,11 @@ proc eco_round { round design } {
     dict set old_cells $inst 1
   }
   global_route -start_incremental
+  # The first round's design repair and the trim together overflowed a
+  # channel mouth that five updates could not clear (run 24), so the trim
+  # waits for the second round. The last round only measures.
   set ::clock_changes 0
-  if { $clock_spread != "" } {
+  if { $clock_spread != "" && $round > 1 && $round < 4 } {
     set ::clock_changes [trim_leaves $clock_spread]
   }
   incr ::clock_changes [repair_clock_slews 0.25]
@@ -151,7 +154,10 @@ proc eco_round { round design } {
       dict set new_cells $inst 1
     }
   }
-  regroup 1 $new_cells
+  # with no new cell, regroup would take every cell as a candidate
+  if { [dict size $new_cells] > 0 } {
+    regroup 1 $new_cells
+  }
   detailed_placement
   if { $design } {
     repair_design -cap_margin 25 -slew_margin 20
@@ -176,15 +182,21 @@ proc eco_round { round design } {
     }
     clear_route_overflow
     global_route
-    # The full route can still leave an edge over where the round added
-    # many cells (one edge north of the band in a trial of run 24), and
-    # updates without edits then take the nets round it.
-    for { set pass 2 } { [route_overflow] > 0 && $pass <= 6 } { incr pass } {
-      puts "route overflow: repair round $round, before update $pass, [route_overflow] gcell edges; the nets round them are routed again"
+    # The full route can still leave an edge over: in run 24 one gcell at
+    # an SRAM's corner north of the band stayed one track over after it and
+    # after five updates without edits. The route then runs once more in
+    # full, with 150 rounds against overflow where the router's default
+    # is 50.
+    if { [route_overflow] > 0 } {
+      puts "route overflow: repair round $round, before update 2, [route_overflow] gcell edges; every signal net is routed again with 150 rounds"
       puts "  at [route_overflow_places]"
+      foreach net [[ord::get_db_block] getNets] {
+        if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
       clear_route_overflow
-      global_route -start_incremental
-      global_route -end_incremental
+      global_route -congestion_iterations 150
     }
     # Rerouted in full, the round's nets have new wires that its repairs
     # never saw: at release 3.1 one such round ended 8 ps inside the slew
@@ -330,8 +342,8 @@ proc repair_clock_slews { limit } {
 # arrivals at the slow corner that this stage leaves. The latest register
 # behind no delay cell sets the top of that spread. A delay cell with a
 # register over it goes, and the registers of a leaf under the spread then
-# get a buffer of their own, with a delay cell in front of it where they
-# lack more than a buffer gives.
+# get a buffer of their own, with a second in front of it where they lack
+# more than one gives.
 proc leaf_registers {} {
   set block [ord::get_db_block]
   set leaves [dict create]
@@ -500,12 +512,13 @@ proc trim_leaves { spread } {
     if { [llength $early] == 0 } {
       continue
     }
+    # A buffer before the leaf's registers adds about 0.13 ns at the slow
+    # corner, and one more in front of it about 0.1 ns. The top is at least
+    # the spread away from every register here, so either stays under it.
     set lack [expr { $floor - $earliest }]
     set stages [list sg13g2_buf_2]
-    if { $lack > 0.3 } {
-      set stages [list sg13g2_dlygate4sd2_1 sg13g2_buf_2]
-    } elseif { $lack > 0.15 } {
-      set stages [list sg13g2_dlygate4sd1_1 sg13g2_buf_2]
+    if { $lack > 0.13 } {
+      set stages [list sg13g2_buf_1 sg13g2_buf_2]
     }
     set kept {}
     foreach pin $early {
@@ -571,7 +584,7 @@ proc design_misses {} {
 eco_round 1 1
 for { set round 2 } { $round <= 4 } { incr round } {
   if { [worst_slack -max] >= $setup_floor && [worst_slack -min] >= 0.12 && [design_misses] == 0 && $::clock_changes == 0
-       && $::full_route_misses == 0 } {
+       && $::full_route_misses == 0 && ($clock_spread == "" || $round > 2) } {
     break
   }
   eco_round $round 0
