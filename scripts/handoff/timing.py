@@ -203,8 +203,10 @@ def clocks(signoff, flat, run_name):
             raise Missing(f"{len(lead)} SRAM leads in flat_{corner}.tsv, 16 expected")
         least = min(lead)
         leads.append([corner, f"{least[0]:.3f}", f"``{least[1]}``", f"{max(lead)[0]:.3f}", f"{least[3]:.3f}", f"{least[2]:.3f}"])
-        mean, count, gates, worst, distance = signoff_port_registers(signoff, full)
-        skews.append([corner, f"{distance:.3f}", f"``{worst}``", f"{mean:.3f}", count, gates])
+        # sign-off audits the port registers at the slow corner only
+        if corner == "slow":
+            mean, count, gates, worst, distance = signoff_port_registers(signoff, full)
+            skews.append([corner, f"{distance:.3f}", f"``{worst}``", f"{mean:.3f}", count, gates])
     if abs(float(skews[0][1]) - figures["port_skew_ns"]) > 0.0005:
         raise ValueError(f"port-register skew {skews[0][1]} ns read from the tables, {figures['port_skew_ns']} in the report")
     text += "\nSRAM clock lead over the mean arrival at the registers of its own tile, on the flat layout with sign-off's extraction "
@@ -212,9 +214,9 @@ def clocks(signoff, flat, run_name):
     text += table(["corner", "least lead (ns)", "SRAM", "largest lead (ns)", "its SRAM clock (ns)", "its tile (ns)"], leads)
     text += substitution("sram_lead_slow", f"{float(leads[0][1]):.2f} ns")
     text += substitution("sram_lead_fast", f"{float(leads[1][1]):.2f} ns")
-    text += "\nPort-register skew, sign-off's: the largest distance from the mean arrival of every ``core_clk`` register "
-    text += "of a register on a path from or to a port, the scan and TAP ports included. The clock gates on port paths "
-    text += "are not registers and do not count.\n\n"
+    text += "\nPort-register skew, sign-off's, at the slow corner: the largest distance from the mean arrival of every "
+    text += "``core_clk`` register of a register on a path from or to a port, the scan and TAP ports included. The clock "
+    text += "gates on port paths are not registers and do not count.\n\n"
     text += table(["corner", "largest (ns)", "register", "mean (ns)", "registers", "clock gates left out"], skews)
     return text
 
