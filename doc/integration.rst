@@ -10,32 +10,35 @@ block does at its ports is specified in *Hailstone-SCHED interface*, and
 its structure, clocking and floorplan in *Hailstone-SCHED implementation
 plan*.
 
-Release 2.2 is the 160 MHz grade of the block, with ``core_clk`` at
-6.25 ns. It has release 2.1's RTL, synthesized netlist, constraints,
-outline, pins, pin order and supply taps, which are release 1.2's, so it
-drops into a chip in place of release 2.1 (or 1.2) with no change at the
-block's edge. What changes for the chip is inside the outline and in the
-timing views:
+Release 2.3 is the 160 MHz grade of the block, with ``core_clk`` at
+6.25 ns. Its outline, pins, pin order and supply taps are release 2.2's,
+which are release 1.2's, so it drops into a chip in place of release 2.2
+with no change at the block's edge. What changes for the chip is inside
+the outline, in the timing views and in the TAP's update edge:
 
-* A new layout with its own placement, clock tree, grid straps beside
-  the taps and wiring, so a chip that carries release 2.1 takes new masks
-  for every layer of the block.
+* New RTL: the TAP loads the start bit and the instruction on the falling
+  edge of ``tck`` in Update-DR and Update-IR, as IEEE 1149.1 requires,
+  and the memory test's fail flags keep their value through a core reset
+  (*Hailstone-SCHED interface*, section Memory built-in self-test and
+  TAP). A tester that follows the standard needs no change.
+* A new layout with its own placement, clock tree and wiring, so a chip
+  that carries release 2.2 takes new masks for every layer of the block.
 * New timing views (Liberty at both corners), netlist, parasitics and
-  SDC, which replace release 2.1's. The ports' arcs, their pins and
+  SDC, which replace release 2.2's. The ports' arcs, their pins and
   clocks are of the same kinds, but their figures differ, as do the
   registers' clock arrivals (section Clocks), so the chip's timing is run
   again with the new views.
 * The abstract's pins, outline, supply taps and obstructions are release
-  2.1's; only the antenna figures of the pins (the partial metal and cut
+  2.2's; only the antenna figures of the pins (the partial metal and cut
   areas that the block's own wires give) differ.
 
 Sign-off's frozen check compares the final layout's ports, pins, pin
-order and outline with release 2.1's final layout, rebuilt from its
+order and outline with release 2.2's final layout, rebuilt from its
 commit, and the supply taps are the same TopMetal1 pin shapes. Release
 2.1 replaced release 2.0, whose SRAM strips stood 25.9 um further from the
 west and east edges; its pins were the same.
 
-Release 2.2's slack and power are given in the release table of the
+Release 2.3's slack and power are given in the release table of the
 README, *Hailstone-SCHED*, section Targets and results. Every other figure
 in these notes comes from a table that a script generates from the layout
 of record and its sign-off run, and each table names that run (here
@@ -372,10 +375,10 @@ are given in *Hailstone-SCHED implementation plan*, section Spare cells, and
 ``make check-spares`` counts them on a layout.
 
 Release 1.2 made revision B on 38 spares of release 1.1, in the metal
-layers alone. Releases 2.1 and 2.2 carry revision B in their own
+layers alone. Releases 2.1 to 2.3 carry revision B in their own
 synthesized logic on a new base, so every spare of their layouts must be
 free, as the spare check requires of a base layout. A later change to
-release 2.2 can then
+release 2.3 can then
 be made on any of them with new Metal1 to Metal5 and Via1 to Via4 masks
 alone. The method is described in *Hailstone-SCHED implementation plan*,
 section Metal-only changes.
@@ -383,23 +386,24 @@ section Metal-only changes.
 256-word derivative
 -------------------
 
-Release 3.1 is ``hailstone_sched_q256``, the same scheduler with bank
+Release 3.2 is ``hailstone_sched_q256``, the same scheduler with bank
 queues of 256 words, for controllers that keep more requests in flight.
 It is a block of its own, with its own outline, layout and views, and no
 cell or file name in common with ``hailstone_sched`` but the kit's cells.
 Its ports, their names, widths and sides, its clocks, resets, modes and
 port budgets in ns are those of the 64-word block, so the two are
 interchangeable at the ports and differ only in size and power.
-Release 3.1 replaces release 3.0 with the same RTL, outline, pins and
-taps, and a new layout inside, whose clock tree meets the derivative's
-clock slew target.
+Release 3.2 replaces release 3.1 with the same outline, pins and taps,
+which sign-off's frozen check holds against release 3.1's final layout,
+the RTL of release 2.3 and a new layout inside, whose repair stage holds
+data slew to 0.73 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``hailstone_sched`` (release 2.2)
-     - ``hailstone_sched_q256`` (release 3.1)
+     - ``hailstone_sched`` (release 2.3)
+     - ``hailstone_sched_q256`` (release 3.2)
    * - die
      - 2,091.84 x 1,391.04 um
      - 2,515.20 x 1,674.54 um
@@ -425,18 +429,17 @@ west edge, commands on the east, status on the north, and clocks,
 resets, TAP and scan at the south end of the spine. The supply taps stand
 at a quarter and three quarters of the width on the north and south
 edges, VDD and VSS side by side, as at 64 words (VDD at x = 621.80 and
-1,879.42 um). At 1.25 times the BIST peak of 155.4 mW a rail draws 162 mA
-and the busiest tap 41.0 mA, against 32 mA at 64 words. The block uses
-43% of the 2% drop at 1.25 times that power, which leaves 1.14% to the
-chip's grid, and its grid's worst item carries 0.635 of the current
-density limit (a TopVia1 array at a tap). The views are written the same way, one session for
-each corner (``make views TOP=hailstone_sched_q256``, into
-``build/q256/flow/views``), and the hand-off tables of the derivative
-(abstract, pins, taps, clocks, timing, power and drop) are generated into
-``runs/handoff_q256/`` by ``make handoff TOP=hailstone_sched_q256``
-(run 22). The views time the ports within 26 ps of the flat layout, and
-the SRAM clock pins lead their tiles by 1.14 ns at the slow corner and
-0.48 ns at the fast one. Its power and timing are given in the README's
+1,879.42 um). At 1.25 times the BIST peak of 156.01 mW the block uses
+44% of the 2% drop, which leaves 1.12% to the chip's
+grid, and its grid's worst item carries 0.637 of the current density
+limit; each tap's current is in ``runs/handoff_q256/taps.rst``. The views
+are written the same way, one session for each corner (``make views
+TOP=hailstone_sched_q256``, into ``build/q256/flow/views``), and the
+hand-off tables of the derivative (abstract, pins, taps, clocks, timing,
+power and drop) are generated into ``runs/handoff_q256/`` by ``make
+handoff TOP=hailstone_sched_q256`` (run 24). The views time the ports
+within 15 ps of the flat layout, and the SRAM clock pins lead their
+tiles by 1.153 ns slow, 0.485 ns fast. Its power and timing are given in the README's
 table of the two releases.
 
 Estimates and what was not run

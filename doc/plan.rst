@@ -191,6 +191,18 @@ and 0.08 ns left register skew at 0.298 ns. Balanced against the latest
 tile tap, the tiles launched late against the band's registers and setup
 fell to +0.116 ns.
 
+The leaf balance works on placement estimates, whose error against the
+extraction varies by 0.05 ns from register to register. On release 2.3's
+RTL the same settings left register skew at 0.409 ns, with nearly every
+late register behind one of the balance's own delay cells (run 24). The
+repair stage therefore holds the spread on the routed layout, in its
+second and third rounds: the latest register behind no balance delay
+sets the top, a balance delay with a register over the top is removed,
+and the registers of a leaf more than 0.26 ns under the top get a buffer
+of their own, with a second one where they lack more than one gives.
+Release 2.3 has register skew 0.261 ns and a functional peak of 57.10
+mW with it.
+
 In release 1.0 the tree balanced every leaf to the arrival that 85% of the
 registers reach, behind gates that each had a ``sg13g2_buf_8`` driver, and
 ahead of that a tree with one clone of a gate for every eight registers was
@@ -963,8 +975,10 @@ the slew target or setup is more than 0.05 ns short of 0.3 ns. A round
 whose update leaves a gcell edge over is routed again in full, as at
 release 3.1, and is then timed on its new global wires before detailed
 routing; a pin over the slew target there brings a further round (trial
-23d). The 256-word level leaves both settings off, and release 3.1 is
-unchanged.
+23d). A full route that still leaves an edge over is run once more with
+150 rounds against overflow, where the router's default is 50 (run 24).
+The 256-word level holds data slew to 0.73 ns from release 3.2 on, and
+leaves the setup margin and the register spread off.
 
 RTL changes for the grade
 -------------------------

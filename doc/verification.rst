@@ -826,6 +826,15 @@ mutant instead (control logic). Why the timer's zero flag and bank 9's form of t
 mutant survive was not analysed in run 23. The testbench was locked for
 release 2.2, so no case was added, and both stay listed as weaknesses.
 
+In run 24 (releases 2.3 and 3.2, sign-off 1.6d) the draw ran on the RTL
+with the TAP's falling-edge updates and the fail flags kept through a
+core reset, and on the bench with the start-edge cases and the capture
+after a core reset. At 256 words the record run caught 28 of 30 and 17 of
+20, with the survivors of release 3.1 (bit 8 of bank 0's count in its
+almost-full compare, ``test_mode`` of tile 0's reset stage, the row
+compare of an arriving refill in bank 15 and ``depart_q`` of the command
+egress without reset). At 64 words it caught 30 of 30, 18 of 20, and the survivors were bank 8's issued-last-cycle flag and its timer 3's zero flag without reset, as in release 2.2. Release 2.2's survivors in bank 11's window select and in the refill block are not among them; whether this draw held them was not looked at.
+
 Two survivors of the same draw before these cases were added are now
 caught by the ``review`` run, by the three refill cases near its end
 (``refill_at_limit`` in the bench). In bank 13, bit 1 of an arriving
