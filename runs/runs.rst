@@ -507,6 +507,94 @@ synthesized standard-cell area.
      - 0
      - 0
      - 564,625
+   * - 24a 64-word level, TAP and flag mends, release 2.2's settings
+     - sign-off timing
+     - +0.300
+     - 0.000
+     - +0.140
+     - 1
+     - 0
+     - 567,893
+   * - 24b 24a with early registers raised to within 0.26 ns of the latest
+     - sign-off timing
+     - +0.301
+     - 0.000
+     - +0.140
+     - 1
+     - 0
+     - 567,893
+   * - 24c 24b with balance delays over the top removed
+     - sign-off timing
+     - +0.305
+     - 0.000
+     - +0.138
+     - 1
+     - 0
+     - 567,893
+   * - 24d 24c with every such delay removed, five updates after a full route
+     - repair stage
+     - +0.304
+     - 0.000
+     - +0.140
+     - 1
+     - 0
+     - 567,893
+   * - 24e trim in rounds 2 and 3 only, buffers of size 1 and 2
+     - sign-off timing
+     - +0.304
+     - 0.000
+     - +0.140
+     - 1
+     - 0
+     - 567,893
+   * - 24f 24e with the SRAMs' capacity area inset by 1.5 um (same routes)
+     - repair stage
+     - +0.304
+     - 0.000
+     - +0.140
+     - 1
+     - 0
+     - 567,893
+   * - 24g 24e with a second full route of 150 rounds
+     - repair stage
+     - -0.072
+     - -0.072
+     - +0.131
+     - 0
+     - 0
+     - 567,893
+   * - 24h 24g with regroup only for new cells
+     - sign-off timing
+     - +0.308
+     - 0.000
+     - +0.140
+     - 0
+     - 0
+     - 567,893
+   * - 24q 256-word level, TAP and flag mends, data slew target
+     - sign-off timing
+     - +0.269
+     - 0.000
+     - +0.122
+     - 0
+     - 0
+     - 580,325
+   * - 24 release 3.2: 24q, record and release runs
+     - sign-off
+     - +0.269
+     - 0.000
+     - +0.122
+     - 0
+     - 0
+     - 580,325
+   * - 24 release 2.3: 24h, record and release runs
+     - sign-off
+     - +0.308
+     - 0.000
+     - +0.140
+     - 0
+     - 0
+     - 567,893
 
 Runs 06 and 08 and the rows marked sign-off are from sign-off's own
 extraction; run 18 is run 17's layout with new wiring on 90 nets and keeps
@@ -523,6 +611,10 @@ which detailed routing followed; in 22 the round was routed again in full.
 In run 23 the repair rounds of 23d, 23f and 23q left one edge over after
 their updates and were routed again in full, with no edge over; 23e was
 stopped after its repair stage and gives the stage's own timing.
+In run 24 the overflow of 24a to 24f is that of one repair round's full
+route, which detailed routing followed (round 1, or round 2 in 24b); 24d,
+24f and 24g give the repair stage's own timing, and 24f had the same
+routes as 24e.
 Runs 09 to 15 are laid out from the depth-1 netlist of the trial
 synthesis (run 09), before the RTL fix of review finding D1; run 13's
 ECO predates the ECO's routed second round, which mended the same miss in
