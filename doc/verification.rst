@@ -383,16 +383,14 @@ compares the flags of each test with its faulted banks.
 first with ``test_mode`` low and then with it high, released half a
 cycle before an edge. With ``test_mode`` low ``req_ready`` must rise at
 the third edge after the pin rises (Resets in the interface
-specification). The specification defines ``test_mode`` high as the
-core reset bypassing its two-stage synchronizer, and the run takes that
-to mean that both stages leave the path: ``req_ready`` must rise at the
-first edge, two edges earlier, and the checker then takes the scheduler
-as out of reset from the release. A request to every bank follows at
-once, and all must issue. The specification does not say whether the
-bypass is meant for a running ``core_clk`` (the crossing note of
-sign-off's configuration has the tester change the reset only while the
-clock is stopped), nor the exact cycle. A design that left reset at the
-second edge would fail the run on the reading above.
+specification). With ``test_mode`` high it must rise at the first edge
+after the pin rises, the edge that Scan and test modes in the interface
+specification gives, and the checker then takes the scheduler as out of
+reset from the release. A request to every bank follows at once, and all
+must issue. The specification does not say whether the bypass is meant
+for a running ``core_clk`` (the crossing note of sign-off's
+configuration has the tester change the reset only while the clock is
+stopped); the run changes it with the clock running.
 
 The checker keeps its rule that ``scan_en`` and ``test_mode`` are low in
 every cycle of the other runs.
@@ -888,11 +886,13 @@ Known weaknesses
   queue, so the span limit of 1793 counts a breach inside a window only
   when two window entries show it. At depth 1 a breach against the
   window entry alone is judged against 2047 only.
-* A read-back has no latency figure in the specification; the bench
-  allows 24 cycles.
-* ``V_PRESCALE`` and ``STS_CTRL`` writes have no cycle in the
-  specification, so the checker accepts either value for three cycles
-  after the write.
+* The checker fails a read-back only after 24 idle cycles of the status
+  channel, where the specification offers it from the edge after its
+  read leaves the input register.
+* After a write of ``V_PRESCALE`` or ``STS_CTRL`` accepted at edge *a*
+  the checker accepts either value in cycles *a* to *a* + 2, where the
+  specification gives the old value in cycle *a* and the new one from
+  cycle *a* + 1.
 * After back-pressure a pick's cycle is known only within an interval,
   and the reload check then accepts every reload value in force over
   that interval.
@@ -925,11 +925,8 @@ Known weaknesses
 * ``bist_faults`` plants stuck read data bits only, one bit a bank. Other
   fault kinds, and the compare of single bits, are left to the memory
   test with planted faults.
-* ``reset_bypass`` reads the bypass of the interface specification as
-  both synchronizer stages leaving the reset path, which the
-  specification implies but does not state as a cycle. It does not show
-  ``test_mode`` stuck at 0 in a tile's reset synchronizer, which changes
-  no port.
+* ``reset_bypass`` does not show ``test_mode`` stuck at 0 in a tile's
+  reset synchronizer, which changes no port.
 * The checker accepts either value of done within three cycles of each
   change of done that it infers from the ports, so a ``BIST_STATUS`` whose
   done moves by up to three cycles passes it.
